@@ -1,0 +1,236 @@
+Microarchitecture
+=================
+
+The chip is one flat level. The top module ``tofino`` holds the pad ring and
+``tofino_core``. The core holds the units below, all with the same names as
+their files in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``smp_capture``
+     - clk_smp
+     - registers the port and writes ``{sop, i, q}`` words into the sample FIFO
+   * - ``async_fifo``
+     - both sides
+     - dual-clock FIFO with Gray pointers, used for samples (8 x 21) and output bytes (16 x 9)
+   * - ``pkt_parser``
+     - clk_core
+     - splits bursts from configuration packets, allocates observation slots, counts drops
+   * - ``ctrl_regs``
+     - clk_core
+     - CORR_SHIFT, MS_SCALE and CRC_INIT
+   * - ``tone_corr``
+     - clk_core
+     - one 64-bit observation word a symbol
+   * - ``bcjr_demod``
+     - clk_core
+     - forward and backward recursions, owns the observation, forward-metric and LLR memories
+   * - ``ldpc_dec``
+     - clk_core
+     - layered min-sum, owns the posterior and check-state memories and arbitrates their ports
+   * - ``burst_sched``
+     - clk_core
+     - slot and region bookkeeping, starts passes, chunks and records
+   * - ``out_framer``
+     - clk_core, clk_out
+     - hard decisions, CRC, record assembly, output FIFO and byte serializer
+   * - ``test_ctrl``
+     - clk_core
+     - stagger group gates, shift phase counter, test clock muxes, reset synchronizers
+
+Memories are reached only through the wrappers ``sram_512x64``, ``sram_256x48``,
+``sram_512x16`` and ``sram_64x64`` (ports ``clk``, ``enable``, ``write``,
+``address``, ``write_data``, ``read_data``). A read returns its data in the
+cycle after the access, and the data holds until the next read. Clock gates use
+``clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``), test clock
+selection ``clock_mux``, synchronizers ``sync_2ff`` and resets ``reset_sync``.
+
+Memory maps
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - address
+     - word
+   * - observation, two 512x64
+     - macro k[0], address {slot[1:0], k[7:1]}
+     - observation word of symbol k
+   * - forward metrics, 256x48
+     - k
+     - four 12-bit state metrics, state p in bits [12p+11:12p]
+   * - demodulator LLRs, 512x16
+     - {buffer, k}
+     - L(2k+1) in [15:8], L(2k) in [7:0]
+   * - posteriors, four 64x64
+     - bank c[0], address {region[1:0], c[4:1]}
+     - 128 bits a bank, lane j in [8j+7:8j] holds P[16c + j]; the bank's first macro holds lanes 0 to 7
+   * - check state, six 64x64
+     - {region[1:0], m[3:0]}
+     - 384 bits, lane i in [24i+23:24i] = {spare, sgn[7:0], idx[2:0], min2[5:0], min1[5:0]}; macro n holds bits [64n+63:64n]
+
+A burst keeps one posterior region and the check-state rows of the same region
+from its first pass until the framer has read its information columns. Region
+and observation slot are allocated independently.
+
+Unit ports
+----------
+
+All handshakes between core units are synchronous to the core clock. A pulse
+lasts one cycle. ``*_start`` is accepted only while the unit's ``*_busy`` is
+low.
+
+Parser to scheduler and correlator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``slot_available``, ``slot_next[1:0]``
+     - scheduler to parser
+     - a free observation slot exists, and its number
+   * - ``burst_take``
+     - parser to scheduler
+     - pulse: a burst header took ``slot_next``
+   * - ``burst_channel[9:0]``, ``burst_sequence[7:0]``, ``burst_drops[2:0]``, ``burst_ms_scale[1:0]``, ``burst_crc_init[15:0]``
+     - parser to scheduler
+     - valid with ``burst_take``
+   * - ``burst_abort``
+     - parser to scheduler and correlator
+     - pulse: the burst being received was truncated; its slot is freed
+   * - ``sample_valid``, ``sample_i[9:0]``, ``sample_q[9:0]``, ``sample_first``, ``sample_slot[1:0]``, ``sample_shift[2:0]``
+     - parser to correlator
+     - one sample of an accepted burst; ``sample_first`` marks sample 0
+   * - ``obs_done``, ``obs_done_slot[1:0]``
+     - correlator to scheduler
+     - pulse: the demodulator has accepted symbol 255 of the burst in that slot
+
+Correlator to demodulator: ``obs_write_valid``, ``obs_write_ready``,
+``obs_write_slot[1:0]``, ``obs_write_symbol[7:0]``, ``obs_write_data[63:0]``.
+The demodulator buffers up to two words and writes them in cycles in which its
+own reads leave a macro free. A pass never starts on a slot while a buffered
+word of that slot is unwritten.
+
+Scheduler to demodulator: ``demod_start``, ``demod_pass[1:0]`` (1 to 3),
+``demod_slot[1:0]``, ``demod_region[1:0]``, ``demod_buffer``, ``demod_busy``,
+``demod_done``.
+
+Scheduler to decoder: ``decode_start``, ``decode_region[1:0]``,
+``decode_iterations[2:0]``, ``decode_first`` (the region's check state is
+empty for the first iteration), ``decode_scale[1:0]``, ``decode_busy``,
+``decode_done``.
+
+Scheduler to framer: ``frame_start``, ``frame_region[1:0]``,
+``frame_channel[9:0]``, ``frame_sequence[7:0]``, ``frame_drops[2:0]``,
+``frame_crc_init[15:0]``, ``frame_busy``, ``frame_release`` (pulse: all 16
+information columns are read and the region is free), ``frame_done``.
+
+Posterior column ports of the decoder, one for the demodulator and one for the
+framer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``*_post_request``
+     - access wanted this cycle
+   * - ``*_post_write``
+     - write (demodulator only)
+   * - ``*_post_region[1:0]``, ``*_post_column[4:0]``
+     - region and block column (the framer asks only for columns 0 to 15)
+   * - ``*_post_write_data[127:0]``
+     - lane j in [8j+7:8j]
+   * - ``*_post_grant``
+     - the access is made at the end of this cycle
+   * - ``*_post_read_data[127:0]``
+     - valid in the cycle after a granted read
+
+In each bank the demodulator goes first, the decoder's own traffic second and
+the framer last. The decoder stalls its pipeline in a cycle that the
+demodulator takes.
+
+Scheduling
+----------
+
+Two bursts are in flight at most. The scheduler keeps, for each burst, the
+next step of ``pass 1, chunk of 4, pass 2, chunk of 3, pass 3, chunk of 3`` and
+starts the demodulator and the decoder as soon as each is idle and a burst is
+waiting for it. The demodulator serves bursts in flight before it starts pass 1
+of a new one. A new burst starts when fewer than two bursts are in flight, a
+complete burst is waiting in an observation slot, and a posterior region is
+free. The observation slot is released when pass 3 ends, the region when the
+framer has read it, and the framer takes finished bursts in the order in which
+they arrived. Each burst's result is independent of this timing.
+
+Each pass reads the observation slot forward and backward once. The forward
+pass of passes 2 and 3 reads each block column of the posterior region, writes
+``La = P - L_old`` back in its place, and feeds ``La`` to the recursion; the
+backward pass reads ``La`` again, writes the new LLRs to its LLR buffer and
+writes ``La + L_new`` to the region. Pass 1 writes only ``L1`` to both.
+
+The decoder's layer pipeline reads a layer's check-state word once at its start
+and writes it once at its end, through a one-word write buffer that gives way
+to check-state reads. A layer's first posterior read to its last write-back
+takes at most 20 cycles. A column read that finds the same column still waiting
+to be written by an earlier layer stalls until that write is made.
+
+Clocks and resets
+-----------------
+
+``test_ctrl`` drives four group clocks from ``clk_core`` through group gates.
+In functional mode and capture all four are open. In shift (``scan_en`` high) a
+two-bit phase counter, which is cleared while ``scan_en`` is low and is on no
+chain, opens one gate a pad clock edge, groups 0, 1, 2, 3 in turn. In test mode
+(``test_mode`` high) the sample domain is clocked from group 0 and the output
+domain from group 3 through ``clock_mux``, and every ``reset_sync`` passes its
+pad straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset output
+     - clock
+     - from
+     - clears
+   * - ``rst_core_sync_n``
+     - core
+     - rst_core_n
+     - every core unit
+   * - ``rst_sample_side_n``
+     - sample
+     - rst_smp_n and rst_core_n
+     - capture registers, sample FIFO write side
+   * - ``rst_sample_core_n``
+     - core
+     - rst_smp_n and rst_core_n
+     - sample FIFO read side; the parser resynchronizes
+   * - ``rst_output_side_n``
+     - output
+     - rst_out_n and rst_core_n
+     - output FIFO read side, serializer
+   * - ``rst_output_core_n``
+     - core
+     - rst_out_n and rst_core_n
+     - output FIFO write side
+
+Each is asserted asynchronously and released by two flip-flops of its clock, so
+a reset of either side of a FIFO empties the whole FIFO. While the read side is
+in reset the FIFO reads as empty, and while the write side is in reset it reads
+as full. The framer therefore stalls during an output reset as it does under
+``out_ready`` low, and the serializer, after its own reset, discards FIFO words
+until one carries the record start mark.
+
+Initial stagger groups: group 0 holds the sample domain, parser, registers,
+correlator and test control; group 1 the demodulator and scheduler; group 2 the
+decoder's control and lanes 0 to 7; group 3 lanes 8 to 15, the framer and the
+output domain. ``ldpc_dec`` has a control clock and one clock a lane
+(``clk_lane[LANES-1:0]``) so that lanes can be moved between groups to balance
+the chains.

@@ -1,0 +1,292 @@
+TOFINO-CPD specification
+========================
+
+TOFINO-CPD demodulates and decodes 4-CPFSK bursts from a channelizer FPGA. Each
+burst of 1,024 complex samples carries one codeword of a rate-1/2 quasi-cyclic
+LDPC code. A max-log BCJR demodulator and a layered normalized min-sum decoder
+exchange soft information over three demodulation passes and ten decoder
+iterations. The chip checks the CRC of the 256 information bits and sends a
+36-byte record with status and payload to the board. This document defines the
+function bit-exactly. The reference model in ``model/`` implements it, and the
+RTL must produce the same output records for the same sample stream.
+
+The physical plan, clocking, test and power are described in the companion
+documents of this folder (Physical design, Test, Interface).
+
+Sample port and packets
+-----------------------
+
+The sample port is sampled on the rising edge of ``clk_smp``. A word is present
+when ``smp_valid`` is high. ``smp_i`` and ``smp_q`` are two's-complement
+10-bit values. The port has no flow control, and words with ``smp_valid`` low
+are ignored wherever they fall.
+
+A packet starts with a header word, flagged by ``smp_sop``. The header's 20 bits
+are ``H = {smp_i, smp_q}``.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - burst (type 0)
+     - configuration (type 1)
+   * - H[19:18]
+     - 2'b00
+     - 2'b01
+   * - H[17:8]
+     - channel number
+     - ignored
+   * - H[7:0]
+     - sequence number
+     - number of write words N
+
+Types 2 and 3 are malformed. A burst header is followed by exactly 1,024
+sample words, and a configuration header by exactly N write words (none for
+N = 0). A write word W carries the register address in W[19:16] and the data in
+W[15:0].
+
+A word with ``smp_sop`` high always starts a new packet. If it arrives before
+the current packet is complete, the current packet is truncated. A truncated
+burst is dropped. The writes of a truncated configuration packet that were
+already received stay in effect. After a malformed header, and after any reset
+that reaches the parser, words are discarded until the next word with
+``smp_sop`` high.
+
+Control registers
+-----------------
+
+Registers are written only by configuration packets. A write takes effect for
+every burst whose header arrives after the write word. Writes to unlisted
+addresses, and data bits above a register's width, are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - width
+     - reset
+     - function
+   * - 0
+     - CORR_SHIFT
+     - 3
+     - 4
+     - right shift of the correlator sums
+   * - 1
+     - MS_SCALE
+     - 2
+     - 2
+     - min-sum normalization: 0 for 1, 1 for 7/8, 2 for 3/4, 3 for 1/2
+   * - 2
+     - CRC_INIT
+     - 16
+     - 16'hFFFF
+     - CRC preset
+
+A burst takes all three settings when its header arrives at the parser, and
+carries them through correlation, decoding and the record. A later write never
+changes a burst whose header has already arrived, however long that burst waits.
+
+Burst acceptance and drops
+--------------------------
+
+The observation memory has four burst slots. A burst header that finds no free
+slot drops the whole burst. A burst is also dropped when it is truncated or its
+header is malformed. Every drop increments a drop count, which saturates at 7.
+When a burst header takes a slot, the count is stored with the burst and
+cleared. If that burst is truncated later, the stored count plus one is added
+back, saturating at 7. The record of each burst therefore reports the drops
+since the previous accepted burst's header.
+
+Modulation
+----------
+
+Each symbol carries code bits ``b0 = c[2k]`` and ``b1 = c[2k+1]`` for symbol
+k = 0 to 255, and is one of four tones ``a = 2t - 3`` for tone index t = 0 to 3.
+
+.. list-table:: Gray mapping
+   :header-rows: 1
+
+   * - t
+     - a
+     - b0
+     - b1
+   * - 0
+     - -3
+     - 0
+     - 0
+   * - 1
+     - -1
+     - 0
+     - 1
+   * - 2
+     - +1
+     - 1
+     - 1
+   * - 3
+     - +3
+     - 1
+     - 0
+
+The modulation index is 1/2, so a symbol turns the carrier phase by ``a * pi/2``.
+Sample n = 0 to 3 of symbol k is ``A exp(j (theta_k + (pi/2) a_k n / 4))`` with
+``theta_{k+1} = theta_k + (pi/2) a_k``. The start phase ``theta_0`` is not known
+to the receiver. Block column c of the codeword (bits 16c to 16c+15) falls on
+symbols 8c to 8c+7.
+
+Tone correlator
+---------------
+
+For tone t and sample n the reference angle is ``m pi / 8`` with ``m = a n``.
+The coefficients are ``COS[m] = round(64 cos(m pi/8))`` and
+``SIN[m] = round(64 sin(m pi/8))``, which take the values 0, 24, 45, 59 and 64
+with their signs. For symbol k with samples ``(I_n, Q_n)``:
+
+.. code-block:: text
+
+   CI_t = sum over n of ( I_n COS[m] + Q_n SIN[m] )
+   CQ_t = sum over n of ( Q_n COS[m] - I_n SIN[m] )
+   OI_t = clamp(CI_t >>> (6 + CORR_SHIFT), -127, 127)
+   OQ_t = clamp(CQ_t >>> (6 + CORR_SHIFT), -127, 127)
+
+``>>>`` is an arithmetic shift (rounding toward minus infinity). The observation
+word of symbol k holds ``OI_t`` in bits [16t+7:16t] and ``OQ_t`` in bits
+[16t+15:16t+8].
+
+Demodulator
+-----------
+
+The trellis has four phase states ``p`` (phase ``p pi/2``). Tone t leaves state
+p for ``succ(p, t) = (p + 2t + 1) mod 4``. Because every tone is odd, states of
+even and odd index alternate, and the trellis falls into two halves that never
+share a branch.
+
+The branch metric is the real part of the correlation rotated back by the
+state's phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - 0
+     - 1
+     - 2
+     - 3
+   * - BM(k, p, t)
+     - OI_t
+     - OQ_t
+     - -OI_t
+     - -OQ_t
+
+With a priori values ``A0 = La[2k]`` and ``A1 = La[2k+1]``, the branch gain is
+
+.. code-block:: text
+
+   G(k, p, t) = BM(k, p, t) + (b0(t) == 0 ? A0 : 0) + (b1(t) == 0 ? A1 : 0)
+
+and the recursions, with every start and end metric zero, are
+
+.. code-block:: text
+
+   alpha_0(p)   = 0,   alpha_{k+1}(q) = max over succ(p,t) = q of alpha_k(p) + G(k, p, t)
+   beta_256(p)  = 0,   beta_k(p)      = max over t of G(k, p, t) + beta_{k+1}(succ(p, t))
+   M(k, p, t)   = alpha_k(p) + G(k, p, t) + beta_{k+1}(succ(p, t))
+   Lambda(2k)   = max of M over b0(t) = 0  -  max of M over b0(t) = 1
+   Lambda(2k+1) = max of M over b1(t) = 0  -  max of M over b1(t) = 1
+   L(i)         = clamp(Lambda(i) - La(i), -34, 34)
+
+Each maximum runs over all 16 branches of both halves. The arithmetic is exact.
+An implementation keeps 12-bit state metrics modulo 4,096 inside each half,
+which is exact because the two states of a half never differ by more than about
+450, and tracks the offset between the halves in a wider register that is added
+before any comparison across halves. A positive LLR favours bit value 0.
+
+Decoder
+-------
+
+The parity-check matrix is built from the 16 x 32 base matrix ``BASE_SHIFT`` of
+the RTL package (``rtl/tofino_pkg.sv``), with Z = 16. An entry ``s >= 0`` is the
+16 x 16 identity cyclically shifted so that check row i of the block row meets
+variable ``(i + s) mod 16`` of the block column. An entry of -1 is a zero block.
+Information columns 0 to 15 have weight 3. The parity part is dual-diagonal
+with a weight-3 first column (shifts 1, 0 and 1 in rows 0, 7 and 15), so the
+matrix has 81 circulants, rows of weight 5 or 6, and no cycle of length 4.
+
+Posteriors ``P[i]`` are 8-bit. A layer is one block row m, taken in the order
+``LAYER_ORDER`` (0, 2, ..., 14, 1, 3, ..., 15). For lane i = 0 to 15, the
+row's block columns in ascending order ``c_0 < ... < c_{w-1}`` give the
+variables ``v_k = 16 c_k + ((i + s_k) mod 16)``. The check state of the lane
+holds ``min1``, ``min2`` (normalized magnitudes), ``idx`` and the sign bits
+``sgn[k]``. For a burst whose check state is empty every old message is zero.
+Otherwise
+
+.. code-block:: text
+
+   par      = xor of sgn[0..w-1]
+   r_old_k  = (par ^ sgn[k] ? -1 : 1) * (k == idx ? min2 : min1)
+   q_k      = P[v_k] - r_old_k
+   s_k      = q_k < 0
+   idx'     = the smallest k with the smallest |q_k|
+   m1       = N(|q_idx'|),   m2 = N(min over k != idx' of |q_k|)
+   N(x)     = min(31, F(x)),   F(x) = x, 7x >> 3, 3x >> 2 or x >> 1 for MS_SCALE 0 to 3
+   r_new_k  = (xor of s ^ s_k ? -1 : 1) * (k == idx' ? m2 : m1)
+   P[v_k]   = q_k + r_new_k
+
+and the state becomes ``(m1, m2, idx', s)``. Because demodulator LLRs are limited to 34, check messages to 31 and no
+column has more than three circulants, every posterior lies within
+34 + 3 x 31 = 127 and every ``q_k`` within 96, so the 8-bit words never
+saturate. The check state takes 24 bits a lane: min1 6, min2 6, idx 3, sgn 8,
+and one unused bit.
+
+Burst processing
+----------------
+
+.. code-block:: text
+
+   pass 1:  L1 = demod(obs, La = 0);   P = L1;   check state empty
+   chunk 1: 4 iterations
+   pass 2:  La = P - L1;   L2 = demod(obs, La);   P = La + L2
+   chunk 2: 3 iterations
+   pass 3:  La = P - L2;   L3 = demod(obs, La);   P = La + L3
+   chunk 3: 3 iterations
+   u[i] = (P[i] < 0) for i = 0 to 255
+
+``La`` is the sum of the current check messages of each bit, at most 93 in
+magnitude, so it needs no limit. There is no early stop, so every burst takes
+the same schedule and its result does not depend on other traffic.
+
+CRC
+---
+
+The last 16 information bits are a CRC of the first 240:
+polynomial ``x^16 + x^12 + x^5 + 1`` (16'h1021), preset CRC_INIT, no reflection
+and no final inversion. Bit ``u[0]`` enters first. For each bit b:
+``f = crc[15] ^ b; crc = crc << 1; if f: crc ^= 16'h1021``. The CRC fills
+``u[240]`` (crc[15]) to ``u[255]`` (crc[0]). A record's ``crc_ok`` is set
+when running the same register over all 256 decoded bits ends at zero.
+
+Output record
+-------------
+
+Every accepted burst that is decoded gives one record of 36 bytes, sent in the
+order in which the bursts arrived. A record is sent whether or not its CRC
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - contents
+   * - 0
+     - bit 7 crc_ok, bits 6:4 drop count, bits 3:2 zero, bits 1:0 channel[9:8]
+   * - 1
+     - channel[7:0]
+   * - 2
+     - sequence number
+   * - 3
+     - record number: records written into the output FIFO since the core reset, modulo 256
+   * - 4 + j
+     - payload byte j = 0 to 31, bit i = u[8j + i]
+
+A gap in the record numbers at the port shows records that were lost in an
+output-side reset.
