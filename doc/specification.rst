@@ -278,7 +278,7 @@ passes.
    * - byte
      - contents
    * - 0
-     - bit 7 crc_ok, bits 6:4 drop count, bits 3:2 zero, bits 1:0 channel[9:8]
+     - bit 7 crc_ok, bits 6:4 drop count, bit 3 state machine error, bit 2 zero, bits 1:0 channel[9:8]
    * - 1
      - channel[7:0]
    * - 2
@@ -289,4 +289,63 @@ passes.
      - payload byte j = 0 to 31, bit i = u[8j + i]
 
 A gap in the record numbers at the port shows records that were lost in an
-output-side reset.
+output-side reset. The error bit is set when any core state machine has met an
+illegal state code since the previous record was written. Every such machine
+returns to its idle state in the next cycle.
+
+Output port
+-----------
+
+A byte moves on a rising edge of ``clk_out`` at which ``out_valid`` and
+``out_ready`` are both high. ``out_sop`` is high with byte 0 of a record.
+Once ``out_valid`` is high it stays high, with the same byte, until the byte
+moves, except when the output side is reset. The bytes of a record follow each
+other in order, but ``out_valid`` may drop between them.
+
+Resets
+------
+
+Each reset pin is active low, asserted asynchronously and released inside the
+chip through a synchronizer of each clock it clears. A reset must be held low
+for at least four periods of the slowest clock that it clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - rst_smp_n
+     - sample capture and the sample FIFO
+     - 40 ns
+   * - rst_core_n
+     - every core unit, both FIFOs and the serializer
+     - 80 ns
+   * - rst_out_n
+     - the output FIFO and the serializer
+     - 80 ns
+
+A reset of the sample domain alone empties the sample FIFO. The packet in
+progress is truncated, so a burst in progress is dropped and counted, and the
+parser discards words until the next header. Bursts already accepted are
+decoded and sent as usual.
+
+A reset of the output domain alone empties the output FIFO and ends the record
+being sent. ``out_valid`` is low while the output side is in reset, and
+``out_ready`` is ignored. The framer stalls as it does under ``out_ready`` low.
+After the release the serializer discards bytes until the start of a record,
+so the port sends only whole records, and the record numbers show a gap for
+every record that was lost.
+
+A reset of the core clears every unit and both FIFOs, so every burst inside the
+chip is lost without a record. Registers return to their reset values, and the
+drop count and the record number restart at zero.
+
+A sample word is taken when it is sampled at the fourth rising edge of
+``clk_smp`` after ``rst_smp_n`` and ``rst_core_n`` are both high, or later.
+Words sampled at the first three edges may be lost. A record that stops before
+its 36th byte, because ``out_sop`` starts the next record or the output side is
+reset, is incomplete and is discarded by the receiver.
+
+In test mode the reset pins reach the flip-flops directly, without
+synchronizers.

@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading only, before any
+design work. Each row gives the case that broke the plan as first written, its
+severity, the change made or the reason for none, and the run or check that
+covers it. Rows R1 to R10 come from the first review of the plan. Rows C1 to C4
+come from a second reading of the plan and the requirements, which worked the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A clean full-scale burst gains about 50 per symbol in the true trellis
+       half, so after 256 symbols the halves differ by over 12,900, three times
+       the 4,096 modulus of the 12-bit metrics. A modulo compare across halves
+       then picks the wrong half.
+     - serious
+     - Modulo arithmetic stays inside each half. The offset between the halves
+       is tracked exactly in a wider register and added before the LLR step
+       compares across them.
+     - bench run ``phases`` (clean full-scale bursts at the four start phases,
+       against the model)
+   * - R2
+     - With the output domain held in reset during traffic, the core saw free
+       space in a FIFO held empty and wrote about seven records that were lost
+       without a count.
+     - serious
+     - While either side of a dual-clock FIFO is in reset the reader sees it
+       empty and the writer full. The framer stalls as under ``out_ready`` low,
+       and lost records show as gaps in the record numbers.
+     - bench run ``reset_out``
+   * - R3
+     - A 2.5 mm die holds 23 pads a side, but the south side needed at least
+       28 (test, reset and clock pads with supplies).
+     - serious
+     - ``clk_core`` moved to the north. The south holds 21 test and reset pads,
+       four core and two IO supply pads (27). The die is 2,800 um, sized from
+       that side.
+     - floorplan check in CI (pad sides and counts)
+   * - R4
+     - A new burst's pass 1 wrote into the posterior region of a finished burst
+       while the framer was still reading it, so a good burst failed its CRC.
+     - moderate
+     - Four posterior regions. A region is freed only after the framer has read
+       it, and pass 1 does not touch the posteriors in its forward pass.
+     - bench run ``workload`` (the framer and pass 1 overlap)
+   * - R5
+     - Two or three layers are in flight, so a layer's check-state write meets a
+       later layer's read on the single port at every layer boundary; stalling
+       costs 16 cycles an iteration.
+     - moderate
+     - A one-word check-state write buffer that gives way to reads.
+     - bench run ``workload`` (``FIGURE cycles_per_burst`` against 1,600 and the
+       record comparison)
+   * - R6
+     - With groups fixed before the lane count, a change from 16 to 8 lanes
+       would leave chains differing by a factor of two against the 5% balance.
+     - moderate
+     - Groups are assigned from the synthesis at the final lane count, and the
+       decoder has a clock a lane so that lanes can move between groups. The
+       balance is rechecked after every synthesis.
+     - floorplan and scan check in CI (chain lengths and groups)
+   * - R7
+     - The sample port has no ready. After a core reset the first words are
+       lost while the release crosses into the sample domain, and a lost header
+       made the parser take the next samples as the tail of an older burst.
+     - moderate
+     - The specification states the first sample edge that is taken after each
+       reset, and the parser discards words until a header, counting a
+       truncated burst as dropped.
+     - bench runs ``reset_smp`` and ``reset_core`` (a header at the first taken
+       edge)
+   * - R8
+     - The two demodulator macros along the south edge blocked Metal1 to Metal4
+       over eleven pad slots, so test and reset nets detoured up to 900 um.
+     - moderate
+     - Both macros sit beside the demodulator in the centre. No macro stands
+       along the south edge.
+     - floorplan check in CI and the global-route congestion map
+   * - R9
+     - Metal5 straps and Metal1 rails both run horizontally, so nine rails in
+       ten would float.
+     - moderate
+     - TopMetal1 straps reach the rails through via stacks at every crossing.
+       Metal5 straps serve only the SRAMs' Metal4 supply pins.
+     - sign-off grid and IR checks in both workloads
+   * - R10
+     - Opening one group gate a pad clock edge makes each chain shift at
+       12.5 MHz, four times the scan load time.
+     - moderate
+     - None. A delay stagger inside one cycle cannot keep 2.5 ns between groups
+       at the fast corner without passing the next cycle at the slow corner.
+       The test document states the chain rate, load time and tester protocol.
+     - shift simulation through all chains on the final netlist, stagger
+       measurement at both corners, IR on the shift workload
+   * - C1
+     - With 8-bit posteriors and 7-bit messages, a bit with LLR -90 corrected
+       by three messages of +63 had an extrinsic of 189 that did not fit, so
+       the next pass sent wrong-signed messages.
+     - serious
+     - Demodulator LLRs are limited to 34 and check messages to 31, so every
+       posterior lies within 34 + 3 x 31 = 127 and no sum saturates. Memory
+       widths are unchanged.
+     - model self-test (posterior and ``q`` ranges on noisy bursts) and bench run
+       ``workload``
+   * - C2
+     - Nothing corrects the carrier phase. A burst at 45 degrees keeps a margin
+       of 0.5 between the right and a wrong tone pair where an aligned burst
+       has 2.0, so noisy bursts fail depending on their phase.
+     - serious
+     - Open. The interface document states that the sender must align the
+       carrier phase to a multiple of 90 degrees. A phase estimator ahead of
+       the trellis is not built.
+     - model error-rate figure at 0 and 45 degrees; listed as open
+   * - C3
+     - An output reset in the middle of a record emptied the FIFO, and the
+       framer then continued with byte 20, so the board got payload bytes with
+       no header.
+     - moderate
+     - Each output FIFO word carries a record start mark. After its reset the
+       serializer discards words until a start mark, and the record numbers
+       show the loss.
+     - bench runs ``reset_out`` and ``reset_core``
+   * - C4
+     - "Sampled by each burst at its start" had two readings, the header at
+       the parser or pass 1 in the scheduler, so a queued burst could be
+       correlated with old settings and decoded with new ones.
+     - moderate
+     - A burst takes every setting when its header reaches the parser and
+       carries them to the framer.
+     - bench run ``config``
