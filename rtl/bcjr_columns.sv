@@ -1,0 +1,171 @@
+module bcjr_columns (
+  input  logic          clk,
+  input  logic          clk_data,
+  input  logic          rst_n,
+
+  input  logic          active,
+  input  logic          start,
+  input  logic          start_first,
+  input  logic [1:0]    start_region,
+
+  input  logic          lane_valid,
+  input  logic          lane_backward,
+  input  logic [7:0]    lane_symbol,
+  input  logic [15:0]   lane_old_llr,
+  output logic [15:0]   lane_apriori,
+
+  input  logic          result_valid,
+  input  logic [7:0]    result_symbol,
+  input  logic [15:0]   result_posterior,
+
+  output logic [5:0]    filled_jobs,
+  output logic          all_written,
+
+  output logic          post_request,
+  output logic          post_write,
+  output logic [1:0]    post_region,
+  output logic [4:0]    post_column,
+  output logic [127:0]  post_write_data,
+  input  logic          post_grant,
+  input  logic [127:0]  post_read_data
+);
+
+  // column jobs run in one order, forward columns 0 to 31 and then backward
+  // columns 30 to 0; column 31 keeps its register across the turn and is
+  // neither written after the forward pass nor read back
+  localparam logic [5:0] LastJob = 6'd62;
+  localparam logic [5:0] TurnJob = 6'd31;
+
+  logic         first_pass;
+  logic [5:0]   fill_job;
+  logic [5:0]   write_job;
+  logic [5:0]   complete_job;
+  logic         capture;
+  logic [1:0]   capture_slot;
+
+  logic [127:0] column [4];
+
+  logic         fill_open;
+  logic         fill_ready;
+  logic         write_wanted;
+  logic         read_wanted;
+  logic         lane_update;
+  logic         lane_complete;
+  logic         result_complete;
+  logic [1:0]   lane_slot;
+  logic [1:0]   result_slot;
+  logic [5:0]   lane_job;
+  logic [5:0]   result_job;
+  logic [15:0]  lane_stored;
+  logic [15:0]  lane_value;
+  logic         update;
+  logic [1:0]   update_slot;
+  logic [2:0]   update_lane;
+  logic [15:0]  update_value;
+
+  function automatic logic [4:0] job_column(input logic [5:0] job);
+    if (job <= TurnJob) begin
+      return job[4:0];
+    end
+    return 5'(LastJob - job);
+  endfunction
+
+  function automatic logic [5:0] backward_job(input logic [7:0] symbol);
+    return LastJob - {1'b0, symbol[7:3]};
+  endfunction
+
+  // job bookkeeping
+  // the backward read of column 30 must wait for its forward La write
+  assign fill_open = active
+                   & (fill_job <= LastJob)
+                   & ((fill_job - write_job) < 6'd4)
+                   & ((fill_job <= TurnJob) | (write_job >= 6'd63 - fill_job));
+  assign write_wanted = active & (write_job != complete_job);
+  assign read_wanted = fill_open & ~first_pass & ~write_wanted;
+  assign fill_ready = (fill_open & first_pass) | (read_wanted & post_grant);
+
+  assign lane_job = lane_backward ? backward_job(lane_symbol) : {1'b0, lane_symbol[7:3]};
+  assign lane_slot = lane_job[1:0];
+  assign lane_update = lane_valid & ~lane_backward & ~first_pass;
+  assign lane_complete = lane_update & (lane_symbol[2:0] == 3'd7) & (lane_symbol[7:3] != 5'd31);
+
+  assign result_job = backward_job(result_symbol);
+  assign result_slot = result_job[1:0];
+  assign result_complete = result_valid & (result_symbol[2:0] == 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pass <= 1'b0;
+      fill_job <= 6'd63;
+      write_job <= 6'd63;
+      complete_job <= 6'd63;
+      capture <= 1'b0;
+      capture_slot <= 2'd0;
+      post_region <= 2'd0;
+    end else if (start) begin
+      first_pass <= start_first;
+      fill_job <= start_first ? TurnJob : 6'd0;
+      write_job <= start_first ? TurnJob : 6'd0;
+      complete_job <= start_first ? TurnJob : 6'd0;
+      capture <= 1'b0;
+      post_region <= start_region;
+    end else begin
+      capture <= read_wanted & post_grant;
+      capture_slot <= fill_job[1:0];
+      if (fill_ready) begin
+        fill_job <= fill_job + 6'd1;
+      end
+      if (write_wanted & post_grant) begin
+        write_job <= write_job + 6'd1;
+      end
+      if (lane_complete | result_complete) begin
+        complete_job <= complete_job + 6'd1;
+      end
+    end
+  end
+
+  assign filled_jobs = fill_job;
+  assign all_written = (write_job == 6'd63);
+
+  // posterior port
+  assign post_request = write_wanted | read_wanted;
+  assign post_write = write_wanted;
+  assign post_column = write_wanted ? job_column(write_job) : job_column(fill_job);
+  assign post_write_data = column[write_job[1:0]];
+
+  // a priori lanes of the symbol, forward La = P - L_old
+  // pass 1 reads zero, so its columns need no clearing before the results
+  // overwrite every lane
+  always_comb begin
+    lane_stored = column[lane_slot][16*lane_symbol[2:0] +: 16];
+    if (first_pass) begin
+      lane_value = '0;
+    end else if (lane_backward) begin
+      lane_value = lane_stored;
+    end else begin
+      lane_value[7:0] = lane_stored[7:0] - lane_old_llr[7:0];
+      lane_value[15:8] = lane_stored[15:8] - lane_old_llr[15:8];
+    end
+  end
+
+  always_ff @(posedge clk_data) begin
+    lane_apriori <= lane_value;
+  end
+
+  // forward La and backward results never meet, so they share one port
+  assign update = lane_update | result_valid;
+  assign update_slot = result_valid ? result_slot : lane_slot;
+  assign update_lane = result_valid ? result_symbol[2:0] : lane_symbol[2:0];
+  assign update_value = result_valid ? result_posterior : lane_value;
+
+  // column registers, read data is loaded last so it sees a single mux
+  always_ff @(posedge clk_data) begin
+    if (update) begin
+      column[update_slot][16*update_lane +: 16] <= update_value;
+    end
+    if (capture) begin
+      column[capture_slot] <= post_read_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,340 @@
+module bcjr_demod (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic          obs_write_valid,
+  output logic          obs_write_ready,
+  input  logic [1:0]    obs_write_slot,
+  input  logic [7:0]    obs_write_symbol,
+  input  logic [63:0]   obs_write_data,
+
+  input  logic          demod_start,
+  input  logic [1:0]    demod_pass,
+  input  logic [1:0]    demod_slot,
+  input  logic [1:0]    demod_region,
+  input  logic          demod_buffer,
+  output logic          demod_busy,
+  output logic          demod_done,
+
+  output logic          demod_post_request,
+  output logic          demod_post_write,
+  output logic [1:0]    demod_post_region,
+  output logic [4:0]    demod_post_column,
+  output logic [127:0]  demod_post_write_data,
+  input  logic          demod_post_grant,
+  input  logic [127:0]  demod_post_read_data,
+
+  output logic          fsm_error
+);
+
+  localparam logic [2:0] Idle = 3'b000;
+  localparam logic [2:0] Forward = 3'b001;
+  localparam logic [2:0] Backward = 3'b011;
+  localparam logic [2:0] Flush = 3'b010;
+  localparam int Stages = 8;
+
+  logic [2:0]   state;
+  logic [2:0]   state_next;
+  logic         fresh;
+  logic         first_pass;
+  logic [1:0]   slot;
+  logic         buffer;
+  logic [7:0]   symbol;
+  logic         busy;
+  logic         start;
+  logic         illegal;
+  logic         finish;
+
+  logic         clk_data;
+
+  logic         obs_pending;
+  logic [63:0]  obs_word;
+  logic [5:0]   filled_jobs;
+  logic         all_written;
+  logic         issue_forward;
+  logic         issue_backward;
+  logic         issue;
+
+  logic         stage_valid [1:Stages];
+  logic         stage_backward [1:Stages];
+  logic [7:0]   stage_symbol [1:Stages];
+
+  logic [15:0]  old_llr;
+  logic [15:0]  apriori [2:7];
+  logic [159:0] gain;
+  logic [39:0]  gain_minus;
+  logic [39:0]  gain_plus;
+  logic [43:0]  gain_delta;
+  logic [47:0]  metric;
+  logic [47:0]  metric_prev;
+  logic [47:0]  alpha_read;
+  logic [47:0]  alpha_stored;
+  logic [47:0]  alpha;
+  logic [12:0]  offset;
+  logic [15:0]  llr;
+  logic [15:0]  posterior;
+
+  logic         llr_enable;
+  logic         llr_write;
+  logic [8:0]   llr_address;
+  logic [15:0]  llr_read;
+  logic         alpha_enable;
+  logic         alpha_write;
+  logic [7:0]   alpha_address;
+
+  // control
+  assign busy = (state != Idle);
+  assign start = (state == Idle) & demod_start;
+  assign illegal = (state != Idle) & (state != Forward) & (state != Backward) & (state != Flush);
+  assign finish = (state == Flush) & all_written;
+
+  assign issue_forward = (state == Forward) & ~obs_pending
+                       & (first_pass | (filled_jobs > {1'b0, symbol[7:3]}));
+  assign issue_backward = (state == Backward) & (filled_jobs > (6'd62 - {1'b0, symbol[7:3]}));
+  assign issue = issue_forward | issue_backward;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      Idle: begin
+        if (demod_start) begin
+          state_next = Forward;
+        end
+      end
+      Forward: begin
+        if (issue & (symbol == 8'd255)) begin
+          state_next = Backward;
+        end
+      end
+      Backward: begin
+        if (issue & (symbol == 8'd0)) begin
+          state_next = Flush;
+        end
+      end
+      Flush: begin
+        if (all_written) begin
+          state_next = Idle;
+        end
+      end
+      default: begin
+        state_next = Idle;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= Idle;
+      fresh <= 1'b0;
+      symbol <= 8'd0;
+      first_pass <= 1'b0;
+      slot <= 2'd0;
+      buffer <= 1'b0;
+      demod_done <= 1'b0;
+    end else begin
+      state <= state_next;
+      fresh <= start;
+      // an illegal state ends the pass with done as well, so the scheduler
+      // moves on and the record carries the error bit
+      demod_done <= finish | illegal;
+      if (start) begin
+        symbol <= 8'd0;
+        first_pass <= (demod_pass == 2'd1);
+        slot <= demod_slot;
+        buffer <= demod_buffer;
+      end else if (issue_forward & (symbol != 8'd255)) begin
+        symbol <= symbol + 8'd1;
+      end else if (issue_backward) begin
+        symbol <= symbol - 8'd1;
+      end
+    end
+  end
+
+  assign demod_busy = busy;
+  assign fsm_error = illegal;
+
+  // symbol tags along the pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 1; i <= Stages; i++) begin
+        stage_valid[i] <= 1'b0;
+        stage_backward[i] <= 1'b0;
+        stage_symbol[i] <= 8'd0;
+      end
+    end else begin
+      stage_valid[1] <= issue;
+      stage_backward[1] <= (state == Backward);
+      stage_symbol[1] <= symbol;
+      for (int i = 2; i <= Stages; i++) begin
+        stage_valid[i] <= stage_valid[i-1] & busy;
+        stage_backward[i] <= stage_backward[i-1];
+        stage_symbol[i] <= stage_symbol[i-1];
+      end
+    end
+  end
+
+  // datapath clock, stopped between passes
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (clk_data)
+  );
+
+  // observations
+  bcjr_obs_store u_obs (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .write_valid   (obs_write_valid),
+    .write_ready   (obs_write_ready),
+    .write_slot    (obs_write_slot),
+    .write_symbol  (obs_write_symbol),
+    .write_data    (obs_write_data),
+    .read_enable   (issue),
+    .read_slot     (slot),
+    .read_symbol   (symbol),
+    .read_word     (obs_word),
+    .query_slot    (slot),
+    .query_pending (obs_pending)
+  );
+
+  // LLR memory, old values are read one symbol ahead so that La is ready
+  // in stage 1
+  always_comb begin
+    llr_enable = 1'b0;
+    llr_write = 1'b0;
+    llr_address = {buffer, 8'd0};
+    if (stage_valid[Stages] & stage_backward[Stages]) begin
+      llr_enable = 1'b1;
+      llr_write = 1'b1;
+      llr_address = {buffer, stage_symbol[Stages]};
+    end else if ((state == Forward) & ~first_pass & fresh) begin
+      llr_enable = 1'b1;
+    end else if (issue_forward & ~first_pass & (symbol != 8'd255)) begin
+      llr_enable = 1'b1;
+      llr_address = {buffer, symbol + 8'd1};
+    end
+  end
+
+  sram_512x16 u_llr_memory (
+    .clk        (clk),
+    .enable     (llr_enable),
+    .write      (llr_write),
+    .address    (llr_address),
+    .write_data (llr),
+    .read_data  (llr_read)
+  );
+
+  always_ff @(posedge clk_data) begin
+    old_llr <= llr_read;
+  end
+
+  // column registers and posterior port
+  bcjr_columns u_columns (
+    .clk              (clk),
+    .clk_data         (clk_data),
+    .rst_n            (rst_n),
+    .active           (busy),
+    .start            (start),
+    .start_first      (demod_pass == 2'd1),
+    .start_region     (demod_region),
+    .lane_valid       (stage_valid[1]),
+    .lane_backward    (stage_backward[1]),
+    .lane_symbol      (stage_symbol[1]),
+    .lane_old_llr     (old_llr),
+    .lane_apriori     (apriori[2]),
+    .result_valid     (stage_valid[Stages] & stage_backward[Stages]),
+    .result_symbol    (stage_symbol[Stages]),
+    .result_posterior (posterior),
+    .filled_jobs      (filled_jobs),
+    .all_written      (all_written),
+    .post_request     (demod_post_request),
+    .post_write       (demod_post_write),
+    .post_region      (demod_post_region),
+    .post_column      (demod_post_column),
+    .post_write_data  (demod_post_write_data),
+    .post_grant       (demod_post_grant),
+    .post_read_data   (demod_post_read_data)
+  );
+
+  always_ff @(posedge clk_data) begin
+    for (int i = 3; i <= 7; i++) begin
+      apriori[i] <= apriori[i-1];
+    end
+  end
+
+  // branch gains
+  bcjr_gain u_gain (
+    .clk        (clk_data),
+    .word       (obs_word),
+    .apriori    (apriori[2]),
+    .backward   (stage_backward[3]),
+    .gain       (gain),
+    .gain_minus (gain_minus),
+    .gain_plus  (gain_plus),
+    .gain_delta (gain_delta)
+  );
+
+  // recursion, the last forward step loads beta(256) = 0 instead of alpha(256)
+  bcjr_acs u_acs (
+    .clk         (clk_data),
+    .rst_n       (rst_n),
+    .clear       (fresh),
+    .step        (stage_valid[4]),
+    .restart     (~stage_backward[4] & (stage_symbol[4] == 8'd255)),
+    .gain_minus  (gain_minus),
+    .gain_plus   (gain_plus),
+    .gain_delta  (gain_delta),
+    .metric      (metric),
+    .metric_prev (metric_prev)
+  );
+
+  // forward metrics, alpha(255) is not stored because metric_prev still
+  // holds it for the first backward symbol
+  assign alpha_write = stage_valid[4] & ~stage_backward[4] & (stage_symbol[4] != 8'd255);
+  assign alpha_enable = alpha_write | (stage_valid[2] & stage_backward[2] & (stage_symbol[2] != 8'd255));
+  assign alpha_address = alpha_write ? stage_symbol[4] : stage_symbol[2];
+
+  sram_256x48 u_alpha_memory (
+    .clk        (clk),
+    .enable     (alpha_enable),
+    .write      (alpha_write),
+    .address    (alpha_address),
+    .write_data (metric),
+    .read_data  (alpha_read)
+  );
+
+  always_ff @(posedge clk_data) begin
+    alpha_stored <= alpha_read;
+  end
+
+  assign alpha = (stage_symbol[4] == 8'd255) ? metric_prev : alpha_stored;
+
+  // offset between the trellis halves
+  bcjr_offset u_offset (
+    .clk         (clk_data),
+    .rst_n       (rst_n),
+    .clear       (fresh),
+    .metric      (metric),
+    .metric_prev (metric_prev),
+    .alpha       (alpha),
+    .alpha_step  (stage_valid[4] & stage_backward[4]),
+    .backward    (stage_backward[5]),
+    .update      (stage_valid[5] & (stage_backward[5] ? (stage_symbol[5] != 8'd255) : (stage_symbol[5] != 8'd0))),
+    .offset      (offset)
+  );
+
+  // bit LLRs
+  bcjr_llr u_llr (
+    .clk       (clk_data),
+    .gain      (gain),
+    .alpha     (alpha),
+    .beta      (metric),
+    .offset    (offset),
+    .apriori   (apriori[7]),
+    .llr       (llr),
+    .posterior (posterior)
+  );
+
+endmodule
