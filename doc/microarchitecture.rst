@@ -154,8 +154,8 @@ framer:
      - valid in the cycle after a granted read
 
 In each bank the demodulator goes first, the decoder's own traffic second and
-the framer last. The decoder stalls its pipeline in a cycle that the
-demodulator takes.
+the framer last. In a cycle that the demodulator takes, the decoder keeps
+using the other bank.
 
 Scheduling
 ----------
@@ -174,12 +174,45 @@ Each pass reads the observation slot forward and backward once. The forward
 pass of passes 2 and 3 reads each block column of the posterior region, writes
 ``La = P - L_old`` back in its place, and feeds ``La`` to the recursion; the
 backward pass reads ``La`` again, writes the new LLRs to its LLR buffer and
-writes ``La + L_new`` to the region. Pass 1 writes only ``L1`` to both.
+writes ``La + L_new`` to the region. Column 31 is the exception: the backward
+pass starts with it, so its ``La`` stays in a column register and is neither
+written nor read again, which saves two port accesses a pass. Pass 1 writes
+only ``L1`` to both.
+
+Demodulator
+-----------
+
+A symbol goes through eight pipeline stages from its issue to its LLR write,
+and the backward recursion issues symbol 255 in the cycle after the forward
+recursion issued it, so a pass takes 523 cycles (pass 1) or 524 (passes 2 and
+3) when every posterior request is granted at once. A late grant only delays
+the issue of symbols. The add-compare-select keeps four 12-bit metrics modulo
+4,096. The offset between the two halves is tracked in a 20-bit register,
+walked forward from the live metrics and backward from the stored metrics of
+consecutive symbols, and limited to 4,095 before the LLR step. The limit is
+exact, because the relative branch values of one symbol stay within 1,011, so
+an offset of 4,095 or more selects the same half in both maxima.
+
+Decoder
+-------
+
+A posterior read passes four stages: the memory access, a register right
+behind the macro, rotation with the subtraction of the old message, and the
+compare-select that tracks min1 and min2. The first write-back of a layer can
+issue five cycles after its last read. Each lane stores the ``q`` values of two
+layers. Every cycle the decoder issues at most one read and one write, to
+different banks and never to the bank that the demodulator has taken, and a
+layer's reads and write-backs may go in any order because the minimum's tie
+is broken by position, not by arrival. A 32-bit mask marks the columns read by
+a finished layer and not yet written back, and a read of a marked column
+waits. In this matrix only column 16 is shared by layers that can be in flight
+together (rows 15 and 0 at each iteration boundary, and rows 7 and 15).
 
 The decoder's layer pipeline reads a layer's check-state word once at its start
 and writes it once at its end, through a one-word write buffer that gives way
 to check-state reads. A layer's first posterior read to its last write-back
-takes at most 20 cycles. A column read that finds the same column still waiting
+takes at most 20 cycles when the demodulator leaves the ports free. Each cycle
+that the demodulator takes a bank that a write-back waits for adds one. A column read that finds the same column still waiting
 to be written by an earlier layer stalls until that write is made.
 
 Clocks and resets

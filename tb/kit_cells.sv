@@ -1,5 +1,4 @@
-// behavioural stand-ins for the two kit cells that the rtl instantiates, for local simulation only
-
+// clock gate
 module sg13g2_slgcp_1 (
   output logic GCLK,
   input  logic GATE,
@@ -17,6 +16,7 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
+// clock mux
 module sg13g2_mux2_2 (
   output logic X,
   input  logic A0,
@@ -26,4 +26,36 @@ module sg13g2_mux2_2 (
 
   assign X = S ? A1 : A0;
 
+endmodule
+
+// signal pads, supply pins left out because the rtl leaves them open
+module sg13g2_IOPadIn (
+  input  logic pad,
+  output logic p2c
+);
+
+  assign p2c = pad;
+
+endmodule
+
+module sg13g2_IOPadOut16mA (
+  input  logic c2p,
+  output logic pad
+);
+
+  assign pad = c2p;
+
+endmodule
+
+// supply pads
+module sg13g2_IOPadVdd;
+endmodule
+
+module sg13g2_IOPadVss;
+endmodule
+
+module sg13g2_IOPadIOVdd;
+endmodule
+
+module sg13g2_IOPadIOVss;
 endmodule
