@@ -1,0 +1,548 @@
+Physical design
+===============
+
+TOFINO-CPD is laid out flat on a die of 2,800 um square in IHP SG13G2. A ring
+of 79 pads surrounds a square core, which holds the standard cells, the 14
+single-port SRAM macros and a keep-out for the process monitor. Signals route
+on Metal1 to Metal5. The supply grid uses TopMetal1 and TopMetal2 across the
+whole core and Metal5 over the SRAMs. The layout scripts in ``flow/`` build
+the floorplan from the netlist and the settings in ``flow/settings.tcl``, and
+the floorplan log prints the derivation of the core.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+   * - Metal1
+     - horizontal
+     - cell wiring, supply rails (0.44 um)
+   * - Metal2, Metal4
+     - vertical
+     - signals
+   * - Metal3, Metal5
+     - horizontal
+     - signals, and Metal5 supply straps over the SRAMs
+   * - TopMetal1
+     - vertical
+     - supply ring (east and west sides) and straps
+   * - TopMetal2
+     - horizontal
+     - supply ring (north and south sides) and straps
+
+Die
+---
+
+The die is pad limited by its south side, which holds 27 pads: the 21 test and
+reset pads, four core supply pads and two IO supply pads. A pad is 80 um wide
+and 180 um deep, and a corner cell is 180 um square. Each pad row starts
+140 um inside the die edge, which leaves 70 um for the bond pads (70 um square,
+outside the pads) and 70 um for the seal ring and its clearance.
+
+.. code-block:: text
+
+   die side = 27 x 80 + 2 x 180 + 2 x 140 = 2,160 + 360 + 280 = 2,800 um
+
+The inner edge of the pad ring lies 140 + 180 = 320 um inside the die edge, so
+the core, its supply ring and the pad connections share a square of
+2,800 - 2 x 320 = 2,160 um.
+
+Core
+----
+
+The core is square and sized for 53% utilization. Utilization is the area of
+the standard cells (fill, decap and tap cells aside) and the macros over the
+core area less the keep-out. The keep-out is a square of one fifth of the core
+side at the south-west corner of the core, so it takes 1/25 of the core. The
+placement adds buffers, and the floorplan therefore sizes the core with 6% more
+cell area than the netlist has, so that the placed design sits at 53%:
+
+.. code-block:: text
+
+   S = sqrt( (1.06 A_cells + A_macros) / (0.53 x (1 - 0.2^2)) )
+
+``A_cells`` is the area of the synthesized netlist after the scan flop swap,
+because a scan flop is larger than the flop that it replaces. The plan's figure
+is 0.70 mm2. The floorplan log gives the figure of each netlist, and the
+table of runs in ``runs/`` records it. The macro area comes from the kit's LEF
+views:
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 2
+     - 300,205
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 1
+     - 70,850
+   * - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.80 x 191.34
+     - 1
+     - 45,309
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 10
+     - 504,891
+   * - total
+     -
+     - 14
+     - 921,255
+
+With the planned cell area:
+
+.. code-block:: text
+
+   S        = sqrt( (742,000 + 921,255) / 0.5088 ) = 1,808 um
+   keep-out = 1,808 / 5 = 361.6 um, rounded up to 96 rows of 3.78 um = 362.9 um
+   area     = 3.269 mm2, of which 3.138 mm2 lies outside the keep-out
+
+Between the core and the pad ring there are (2,160 - 1,808) / 2 = 176 um on
+each side. The supply ring takes 65 um of this (20 um from the core edge, then
+two rings of 20 um, 5 um apart), which leaves 111 um for the connections from
+the pads. Every 10 um added to the core side takes 5 um from that margin.
+
+The keep-out holds the process monitor and its clamps. It has a placement
+blockage and routing obstructions on Metal1 to Metal5, and the rows beside it
+start at its east edge, so it holds no cell and no wire below TopMetal1. Only
+the TopMetal1 and TopMetal2 straps cross it.
+
+Pads
+----
+
+Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, and supplies
+the kit's ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and
+``sg13g2_IOPadIOVss``. A pad instance is named ``u_pad_<port>`` or
+``u_pad_<port>_<bit>``, and a supply pad ``u_pad_<net>_<side>_<n>``. Slots are
+80 um wide and are counted from the west end of the north and south rows and
+from the south end of the east and west rows. A slot without a pad is filled
+with the kit's IO fillers. The list below is the one in ``flow/pads.tcl``.
+
+.. list-table:: Pads by side
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - side
+     - pads
+     - slot and pad
+   * - north
+     - 10
+     - 0 ``smp_i[1]``, 1 ``smp_i[0]``, 2 ``smp_sop``, 4 IOVSS, 5 IOVDD, 8 VSS,
+       9 VDD, 13 ``clk_core``, 18 VSS, 19 VDD
+   * - east
+     - 18
+     - 1 IOVSS, 2 IOVDD, 3 to 10 ``out_data[0]`` to ``out_data[7]``,
+       11 ``out_valid``, 12 ``out_sop``, 13 IOVSS, 14 IOVDD, 16 ``out_ready``,
+       17 ``clk_out``, 19 VSS, 20 VDD
+   * - south
+     - 27
+     - 0 ``test_mode``, 1 IOVSS, 2 VDD, 3 VSS, 4 VDD, 5 VSS, 6 IOVDD,
+       7 ``scan_out[0]``, 8 ``scan_in[0]``, 9 ``scan_out[1]``, 10 ``scan_in[1]``,
+       11 ``rst_smp_n``, 12 ``rst_core_n``, 13 ``scan_en``, 14 to 25
+       ``scan_out[k]`` and ``scan_in[k]`` in turn for k = 2 to 7,
+       26 ``rst_out_n``
+   * - west
+     - 24
+     - 2 IOVDD, 4 IOVSS, 5 VSS, 6 VDD, 7 ``smp_valid``, 8 to 17 ``smp_q[9]`` to
+       ``smp_q[0]``, 18 ``clk_smp``, 19 to 26 ``smp_i[9]`` to ``smp_i[2]``
+
+The 57 signal pads are 23 on the sample port, 12 on the output port
+(``clk_out`` included), 21 for test and reset, and ``clk_core``. The six VDD
+and six VSS pads are two each on the north and south and one each on the east
+and west. Each side has one IO supply pair, and the east has a second pair so
+that the ten outputs have a pair at each end.
+
+The samples run up the west side from ``smp_valid`` and turn onto the north,
+and ``clk_smp`` is the twelfth of the 23 sample pads, in the middle of the
+group. ``clk_core`` sits in slot 13 of the north row, at the middle of the die.
+On the west and south, only supply pads face the keep-out.
+
+The kit's pads restrict their neighbours. An IOVDD pad breaks the contact rule
+Cnt.b against any following pad except an output, and a VDD pad breaks the via
+rule TV2.b against a following VDD or IOVDD pad. Such neighbours are therefore
+kept a slot apart, and on the full south row an output follows the IOVDD pad.
+
+Floorplan
+---------
+
+Data flows from west to east. The sample capture registers sit beside the
+``clk_smp`` pad, and the parser and correlators in the north-west. The
+demodulator is in the centre of the west half, the decoder's lanes and rotators
+in a band west of the decoder memories, and the framer in the south-east next
+to the output pads. The south edge of the core carries no macro, because the
+test, reset and scan nets enter there and a macro blocks Metal1 to Metal4.
+
+The kit's SRAMs have all their pins on one edge, at the bottom in orientation
+R0, so MX turns them to the top. Positions are given from the core's lower left
+corner for the planned 1,808 um core and are snapped to the routing grid by
+``flow/macros.tcl``, which finds the macros by master and instance name.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 30 12 12 20 26
+
+   * - memory (under ``u_core``)
+     - master
+     - orientation
+     - lower left (um)
+     - pins face
+   * - observation, ``u_bcjr_demod.u_obs.g_macro[0]``
+     - 512x64
+     - R0
+     - (20, 1616.7)
+     - south, into the 100 um channel
+   * - observation, ``u_bcjr_demod.u_obs.g_macro[1]``
+     - 512x64
+     - MX
+     - (20, 1325.4)
+     - north, into the same channel
+   * - forward metrics, ``u_bcjr_demod.u_alpha_memory``
+     - 256x48
+     - R0
+     - (43.5, 1166.6)
+     - south, toward the demodulator
+   * - LLRs, ``u_bcjr_demod.u_llr_memory``
+     - 512x16
+     - MX
+     - (223.4, 455.2)
+     - north, toward the demodulator
+   * - check state, ``u_ldpc_dec.u_check.g_macro[0]`` and ``[1]``
+     - 64x64
+     - R0, MX
+     - (1023.6, 1743.7), (1023.6, 1539.3)
+     - into their 140 um channel
+   * - check state, ``g_macro[2]`` and ``[3]``
+     - 64x64
+     - R0, MX
+     - (1023.6, 1465.0), (1023.6, 1260.6)
+     - into their channel
+   * - posteriors, ``u_ldpc_dec.u_post.g_bank[0].u_high`` and ``u_low``
+     - 64x64
+     - R0, MX
+     - (1023.6, 1186.2), (1023.6, 981.9)
+     - into their channel
+   * - posteriors, ``g_bank[1].u_high`` and ``u_low``
+     - 64x64
+     - R0, MX
+     - (1023.6, 907.5), (1023.6, 703.2)
+     - into their channel
+   * - check state, ``g_macro[4]`` and ``[5]``
+     - 64x64
+     - R0, MX
+     - (1023.6, 628.8), (1023.6, 424.4)
+     - into their channel
+
+The two observation macros form a facing pair along the north edge of the west
+half, 20 um from the west edge. The correlator writes them and the demodulator
+reads them, and both reach the pins from the channel between the macros, which
+opens east toward the demodulator. The forward-metric macro lies 40 um below
+the observation pair and the LLR macro 520 um below that, and the demodulator
+fills the space between them. Both are centred on the demodulator's column,
+halfway between the west edge of the core and the decoder band, and their pins
+face it. The LLR macro ends 455 um above the south edge.
+
+The ten decoder strips stand in one column against the east edge, in five
+facing pairs with the upper strip in R0 and the lower in MX, so that both pin
+edges face a shared 140 um channel. Pairs are 10 um apart back to back, so a
+pair takes 2 x 64.36 + 140 + 10 = 278.7 um and the column 1,383.6 um, and it
+ends 424.4 um above the south edge. The two posterior banks are the third and
+fourth pairs from the top, where the demodulator and the framer also reach
+them, and each bank's two macros (lanes 0 to 7 in ``u_low``, 8 to 15 in
+``u_high``) share a channel. Check-state pairs lie above and below them. The
+buses leave the channels westward on Metal3 and Metal5 into the 340 um band
+that holds the lanes and rotators, because the strips block Metal1 to Metal4
+and Metal5 runs horizontally. The framer sits below the column.
+
+A channel must carry the routed pins of both macros of its pair westward on
+the two horizontal signal layers. A 64x64 macro routes 138 signals (64 data
+in, 64 data out, 6 address, clock, enable, write and read enables), and the
+bit mask, delay and BIST inputs are tied by cells beside the pins. At a track
+pitch of 0.42 um, with the global router's capacity adjustments of 0.5 on
+Metal3 and 0.15 on Metal5, a micron of channel carries (0.5 + 0.85) / 0.42 =
+3.2 tracks:
+
+.. code-block:: text
+
+   decoder pair      2 x 138 / 3.2 = 86 um   against a 140 um channel
+   observation pair  2 x 141 / 3.2 = 88 um   against a 100 um channel
+
+The decoder channels carry a soft placement blockage, so global placement
+leaves them to the buses, and only the tie cells of the macro inputs and the
+buffers of later repair stand there. The observation macros reach 804 um from
+the west edge, which is 121 um into the decoder band at the top of the planned
+core. Halos, channel
+widths and the band are set from the global-route congestion map of each
+placement, and the arrangement is redrawn if a channel overflows.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pad
+     - operation
+     - test modes
+     - sinks
+   * - ``clk_core``
+     - north slot 13
+     - 117.5 MHz (8.51 ns)
+     - 50 MHz (20 ns) from the same pad
+     - the shift phase counter and the four group gates, then the core
+       units
+   * - ``clk_smp``
+     - west slot 18
+     - 100 MHz, forwarded with the samples
+     - replaced by group 0
+     - ``smp_capture`` and the write side of the sample FIFO
+   * - ``clk_out``
+     - east slot 17
+     - 50 MHz from the board
+     - replaced by group 3
+     - the read side of the output FIFO and the serializer
+
+The three clocks are asynchronous and meet only in the two dual-clock FIFOs and
+the reset synchronizers.
+
+The ``clk_core`` pad drives six loads: the two flops of the shift phase counter
+and the four stagger group gates of ``u_test_ctrl`` (``u_gate_group0`` to
+``u_gate_group3``, each a ``clock_gate`` around ``sg13g2_slgcp_1`` with its
+test enable tied low). The gates form the root of the core tree and are
+placed together, so that their inputs see the same edge. Each drives the tree
+of its group (``clk_group0`` to ``clk_group3``), and the units of each group
+are listed in Test, section Scan chains. Functional clock gates
+(``clock_gate``, test enable ``scan_en``) sit inside the group trees in the
+correlator, demodulator, decoder lanes and register bank. No generated clock
+is defined at any gate, so timing treats each group clock as ``clk_core``.
+
+The test clock muxes ``u_mux_sample`` and ``u_mux_output`` (``clock_mux``
+around ``sg13g2_mux2_2``, selected by ``test_mode``) pass ``clk_smp`` and
+``clk_out`` in operation and the group 0 and group 3 clocks in test mode. In
+operation each mux is the root of its domain's tree, so the layout must place
+it near its pad and its registers. In test mode its input comes from the core
+root, and the tree must bring that path within the skew of its group.
+
+Skew within a clock, and within a stagger group, is 0.6 ns or less at each
+corner. In operation and in capture all four gates are open and the four group
+trees form one clock, so they are balanced to one insertion delay, and capture
+edges in different groups are aligned to 0.6 ns. In shift, group g + 1 takes
+the pad edge after group g (Test, section Shift), so at any flop the edges of
+successive groups are
+
+.. code-block:: text
+
+   20 ns - (difference of group insertion delays) >= 20 - 0.6 = 19.4 ns
+
+apart at every corner, against the specification's minimum of 2.5 ns.
+
+No net, clock nets included, drives more than eight pins. A group of about
+2,000 sinks therefore needs four buffer levels below its gate
+(8^3 = 512 < 2,000 <= 8^4 = 4,096), and the tree of the whole core five.
+
+Supply grid
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - layer
+     - width
+     - pitch and placement
+   * - core ring, VDD outside and VSS inside
+     - TopMetal2 north and south, TopMetal1 east and west
+     - 20 um
+     - 5 um apart, 20 um outside the core, joined by short stripes at each
+       pad slot to the core supply bus that runs through the pad ring
+   * - cell rails
+     - Metal1
+     - 0.44 um
+     - on each row boundary, VDD and VSS in turn (one rail of each net in
+       7.56 um)
+   * - straps
+     - TopMetal1, vertical
+     - 6 um
+     - 50.4 um for each net, VDD and VSS alternating at 25.2 um, ends on the
+       ring
+   * - straps
+     - TopMetal2, horizontal
+     - 5 um
+     - 50.4 um for each net, VDD and VSS alternating at 25.2 um, ends on the
+       ring
+   * - via stacks
+     - TopVia1 and Via4 to Via1
+     - 4 cuts a level
+     - at every crossing of a TopMetal1 strap with a Metal1 rail of its net
+   * - SRAM straps
+     - Metal5, horizontal
+     - 3 um
+     - 20 um pitch over each macro, joined down to its Metal4 supply pins
+       (VDD!, VDDARRAY!, VSS!) and up to TopMetal1
+
+Metal1 rails and Metal5 both run horizontally, so a Metal5 strap could feed
+only the rail below it. The rails are therefore fed from TopMetal1 through via
+stacks at each crossing. Metal5 carries supply only across the SRAMs, so the
+decoder channels keep all of their Metal5 tracks for the buses. The strap pitch
+is a multiple of both track pitches (105 x 0.48 um and 120 x 0.42 um).
+
+The kit's rule TM2.bR asks for 5 um between TopMetal2 lines wider than 5 um
+that run side by side for more than 50 um. The router's rules do not hold it,
+so the grid is drawn to meet it and the floorplan check measures it on each
+placed database. The two 20 um ring lines are exactly 5 um apart. The straps
+are 5 um wide, which the rule does not cover, and 20 um apart. The pad stripes
+are at most 20 um wide and at least 13 um from a stripe of the other net.
+
+IR drop
+-------
+
+The specification's limit is a static drop of 2% per rail at 1.25 times the
+power of the worse of the two workloads. The drop is linear in the current, so
+this is 2% / 1.25 = 1.6% at each workload's own power, which is 19.2 mV at the
+1.2 V supply. The sign-off IR analysis takes the power of each workload's run on
+the final netlist at the typical corner and feeds each rail at its pads. The
+figures below are estimates made before those runs exist.
+
+.. list-table:: Estimated power at 1.2 V, typical corner
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - part
+     - basis
+     - full load at 117.5 MHz
+     - shift at 50 MHz
+   * - SRAMs
+     - library read and write energies of 20 to 80 pJ. Full load makes
+       about 7.7 accesses a cycle (350 pJ). In shift each macro is taken to
+       be accessed at each edge of its group (740 pJ at 12.5 MHz).
+     - 41 mW
+     - 9 mW
+   * - flops
+     - 8,000 flops at 60 fJ a clock (library clock and data energy). A flop
+       is clocked at 117.5 MHz in operation and at 12.5 MHz in shift.
+     - 56 mW
+     - 6 mW
+   * - clock tree
+     - 8 fF of pin and wire a sink, 64 pF in all, half again for the
+       buffers. In shift each group tree runs at 12.5 MHz.
+     - 16 mW
+     - 2 mW
+   * - logic
+     - 25,000 nets of 10 fF, 14.4 fJ a toggle with internal power. In
+       operation a net toggles 0.3 times a cycle, glitches included. In shift
+       a quarter of the nets toggle once at each pad edge on random data.
+     - 13 mW
+     - 5 mW
+   * - total
+     -
+     - 0.13 W
+     - 0.02 W
+
+The full load is the worse workload by a factor of six. The activity is
+assumed, not simulated, so the grid is sized for planning figures 1.5 times
+the estimates: 0.2 W (167 mA a rail) at full load and 0.03 W (25 mA) in
+shift. At full load the macros take a third of the power through their own
+Metal5 straps, and the cells take the rest through the rails.
+
+The drop has three parts:
+
+- **Via stack and rail.** A stack feeds 7.56 x 50.4 = 381 um2 of rows. At a
+  local cell density of 80%, 111 mA of cell current over 0.70 mm2 of cells
+  puts 49 uA through a stack of 21 ohm (four cuts of 20 ohm on each of Via1 to
+  Via4, four of 4 ohm on TopVia1), which is 1.0 mV. The rail between two
+  stacks, fed from both ends, adds
+  ``lambda x p^2 x r / 8 = 0.97 uA/um x 50.4^2 x 0.31 ohm/um / 8 = 0.1 mV``.
+- **Straps.** For a square sheet fed on all four edges, the drop at the
+  centre is ``0.0737 x I x R``, whatever its size. One net's TopMetal1 straps
+  make a sheet of 0.021 x 50.4 / 6 = 0.176 ohm, and its TopMetal2 straps one
+  of 0.0145 x 50.4 / 5 = 0.146 ohm. With the higher of the two, 167 mA drops
+  2.2 mV.
+- **Ring.** Three of the six VDD pads face the keep-out, two at the west end
+  of the south side and one low on the west side. The ring from the east VDD
+  pad round the south-east corner to the south VDD pads is 3.2 mm long, and
+  the south-east of the core is the farthest point from the pads. A resistor
+  model of the ring and both strap layers (strap segments between crossings,
+  ring segments between strap ends, each pad an ideal source at its slot, and
+  the current spread evenly over the core outside the keep-out) gives 8.0 mV
+  for straps and ring together at 0.2 W on VDD and 7.4 mV on VSS, so the ring
+  adds about 6 mV to the sheet's 2.2 mV. The worst point lies near the
+  south-east corner.
+
+.. list-table:: Drop per rail at the planning figures
+   :header-rows: 1
+
+   * - part
+     - full load, 0.2 W
+     - shift, 0.03 W
+   * - via stack and rail
+     - 1.1 mV
+     - 0.2 mV
+   * - straps and ring (VDD)
+     - 8.0 mV
+     - 1.2 mV
+   * - total
+     - 9.1 mV (0.76%)
+     - 1.4 mV (0.11%)
+   * - limit
+     - 19.2 mV (1.6%)
+     - 19.2 mV (1.6%)
+
+The metal share of the straps (width over pitch) mainly sets the strap and
+ring part, and the pitch alone sets the stack and rail part, which grows with
+the pitch for the stacks and with its square for the rails. The same model
+gives these totals on VDD at full load:
+
+.. list-table:: Strap choices at 0.2 W
+   :header-rows: 1
+
+   * - TopMetal1 and TopMetal2 width, pitch a net
+     - straps and ring
+     - stack and rail
+     - total
+   * - 6 and 5 um, 50.4 um (the grid)
+     - 8.0 mV
+     - 1.1 mV
+     - 9.1 mV
+   * - 1.64 and 2 um (narrowest legal), 50.4 um
+     - 15.0 mV
+     - 1.1 mV
+     - 16.1 mV
+   * - 6 and 5 um, 100.8 um
+     - 12.0 mV
+     - 2.4 mV
+     - 14.4 mV
+   * - 3.5 and 3 um, 100.8 um
+     - 16.3 mV
+     - 2.4 mV
+     - 18.7 mV
+   * - 3 and 2.5 um, 100.8 um
+     - 17.8 mV
+     - 2.4 mV
+     - 20.2 mV, over the limit
+   * - 6 and 5 um, 201.6 um
+     - 17.9 mV
+     - 5.6 mV
+     - 23.5 mV, over the limit
+
+Full load therefore asks for a pitch of about 100 um or less and at least
+3.5 um of TopMetal1 and 3 um of TopMetal2 in each pitch of 100.8 um, or the
+narrowest legal straps at 50.4 um. The grid uses 6 and 5 um at 50.4 um and
+keeps more than half of the budget in reserve, because the power is an
+estimate.
+TopMetal2 stays at 5 um, the widest line that rule TM2.bR leaves out. In shift
+the narrowest legal straps at 50.4 um give 2.3 mV with the ring and 2.4 mV in
+all, so the shift workload sets no bound on the grid.
+
+The ring part is pessimistic, because the model leaves out the core supply bus
+of the pad ring, which the grid joins to the core ring at each pad slot. With
+that bus in parallel, the same model gives 6.8 mV instead of 8.0 mV at full
+load. The uniform current density covers both workloads, so a grid that meets
+the limit at 1.25 times the full load also meets it with the shift workload's
+pattern of current at that power.
