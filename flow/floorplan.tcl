@@ -1,0 +1,127 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_physical_views
+read_slow_corner
+
+read_verilog [env_or SYNTH_NETLIST_FILES $results_dir/synth.v]
+link_design tofino
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+source $flow_dir/scan_swap.tcl
+
+# a tie cell for every load, so that macro tie-offs do not share one far net
+repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
+repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
+
+# core size from the netlist
+set cell_area 0.0
+set cell_count 0
+set macro_area 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macro_count
+  } elseif {[$master isCore]} {
+    set excluded 0
+    foreach pattern $cell_exclude_patterns {
+      if {[string match $pattern [$master getName]]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cell_count
+    }
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $core_site] ne "NULL"} {
+    set site [$lib findSite $core_site]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# the placement's buffering is allowed for, so that the placed design sits at
+# the target utilization
+set placed_cell_area [expr {$cell_area * (1.0 + $placement_buffer_allowance)}]
+set core_side [expr {sqrt(($placed_cell_area + $macro_area) / ($core_utilization * (1.0 - $keepout_fraction ** 2)))}]
+set core_width [expr {round($core_side / $site_width) * $site_width}]
+set core_height [expr {round($core_side / $row_height) * $row_height}]
+set keepout_side [expr {ceil($core_width * $keepout_fraction / $row_height) * $row_height}]
+set core_x [expr {round(($die_side - $core_width) / 2.0 / $site_width) * $site_width}]
+set core_y [expr {round(($die_side - $core_height) / 2.0 / $row_height) * $row_height}]
+
+puts [format "core sizing: standard cells %.0f um2 in %d instances, %.0f um2 with %.0f %% for placement buffers" \
+  $cell_area $cell_count $placed_cell_area [expr {100.0 * $placement_buffer_allowance}]]
+puts [format "core sizing: macros %.0f um2 in %d instances" $macro_area $macro_count]
+puts [format "core sizing: side = sqrt((%.0f + %.0f) / (%.2f * (1 - %.2f^2))) = %.2f um" \
+  $placed_cell_area $macro_area $core_utilization $keepout_fraction $core_side]
+puts [format "core sizing: core %.2f x %.2f um at (%.2f, %.2f), keep-out %.2f um square" \
+  $core_width $core_height $core_x $core_y $keepout_side]
+puts [format "core sizing: utilization %.2f %% after placement, %.2f %% now" \
+  [expr {100.0 * ($placed_cell_area + $macro_area) / ($core_width * $core_height - $keepout_side ** 2)}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_side ** 2)}]]
+
+initialize_floorplan -site $core_site \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+# tracks on the cell grid
+foreach layer $signal_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# keep-out for the process monitor
+set keepout [list $core_x $core_y [expr {$core_x + $keepout_side}] [expr {$core_y + $keepout_side}]]
+set keepout_dbu [lmap value $keepout {expr {round($value * $dbu)}}]
+odb::dbBlockage_create $block {*}$keepout_dbu
+foreach layer $signal_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_dbu
+}
+
+# rows beside the keep-out start at its east edge, and so does the row on top
+# of it, whose lower rail would lie on the blocked Metal1
+set keepout_east [lindex $keepout_dbu 2]
+set keepout_north [lindex $keepout_dbu 3]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] > $keepout_north || [$box xMin] >= $keepout_east} {
+    continue
+  }
+  set site_step [$row getSpacing]
+  set skipped [expr {int(ceil(double($keepout_east - [$box xMin]) / $site_step))}]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set sites [expr {[$row getSiteCount] - $skipped}]
+  set row_site [$row getSite]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site [expr {[lindex $origin 0] + $skipped * $site_step}] [lindex $origin 1] \
+    $orient HORIZONTAL $sites $site_step
+}
+
+# supply pins of cells, macros and pads
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+source $flow_dir/pads.tcl
+source $flow_dir/macros.tcl
+source $flow_dir/power.tcl
+
+write_stage 2_floorplan

@@ -1,0 +1,66 @@
+# die and core
+set die_side 2800.0
+set core_utilization 0.53
+set keepout_fraction 0.2
+set placement_buffer_allowance 0.06
+set core_site CoreSite
+set cell_exclude_patterns {sg13g2_fill_* sg13g2_decap_* sg13g2_tap*}
+
+# pad ring
+set seal_ring_margin 70.0
+set pad_corner_master sg13g2_Corner
+set pad_filler_masters {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bond_pad_master bondpad_70x70
+set bond_pad_offset {5.0 -70.0}
+
+# macros
+set observation_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set metric_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set llr_master RM_IHPSG13_1P_512x16_c2_bm_bist
+set strip_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set posterior_pattern {*post*}
+set check_pattern {*check*}
+set observation_west_margin 20.0
+set observation_channel 100.0
+set check_channel 140.0
+set check_channel_blocked 1
+set posterior_channel 140.0
+set posterior_channel_blocked 1
+set strip_back_gap 10.0
+set decoder_band 340.0
+set observation_metric_gap 40.0
+set metric_llr_gap 520.0
+set row_halo 2.0
+
+# scan
+set scan_exclude_patterns {*shift_phase*}
+set scan_enable_port scan_en
+set stagger_gate_pattern {*test_ctrl*}
+
+# power grid
+set ring_width 20.0
+set ring_spacing 5.0
+set ring_core_offset 20.0
+set rail_width 0.44
+set rail_via_columns 4
+set tm1_strap_width 6.0
+set tm1_strap_pitch 50.4
+set tm2_strap_width 5.0
+set tm2_strap_pitch 50.4
+set sram_strap_width 3.0
+set sram_strap_pitch 20.0
+
+# tracks and layers
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set route_min_layer Metal2
+set route_max_layer Metal5
+
+# placement
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set place_density 0.62
+set tie_separation 2.0
+
+# routing
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
