@@ -1,0 +1,118 @@
+TOP := tofino
+BUILD := build/$(TOP)
+THREADS ?= 8
+JOBS ?= 2
+
+design = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+RTL := $(call design,*design["files"])
+MACROS := $(call design,*design["macros"])
+CLOCKS := $(call design,*[clock["port"] for clock in design["clocks"]])
+PERIOD := $(call design,design["clocks"][0]["period_ns"])
+BENCH_TOP := $(call design,design["bench"]["top"])
+BENCH_FILES := $(call design,*design["bench"]["files"])
+SCAN_OUTPUTS := scan_out
+
+include tools/tools.mk
+
+NETLIST ?= $(BUILD)/synth.v
+FLOW_SCRIPTS = $(wildcard flow/*.tcl)
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+
+# A stage runs only when the sha256 of its inputs differs from the sum in its stamp, or its output is
+# missing, so a touched file that reads the same rebuilds nothing. The stamp is written after success only.
+define stage
+@mkdir -p $(BUILD)
+@sum=$$(sha256sum $(2) Makefile | sha256sum | cut -c 1-64); \
+if [ -e $(4) ] && [ "$$sum" = "$$(cat $(BUILD)/$(1).stamp 2>/dev/null)" ]; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  echo "$(1)"; rm -f $(BUILD)/$(1).stamp; \
+  ( $(3) ) || { echo "$(1) failed, see $(BUILD)/$(1).log"; exit 1; }; \
+  echo $$sum > $(BUILD)/$(1).stamp; \
+fi
+endef
+
+.PHONY: all model cases lint bench synth equiv floorplan place early checks signoff ci FORCE
+
+all: place
+
+# reference model and test data
+model:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# rtl
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
+BENCH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j $(JOBS) \
+	--top-module $(BENCH_TOP) -Mdir $(BUILD)/bench -o bench tb/kit_cells.sv $(SRAM_MODELS) $(RTL) $(BENCH_FILES)
+
+# the kit's models and the local cell models are not held to the rtl's lint rules
+lint:
+	@mkdir -p $(BUILD)
+	@printf '`verilator_config\nlint_off -file "$(PDK_ROOT)/*"\nlint_off -file "*tb/kit_cells.sv"\n' > $(BUILD)/lint.vlt
+	verilator --lint-only -Wall --timescale 1ns/1ps -DFUNCTIONAL --top-module $(TOP) $(BUILD)/lint.vlt tb/kit_cells.sv $(SRAM_MODELS) $(RTL)
+
+$(BUILD)/bench/bench: FORCE
+	$(call stage,bench,design.json $(RTL) $(BENCH_FILES) tb/kit_cells.sv,$(BENCH_BUILD) > $(BUILD)/bench.log 2>&1,$@)
+
+# every run of the bench from the project root, with the first clock's period last as signoff gives it;
+# a run passes when its last line before the simulator's own report is BENCH PASS
+bench: $(BUILD)/bench/bench
+	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' | { \
+	failed=0; \
+	while read -r words; do \
+	  name=$$(echo "$$words" | tr -d + | tr ' ' ,); \
+	  $(BUILD)/bench/bench $$words +period_ns=$(PERIOD) > $(BUILD)/bench/$$name.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(BUILD)/bench/$$name.log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(BUILD)/bench/$$name.log; then \
+	    echo "pass $$name"; \
+	  else \
+	    echo "FAIL $$name, see $(BUILD)/bench/$$name.log"; failed=1; \
+	  fi; \
+	done; exit $$failed; }
+
+# synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: FORCE
+	$(call stage,synth,design.json $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTHESIS) > $(BUILD)/synth.log 2>&1,$@)
+	@sed -n '1,/^total/p' $(BUILD)/synth_cells.txt
+
+# layout
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v FORCE
+	$(call stage,2_floorplan,$< $(FLOW_SCRIPTS) tools/tools.mk,$(LAYOUT) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1,$@)
+
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb FORCE
+	$(call stage,3_place,$< $(FLOW_SCRIPTS) $(CONSTRAINTS) tools/tools.mk tools/layout_checks.tcl,$(LAYOUT) flow/place.tcl > $(BUILD)/3_place.log 2>&1 && $(call LAYOUT_CHECKS,3_place),$@)
+
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb FORCE
+	$(call stage,3_place_netlist,$<,$(call NETLIST_EXPORT,$<,$@) > $(BUILD)/3_place_netlist.log 2>&1,$@)
+
+# checks
+equiv: $(NETLIST)
+	@echo "equivalence of $(NETLIST) and the RTL"
+	@$(EQUIVALENCE)
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/3_place.def -j $(JOBS)
+
+checks: $(BUILD)/3_place.odb
+	$(LAYOUT) scripts/check_floorplan.tcl
+
+signoff: $(BUILD)/3_place.odb
+	signoff run signoff/$(TOP).toml -j $(JOBS)
+	signoff run signoff/$(TOP)_shift.toml -j $(JOBS)
+
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(JOBS)
+	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/3_place.v
+	$(MAKE) --no-print-directory early checks
+
+FORCE:
