@@ -18,7 +18,14 @@ module reset_sync (
     end
   end
 
-  // test mode hands the reset pad straight to the flops
-  assign rst_n = test_mode ? rst_n_async : stage2;
+  // test mode hands the reset pad straight to the flops; a kit mux keeps
+  // synthesis from adding a glitch-cover term that lets the pad reach the
+  // clears in functional mode
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_async),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule
