@@ -1,7 +1,9 @@
 module bcjr_columns (
   input  logic          clk,
   input  logic          clk_data,
+  input  logic [3:0]    clk_column,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          active,
   input  logic          start,
@@ -44,9 +46,17 @@ module bcjr_columns (
   logic [1:0]   capture_slot;
 
   logic [127:0] column [4];
+  logic [3:0]   column_load;
 
+  logic         read_granted;
+  logic         write_granted;
+  logic         request_load;
+  logic [5:0]   next_fill_job;
+  logic [5:0]   next_write_job;
+  logic [5:0]   next_complete_job;
+  logic [1:0]   write_slot;
+  logic [127:0] write_column;
   logic         fill_open;
-  logic         fill_ready;
   logic         write_wanted;
   logic         read_wanted;
   logic         lane_update;
@@ -74,16 +84,26 @@ module bcjr_columns (
     return LastJob - {1'b0, symbol[7:3]};
   endfunction
 
-  // job bookkeeping
+  // next request
+  // it is chosen as if the request on the port were granted and the columns
+  // completing now were done, so the port can take an access every cycle
+  // a refused request stays on the port until it is granted
+  assign read_granted = post_request & ~post_write & post_grant;
+  assign write_granted = post_request & post_write & post_grant;
+  assign request_load = ~post_request | post_grant;
+  assign next_fill_job = fill_job + {5'd0, post_request & ~post_write};
+  assign next_write_job = write_job + {5'd0, post_request & post_write};
+  assign next_complete_job = complete_job + {5'd0, lane_complete | result_complete};
+
   // the backward read of column 30 must wait for its forward La write
   assign fill_open = active
-                   & (fill_job <= LastJob)
-                   & ((fill_job - write_job) < 6'd4)
-                   & ((fill_job <= TurnJob) | (write_job >= 6'd63 - fill_job));
-  assign write_wanted = active & (write_job != complete_job);
+                   & (next_fill_job <= LastJob)
+                   & ((next_fill_job - next_write_job) < 6'd4)
+                   & ((next_fill_job <= TurnJob) | (next_write_job >= 6'd63 - next_fill_job));
+  assign write_wanted = active & ((next_write_job != complete_job) | lane_complete | result_complete);
   assign read_wanted = fill_open & ~first_pass & ~write_wanted;
-  assign fill_ready = (fill_open & first_pass) | (read_wanted & post_grant);
 
+  // lane and result jobs
   assign lane_job = lane_backward ? backward_job(lane_symbol) : {1'b0, lane_symbol[7:3]};
   assign lane_slot = lane_job[1:0];
   assign lane_update = lane_valid & ~lane_backward & ~first_pass;
@@ -93,6 +113,7 @@ module bcjr_columns (
   assign result_slot = result_job[1:0];
   assign result_complete = result_valid & (result_symbol[2:0] == 3'd0);
 
+  // job bookkeeping and posterior port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pass <= 1'b0;
@@ -101,37 +122,67 @@ module bcjr_columns (
       complete_job <= 6'd63;
       capture <= 1'b0;
       capture_slot <= 2'd0;
+      post_request <= 1'b0;
+      post_write <= 1'b0;
       post_region <= 2'd0;
+      post_column <= 5'd0;
     end else if (start) begin
       first_pass <= start_first;
       fill_job <= start_first ? TurnJob : 6'd0;
       write_job <= start_first ? TurnJob : 6'd0;
       complete_job <= start_first ? TurnJob : 6'd0;
       capture <= 1'b0;
+      post_request <= ~start_first;
+      post_write <= 1'b0;
       post_region <= start_region;
+      post_column <= 5'd0;
     end else begin
-      capture <= read_wanted & post_grant;
+      capture <= read_granted;
       capture_slot <= fill_job[1:0];
-      if (fill_ready) begin
+      if ((fill_open & first_pass) | read_granted) begin
         fill_job <= fill_job + 6'd1;
       end
-      if (write_wanted & post_grant) begin
+      if (write_granted) begin
         write_job <= write_job + 6'd1;
       end
-      if (lane_complete | result_complete) begin
-        complete_job <= complete_job + 6'd1;
+      complete_job <= next_complete_job;
+      if (request_load) begin
+        post_request <= write_wanted | read_wanted;
+        post_write <= write_wanted;
+        post_column <= write_wanted ? job_column(next_write_job) : job_column(next_fill_job);
       end
     end
   end
 
+  // write data
+  // the column is copied out with its request, so its slot can take the
+  // next job while a grant is refused
+  // a column completing in this cycle takes its last lane from the update
+  // (lane 7 going forward, lane 0 going backward)
+  assign write_slot = next_write_job[1:0];
+
+  always_comb begin
+    write_column = column[write_slot];
+    if (lane_complete & (lane_slot == write_slot)) begin
+      write_column[127:112] = lane_value;
+    end
+    if (result_complete & (result_slot == write_slot)) begin
+      write_column[15:0] = result_posterior;
+    end
+  end
+
+  always_ff @(posedge clk_data) begin
+    if (request_load & write_wanted) begin
+      post_write_data <= write_column;
+    end
+  end
+
+  // only the completing lane can change a column as it is copied
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (request_load & write_wanted & column_load[write_slot]) |-> ((lane_complete | result_complete) & (next_write_job == complete_job)));
+
   assign filled_jobs = fill_job;
   assign all_written = (write_job == 6'd63);
-
-  // posterior port
-  assign post_request = write_wanted | read_wanted;
-  assign post_write = write_wanted;
-  assign post_column = write_wanted ? job_column(write_job) : job_column(fill_job);
-  assign post_write_data = column[write_job[1:0]];
 
   // a priori lanes of the symbol, forward La = P - L_old
   // pass 1 reads zero, so its columns need no clearing before the results
@@ -158,14 +209,32 @@ module bcjr_columns (
   assign update_lane = result_valid ? result_symbol[2:0] : lane_symbol[2:0];
   assign update_value = result_valid ? result_posterior : lane_value;
 
-  // column registers, read data is loaded last so it sees a single mux
-  always_ff @(posedge clk_data) begin
-    if (update) begin
-      column[update_slot][16*update_lane +: 16] <= update_value;
+  // column registers
+  // each has its own clock so that scan can put it in any stagger group,
+  // and read data is loaded last so it sees a single mux
+  for (genvar k = 0; k < 4; k++) begin : g_column
+    logic         gated_clk;
+    logic [127:0] data;
+
+    assign column_load[k] = (update & (update_slot == 2'(k))) | (capture & (capture_slot == 2'(k)));
+
+    clock_gate u_gate (
+      .clk         (clk_column[k]),
+      .enable      (column_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (update & (update_slot == 2'(k))) begin
+        data[16*update_lane +: 16] <= update_value;
+      end
+      if (capture & (capture_slot == 2'(k))) begin
+        data <= post_read_data;
+      end
     end
-    if (capture) begin
-      column[capture_slot] <= post_read_data;
-    end
+
+    assign column[k] = data;
   end
 
 endmodule

@@ -1,5 +1,6 @@
 module bcjr_demod (
   input  logic          clk,
+  input  logic [3:0]    clk_column,
   input  logic          rst_n,
   input  logic          scan_en,
 
@@ -234,7 +235,9 @@ module bcjr_demod (
   bcjr_columns u_columns (
     .clk              (clk),
     .clk_data         (clk_data),
+    .clk_column       (clk_column),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .active           (busy),
     .start            (start),
     .start_first      (demod_pass == 2'd1),
