@@ -6,7 +6,8 @@ design work. Each row gives the case that broke the plan as first written, its
 severity, the change made or the reason for none, and the run or check that
 covers it. Rows R1 to R10 come from the first review of the plan. Rows C1 to C4
 come from a second reading of the plan and the requirements, which worked the
-same way.
+same way. Rows P1 to P5 come from the review of the carrier phase estimate that
+C2 added, worked bit-exactly on the first forms of that estimate.
 
 .. list-table::
    :header-rows: 1
@@ -112,14 +113,16 @@ same way.
      - model self-test (posterior and ``q`` ranges on noisy bursts) and bench run
        ``workload``
    * - C2
-     - Nothing corrects the carrier phase. A burst at 45 degrees keeps a margin
-       of 0.5 between the right and a wrong tone pair where an aligned burst
-       has 2.0, so noisy bursts fail depending on their phase.
+     - Nothing corrected the carrier phase. A burst at 45 degrees keeps a
+       margin of 0.5 between the right and a wrong tone pair where an aligned
+       burst has 2.0, so noisy bursts failed depending on their phase; the
+       model lost about 4.5 dB at 45 degrees.
      - serious
-     - Open. The interface document states that the sender must align the
-       carrier phase to a multiple of 90 degrees. A phase estimator ahead of
-       the trellis is not built.
-     - model error-rate figure at 0 and 45 degrees; listed as open
+     - Each burst's phase is estimated modulo 90 degrees from the fourth power
+       of its correlations, and the demodulator rotates every observation back
+       by it before the trellis (specification, Carrier phase).
+     - bench run ``phases`` (clean bursts at 10, 22.5, 45 and 67.5 degrees too)
+       and the model's error-rate table at 0, 22.5 and 45 degrees
    * - C3
      - An output reset in the middle of a record emptied the FIFO, and the
        framer then continued with byte 20, so the board got payload bytes with
@@ -137,3 +140,44 @@ same way.
      - A burst takes every setting when its header reaches the parser and
        carries them to the framer.
      - bench run ``config``
+   * - P1
+     - The first estimate squared the clamped observations with fixed shifts,
+       so a weak burst (amplitude 64 at the reset CORR_SHIFT) left both sums
+       at zero, the tie rule chose q = -16 and every observation was turned by
+       45 degrees: 9.5 to 19% bit errors against 2.7% without rotation.
+     - serious
+     - Each symbol's strongest tone is normalized to an amplitude of 32 to 63
+       before the fourth power, and a burst with zero sums keeps q = 0.
+     - model self-test (weak and strong clean bursts give q = 0) and bench run
+       ``phases``
+   * - P2
+     - An overdriven burst (CORR_SHIFT 0, amplitude 72) clamped its
+       neighbouring tones to points whose fourth powers pointed near 180
+       degrees, so q = 15 and the bit error rate rose from 8.8% to 35%.
+     - serious
+     - The estimate takes the correlator sums before their clamp and only the
+       strongest tone of each symbol.
+     - model self-test (overdriven clean bursts give q = 0)
+   * - P3
+     - Four complex rotations take about 3,900 cells, which no size figure
+       included.
+     - moderate
+     - The instance count and the core size are taken from the synthesis that
+       contains the rotation and the estimator.
+     - floorplan check in CI (utilization from the netlist)
+   * - P4
+     - The observation macro's read data arrives 6.4 ns into the 8.51 ns cycle,
+       and the rotation adds about 3.9 ns, so the two cannot share a stage.
+     - minor
+     - The rotation has a pipeline stage of its own behind the read register.
+     - placed setup timing at the slow corner
+   * - P5
+     - The second form chose each symbol's tone by ``|XI| + |XQ|`` and its
+       scaling shift by ``max(|XI|, |XQ|)``, which are both larger near 45
+       degrees for the same power, so in noise the estimate was pulled to 45
+       degrees: bursts at 0 degrees failed 200 of 200 from 2 to 4 dB.
+     - serious
+     - Tone and shift are chosen from ``XI^2 + XQ^2``. Bursts at 45 degrees now
+       decode within about 0.2 dB of a receiver that knows the phase.
+     - model self-test (rms error on noisy bursts) and the model's error-rate
+       table

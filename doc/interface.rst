@@ -147,9 +147,8 @@ Requests that meet
    * - two records finished in the same period
      - records leave in burst arrival order
    * - a burst whose carrier phase is not a multiple of 90 degrees
-     - decoded with a loss that grows to its largest at 45 degrees; the sender
-       must align the carrier phase to a multiple of 90 degrees (the chip does
-       not estimate it)
+     - the chip estimates the phase of each burst and rotates its
+       observations back; the phase must stay constant over the burst
 
 Throughput
 ----------

@@ -108,9 +108,10 @@ Parser to scheduler and correlator:
    * - ``sample_valid``, ``sample_i[9:0]``, ``sample_q[9:0]``, ``sample_first``, ``sample_slot[1:0]``, ``sample_shift[2:0]``
      - parser to correlator
      - one sample of an accepted burst; ``sample_first`` marks sample 0
-   * - ``obs_done``, ``obs_done_slot[1:0]``
+   * - ``obs_done``, ``obs_done_slot[1:0]``, ``obs_done_phase[4:0]``
      - correlator to scheduler
-     - pulse: the demodulator has accepted symbol 255 of the burst in that slot
+     - pulse: the demodulator has accepted symbol 255 of the burst in that
+       slot, and the burst's phase estimate q is known
 
 Correlator to demodulator: ``obs_write_valid``, ``obs_write_ready``,
 ``obs_write_slot[1:0]``, ``obs_write_symbol[7:0]``, ``obs_write_data[63:0]``.
@@ -119,8 +120,8 @@ own reads leave a macro free. A pass never starts on a slot while a buffered
 word of that slot is unwritten.
 
 Scheduler to demodulator: ``demod_start``, ``demod_pass[1:0]`` (1 to 3),
-``demod_slot[1:0]``, ``demod_region[1:0]``, ``demod_buffer``, ``demod_busy``,
-``demod_done``.
+``demod_slot[1:0]``, ``demod_region[1:0]``, ``demod_buffer``,
+``demod_phase[4:0]`` (the burst's q), ``demod_busy``, ``demod_done``.
 
 Scheduler to decoder: ``decode_start``, ``decode_region[1:0]``,
 ``decode_iterations[2:0]``, ``decode_first`` (the region's check state is

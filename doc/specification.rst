@@ -153,6 +153,61 @@ with their signs. For symbol k with samples ``(I_n, Q_n)``:
 word of symbol k holds ``OI_t`` in bits [16t+7:16t] and ``OQ_t`` in bits
 [16t+15:16t+8].
 
+Carrier phase
+-------------
+
+The sender aligns frequency and symbol timing but not the carrier phase, and
+the trellis only knows phases in steps of 90 degrees. Each burst's phase is
+therefore estimated modulo 90 degrees from its own observations, and every
+observation is rotated back by that estimate before the trellis uses it. The
+fourth power of a tone's correlation removes the data, because every symbol
+turns the phase by a multiple of 90 degrees.
+
+The estimate uses, for every symbol k, only the strongest tone, taken from
+the correlator sums before their clamp, and normalizes its amplitude, so that
+every symbol has a similar weight whatever the burst's level:
+
+.. code-block:: text
+
+   XI_t = CI_t >>> (6 + CORR_SHIFT),   XQ_t = CQ_t >>> (6 + CORR_SHIFT)
+   t*   = the t with the largest XI_t^2 + XQ_t^2, the smallest t on a tie
+   P    = XI_t*^2 + XQ_t*^2;  the symbol adds nothing when P = 0
+   n    = floor(floor(log2 P) / 2) - 5
+   YI   = XI_t* >>> n,  YQ = XQ_t* >>> n   (a left shift by -n when n < 0)
+   A    = (YI^2 - YQ^2) >>> 6
+   B    = (2 YI YQ) >>> 6
+   SU   = sum over k of (A^2 - B^2)
+   SV   = sum over k of 2 A B
+   EU   = SU >>> 8,   EV = SV >>> 8
+   q    = the q with the largest EU C4[q] + EV S4[q], candidates taken in the
+          order 0, 1, ..., 15, -16, ..., -1 and the first of equal scores kept
+   C4[q] = round(1024 cos(q pi/16)),   S4[q] = round(1024 sin(q pi/16))
+
+``|XI|`` and ``|XQ|`` stay within 4,096 at every CORR_SHIFT, ``YI`` and ``YQ``
+within 64, ``A`` and ``B`` within 66, and ``SU`` and ``SV`` within 24 bits. A
+burst whose sums are all zero gets q = 0. The sums are cleared at sample 0 of
+every burst.
+
+The tone and the shift are taken from the power ``P``, not from ``|XI| + |XQ|``
+or ``max(|XI|, |XQ|)``. Those measures are larger near 45 degrees for the same
+power, so in noise they favour observations near 45 degrees and pull the
+estimate there.
+
+The estimate is ``q pi/64``, in steps of 2.8 degrees. The demodulator rotates
+each observation of the burst by ``-q pi/64``, in every pass, in a pipeline
+stage of its own behind the register that takes the observation memory's read
+data:
+
+.. code-block:: text
+
+   c = round(64 cos(q pi/64)),   s = round(64 sin(q pi/64))
+   OI'_t = clamp((OI_t c + OQ_t s) >>> 6, -127, 127)
+   OQ'_t = clamp((OQ_t c - OI_t s) >>> 6, -127, 127)
+
+For q = 0 the rotation leaves every observation unchanged. The observation
+memory holds the words before rotation, and the branch metrics below use
+``OI'`` and ``OQ'``.
+
 Demodulator
 -----------
 
@@ -161,8 +216,8 @@ p for ``succ(p, t) = (p + 2t + 1) mod 4``. Because every tone is odd, states of
 even and odd index alternate, and the trellis falls into two halves that never
 share a branch.
 
-The branch metric is the real part of the correlation rotated back by the
-state's phase:
+The branch metric is the real part of the rotated correlation, turned back by
+the state's phase (the table uses ``OI`` and ``OQ`` for ``OI'`` and ``OQ'``):
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +404,19 @@ reset, is incomplete and is discarded by the receiver.
 
 In test mode the reset pins reach the flip-flops directly, without
 synchronizers.
+
+Size and lane count
+-------------------
+
+The decoder has ``LANES`` = 16 lanes, one full circulant of Z = 16 a cycle.
+The first synthesis of the complete RTL (run ``r01-first-synthesis``) counted
+48,423 cells, pads and the 14 macros included, of which the decoder takes
+26,349 and the demodulator 12,095. The decoder's 16 lanes alone are about
+18,500 cells (227 flip-flops a lane, most of them the ``q`` values of two
+layers). An 8-lane decoder would come to about 37,000 cells for the chip,
+nearer the planned 32,000, but it would need about 2,000 cycles a burst
+against the 1,600 that the throughput limit allows, and its narrower
+posterior and check-state words would take 9 memory macros instead of 14.
+``LANES`` therefore stays at 16, and the planned size is corrected to about
+48,000 cells at synthesis. The carrier phase estimate and rotation add about
+6,000 cells to that figure.

@@ -6,7 +6,8 @@ import tofino_model as model
 NOISY_AMPLITUDE = 160
 WORKLOAD_EBN0 = 2.75
 TRAFFIC_EBN0 = 3.5
-CLEAN_PHASES = (0, 90, 180, 270)
+ALIGNED_PHASES = (0, 90, 180, 270)
+CLEAN_PHASES = ALIGNED_PHASES + (22.5, 45, 67.5, 10)
 SEARCH_TRIES = 400
 SEARCH_EBN0 = (2.5, 2.75, 3.0, 3.25, 3.5)
 
@@ -15,13 +16,18 @@ def random_channel(rng):
     return int(rng.integers(0, 1024))
 
 
-def random_phase(rng):
-    return int(rng.choice(CLEAN_PHASES))
+def aligned_phase(rng):
+    return int(rng.choice(ALIGNED_PHASES))
 
 
-def noisy_burst(rng, sequence, ebn0_db, crc_init=model.RESET_CRC_INIT, amplitude=NOISY_AMPLITUDE):
+def uniform_phase(rng):
+    return float(rng.uniform(0, 360))
+
+
+def noisy_burst(rng, sequence, ebn0_db, crc_init=model.RESET_CRC_INIT, amplitude=NOISY_AMPLITUDE,
+                draw_phase=aligned_phase):
     payload = rng.integers(0, 2, model.PAYLOAD_BITS)
-    _, sample_i, sample_q = model.transmit(payload, crc_init, amplitude, random_phase(rng), ebn0_db, rng)
+    _, sample_i, sample_q = model.transmit(payload, crc_init, amplitude, draw_phase(rng), ebn0_db, rng)
     return model.burst_words(random_channel(rng), sequence, sample_i, sample_q)
 
 
@@ -68,7 +74,7 @@ def junk_words(rng, count):
 def workload_case(rng):
     words = []
     for sequence in range(12):
-        words += noisy_burst(rng, sequence, WORKLOAD_EBN0)
+        words += noisy_burst(rng, sequence, WORKLOAD_EBN0, draw_phase=uniform_phase)
     return words
 
 
@@ -82,7 +88,7 @@ def phases_case(rng):
 def traffic_case(rng):
     words = []
     for sequence in range(20):
-        words += noisy_burst(rng, sequence, TRAFFIC_EBN0)
+        words += noisy_burst(rng, sequence, TRAFFIC_EBN0, draw_phase=uniform_phase)
     return words
 
 
@@ -176,7 +182,8 @@ def check_limits(name, results):
     for burst, result in results:
         peaks = result.peaks
         if (peaks["q"] > model.Q_LIMIT or peaks["posterior"] > model.POSTERIOR_LIMIT
-                or peaks["apriori"] > 3 * model.MESSAGE_LIMIT or peaks["half_spread"] >= 2048):
+                or peaks["apriori"] > 3 * model.MESSAGE_LIMIT or peaks["half_spread"] >= 2048
+                or peaks["phase_level"] > 64 or peaks["phase_square"] > 66 or peaks["phase_sum"] >= 1 << 23):
             raise AssertionError("%s sequence %d exceeds a word limit: %s" % (name, burst.sequence, peaks))
 
 
@@ -190,7 +197,9 @@ def main():
         model.write_records(model.CASES / ("%s.rec.hex" % name), records)
         passed = sum(record[0] >> 7 for record in records)
         drops = [record[0] >> 4 & 7 for record in records]
-        print("%-10s %6d words %3d records %3d crc_ok  drops %s" % (name, len(words), len(records), passed, drops))
+        phases = [result.phase for _, result in results]
+        print("%-10s %6d words %3d records %3d crc_ok  drops %s  q %s" % (name, len(words), len(records), passed,
+                                                                          drops, phases))
 
 
 if __name__ == "__main__":

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import sys
 
 import numpy as np
@@ -15,7 +16,48 @@ def noisy_result(rng, ebn0_db, phase=0):
     return info, model.decode_burst(sample_i, sample_q, 4, 2, 0xFFFF)
 
 
-# direct transcriptions of the demodulator and one layer, one value at a time
+# direct transcriptions of the phase estimate, the demodulator and one layer, one value at a time
+
+def direct_phase(wide_i, wide_q):
+    sum_u = 0
+    sum_v = 0
+    for k in range(256):
+        strongest = None
+        for t in range(4):
+            power = wide_i[k][t] ** 2 + wide_q[k][t] ** 2
+            if strongest is None or power > strongest[0]:
+                strongest = (power, wide_i[k][t], wide_q[k][t])
+        power, xi, xq = strongest
+        if power == 0:
+            continue
+        j = 0
+        while 4 ** (j + 1) <= power:
+            j += 1
+        n = j - 5
+        yi = xi >> n if n >= 0 else xi * 2 ** -n
+        yq = xq >> n if n >= 0 else xq * 2 ** -n
+        a = (yi * yi - yq * yq) >> 6
+        b = (2 * yi * yq) >> 6
+        sum_u += a * a - b * b
+        sum_v += 2 * a * b
+    best = None
+    for q in list(range(0, 16)) + list(range(-16, 0)):
+        score = (sum_u >> 8) * round(1024 * math.cos(q * math.pi / 16)) + \
+                (sum_v >> 8) * round(1024 * math.sin(q * math.pi / 16))
+        if best is None or score > best[0]:
+            best = (score, q)
+    return best[1]
+
+
+def direct_rotate(out_i, out_q, q):
+    c = round(64 * math.cos(q * math.pi / 64))
+    s = round(64 * math.sin(q * math.pi / 64))
+    rotated_i = [[max(-127, min(127, (i * c + j * s) >> 6)) for i, j in zip(row_i, row_q)]
+                 for row_i, row_q in zip(out_i, out_q)]
+    rotated_q = [[max(-127, min(127, (j * c - i * s) >> 6)) for i, j in zip(row_i, row_q)]
+                 for row_i, row_q in zip(out_i, out_q)]
+    return rotated_i, rotated_q
+
 
 def direct_demodulate(out_i, out_q, apriori):
     bit0 = (0, 0, 1, 1)
@@ -142,6 +184,76 @@ def test_demodulator_matches_direct_recursion():
     apriori = rng.integers(-93, 94, model.CODE_BITS)
     expected = direct_demodulate(out_i.tolist(), out_q.tolist(), apriori.tolist())
     assert model.demodulate(out_i, out_q, apriori).tolist() == expected
+
+    # rotated observations at a phase of 30 degrees
+    _, sample_i, sample_q = model.transmit(random_payload(rng), 0xFFFF, 160, 30, 3.0, rng)
+    wide_i, wide_q = model.correlator_sums(sample_i, sample_q, 4)
+    out_i, out_q = model.clamp_observations(wide_i, wide_q)
+    q = direct_phase(wide_i.tolist(), wide_q.tolist())
+    assert q == model.estimate_phase(wide_i, wide_q)
+    assert abs(q - 11) <= 3
+    expected = direct_demodulate(*direct_rotate(out_i.tolist(), out_q.tolist(), q), apriori.tolist())
+    assert model.demodulate(out_i, out_q, apriori, phase=q).tolist() == expected
+
+
+def test_phase_zero_when_aligned():
+    rng = np.random.default_rng(16)
+    for phase in (0, 90, 180, 270):
+        # weak, normal and overdriven bursts
+        for corr_shift, amplitude in ((4, 20), (4, 64), (4, 100), (4, model.FULL_SCALE), (0, 72), (0, model.FULL_SCALE)):
+            _, sample_i, sample_q = model.transmit(random_payload(rng), 0xFFFF, amplitude, phase)
+            wide_i, wide_q = model.correlator_sums(sample_i, sample_q, corr_shift)
+            assert model.estimate_phase(wide_i, wide_q) == 0, \
+                "phase %d amplitude %d CORR_SHIFT %d" % (phase, amplitude, corr_shift)
+
+
+def test_phase_tracks_clean_bursts():
+    rng = np.random.default_rng(17)
+    for q in range(-16, 16):
+        _, sample_i, sample_q = model.transmit(random_payload(rng), 0xFFFF, model.FULL_SCALE, q * 90 / 32)
+        wide_i, wide_q = model.correlator_sums(sample_i, sample_q, 4)
+        assert model.estimate_phase(wide_i, wide_q) == q, "q %d" % q
+        assert direct_phase(wide_i.tolist(), wide_q.tolist()) == q, "q %d" % q
+        if q % 4 == 1:
+            result = model.decode_burst(sample_i, sample_q, 4, 2, 0xFFFF)
+            assert (np.abs(result.llr[0]) == 34).all(), "q %d" % q
+
+
+def test_phase_in_noise():
+    rng = np.random.default_rng(19)
+    squared_error = 0.0
+    for _ in range(32):
+        phase = rng.uniform(0, 360)
+        _, sample_i, sample_q = model.transmit(random_payload(rng), 0xFFFF, 160, phase, 3.0, rng)
+        q = model.estimate_phase(*model.correlator_sums(sample_i, sample_q, 4))
+        error = (phase - q * 90 / 32 + 45) % 90 - 45
+        squared_error += error ** 2
+    assert math.sqrt(squared_error / 32) < 15
+
+
+def test_phase_of_silent_burst():
+    zero = np.zeros((model.SYMBOLS, 4), dtype=np.int64)
+    assert model.estimate_phase(zero, zero) == 0
+
+
+def test_clean_bursts_at_45_degrees():
+    rng = np.random.default_rng(18)
+    for amplitude in (100, 160, model.FULL_SCALE):
+        for phase in (45, 135, 225, 315):
+            info, sample_i, sample_q = model.transmit(random_payload(rng), 0xFFFF, amplitude, phase)
+            result = model.decode_burst(sample_i, sample_q, 4, 2, 0xFFFF)
+            assert result.crc_ok, "phase %d amplitude %d" % (phase, amplitude)
+            assert (result.bits == info).all(), "phase %d amplitude %d" % (phase, amplitude)
+            if amplitude == model.FULL_SCALE:
+                assert (np.abs(result.llr[0]) == 34).all(), "phase %d" % phase
+
+
+def test_rotation_identity_at_zero():
+    values = np.arange(-127, 128)
+    out_i, out_q = np.meshgrid(values, values)
+    rotated_i, rotated_q = model.rotate_observations(out_i, out_q, 0)
+    assert (rotated_i == out_i).all() and (rotated_q == out_q).all()
+    assert (model.ROTATION_COS[0], model.ROTATION_SIN[0]) == (64, 0)
 
 
 def test_decoder_matches_direct_iteration():

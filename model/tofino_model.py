@@ -308,7 +308,7 @@ COS_TABLE, SIN_TABLE = coefficient_tables()
 TONE_ANGLE = TONE_AMPLITUDE[:, None] * np.arange(SAMPLES_PER_SYMBOL)[None, :] + 9
 
 
-def correlate(sample_i, sample_q, corr_shift):
+def correlator_sums(sample_i, sample_q, corr_shift):
     i = np.asarray(sample_i, dtype=np.int64).reshape(SYMBOLS, 1, SAMPLES_PER_SYMBOL)
     q = np.asarray(sample_q, dtype=np.int64).reshape(SYMBOLS, 1, SAMPLES_PER_SYMBOL)
     cosine = COS_TABLE[TONE_ANGLE][None]
@@ -316,9 +316,16 @@ def correlate(sample_i, sample_q, corr_shift):
     sum_i = (i * cosine + q * sine).sum(axis=2)
     sum_q = (q * cosine - i * sine).sum(axis=2)
     shift = 6 + corr_shift
-    out_i = np.clip(sum_i >> shift, -OBSERVATION_LIMIT, OBSERVATION_LIMIT)
-    out_q = np.clip(sum_q >> shift, -OBSERVATION_LIMIT, OBSERVATION_LIMIT)
-    return out_i, out_q
+    return sum_i >> shift, sum_q >> shift
+
+
+def clamp_observations(wide_i, wide_q):
+    return (np.clip(wide_i, -OBSERVATION_LIMIT, OBSERVATION_LIMIT),
+            np.clip(wide_q, -OBSERVATION_LIMIT, OBSERVATION_LIMIT))
+
+
+def correlate(sample_i, sample_q, corr_shift):
+    return clamp_observations(*correlator_sums(sample_i, sample_q, corr_shift))
 
 
 def observation_words(out_i, out_q):
@@ -330,6 +337,58 @@ def observation_words(out_i, out_q):
             value |= (int(out_q[k, t]) & 0xFF) << (16 * t + 8)
         words.append(value)
     return words
+
+
+# carrier phase
+
+PHASE_ORDER = np.concatenate([np.arange(0, 16), np.arange(-16, 0)])
+PHASE_COS = np.array([round(1024 * math.cos(q * math.pi / 16)) for q in PHASE_ORDER])
+PHASE_SIN = np.array([round(1024 * math.sin(q * math.pi / 16)) for q in PHASE_ORDER])
+ROTATION_COS = {int(q): round(64 * math.cos(q * math.pi / 64)) for q in PHASE_ORDER}
+ROTATION_SIN = {int(q): round(64 * math.sin(q * math.pi / 64)) for q in PHASE_ORDER}
+
+
+def normalize_strongest(wide_i, wide_q):
+    symbols = np.arange(SYMBOLS)
+    tone = (wide_i * wide_i + wide_q * wide_q).argmax(axis=1)
+    strong_i = wide_i[symbols, tone]
+    strong_q = wide_q[symbols, tone]
+
+    # a symbol with P = 0 stays zero whatever n is
+    power = strong_i * strong_i + strong_q * strong_q
+    octave = np.array([int(value).bit_length() - 1 for value in power])
+    n = octave // 2 - 5
+    left = np.maximum(-n, 0)
+    right = np.maximum(n, 0)
+    return (strong_i << left) >> right, (strong_q << left) >> right
+
+
+def phase_sums(wide_i, wide_q, peaks=None):
+    level_i, level_q = normalize_strongest(wide_i, wide_q)
+    square_i = (level_i * level_i - level_q * level_q) >> 6
+    square_q = (2 * level_i * level_q) >> 6
+    sum_u = int((square_i * square_i - square_q * square_q).sum())
+    sum_v = int((2 * square_i * square_q).sum())
+    if peaks is not None:
+        peaks["phase_level"] = int(max(np.abs(level_i).max(), np.abs(level_q).max()))
+        peaks["phase_square"] = int(max(np.abs(square_i).max(), np.abs(square_q).max()))
+        peaks["phase_sum"] = max(abs(sum_u), abs(sum_v))
+    return sum_u, sum_v
+
+
+def estimate_phase(wide_i, wide_q, peaks=None):
+    sum_u, sum_v = phase_sums(wide_i, wide_q, peaks)
+    score = (sum_u >> 8) * PHASE_COS + (sum_v >> 8) * PHASE_SIN
+    # argmax keeps the first of equal scores, so the candidate order decides ties
+    return int(PHASE_ORDER[score.argmax()])
+
+
+def rotate_observations(out_i, out_q, phase):
+    c = ROTATION_COS[phase]
+    s = ROTATION_SIN[phase]
+    rotated_i = np.clip((out_i * c + out_q * s) >> 6, -OBSERVATION_LIMIT, OBSERVATION_LIMIT)
+    rotated_q = np.clip((out_q * c - out_i * s) >> 6, -OBSERVATION_LIMIT, OBSERVATION_LIMIT)
+    return rotated_i, rotated_q
 
 
 # max-log bcjr demodulator
@@ -346,9 +405,9 @@ def branch_gains(out_i, out_q, apriori):
     return metric + (TONE_B0 == 0)[None, None, :] * a0 + (TONE_B1 == 0)[None, None, :] * a1
 
 
-def demodulate(out_i, out_q, apriori, peaks=None):
+def demodulate(out_i, out_q, apriori, peaks=None, phase=0):
     apriori = np.asarray(apriori, dtype=np.int64)
-    gain = branch_gains(out_i, out_q, apriori)
+    gain = branch_gains(*rotate_observations(out_i, out_q, phase), apriori)
 
     # forward recursion
     alpha = np.zeros((SYMBOLS + 1, 4), dtype=np.int64)
@@ -442,6 +501,7 @@ def decode_iterations(posterior, states, iterations, ms_scale, peaks):
 @dataclass
 class BurstResult:
     observations: list
+    phase: int
     llr: list
     apriori: list
     chunks: list
@@ -452,13 +512,15 @@ class BurstResult:
 
 def decode_burst(sample_i, sample_q, corr_shift, ms_scale, crc_init):
     peaks = {}
-    out_i, out_q = correlate(sample_i, sample_q, corr_shift)
+    wide_i, wide_q = correlator_sums(sample_i, sample_q, corr_shift)
+    out_i, out_q = clamp_observations(wide_i, wide_q)
+    phase = estimate_phase(wide_i, wide_q, peaks)
     llr = []
     apriori = []
     chunks = []
 
     # pass 1 and chunk 1
-    llr.append(demodulate(out_i, out_q, np.zeros(CODE_BITS, dtype=np.int64), peaks))
+    llr.append(demodulate(out_i, out_q, np.zeros(CODE_BITS, dtype=np.int64), peaks, phase))
     posterior = llr[0].copy()
     states = [None] * BASE_ROWS
     decode_iterations(posterior, states, CHUNK_ITERATIONS[0], ms_scale, peaks)
@@ -467,14 +529,14 @@ def decode_burst(sample_i, sample_q, corr_shift, ms_scale, crc_init):
     # passes 2 and 3 with their chunks
     for chunk in (1, 2):
         apriori.append(posterior - llr[-1])
-        llr.append(demodulate(out_i, out_q, apriori[-1], peaks))
+        llr.append(demodulate(out_i, out_q, apriori[-1], peaks, phase))
         posterior = apriori[-1] + llr[-1]
         decode_iterations(posterior, states, CHUNK_ITERATIONS[chunk], ms_scale, peaks)
         chunks.append(posterior.copy())
 
     peaks["apriori"] = max(int(np.abs(a).max()) for a in apriori)
     bits = hard_decisions(posterior)
-    return BurstResult(observation_words(out_i, out_q), llr, apriori, chunks, bits,
+    return BurstResult(observation_words(out_i, out_q), phase, llr, apriori, chunks, bits,
                        crc16(bits, crc_init) == 0, peaks)
 
 
@@ -543,6 +605,7 @@ def write_trace(directory, case):
     for record, (burst, result) in zip(records, results):
         files = {
             "obs": ["%016x" % value for value in result.observations],
+            "phase": ["%02x" % (result.phase & 0x1F)],
             "l1": llr_words(result.llr[0]),
             "l2": llr_words(result.llr[1]),
             "l3": llr_words(result.llr[2]),
