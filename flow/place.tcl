@@ -8,6 +8,7 @@ set_routing_layers -signal $route_min_layer-$route_max_layer
 
 # timing-driven mode is left off, which the stock flow needs for scan on this kit
 global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design
