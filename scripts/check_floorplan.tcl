@@ -546,40 +546,47 @@ proc is_repeater {cell} {
 }
 
 # a chain runs from the scan_in pad through SCD and Q of each flop, and
-# through buffers and lockup latches between them, to the scan_out pad
-proc walk_chain {chain} {
-  set net [pad_core_net scan_in\[$chain\] p2c]
-  set tail [pad_core_net scan_out\[$chain\] c2p]
-  set flops {}
-  while {$net ne "NULL" && $net ne $tail && [llength $flops] <= $::scan_flop_count} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
-        lappend flops [$iterm getInst]
-        set next [net_of [$iterm getInst] Q]
-        break
-      }
+# through buffers and lockup latches between them, to the scan_out pad; it is
+# walked back from scan_out, because a Q net that repair has buffered also
+# feeds functional logic
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
-    if {$next eq "NULL"} {
-      foreach iterm [$net getITerms] {
-        set cell [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [$cell findITerm GATE_N] ne "NULL"} {
-          set next [net_of $cell Q]
-          break
-        }
-        if {[$iterm isInputSignal] && [is_repeater $cell]} {
-          foreach output [$cell getITerms] {
-            if {[$output isOutputSignal]} {
-              set next [$output getNet]
-            }
-          }
-          break
-        }
-      }
-    }
-    set net $next
   }
-  return [list $flops [expr {$net eq $tail}]]
+  return NULL
+}
+
+proc walk_chain {chain} {
+  set head [pad_core_net scan_in\[$chain\] p2c]
+  set net [pad_core_net scan_out\[$chain\] c2p]
+  set flops {}
+  while {$net ne "NULL" && $net ne $head && [llength $flops] <= $::scan_flop_count} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      set net NULL
+      break
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm SCD] ne "NULL"} {
+      set flops [linsert $flops 0 $cell]
+      set net [net_of $cell SCD]
+    } elseif {[$cell findITerm GATE_N] ne "NULL"} {
+      set net [net_of $cell D]
+    } elseif {[is_repeater $cell]} {
+      set next NULL
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+      set net $next
+    } else {
+      set net NULL
+    }
+  }
+  return [list $flops [expr {$net ne "NULL" && $net eq $head}]]
 }
 
 set group_gates {}
