@@ -9,6 +9,7 @@
     "rtl/bcjr_columns.sv",
     "rtl/bcjr_gain.sv",
     "rtl/bcjr_llr.sv",
+    "rtl/bcjr_rotate.sv",
     "rtl/sram_512x64.sv",
     "rtl/bcjr_obs_store.sv",
     "rtl/bcjr_offset.sv",

@@ -15,6 +15,7 @@ module bcjr_demod (
   input  logic [1:0]    demod_slot,
   input  logic [1:0]    demod_region,
   input  logic          demod_buffer,
+  input  logic [4:0]    demod_phase,
   output logic          demod_busy,
   output logic          demod_done,
 
@@ -33,7 +34,7 @@ module bcjr_demod (
   localparam logic [2:0] Forward = 3'b001;
   localparam logic [2:0] Backward = 3'b011;
   localparam logic [2:0] Flush = 3'b010;
-  localparam int Stages = 8;
+  localparam int Stages = 9;
 
   logic [2:0]   state;
   logic [2:0]   state_next;
@@ -51,6 +52,7 @@ module bcjr_demod (
 
   logic         obs_pending;
   logic [63:0]  obs_word;
+  logic [63:0]  obs_rotated;
   logic [5:0]   filled_jobs;
   logic         all_written;
   logic         issue_forward;
@@ -62,7 +64,8 @@ module bcjr_demod (
   logic [7:0]   stage_symbol [1:Stages];
 
   logic [15:0]  old_llr;
-  logic [15:0]  apriori [2:7];
+  logic [15:0]  column_apriori;
+  logic [15:0]  apriori [3:8];
   logic [159:0] gain;
   logic [39:0]  gain_minus;
   logic [39:0]  gain_plus;
@@ -246,7 +249,7 @@ module bcjr_demod (
     .lane_backward    (stage_backward[1]),
     .lane_symbol      (stage_symbol[1]),
     .lane_old_llr     (old_llr),
-    .lane_apriori     (apriori[2]),
+    .lane_apriori     (column_apriori),
     .result_valid     (stage_valid[Stages] & stage_backward[Stages]),
     .result_symbol    (stage_symbol[Stages]),
     .result_posterior (posterior),
@@ -262,17 +265,29 @@ module bcjr_demod (
   );
 
   always_ff @(posedge clk_data) begin
-    for (int i = 3; i <= 7; i++) begin
+    apriori[3] <= column_apriori;
+    for (int i = 4; i <= 8; i++) begin
       apriori[i] <= apriori[i-1];
     end
   end
 
+  // carrier phase
+  bcjr_rotate u_rotate (
+    .clk      (clk),
+    .clk_data (clk_data),
+    .rst_n    (rst_n),
+    .load     (start),
+    .phase    (demod_phase),
+    .word     (obs_word),
+    .rotated  (obs_rotated)
+  );
+
   // branch gains
   bcjr_gain u_gain (
     .clk        (clk_data),
-    .word       (obs_word),
-    .apriori    (apriori[2]),
-    .backward   (stage_backward[3]),
+    .word       (obs_rotated),
+    .apriori    (apriori[3]),
+    .backward   (stage_backward[4]),
     .gain       (gain),
     .gain_minus (gain_minus),
     .gain_plus  (gain_plus),
@@ -284,8 +299,8 @@ module bcjr_demod (
     .clk         (clk_data),
     .rst_n       (rst_n),
     .clear       (fresh),
-    .step        (stage_valid[4]),
-    .restart     (~stage_backward[4] & (stage_symbol[4] == 8'd255)),
+    .step        (stage_valid[5]),
+    .restart     (~stage_backward[5] & (stage_symbol[5] == 8'd255)),
     .gain_minus  (gain_minus),
     .gain_plus   (gain_plus),
     .gain_delta  (gain_delta),
@@ -295,9 +310,9 @@ module bcjr_demod (
 
   // forward metrics, alpha(255) is not stored because metric_prev still
   // holds it for the first backward symbol
-  assign alpha_write = stage_valid[4] & ~stage_backward[4] & (stage_symbol[4] != 8'd255);
-  assign alpha_enable = alpha_write | (stage_valid[2] & stage_backward[2] & (stage_symbol[2] != 8'd255));
-  assign alpha_address = alpha_write ? stage_symbol[4] : stage_symbol[2];
+  assign alpha_write = stage_valid[5] & ~stage_backward[5] & (stage_symbol[5] != 8'd255);
+  assign alpha_enable = alpha_write | (stage_valid[3] & stage_backward[3] & (stage_symbol[3] != 8'd255));
+  assign alpha_address = alpha_write ? stage_symbol[5] : stage_symbol[3];
 
   sram_256x48 u_alpha_memory (
     .clk        (clk),
@@ -312,7 +327,7 @@ module bcjr_demod (
     alpha_stored <= alpha_read;
   end
 
-  assign alpha = (stage_symbol[4] == 8'd255) ? metric_prev : alpha_stored;
+  assign alpha = (stage_symbol[5] == 8'd255) ? metric_prev : alpha_stored;
 
   // offset between the trellis halves
   bcjr_offset u_offset (
@@ -322,9 +337,9 @@ module bcjr_demod (
     .metric      (metric),
     .metric_prev (metric_prev),
     .alpha       (alpha),
-    .alpha_step  (stage_valid[4] & stage_backward[4]),
-    .backward    (stage_backward[5]),
-    .update      (stage_valid[5] & (stage_backward[5] ? (stage_symbol[5] != 8'd255) : (stage_symbol[5] != 8'd0))),
+    .alpha_step  (stage_valid[5] & stage_backward[5]),
+    .backward    (stage_backward[6]),
+    .update      (stage_valid[6] & (stage_backward[6] ? (stage_symbol[6] != 8'd255) : (stage_symbol[6] != 8'd0))),
     .offset      (offset)
   );
 
@@ -335,7 +350,7 @@ module bcjr_demod (
     .alpha     (alpha),
     .beta      (metric),
     .offset    (offset),
-    .apriori   (apriori[7]),
+    .apriori   (apriori[8]),
     .llr       (llr),
     .posterior (posterior)
   );

@@ -14,12 +14,14 @@ module burst_sched (
 
   input  logic        obs_done,
   input  logic [1:0]  obs_done_slot,
+  input  logic [4:0]  obs_done_phase,
 
   output logic        demod_start,
   output logic [1:0]  demod_pass,
   output logic [1:0]  demod_slot,
   output logic [1:0]  demod_region,
   output logic        demod_buffer,
+  output logic [4:0]  demod_phase,
   input  logic        demod_busy,
   input  logic        demod_done,
 
@@ -84,6 +86,7 @@ module burst_sched (
   logic [2:0] slot_drops [4];
   logic [1:0] slot_scale [4];
   logic [15:0] slot_crc_init [4];
+  logic [4:0] slot_phase [4];
 
   region_state_t region_state [4];
   logic [5:0] region_order;
@@ -477,6 +480,17 @@ module burst_sched (
     end
   end
 
+  // q arrives with the end of the burst's observations, a cycle before the slot can be chosen
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        slot_phase[s] <= 5'd0;
+      end
+    end else if (obs_done) begin
+      slot_phase[obs_done_slot] <= obs_done_phase;
+    end
+  end
+
   // posterior regions
   logic [3:0] region_needed;
 
@@ -577,6 +591,7 @@ module burst_sched (
       demod_slot <= 2'd0;
       demod_region <= 2'd0;
       demod_buffer <= 1'b0;
+      demod_phase <= 5'd0;
     end else begin
       demod_start <= pass_go || new_go;
       if (new_go) begin
@@ -584,11 +599,13 @@ module burst_sched (
         demod_slot <= ready_slot;
         demod_region <= region_next;
         demod_buffer <= new_entry;
+        demod_phase <= slot_phase[ready_slot];
       end else if (pass_go) begin
         demod_pass <= (entry_state[pass_entry] == PASS2_WAIT) ? 2'd2 : 2'd3;
         demod_slot <= entry_slot[pass_entry];
         demod_region <= entry_region[pass_entry];
         demod_buffer <= pass_entry;
+        demod_phase <= slot_phase[entry_slot[pass_entry]];
       end
     end
   end

@@ -21,11 +21,26 @@ module tofino_core (
 
   localparam int LANES = 16;
 
+  // scan stagger group of each unit clock
+  // the sample and output port domains and the reset synchronizers take groups 0 and 3
+  // inside test_ctrl and are not in this table
+  localparam int GROUP_SAMPLE_READ = 0;
+  localparam int GROUP_PARSER = 0;
+  localparam int GROUP_REGISTERS = 0;
+  localparam int GROUP_CORRELATOR = 0;
+  localparam int GROUP_SCHEDULER = 1;
+  localparam int GROUP_DEMOD = 1;
+  localparam int GROUP_DEMOD_COLUMN [4] = '{0, 0, 0, 2};
+  localparam int GROUP_DECODER = 2;
+  localparam int GROUP_LANE [LANES] = '{0, 2, 2, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3};
+  localparam int GROUP_FRAMER = 0;
+
   // clocks and resets
   logic clk_group0;
   logic clk_group1;
   logic clk_group2;
   logic clk_group3;
+  logic [3:0] clk_group;
   logic clk_sample;
   logic clk_output;
   logic rst_core_sync_n;
@@ -55,6 +70,8 @@ module tofino_core (
     .rst_output_side_n (rst_output_side_n),
     .rst_output_core_n (rst_output_core_n)
   );
+
+  assign clk_group = {clk_group3, clk_group2, clk_group1, clk_group0};
 
   // chains are stitched in the layout
   logic [7:0] unused_scan_in;
@@ -91,7 +108,7 @@ module tofino_core (
     .write_valid (sample_write_valid),
     .write_data  (sample_write_data),
     .write_full  (sample_write_full),
-    .read_clk    (clk_group0),
+    .read_clk    (clk_group[GROUP_SAMPLE_READ]),
     .read_rst_n  (rst_sample_core_n),
     .read_valid  (sample_read_valid),
     .read_data   (sample_read_data),
@@ -126,7 +143,7 @@ module tofino_core (
   logic parser_error;
 
   pkt_parser u_pkt_parser (
-    .clk                    (clk_group0),
+    .clk                    (clk_group[GROUP_PARSER]),
     .rst_n                  (rst_core_sync_n),
     .sample_rst_n           (rst_sample_core_n),
     .fifo_valid             (sample_read_valid),
@@ -157,7 +174,7 @@ module tofino_core (
   );
 
   ctrl_regs u_ctrl_regs (
-    .clk           (clk_group0),
+    .clk           (clk_group[GROUP_REGISTERS]),
     .rst_n         (rst_core_sync_n),
     .scan_en       (scan_en),
     .write_valid   (register_write_valid),
@@ -176,9 +193,10 @@ module tofino_core (
   logic [63:0] obs_write_data;
   logic obs_done;
   logic [1:0] obs_done_slot;
+  logic [4:0] obs_done_phase;
 
   tone_corr u_tone_corr (
-    .clk              (clk_group0),
+    .clk              (clk_group[GROUP_CORRELATOR]),
     .rst_n            (rst_core_sync_n),
     .scan_en          (scan_en),
     .sample_valid     (sample_valid),
@@ -194,7 +212,8 @@ module tofino_core (
     .obs_write_symbol (obs_write_symbol),
     .obs_write_data   (obs_write_data),
     .obs_done         (obs_done),
-    .obs_done_slot    (obs_done_slot)
+    .obs_done_slot    (obs_done_slot),
+    .obs_done_phase   (obs_done_phase)
   );
 
   // scheduler
@@ -203,6 +222,7 @@ module tofino_core (
   logic [1:0] demod_slot;
   logic [1:0] demod_region;
   logic demod_buffer;
+  logic [4:0] demod_phase;
   logic demod_busy;
   logic demod_done;
 
@@ -227,7 +247,7 @@ module tofino_core (
   logic sched_error;
 
   burst_sched u_burst_sched (
-    .clk               (clk_group1),
+    .clk               (clk_group[GROUP_SCHEDULER]),
     .rst_n             (rst_core_sync_n),
     .slot_available    (slot_available),
     .slot_next         (slot_next),
@@ -240,11 +260,13 @@ module tofino_core (
     .burst_abort       (burst_abort),
     .obs_done          (obs_done),
     .obs_done_slot     (obs_done_slot),
+    .obs_done_phase    (obs_done_phase),
     .demod_start       (demod_start),
     .demod_pass        (demod_pass),
     .demod_slot        (demod_slot),
     .demod_region      (demod_region),
     .demod_buffer      (demod_buffer),
+    .demod_phase       (demod_phase),
     .demod_busy        (demod_busy),
     .demod_done        (demod_done),
     .decode_start      (decode_start),
@@ -276,9 +298,17 @@ module tofino_core (
   logic [127:0] demod_post_read_data;
 
   logic demod_error;
+  logic [3:0] clk_demod_column;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      clk_demod_column[k] = clk_group[GROUP_DEMOD_COLUMN[k]];
+    end
+  end
 
   bcjr_demod u_bcjr_demod (
-    .clk                   (clk_group1),
+    .clk                   (clk_group[GROUP_DEMOD]),
+    .clk_column            (clk_demod_column),
     .rst_n                 (rst_core_sync_n),
     .scan_en               (scan_en),
     .obs_write_valid       (obs_write_valid),
@@ -291,6 +321,7 @@ module tofino_core (
     .demod_slot            (demod_slot),
     .demod_region          (demod_region),
     .demod_buffer          (demod_buffer),
+    .demod_phase           (demod_phase),
     .demod_busy            (demod_busy),
     .demod_done            (demod_done),
     .demod_post_request    (demod_post_request),
@@ -303,7 +334,7 @@ module tofino_core (
     .fsm_error             (demod_error)
   );
 
-  // decoder, lanes split between groups 2 and 3
+  // decoder
   logic [LANES-1:0] clk_lane;
   logic frame_post_request;
   logic [1:0] frame_post_region;
@@ -315,14 +346,14 @@ module tofino_core (
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      clk_lane[i] = (i < LANES / 2) ? clk_group2 : clk_group3;
+      clk_lane[i] = clk_group[GROUP_LANE[i]];
     end
   end
 
   ldpc_dec #(
     .LANES (LANES)
   ) u_ldpc_dec (
-    .clk                   (clk_group2),
+    .clk                   (clk_group[GROUP_DECODER]),
     .clk_lane              (clk_lane),
     .rst_n                 (rst_core_sync_n),
     .scan_en               (scan_en),
@@ -355,7 +386,7 @@ module tofino_core (
   assign unit_error = parser_error | sched_error | demod_error | decode_error | framer_error;
 
   out_framer u_out_framer (
-    .clk                  (clk_group3),
+    .clk                  (clk_group[GROUP_FRAMER]),
     .rst_n                (rst_core_sync_n),
     .clk_out              (clk_output),
     .rst_output_core_n    (rst_output_core_n),

@@ -18,7 +18,8 @@ module tone_corr (
   output logic [63:0] obs_write_data,
 
   output logic        obs_done,
-  output logic [1:0]  obs_done_slot
+  output logic [1:0]  obs_done_slot,
+  output logic [4:0]  obs_done_phase
 );
 
   localparam logic [9:0] LAST_SAMPLE = 10'd1023;
@@ -341,18 +342,73 @@ module tone_corr (
   assign obs_write_symbol = head_word[71:64];
   assign obs_write_data = head_word[63:0];
 
-  // completion
+  // phase estimate, from the sums before the clamp
+  logic [103:0] wide_sums;
+  logic         estimate_valid;
+  logic [1:0]   estimate_slot;
+  logic [4:0]   estimate_phase;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      wide_sums[26*t +: 13] = 13'((accumulator_i[t] >>> 6) >>> c_shift);
+      wide_sums[26*t+13 +: 13] = 13'((accumulator_q[t] >>> 6) >>> c_shift);
+    end
+  end
+
+  tone_phase u_tone_phase (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .sums_valid  (c_done),
+    .sums_slot   (c_slot),
+    .sums_symbol (c_symbol),
+    .sums        (wide_sums),
+    .burst_abort (burst_abort),
+    .abort_slot  (sample_slot),
+    .phase_valid (estimate_valid),
+    .phase_slot  (estimate_slot),
+    .phase       (estimate_phase)
+  );
+
+  // completion, once the last word is written and q is known, in either order
+  logic last_written;
+  logic last_pending;
+  logic estimate_pending;
+  logic complete;
+
+  assign last_written = head_valid & obs_write_ready & (obs_write_symbol == 8'd255);
+  assign complete = (last_pending | last_written) & (estimate_pending | estimate_valid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      last_pending <= 1'b0;
+      estimate_pending <= 1'b0;
       obs_done <= 1'b0;
       obs_done_slot <= 2'd0;
+      obs_done_phase <= 5'd0;
     end else begin
-      obs_done <= head_valid & obs_write_ready & (obs_write_symbol == 8'd255);
-      obs_done_slot <= obs_write_slot;
+      obs_done <= complete;
+      if (complete) begin
+        last_pending <= 1'b0;
+        estimate_pending <= 1'b0;
+        obs_done_slot <= estimate_slot;
+        obs_done_phase <= estimate_phase;
+      end else begin
+        if (last_written) begin
+          last_pending <= 1'b1;
+        end
+        if (estimate_valid) begin
+          estimate_pending <= 1'b1;
+        end
+      end
     end
   end
 
   // ready stays low for a few cycles at most, which the queue covers
   assert property (@(posedge clk) !(c_done && spare_valid && !head_free));
+  assert property (@(posedge clk) disable iff (!rst_n) last_written |-> !last_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) estimate_valid |-> !estimate_pending);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (last_written && estimate_pending) |-> (obs_write_slot == estimate_slot));
 
 endmodule
