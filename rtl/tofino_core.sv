@@ -25,14 +25,14 @@ module tofino_core (
   // the sample and output port domains and the reset synchronizers take groups 0 and 3
   // inside test_ctrl and are not in this table
   localparam int GROUP_SAMPLE_READ = 0;
-  localparam int GROUP_PARSER = 0;
+  localparam int GROUP_PARSER = 3;
   localparam int GROUP_REGISTERS = 0;
   localparam int GROUP_CORRELATOR = 0;
   localparam int GROUP_SCHEDULER = 1;
   localparam int GROUP_DEMOD = 1;
-  localparam int GROUP_DEMOD_COLUMN [4] = '{0, 0, 0, 2};
+  localparam int GROUP_DEMOD_COLUMN [4] = '{0, 2, 3, 3};
   localparam int GROUP_DECODER = 2;
-  localparam int GROUP_LANE [LANES] = '{0, 2, 2, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3};
+  localparam int GROUP_LANE [LANES] = '{2, 2, 2, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3};
   localparam int GROUP_FRAMER = 0;
 
   // clocks and resets
