@@ -183,10 +183,12 @@ only ``L1`` to both.
 Demodulator
 -----------
 
-A symbol goes through eight pipeline stages from its issue to its LLR write,
+A symbol goes through nine pipeline stages from its issue to its LLR write,
+one of them the carrier phase rotation behind the observation read register,
 and the backward recursion issues symbol 255 in the cycle after the forward
-recursion issued it, so a pass takes 523 cycles (pass 1) or 524 (passes 2 and
-3) when every posterior request is granted at once. A late grant only delays
+recursion issued it, so a pass takes 524 cycles (pass 1) or 525 (passes 2 and
+3) when every posterior request is granted at once. Every posterior request
+leaves the unit from a flip-flop and is held until granted. A late grant only delays
 the issue of symbols. The add-compare-select keeps four 12-bit metrics modulo
 4,096. The offset between the two halves is tracked in a 20-bit register,
 walked forward from the live metrics and backward from the stored metrics of
@@ -262,9 +264,33 @@ as full. The framer therefore stalls during an output reset as it does under
 ``out_ready`` low, and the serializer, after its own reset, discards FIFO words
 until one carries the record start mark.
 
-Initial stagger groups: group 0 holds the sample domain, parser, registers,
-correlator and test control; group 1 the demodulator and scheduler; group 2 the
-decoder's control and lanes 0 to 7; group 3 lanes 8 to 15, the framer and the
-output domain. ``ldpc_dec`` has a control clock and one clock a lane
-(``clk_lane[LANES-1:0]``) so that lanes can be moved between groups to balance
-the chains.
+Stagger groups are assigned by a table of unit clocks at the top of
+``tofino_core``, balanced from the flop counts of the synthesis (run
+``r03-phase-and-groups``). The sample domain and the core-side reset
+synchronizers are in group 0 and the output domain in group 3 through
+``test_ctrl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - unit clocks
+     - flops
+   * - 0
+     - sample domain, sample FIFO read side, registers, correlator with the
+       phase estimate, framer, demodulator column register 0
+     - 2,132
+   * - 1
+     - demodulator, scheduler
+     - 2,201
+   * - 2
+     - decoder control, lanes 0 to 7, demodulator column register 1
+     - 2,155
+   * - 3
+     - parser, lanes 8 to 15, demodulator column registers 2 and 3, output
+       domain
+     - 2,162
+
+``ldpc_dec`` has a control clock and one clock a lane
+(``clk_lane[LANES-1:0]``), and ``bcjr_demod`` a clock for each of its four
+column registers (``clk_column[3:0]``), so that these can move between groups.
