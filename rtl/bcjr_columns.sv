@@ -225,9 +225,14 @@ module bcjr_columns (
       .gated_clk   (gated_clk)
     );
 
+    // one constant select a lane: the variable part-select became a shift
+    // with a negative base in the flattened netlist, which Verilator reads
+    // as base zero
     always_ff @(posedge gated_clk) begin
-      if (update & (update_slot == 2'(k))) begin
-        data[16*update_lane +: 16] <= update_value;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (update & (update_slot == 2'(k)) & (update_lane == 3'(lane))) begin
+          data[16*lane +: 16] <= update_value;
+        end
       end
       if (capture & (capture_slot == 2'(k))) begin
         data <= post_read_data;
