@@ -2,6 +2,7 @@ TOP := tofino
 BUILD := build/$(TOP)
 THREADS ?= 8
 JOBS ?= 2
+CI_JOBS ?= 8
 
 design = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
 RTL := $(call design,*design["files"])
@@ -111,7 +112,7 @@ signoff: $(BUILD)/3_place.odb
 	signoff run signoff/$(TOP)_shift.toml -j $(JOBS)
 
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(JOBS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-function
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/3_place.v
 	$(MAKE) --no-print-directory early checks
 
