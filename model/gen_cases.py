@@ -123,6 +123,13 @@ def config_case(rng):
     words += model.config_words([(model.REGISTER_CORR_SHIFT, 4), (model.REGISTER_MS_SCALE, 2),
                                  (model.REGISTER_CRC_INIT, 0xFFFF)])
     words += sensitive_burst(rng, 6, reset, [model.Registers(corr_shift=3, ms_scale=3)])
+
+    # odd normalization values, each against its value with bit 0 clear
+    scale1 = model.Registers(ms_scale=1)
+    words += model.config_words([(model.REGISTER_MS_SCALE, 1)])
+    words += sensitive_burst(rng, 7, scale1, [model.Registers(ms_scale=0), reset])
+    words += model.config_words([(model.REGISTER_MS_SCALE, 3)])
+    words += sensitive_burst(rng, 8, model.Registers(ms_scale=3), [model.Registers(ms_scale=2), scale1])
     return words
 
 

@@ -138,6 +138,7 @@ module tofino_tb;
   bit         held;
   logic [7:0] held_data;
   bit         held_sop;
+  bit         awaiting_start;
   int         record_starts;
   real        record_start_time [MAX_RECORDS];
   int         records_checked;
@@ -363,6 +364,7 @@ module tofino_tb;
     end
     if (out || core) begin
       held = 1'b0;
+      awaiting_start = 1'b1;
       port_release_time = start + (out && out_length > CORE_RESET_NS ? out_length : CORE_RESET_NS);
       if (record_open) begin
         record_open = 1'b0;
@@ -671,7 +673,15 @@ module tofino_tb;
     received_in_epoch++;
   endtask
 
+  // bytes of a record broken by the reset may still come out of the framer, and the chip must drop them
   task automatic take_byte(logic [7:0] data, logic sop);
+    if (awaiting_start) begin
+      awaiting_start = 1'b0;
+      if (!sop) begin
+        error($sformatf("first byte after the output side left reset is %02h without out_sop", data));
+        return;
+      end
+    end
     if (sop) begin
       if (record_open)
         error($sformatf("record cut short after %0d bytes by out_sop", record_fill));
@@ -769,7 +779,8 @@ module tofino_tb;
 
   task automatic trigger_resets();
     case (reset_plan)
-      // a second, long output reset spans the framing of a record, which must stall and not be lost
+      // both resets land by byte 12 of the record on the port, while the framer still writes it, and the
+      // records framed during the long one must wait and come out whole
       PLAN_OUT: begin
         wait (record_starts > trigger_record && record_open && record_fill >= trigger_fill);
         reset_fired = 1'b1;
@@ -879,8 +890,8 @@ module tofino_tb;
         reset_plan = PLAN_OUT;
         resets_planned = 2;
         trigger_record = 1;
-        trigger_fill = 4 + $urandom_range(26);
-        trigger_fill_long = 4 + $urandom_range(26);
+        trigger_fill = 4 + $urandom_range(8);
+        trigger_fill_long = 4 + $urandom_range(8);
       end
       "reset_all": begin
         case_name = "traffic";
@@ -1032,6 +1043,7 @@ module tofino_tb;
     held = 1'b0;
     held_data = 8'd0;
     held_sop = 1'b0;
+    awaiting_start = 1'b1;
     record_starts = 0;
     records_checked = 0;
     cut_records = 0;
