@@ -405,7 +405,7 @@ module tone_corr (
   end
 
   // ready stays low for a few cycles at most, which the queue covers
-  assert property (@(posedge clk) !(c_done && spare_valid && !head_free));
+  assert property (@(posedge clk) disable iff (!rst_n) !(c_done && spare_valid && !head_free));
   assert property (@(posedge clk) disable iff (!rst_n) last_written |-> !last_pending);
   assert property (@(posedge clk) disable iff (!rst_n) estimate_valid |-> !estimate_pending);
   assert property (@(posedge clk) disable iff (!rst_n)
