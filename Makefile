@@ -16,7 +16,8 @@ SCAN_OUTPUTS := scan_out
 include tools/tools.mk
 
 NETLIST ?= $(BUILD)/synth.v
-FLOW_SCRIPTS = $(wildcard flow/*.tcl)
+STAGE_SCRIPTS = flow/clock.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl
+FLOW_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # A stage runs only when the sha256 of its inputs differs from the sum in its stamp, or its output is
@@ -33,7 +34,8 @@ else \
 fi
 endef
 
-.PHONY: all model cases lint bench synth equiv floorplan place early checks signoff ci FORCE
+.PHONY: all model cases lint bench synth equiv floorplan place cts route eco finish gds picture early checks \
+	clock-report tm2-spacing signoff ci FORCE
 
 all: place
 
@@ -96,6 +98,33 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb FORCE
 	$(call stage,3_place_netlist,$<,$(call NETLIST_EXPORT,$<,$@) > $(BUILD)/3_place_netlist.log 2>&1,$@)
 
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb FORCE
+	$(call stage,4_cts,$< $(FLOW_SCRIPTS) flow/clock.tcl $(CONSTRAINTS) tools/tools.mk,$(LAYOUT) flow/clock.tcl > $(BUILD)/4_cts.log 2>&1,$@)
+
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb FORCE
+	$(call stage,5_route,$< $(FLOW_SCRIPTS) flow/route.tcl $(CONSTRAINTS) tools/tools.mk,$(LAYOUT) flow/route.tcl > $(BUILD)/5_route.log 2>&1,$@)
+
+eco: $(BUILD)/5_eco.odb
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb FORCE
+	$(call stage,5_eco,$< $(FLOW_SCRIPTS) flow/eco.tcl $(CONSTRAINTS) tools/tools.mk,$(LAYOUT) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1,$@)
+
+# metal fill in the database, then the merged gds with Activ and GatPoly fill and the kit's seal ring
+finish gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/5_eco.odb FORCE
+	$(call stage,6_final,$< $(FLOW_SCRIPTS) flow/finish.tcl flow/merge_gds.py tools/tools.mk,$(LAYOUT) flow/finish.tcl > $(BUILD)/6_final.log 2>&1,$@)
+
+picture: $(BUILD)/5_route.png
+
+$(BUILD)/5_route.png: $(BUILD)/5_route.odb FORCE
+	$(call stage,5_route_picture,$(BUILD)/5_route.def scripts/layout_picture.tcl,PICTURE_DEF=$(BUILD)/5_route.def \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/5_route_picture.log 2>&1,$@)
+
 # checks
 equiv: $(NETLIST)
 	@echo "equivalence of $(NETLIST) and the RTL"
@@ -107,9 +136,31 @@ early: $(BUILD)/3_place.odb
 checks: $(BUILD)/3_place.odb
 	$(LAYOUT) scripts/check_floorplan.tcl
 
-signoff: $(BUILD)/3_place.odb
-	signoff run signoff/$(TOP).toml -j $(JOBS)
-	signoff run signoff/$(TOP)_shift.toml -j $(JOBS)
+# skew, stagger and clock slew in every mode at both corners, on the final layout unless CLOCK_LAYOUT names another
+CLOCK_LAYOUT ?= $(BUILD)/6_final.odb
+clock-report: $(BUILD)/6_final.gds
+	@failed=0; \
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    log=$(BUILD)/clock_$${mode}_$${corner}.log; \
+	    if CLOCK_LAYOUT=$(abspath $(CLOCK_LAYOUT)) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	       $(LAYOUT) scripts/clock_report.tcl > $$log 2>&1; then \
+	      echo "pass clock $$mode $$corner"; \
+	    else \
+	      echo "FAIL clock $$mode $$corner, see $$log"; grep '^FAIL' $$log | head -n 5; failed=1; \
+	    fi; \
+	  done; \
+	done; exit $$failed
+
+tm2-spacing: $(BUILD)/6_final.gds
+	python3 scripts/tm2_spacing.py $(BUILD)/6_final.gds
+
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(JOBS) || status=1; \
+	signoff run signoff/$(TOP)_shift.toml -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory clock-report tm2-spacing || status=1; \
+	exit $$status
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-function

@@ -8,7 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # the kit's IOVdd pad breaks Cnt.b against any following pad but an output, and
 # its Vdd pad breaks TV2.b against a following Vdd or IOVdd, so such neighbours
-# stand a slot apart, and on the full south row an output follows the IOVdd
+# stand a slot apart, and on the full south row an output follows the IOVdd;
+# the six south supplies take the first slots, which face the keep-out
 set pad_slots(north) {
    0 u_pad_smp_i_1
    1 u_pad_smp_i_0
@@ -50,33 +51,33 @@ set pad_slots(west) {
 }
 
 set pad_slots(south) {
-   0 u_pad_test_mode
-   1 u_pad_iovss_south_0
-   2 u_pad_vdd_south_0
-   3 u_pad_vss_south_0
-   4 u_pad_vdd_south_1
-   5 u_pad_vss_south_1
-   6 u_pad_iovdd_south_0
-   7 u_pad_scan_out_0
-   8 u_pad_scan_in_0
-   9 u_pad_scan_out_1
-  10 u_pad_scan_in_1
-  11 u_pad_rst_smp_n
-  12 u_pad_rst_core_n
-  13 u_pad_scan_en
-  14 u_pad_scan_out_2
-  15 u_pad_scan_in_2
-  16 u_pad_scan_out_3
-  17 u_pad_scan_in_3
-  18 u_pad_scan_out_4
-  19 u_pad_scan_in_4
-  20 u_pad_scan_out_5
-  21 u_pad_scan_in_5
-  22 u_pad_scan_out_6
-  23 u_pad_scan_in_6
-  24 u_pad_scan_out_7
-  25 u_pad_scan_in_7
-  26 u_pad_rst_out_n
+   0 u_pad_iovss_south_0
+   1 u_pad_vdd_south_0
+   2 u_pad_vss_south_0
+   3 u_pad_vdd_south_1
+   4 u_pad_vss_south_1
+   5 u_pad_iovdd_south_0
+   6 u_pad_scan_out_0
+   7 u_pad_scan_in_0
+   8 u_pad_scan_out_1
+   9 u_pad_scan_in_1
+  10 u_pad_rst_smp_n
+  11 u_pad_rst_core_n
+  12 u_pad_scan_en
+  13 u_pad_scan_out_2
+  14 u_pad_scan_in_2
+  15 u_pad_scan_out_3
+  16 u_pad_scan_in_3
+  17 u_pad_scan_out_4
+  18 u_pad_scan_in_4
+  19 u_pad_scan_out_5
+  20 u_pad_scan_in_5
+  21 u_pad_scan_out_6
+  22 u_pad_scan_in_6
+  23 u_pad_scan_out_7
+  24 u_pad_scan_in_7
+  25 u_pad_rst_out_n
+  26 u_pad_test_mode
 }
 
 set pad_slots(east) {

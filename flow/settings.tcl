@@ -60,7 +60,38 @@ set route_max_layer Metal5
 # placement
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.62
-set tie_separation 2.0
+# repair_design merges tie cells again, within the fanout limit, only if they were split with no separation
+set tie_separation 0.0
+
+# clock roots and port registers
+set core_clock_port clk_core
+set group_gate_master sg13g2_slgcp_1
+set clock_root_inset 12.0
+set sample_clock_port clk_smp
+set sample_region_patterns {*u_smp_capture.* *u_sample_fifo.* *u_mux_sample*}
+set sample_region_size {360.0 320.0}
+set output_pad_patterns {u_pad_out_data_* u_pad_out_valid u_pad_out_sop}
+set output_region_patterns {*u_out_framer.u_serializer.* *u_mux_output*}
+set output_region_depth 160.0
+
+# clock tree and its repair
+set cts_cluster_size 8
+# forty rows, the shortest step that the tree builder takes
+set cts_buffer_distance 151.2
+set cts_max_skew 0.1
+set hold_margin 0.1
 
 # routing
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# metal2 keeps 60 % of its tracks for the global router, because at 35 % the lane band
+# beside the posterior strips overflowed by 169 tracks
+set route_layer_adjustments {Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_limit -0.1
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# finishing
+set fill_margin 40.0
+set fill_tile 200.0
+set feol_fill_spacing 1.1
+set metal_fill_spacing 0.43

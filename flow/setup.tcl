@@ -42,3 +42,25 @@ proc write_stage {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def
 }
+
+proc read_corners {} {
+  define_corners slow fast
+  foreach {corner cells pads srams} {
+    slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+    fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+  } {
+    read_liberty -corner $corner $::platform_dir/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $::platform_dir/lib/sg13g2_io_$pads.lib
+    foreach size $::sram_sizes {
+      read_liberty -corner $corner $::sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$srams.lib
+    }
+  }
+}
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup %.3f ns worst, %.3f ns total; hold %.3f ns worst, %.3f ns total" $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
