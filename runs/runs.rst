@@ -1,0 +1,51 @@
+Runs
+====
+
+One row a run that decided something; its record is the file of the same name
+in this folder. Slacks are at the slow corner for setup and at the fast corner
+for hold unless the record says otherwise. Area is the standard-cell area
+without fill, decap and tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+   * - r01-first-synthesis
+     - synthesis
+     - +0.11 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.91
+   * - r02-first-placement
+     - placement
+     - -0.66
+     - -3.61
+     - not run
+     - 19 H, 184 V (estimate)
+     - not run
+     - 0.91
+   * - r03-phase-and-groups
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.99
+   * - r04-first-full-signoff
+     - GDS, whole sign-off
+     - -0.066
+     - -0.066
+     - +0.079 func, -2.47 shift and capture
+     - 0
+     - 242,119 (fill rules)
+     - 1.12
