@@ -22,7 +22,8 @@ lists the flops of each chain in shift order.
 
 The chains are balanced within 5%, so the longest holds at most 1.05 times the
 flops of the shortest, and each group holds a quarter of the flops. Groups are
-assigned by unit through the group clocks of ``tofino_core``:
+assigned by unit clock from one table at the top of ``tofino_core``, balanced
+from the flop counts of the synthesis (runs, record r03):
 
 .. list-table:: Stagger groups
    :header-rows: 1
@@ -30,33 +31,34 @@ assigned by unit through the group clocks of ``tofino_core``:
    * - group
      - clock
      - units
+     - flops
    * - 0
      - ``clk_group0``
-     - sample domain (through ``u_mux_sample`` in test mode), ``pkt_parser``,
-       ``ctrl_regs``, ``tone_corr``, ``test_ctrl``
+     - sample domain (through ``u_mux_sample`` in test mode), sample FIFO read
+       side, ``ctrl_regs``, ``tone_corr`` with the phase estimate,
+       ``out_framer``, ``test_ctrl``, demodulator column register 0
+     - 2,132
    * - 1
      - ``clk_group1``
      - ``bcjr_demod``, ``burst_sched``
+     - 2,201
    * - 2
      - ``clk_group2``
-     - control of ``ldpc_dec``, lanes 0 to 7
+     - control of ``ldpc_dec``, lanes 0 to 7, demodulator column register 1
+     - 2,155
    * - 3
      - ``clk_group3``
-     - lanes 8 to 15, ``out_framer``, output domain (through
-       ``u_mux_output`` in test mode)
+     - ``pkt_parser``, lanes 8 to 15, demodulator column registers 2 and 3,
+       output domain (through ``u_mux_output`` in test mode)
+     - 2,162
 
-Each decoder lane has its own clock (``clk_lane[i]``), so lanes can move
-between groups to balance them. The assignment is rechecked after each
-synthesis at the final lane count, and the floorplan check fails a placed
-design whose chains differ by more than 5%, whose chain leaves its group, or
-whose scan flop is on no chain.
-
-The first synthesis at 16 lanes has 7,785 scan flops, so a group should hold
-1,946. The assignment above gives groups 0 to 3 about 954, 2,450, 2,027 and
-2,354 flops. The demodulator alone holds 2,033 flops. In one group it leaves
-at most 1,917 for each of the other three, and chains of 1,017 against at most
-958 flops differ by 6%. The demodulator must therefore span two groups, and
-the assignment must change before the chains are stitched.
+Each decoder lane has its own clock (``clk_lane[i]``) and each of the
+demodulator's four column registers too (``clk_column[k]``), so that they can
+move between groups. The balance is rechecked after each synthesis
+(``scripts/scan_groups.py``), and the floorplan check fails a placed design
+whose chains differ by more than 5%, whose chain leaves its group, or whose
+scan flop is on no chain. With the table above the eight chains hold 1,066 to
+1,101 flops, 3.3% apart.
 
 Test control
 ------------
@@ -178,9 +180,8 @@ cycles, and P patterns with the final unload take
 
    T = ( P x (4L + 1) + 4L ) x 20 ns
 
-With the 7,785 scan flops of the first synthesis, L = 7,785 / 8 = 974 when
-the chains are even, so a load takes 3,896 pad cycles (77.9 us) and each
-pattern 3,897 cycles.
+With the longest chain of 1,101 flops (8,650 scan flops, record r03), a load
+takes 4,404 pad cycles (88.1 us) and each pattern 4,405 cycles.
 
 Stagger by delay
 ----------------
