@@ -11,28 +11,17 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# parasitics of the last sign-off run where they exist, else global route estimates
-set spef_dir [env_or ECO_SPEF_DIR $project_dir/build/signoff/tofino/parasitics]
-set spef_files [dict create slow $spef_dir/slow_1p08V_125C.spef fast $spef_dir/fast_1p32V_m40C.spef]
+# parasitics from the routed wires
 global_route
-if {[file exists [dict get $spef_files slow]] && [file exists [dict get $spef_files fast]]} {
-  dict for {corner spef} $spef_files {
-    read_spef -corner $corner $spef
-  }
-} else {
-  puts "eco: no sign-off parasitics in $spef_dir, so the repair works on estimates"
-  estimate_parasitics -global_routing
-}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
 report_corners 5_eco_before
 
-# only ends that fail are repaired, since a full repair on a routed design
-# resizes thousands of cells
-set setup_fails 0
+# Only ends that fail are repaired, since a full repair on a routed design resizes thousands of cells.
+# Setup counts as failing below its margin, which covers the sign-off's slow wires over the nominal rules.
+set setup_fails [expr {[worst_slack -max -scene slow] < $eco_setup_margin || [worst_slack -max -scene fast] < 0}]
 set hold_fails 0
 foreach corner {slow fast} {
-  if {[worst_slack -max -scene $corner] < 0} {
-    set setup_fails 1
-  }
   if {[worst_slack -min -scene $corner] < 0} {
     set hold_fails 1
   }
@@ -41,7 +30,7 @@ if {$setup_fails || $hold_fails} {
   remove_fillers
   global_route -start_incremental
   if {$setup_fails} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold_fails} {
     repair_timing -hold -hold_margin $hold_margin
@@ -56,10 +45,13 @@ if {$setup_fails || $hold_fails} {
     write_stage 5_eco
     error "eco: detailed routing left violations, see $reports_dir/5_eco_drc.rpt"
   }
-  estimate_parasitics -global_routing
 } else {
   puts "eco: no setup or hold end fails, so nothing is changed"
 }
 check_antennas -report_file $reports_dir/5_eco_antenna.rpt
 write_stage 5_eco
+
+# extraction drops the router's patches, so it follows the written stage
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
 report_corners 5_eco
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports_dir/5_eco_setup.rpt

@@ -159,6 +159,45 @@ connect_by_abutment
 
 # bond pads and the chip's ports on them
 place_bondpad -bond $bond_pad_master -offset $bond_pad_offset $placed
-place_io_terminals u_pad_*/pad
+
+# Each signal port is one pin on the Metal5 shape of its pad's own pin, since signals stay at or below
+# Metal5. place_io_terminals puts the pin on TopMetal2 even with -allow_non_top_layer, so the pins are
+# made here. Supply ports keep the bond pad's TopMetal2 pin.
+set port_layer [[ord::get_db_tech] findLayer $route_max_layer]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pad_pin NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getName] in $placed && [[$iterm getMTerm] getName] eq "pad"} {
+      set pad_pin $iterm
+    }
+  }
+  if {$pad_pin eq "NULL"} {
+    error "pads: port [$bterm getName] reaches no pad pin"
+  }
+  set on_layer 0
+  foreach mpin [[$pad_pin getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] eq $port_layer} {
+        set on_layer 1
+      }
+    }
+  }
+  if {!$on_layer} {
+    error "pads: the pad pin of [$bterm getName] has no $route_max_layer shape"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set box [$pad_pin getBBox]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+  incr signal_ports
+}
+puts "pads: $signal_ports signal ports on $route_max_layer"
 
 remove_io_rows

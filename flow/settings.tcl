@@ -81,6 +81,24 @@ set cts_buffer_distance 151.2
 set cts_max_skew 0.1
 set hold_margin 0.1
 
+# tester ports behind the clock tree
+set tester_hold_ports {rst_core_n rst_smp_n rst_out_n scan_en smp_i[*] smp_q[*] smp_valid smp_sop out_ready}
+set tester_reset_ports {rst_core_n rst_smp_n rst_out_n}
+# Routing and its hold repair take about 0.2 ns off these paths after the tree is built. The sample
+# inputs get less, because their chains also eat into the 4.5 ns input delay of the functional mode.
+set port_hold_margins {smp_* 0.2 * 0.4}
+# the long cell while a corner misses by more than its delay there, then the short one, so that the
+# sample inputs keep their functional setup slack at the slow corner
+set port_delay_long sg13g2_dlygate4sd3_1
+set port_delay_short sg13g2_dlygate4sd1_1
+set port_delay_step {slow 0.65 fast 0.3}
+set port_delay_limit 12
+# The test mode and scan enable trees are constant under case analysis, where repair leaves them alone
+# and setup repair takes their buffers out. They are repaired last with both pins free, to a margin that
+# covers the extracted wires (the SRAM outputs read 79 fF against their 64 fF limit).
+set test_slew_margin 20
+set test_cap_margin 25
+
 # routing
 # metal2 keeps 60 % of its tracks for the global router, because at 35 % the lane band
 # beside the posterior strips overflowed by 169 tracks
@@ -89,6 +107,11 @@ set route_setup_limit -0.1
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# eco
+set extraction_rules IHP_rcx_patterns.rules
+# the extracted slow corner reads about 11 % more wire than the nominal rules give
+set eco_setup_margin 0.15
 
 # finishing
 set fill_margin 40.0

@@ -62,6 +62,12 @@ sdc = ["constraints/tofino_capture.sdc"]
 name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_sop/pad", "u_pad_scan_out_*/pad"]
 reason = "the 10 pF board load lies above the output pad's own capacitance limit of 2.1 pF but inside its delay tables"
 
+[[timing.macro_pin]]
+name = ["u_pad_clk_core/pad", "u_pad_clk_smp/pad", "u_pad_clk_out/pad", "u_pad_rst_core_n/pad", "u_pad_rst_smp_n/pad",
+        "u_pad_rst_out_n/pad", "u_pad_smp_i_*/pad", "u_pad_smp_q_*/pad", "u_pad_smp_valid/pad", "u_pad_smp_sop/pad",
+        "u_pad_out_ready/pad", "u_pad_scan_in_*/pad", "u_pad_scan_en/pad", "u_pad_test_mode/pad"]
+reason = "the board drives these input pad pins with the 1.0 ns edge of the constraints, which reads 1.33 ns in the pad library's 10 to 90 % thresholds, under the pin's own 3.5 ns limit"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
