@@ -96,18 +96,22 @@ views:
      - 14
      - 921,255
 
-With the planned cell area:
+With the planned cell area of 0.74 mm2 the side would be 1,808 um. The
+synthesis that the flow now places (record r05) has 1,050,924 um2 of
+standard cells in 64,696 instances, and the floorplan adds 6% for the buffers
+that placement repair inserts, so the floorplan stage derives:
 
 .. code-block:: text
 
-   S        = sqrt( (742,000 + 921,255) / 0.5088 ) = 1,808 um
-   keep-out = 1,808 / 5 = 361.6 um, rounded up to 96 rows of 3.78 um = 362.9 um
-   area     = 3.269 mm2, of which 3.138 mm2 lies outside the keep-out
+   S        = sqrt( (1,113,980 + 921,255) / (0.53 x (1 - 0.2^2)) ) = 2,000 um
+   core     = 2,000.16 x 1,999.62 um at (399.84, 400.68)
+   keep-out = 400.68 um square
+   utilization after placement 53.01% by the check's definition
 
-Between the core and the pad ring there are (2,160 - 1,808) / 2 = 176 um on
+Between the core and the pad ring there are (2,160 - 2,000) / 2 = 80 um on
 each side. The supply ring takes 65 um of this (20 um from the core edge, then
-two rings of 20 um, 5 um apart), which leaves 111 um for the connections from
-the pads. Every 10 um added to the core side takes 5 um from that margin.
+two rings of 20 um, 5 um apart), which leaves 15 um for the connections from
+the pads. A larger core needs a larger die.
 
 The keep-out holds the process monitor and its clamps. It has a placement
 blockage and routing obstructions on Metal1 to Metal5, and the rows beside it
@@ -181,8 +185,10 @@ test, reset and scan nets enter there and a macro blocks Metal1 to Metal4.
 
 The kit's SRAMs have all their pins on one edge, at the bottom in orientation
 R0, so MX turns them to the top. Positions are given from the core's lower left
-corner for the planned 1,808 um core and are snapped to the routing grid by
-``flow/macros.tcl``, which finds the macros by master and instance name.
+corner for the planned 1,808 um core. ``flow/macros.tcl`` derives them from the
+core's edges, so on the 2,000 um core of the flow they move with those edges,
+snaps them to the routing grid and finds the macros by master and instance
+name.
 
 .. list-table:: Macros
    :header-rows: 1
