@@ -41,3 +41,19 @@ EQUIVALENCE = mkdir -p $(BUILD)/equiv && folder=$$(cd $(BUILD)/equiv && pwd -P) 
 		-e "s|@THREADS@|$(JOBS)|" tools/equiv.yaml > $$folder/job.yaml && \
 	( cd $$folder && eqcheck --config job.yaml > equiv.out 2>&1 ); \
 	status=$$?; grep -h Verdict $(BUILD)/equiv/equiv.log | tail -n 1; exit $$status
+
+# hand-off timing views and parasitics, one layout session a corner
+# The router's extraction takes every port net for open, because pad and bond pad pins touch with no wire
+# between them, and keeps no parasitics unless such faults are let through.
+HANDOFF_TIMING = EXTRACTION_OPTIONS=-allow_connection_faults $(LAYOUT) flow/handoff_timing.tcl
+
+# four-state simulation from an unknown start, of the rtl or of a netlist with the kit's cell models
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_io/verilog/sg13g2_io.v
+FOURSTATE_RTL = poppy sim --top fourstate_tb --threads $(JOBS) --timescale 1ns/1ps -DFUNCTIONAL \
+	tb/kit_cells.sv $(SRAM_MODELS) $(RTL) tests/fourstate/fourstate_tb.sv
+FOURSTATE_GATES = poppy sim --top fourstate_tb --threads $(JOBS) --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
+	$(CELL_MODELS) $(SRAM_MODELS) $(1) tests/fourstate/fourstate_tb.sv
+
+# scan shift bench, to which run_shift.py adds the kit's models, the netlist and the chain lengths
+SHIFT_SIMULATOR = poppy sim --top scan_shift_tb --threads $(JOBS) --timescale 1ns/1ps -DFUNCTIONAL -nospecify
