@@ -35,7 +35,7 @@ fi
 endef
 
 .PHONY: all model cases lint bench synth equiv floorplan place cts route eco finish gds picture early checks \
-	clock-report tm2-spacing signoff ci FORCE
+	clock-report tm2-spacing handoff scan-shift scan-groups checks-final fourstate signoff ci FORCE
 
 all: place
 
@@ -155,12 +155,70 @@ clock-report: $(BUILD)/6_final.gds
 tm2-spacing: $(BUILD)/6_final.gds
 	python3 scripts/tm2_spacing.py $(BUILD)/6_final.gds
 
-signoff: $(BUILD)/6_final.gds
-	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(JOBS) || status=1; \
-	signoff run signoff/$(TOP)_shift.toml -j $(JOBS) || status=1; \
-	$(MAKE) --no-print-directory clock-report tm2-spacing || status=1; \
+# hand-off views of the final layout
+HANDOFF := $(BUILD)/handoff
+HANDOFF_INPUTS = $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def flow/setup.tcl flow/settings.tcl \
+	flow/handoff.tcl flow/handoff_timing.tcl $(CONSTRAINTS) scripts/pin_list.py scripts/chain_description.py \
+	scripts/scan_groups.py tools/tools.mk
+HANDOFF_VIEWS = mkdir -p $(HANDOFF) && cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds && \
+	$(LAYOUT) flow/handoff.tcl && \
+	for corner in slow typical fast; do HANDOFF_CORNER=$$corner $(HANDOFF_TIMING) || exit 1; done && \
+	python3 scripts/pin_list.py $(BUILD)/6_final.def -o $(HANDOFF)/$(TOP)_pins.csv && \
+	python3 scripts/chain_description.py $(HANDOFF)/$(TOP).v -o $(HANDOFF)/$(TOP).chains.json
+
+handoff: $(HANDOFF)/$(TOP).chains.json
+	@grep -h '^handoff \|^pin list\|^chain description' $(BUILD)/handoff.log
+
+$(HANDOFF)/$(TOP).chains.json: $(BUILD)/6_final.gds FORCE
+	$(call stage,handoff,$(HANDOFF_INPUTS),( $(HANDOFF_VIEWS) ) > $(BUILD)/handoff.log 2>&1,$@)
+
+# final netlist and its scan chains
+$(BUILD)/6_final.v: $(BUILD)/6_final.gds FORCE
+	$(call stage,6_final_netlist,$(BUILD)/6_final.odb,$(call NETLIST_EXPORT,$(BUILD)/6_final.odb,$@) > $(BUILD)/6_final_netlist.log 2>&1,$@)
+
+$(BUILD)/6_final.chains.json: $(BUILD)/6_final.v
+	python3 scripts/chain_description.py $< -o $@
+
+scan-shift: $(BUILD)/6_final.chains.json
+	python3 tests/scan/run_shift.py $< -- $(SHIFT_SIMULATOR)
+
+scan-groups: $(BUILD)/6_final.v
+	python3 scripts/scan_groups.py $<
+
+checks-final: $(BUILD)/6_final.gds
+	CHECK_LAYOUT=$(abspath $(BUILD)/6_final.odb) $(LAYOUT) scripts/check_floorplan.tcl
+
+# four-state runs of the rtl and of the final netlist, or of the placed one before the layout is finished
+FOURSTATE_NETLIST ?= $(if $(wildcard $(BUILD)/6_final.odb),$(BUILD)/6_final.v,$(BUILD)/3_place.v)
+
+define fourstate_run
+{ $(1) > $(BUILD)/fourstate/$(2).log 2>&1 && grep -qx 'FOURSTATE PASS' $(BUILD)/fourstate/$(2).log && \
+  echo "pass fourstate $(2)"; } || \
+{ echo "FAIL fourstate $(2), see $(BUILD)/fourstate/$(2).log"; grep '^unknown\|^no whole' $(BUILD)/fourstate/$(2).log; false; }
+endef
+
+fourstate: $(FOURSTATE_NETLIST)
+	@mkdir -p $(BUILD)/fourstate; \
+	status=0; \
+	$(call fourstate_run,$(FOURSTATE_RTL),rtl) || status=1; \
+	$(call fourstate_run,$(call FOURSTATE_GATES,$<),netlist) || status=1; \
 	exit $$status
+
+# The sign-off runs come first, then the project's own checks. Each failure is noted in signoff.failed, so
+# that all of them run and make fails at the end. The sign-off runs stand on lines of their own, because
+# make -n carries out every line that calls make.
+OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourstate
+
+signoff: $(BUILD)/6_final.gds
+	@rm -f $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP).toml -j $(JOBS) || echo $(TOP).toml >> $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP)_shift.toml -j $(JOBS) || echo $(TOP)_shift.toml >> $(BUILD)/signoff.failed
+	@for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/signoff.failed; \
+	done
+	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: failed:" $$(cat $(BUILD)/signoff.failed); exit 1; fi; \
+	echo "signoff: sign-off and own checks passed"
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-function
