@@ -116,10 +116,9 @@ Specification, section Sample port and packets, at an average of one burst per
 rate are absorbed, and a burst that finds no free slot is dropped and counted
 (Interface, section Throughput).
 
-The chip does not estimate the carrier phase. The sender must align the carrier
-phase of each burst to a multiple of 90 degrees, because the decoding loss
-grows to its largest at 45 degrees (Interface, section Requests that meet, and
-Design review, row C2).
+The chip estimates each burst's carrier phase modulo 90 degrees and rotates
+the observations back (Specification, section Carrier phase). The phase must
+stay constant over a burst.
 
 The receiver must discard a record that ends before its 36th byte, and may use
 the record numbers to count records lost in an output reset (Specification,
@@ -132,37 +131,34 @@ chain and toggle in operation, and may be left open.
 Hand-off views
 --------------
 
+``make handoff`` writes the views of the final layout into
+``build/tofino/handoff/``. Every file is rebuilt from the committed sources.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - where
-     - made by
-   * - synthesized netlist
-     - ``build/tofino/synth.v``
-     - ``make synth``
-   * - placed database and DEF
-     - ``build/tofino/3_place.odb``, ``build/tofino/3_place.def``
-     - ``make place``
-   * - placed netlist
-     - ``build/tofino/3_place.v``
-     - ``make build/tofino/3_place.v`` (also run by ``make ci``)
-   * - SDC by mode
-     - ``constraints/tofino_func.sdc``, ``tofino_shift.sdc`` and
-       ``tofino_capture.sdc``, which source ``tofino_common.sdc`` and
-       ``tofino_test.sdc``
-     - kept in the source tree
+     - file
+   * - GDS with seal ring and fill
+     - ``tofino.gds`` (a copy of ``build/tofino/6_final.gds``)
+   * - LEF abstract of the chip
+     - ``tofino.lef``
+   * - final netlist, without and with supply pins
+     - ``tofino.v``, ``tofino_pg.v``
+   * - Liberty and SPEF by corner
+     - ``tofino_slow_1p08V_125C.lib`` and ``.spef``, likewise for
+       ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - SDC by mode, with the shared files written in
+     - ``tofino_func.sdc``, ``tofino_shift.sdc``, ``tofino_capture.sdc``
    * - pin list
-     - Interface, section Pins, and Physical design, section Pads
-     - kept in the documents
-   * - GDS with seal ring and fill, LEF, Liberty by corner, SPEF, final netlist
-       with its scan chain description
-     - not built yet
-     - no target yet
+     - ``tofino_pins.csv`` (pad, cell, side, slot, centre, signal, direction)
+   * - scan chain description
+     - ``tofino.chains.json`` (each chain's ports, group, length and flops
+       in shift order)
 
-The build stops after placement, and the routed views in the last row do not
-exist yet. The scan chain description follows the stitching of the chains
-(Test, section Scan chains).
+The timing views cover the functional mode. The slow and fast SPEF scale the
+kit's single extraction model by 1.12 and 0.88 in capacitance, as the
+sign-off does.
 
 Status
 ------
