@@ -169,6 +169,24 @@ proc moore_index {x y order} {
   return [expr {$quadrant * $half * $half + $index}]
 }
 
+# a flop whose reset pin is tied holds an unknown value after reset, which
+# scan_out would show in functional mode, so chains end on flops with a reset
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [expr {![string match sg13g2_tie* [[$driver getMaster] getName]]}]
+}
+
 # shift order of one chain from its scan_in pin to its scan_out pin: a closed
 # curve through the flops, opened between the two neighbours nearest the pads
 # whose second may end the chain, then shortened by reversing stretches
@@ -176,8 +194,22 @@ proc moore_index {x y order} {
 proc chain_order {flops in_point out_point} {
   set points {}
   set can_end {}
+  set reset_ends 0
   foreach flop $flops {
-    lappend can_end [expr {![string match $::first_stage_pattern [$flop getName]] && ![behind_clock_mux $flop]}]
+    set core_end [expr {![string match $::first_stage_pattern [$flop getName]] && ![behind_clock_mux $flop]}]
+    set reset_end [expr {$core_end && [has_reset $flop]}]
+    lappend can_end [list $core_end $reset_end]
+    incr reset_ends $reset_end
+  }
+
+  # a chain of lanes alone has no flop with a reset, and then ends on any core flop
+  set rule [expr {$reset_ends > 0 ? 1 : 0}]
+  set can_end [lmap pair $can_end {lindex $pair $rule}]
+  if {$reset_ends == 0} {
+    puts "scan stitch: no flop with a reset in this chain, so scan_out follows a flop without one"
+  }
+
+  foreach flop $flops {
     set box [$flop getBBox]
     lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
       [clock_branch $flop]]

@@ -59,9 +59,11 @@ module bcjr_demod (
   logic         issue_backward;
   logic         issue;
 
-  logic         stage_valid [1:Stages];
-  logic         stage_backward [1:Stages];
-  logic [7:0]   stage_symbol [1:Stages];
+  // stage k is element k-1, so that register names count from zero in every
+  // reader of the rtl
+  logic         stage_valid [Stages];
+  logic         stage_backward [Stages];
+  logic [7:0]   stage_symbol [Stages];
 
   logic [15:0]  old_llr;
   logic [15:0]  column_apriori;
@@ -161,16 +163,16 @@ module bcjr_demod (
   // symbol tags along the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 1; i <= Stages; i++) begin
+      for (int i = 0; i < Stages; i++) begin
         stage_valid[i] <= 1'b0;
         stage_backward[i] <= 1'b0;
         stage_symbol[i] <= 8'd0;
       end
     end else begin
-      stage_valid[1] <= issue;
-      stage_backward[1] <= (state == Backward);
-      stage_symbol[1] <= symbol;
-      for (int i = 2; i <= Stages; i++) begin
+      stage_valid[0] <= issue;
+      stage_backward[0] <= (state == Backward);
+      stage_symbol[0] <= symbol;
+      for (int i = 1; i < Stages; i++) begin
         stage_valid[i] <= stage_valid[i-1] & busy;
         stage_backward[i] <= stage_backward[i-1];
         stage_symbol[i] <= stage_symbol[i-1];
@@ -209,10 +211,10 @@ module bcjr_demod (
     llr_enable = 1'b0;
     llr_write = 1'b0;
     llr_address = {buffer, 8'd0};
-    if (stage_valid[Stages] & stage_backward[Stages]) begin
+    if (stage_valid[Stages-1] & stage_backward[Stages-1]) begin
       llr_enable = 1'b1;
       llr_write = 1'b1;
-      llr_address = {buffer, stage_symbol[Stages]};
+      llr_address = {buffer, stage_symbol[Stages-1]};
     end else if ((state == Forward) & ~first_pass & fresh) begin
       llr_enable = 1'b1;
     end else if (issue_forward & ~first_pass & (symbol != 8'd255)) begin
@@ -245,13 +247,13 @@ module bcjr_demod (
     .start            (start),
     .start_first      (demod_pass == 2'd1),
     .start_region     (demod_region),
-    .lane_valid       (stage_valid[1]),
-    .lane_backward    (stage_backward[1]),
-    .lane_symbol      (stage_symbol[1]),
+    .lane_valid       (stage_valid[0]),
+    .lane_backward    (stage_backward[0]),
+    .lane_symbol      (stage_symbol[0]),
     .lane_old_llr     (old_llr),
     .lane_apriori     (column_apriori),
-    .result_valid     (stage_valid[Stages] & stage_backward[Stages]),
-    .result_symbol    (stage_symbol[Stages]),
+    .result_valid     (stage_valid[Stages-1] & stage_backward[Stages-1]),
+    .result_symbol    (stage_symbol[Stages-1]),
     .result_posterior (posterior),
     .filled_jobs      (filled_jobs),
     .all_written      (all_written),
@@ -287,7 +289,7 @@ module bcjr_demod (
     .clk        (clk_data),
     .word       (obs_rotated),
     .apriori    (apriori[3]),
-    .backward   (stage_backward[4]),
+    .backward   (stage_backward[3]),
     .gain       (gain),
     .gain_minus (gain_minus),
     .gain_plus  (gain_plus),
@@ -299,8 +301,8 @@ module bcjr_demod (
     .clk         (clk_data),
     .rst_n       (rst_n),
     .clear       (fresh),
-    .step        (stage_valid[5]),
-    .restart     (~stage_backward[5] & (stage_symbol[5] == 8'd255)),
+    .step        (stage_valid[4]),
+    .restart     (~stage_backward[4] & (stage_symbol[4] == 8'd255)),
     .gain_minus  (gain_minus),
     .gain_plus   (gain_plus),
     .gain_delta  (gain_delta),
@@ -310,9 +312,9 @@ module bcjr_demod (
 
   // forward metrics, alpha(255) is not stored because metric_prev still
   // holds it for the first backward symbol
-  assign alpha_write = stage_valid[5] & ~stage_backward[5] & (stage_symbol[5] != 8'd255);
-  assign alpha_enable = alpha_write | (stage_valid[3] & stage_backward[3] & (stage_symbol[3] != 8'd255));
-  assign alpha_address = alpha_write ? stage_symbol[5] : stage_symbol[3];
+  assign alpha_write = stage_valid[4] & ~stage_backward[4] & (stage_symbol[4] != 8'd255);
+  assign alpha_enable = alpha_write | (stage_valid[2] & stage_backward[2] & (stage_symbol[2] != 8'd255));
+  assign alpha_address = alpha_write ? stage_symbol[4] : stage_symbol[2];
 
   sram_256x48 u_alpha_memory (
     .clk        (clk),
@@ -327,7 +329,7 @@ module bcjr_demod (
     alpha_stored <= alpha_read;
   end
 
-  assign alpha = (stage_symbol[5] == 8'd255) ? metric_prev : alpha_stored;
+  assign alpha = (stage_symbol[4] == 8'd255) ? metric_prev : alpha_stored;
 
   // offset between the trellis halves
   bcjr_offset u_offset (
@@ -337,9 +339,9 @@ module bcjr_demod (
     .metric      (metric),
     .metric_prev (metric_prev),
     .alpha       (alpha),
-    .alpha_step  (stage_valid[5] & stage_backward[5]),
-    .backward    (stage_backward[6]),
-    .update      (stage_valid[6] & (stage_backward[6] ? (stage_symbol[6] != 8'd255) : (stage_symbol[6] != 8'd0))),
+    .alpha_step  (stage_valid[4] & stage_backward[4]),
+    .backward    (stage_backward[5]),
+    .update      (stage_valid[5] & (stage_backward[5] ? (stage_symbol[5] != 8'd255) : (stage_symbol[5] != 8'd0))),
     .offset      (offset)
   );
 

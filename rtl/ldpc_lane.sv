@@ -80,7 +80,9 @@ module ldpc_lane
   logic [5:0] old_magnitude;
   logic [7:0] q;
 
-  assign old_negative = (^old_sgn[WEIGHT-1:0]) ^ old_sgn[add_k];
+  // an empty check state reads unwritten memory, whose signs must not reach
+  // a message of zero magnitude
+  assign old_negative = !add_zero && ((^old_sgn[WEIGHT-1:0]) ^ old_sgn[add_k]);
   assign old_magnitude = add_zero ? 6'd0 : ((old_idx == add_k) ? old_min2 : old_min1);
   assign q = old_negative ? posterior + {2'b00, old_magnitude} : posterior - {2'b00, old_magnitude};
 
