@@ -90,5 +90,13 @@ from = ["rst_core_n", "rst_smp_n", "rst_out_n"]
 modes = ["func"]
 reason = "reset pins, asserted asynchronously and released by a reset_sync in each clock that they clear"
 
+# the RTL check pairs the demodulator's registers by name and finds next states
+# that differ, while the equivalence of the netlists with the RTL is proved both
+# by the flow's equivalence run and by sign-off's own equiv check; its outputs
+# then rest on the check's random runs
+[[retimed]]
+registers = ["u_core.u_bcjr_demod.*"]
+reason = "synthesis restructures the demodulator's pipeline registers; the netlists are proved equal to the RTL"
+
 [power]
 workload = "test=workload"
