@@ -49,3 +49,19 @@ without fill, decap and tap cells.
      - 0
      - 242,119 (fill rules)
      - 1.12
+   * - r05-route-and-ties
+     - routed, ECO (flow estimates)
+     - +0.406
+     - 0
+     - +0.100
+     - 0 (3 to 10 tracks over the adjusted capacity)
+     - 0 (router)
+     - 1.10
+   * - r06-third-full-signoff
+     - GDS, whole sign-off
+     - +0.111
+     - 0
+     - +0.058 func, -2.71 shift and capture (one path)
+     - 0
+     - 110,462 (fill rules)
+     - 1.12
