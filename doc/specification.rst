@@ -418,5 +418,54 @@ nearer the planned 32,000, but it would need about 2,000 cycles a burst
 against the 1,600 that the throughput limit allows, and its narrower
 posterior and check-state words would take 9 memory macros instead of 14.
 ``LANES`` therefore stays at 16, and the planned size is corrected to about
-48,000 cells at synthesis. The carrier phase estimate and rotation add about
-6,000 cells to that figure.
+48,000 cells at synthesis. The carrier phase estimate and rotation added about
+9,000 cells to that figure (57,403 cells in run ``r06-third-full-signoff``).
+
+Error rate
+----------
+
+The reference model decodes noisy bursts at 200 bursts a point (amplitude 160,
+registers at their reset values), with ``python3 model/ber.py --bursts 200
+--ebn0 2 2.5 3 3.5 4 5 6 7 7.5 8 9 --phases 0 22.5 45 --processes 4``.
+Failed bursts of 200:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eb/N0 (dB)
+     - 2.0
+     - 2.5
+     - 3.0
+     - 3.5
+     - 4.0
+     - 5.0
+   * - start phase 0 degrees
+     - 176
+     - 107
+     - 47
+     - 8
+     - 0
+     - 0
+   * - 22.5 degrees
+     - 167
+     - 109
+     - 36
+     - 6
+     - 2
+     - 0
+   * - 45 degrees
+     - 172
+     - 100
+     - 31
+     - 5
+     - 1
+     - 0
+
+The carrier phase estimate costs about 0.2 dB against a receiver that knows
+the phase. The full table is in the model's README.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ddb19b6. A later change needs a reason from a
+report, a review or a failing test.

@@ -64,3 +64,24 @@ The shift-workload configuration ran its power and IR checks on the third
 layout (``signoff run signoff/tofino_shift.toml --only power,ir``): 17.6 mW
 and a static drop of 0.083% (1.0 mV), against 83.0 mW and 0.52% for the
 workload run of the second whole run, both under the 1.6% limit.
+
+Worst setup and hold of each mode at the slow and fast corners, from the sign-off report of the third run:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C             0.11054 ns (at least 0), smp_i[9] to u_core.u_smp_capture.pad_i[9]$_DFF_P_/D
+   hold/func/slow_1p08V_125C              0.16735 ns (at least 0), u_core.u_ldpc_dec.g_lane[10].u_lane.result_min2[1][4]$_DFFE_PP_/Q to u_core.u_ldpc_dec.u_check.g_macro[3].u_check.u_macro/A_D
+   setup/func/fast_1p32V_m40C             2.6877 ns (at least 0), smp_i[9] to u_core.u_smp_capture.pad_i[9]$_DFF_P_/D
+   hold/func/fast_1p32V_m40C              0.058207 ns (at least 0), u_core.u_ldpc_dec.g_lane[0].u_lane.result_signs[0][5]$_DFFE_PP_/Q to u_core.u_ldpc_dec.u_check.g_macro[0].u_check.u_macro/A_
+   setup/shift/slow_1p08V_125C            6.8925 ns (at least 0), rst_core_n to u_core.u_pkt_parser.u_sample_reset_sync.stage1$_DFF_PN0_/D
+   hold/shift/slow_1p08V_125C             -2.706 ns (at least 0), scan_in[7] to u_core.u_out_framer.u_serializer.out_valid$_DFFE_PN0P_/SCD; 1 of 18221 endpoints miss, by 2.706 ns in all
+   setup/shift/fast_1p32V_m40C            9.369 ns (at least 0), rst_core_n to u_core.u_pkt_parser.u_sample_reset_sync.stage1$_DFF_PN0_/D
+   hold/shift/fast_1p32V_m40C             -1.2101 ns (at least 0), scan_in[7] to u_core.u_out_framer.u_serializer.out_valid$_DFFE_PN0P_/SCD; 2 of 18221 endpoints miss, by 1.228 ns in all
+   setup/capture/slow_1p08V_125C          3.6059 ns (at least 0), scan_en to u_core.u_test_ctrl.u_gate_group3.u_cell/GATE
+   hold/capture/slow_1p08V_125C           -2.706 ns (at least 0), scan_in[7] to u_core.u_out_framer.u_serializer.out_valid$_DFFE_PN0P_/SCD; 1 of 26904 endpoints miss, by 2.706 ns in all
+   setup/capture/fast_1p32V_m40C          8.1851 ns (at least 0), scan_en to u_core.u_test_ctrl.u_gate_group3.u_cell/GATE
+   hold/capture/fast_1p32V_m40C           -1.2101 ns (at least 0), scan_in[7] to u_core.u_out_framer.u_serializer.out_valid$_DFFE_PN0P_/SCD; 2 of 26904 endpoints miss, by 1.228 ns in all
+
+The worst functional setup path is a sample input, whose delay chain for
+test-mode hold takes its margin, and the worst functional hold paths run from
+the decoder lanes into the check-state macros.
