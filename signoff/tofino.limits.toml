@@ -92,3 +92,10 @@ against = "pin"
 [[goal]]
 figure = "bench_cycles_per_burst"
 max = 1600
+
+# outline at RTL freeze: the core side comes from 53% utilization of the cells and
+# macros, and the die is pad limited at 27 slots of 80 um on the south side
+# (27 x 80 + 2 x 180 corners + 2 x 140 bond pads and seal ring = 2,800 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7840000
