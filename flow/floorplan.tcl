@@ -68,6 +68,44 @@ puts [format "core sizing: utilization %.2f %% after placement, %.2f %% now" \
   [expr {100.0 * ($placed_cell_area + $macro_area) / ($core_width * $core_height - $keepout_side ** 2)}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_side ** 2)}]]
 
+# Synthesis buffers some constants, so that one tie net runs through a buffer to loads across the core
+# (the four group gates' test enables and a flop far off among them). The loads go back to the tie net,
+# and each then gets its own tie cell.
+set tie_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set output [$inst findITerm X]
+  set tie_net [$input getNet]
+  set load_net [$output getNet]
+  if {$tie_net eq "NULL" || $load_net eq "NULL" || [llength [$load_net getBTerms]] > 0} {
+    continue
+  }
+  set tied 0
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    continue
+  }
+  foreach iterm [$load_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $tie_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $load_net
+  incr tie_buffers
+}
+puts "floorplan: $tie_buffers buffers behind tie cells taken out"
+repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
+repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
+
 initialize_floorplan -site $core_site \
   -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]

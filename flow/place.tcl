@@ -95,6 +95,7 @@ fence serializer [list [expr {$core_x1 - $output_region_depth}] $output_y0 $core
 # timing-driven mode is left off, which the stock flow needs for scan on this kit
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/scan_enable.tcl
 
 estimate_parasitics -placement
 repair_design

@@ -169,8 +169,9 @@ proc moore_index {x y order} {
   return [expr {$quadrant * $half * $half + $index}]
 }
 
-# a flop whose reset pin is tied holds an unknown value after reset, which
-# scan_out would show in functional mode, so chains end on flops with a reset
+# a flop whose reset pin is tied holds an unknown value after reset, so chains
+# end on flops with a reset where they have one and the first unload bit after
+# a reset is known
 proc has_reset {inst} {
   set iterm [$inst findITerm RESET_B]
   if {$iterm eq "NULL"} {
@@ -185,6 +186,10 @@ proc has_reset {inst} {
     return 0
   }
   return [expr {![string match sg13g2_tie* [[$driver getMaster] getName]]}]
+}
+
+proc reset_end {flop} {
+  return [expr {![string match $::first_stage_pattern [$flop getName]] && ![behind_clock_mux $flop] && [has_reset $flop]}]
 }
 
 # shift order of one chain from its scan_in pin to its scan_out pin: a closed
@@ -323,6 +328,12 @@ foreach group {0 1 2 3} {
     $size [expr {100.0 * $size / $flop_count}] $flop_count]
 }
 
+# Outside test mode a gate on test_mode holds each scan_out low, because a
+# chain of lane flops has no reset and would leave its pad unknown after reset.
+set test_mode_net [[pad_iterm $test_mode_port p2c] getNet]
+set scan_out_gate [[ord::get_db] findMaster $scan_out_gate_master]
+set core [$block getCoreArea]
+
 # each group is split at its median x, and the west half goes to the chain
 # whose pads lie further west
 set lengths {}
@@ -348,6 +359,31 @@ for {set group 0} {$group < 4} {incr group} {
   set members([lindex $chains 0]) [lrange $sorted 0 [expr {$west_count - 1}]]
   set members([lindex $chains 1]) [lrange $sorted $west_count end]
 
+  # A chain of lane flops alone takes its sibling's reset flop nearest to its scan_out pad, so that
+  # it can end on a flop with a reset too.
+  foreach chain $chains other [lreverse $chains] {
+    if {[llength [lsearch -all -inline -not [lmap flop $members($chain) {reset_end $flop}] 0]] > 0} {
+      continue
+    }
+    set nearest ""
+    set nearest_distance Inf
+    foreach flop $members($other) {
+      if {[reset_end $flop]} {
+        set flop_distance [distance [pin_point [$flop findITerm Q]] $out_point($chain)]
+        if {$flop_distance < $nearest_distance} {
+          set nearest $flop
+          set nearest_distance $flop_distance
+        }
+      }
+    }
+    if {$nearest ne ""} {
+      set index [lsearch -exact $members($other) $nearest]
+      set members($other) [lreplace $members($other) $index $index]
+      lappend members($chain) $nearest
+      puts "scan stitch: chain $chain takes [string map {\\ {}} [$nearest getName]] from chain $other to end on it"
+    }
+  }
+
   foreach chain $chains {
     set order [chain_order $members($chain) $in_point($chain) $out_point($chain)]
 
@@ -366,7 +402,7 @@ for {set group 0} {$group < 4} {incr group} {
       set previous $point
     }
 
-    # scan_out leaves its tie cell for the last flop
+    # the scan_out gate takes the last flop in place of its tie cell
     set tie_net [$out_iterm($chain) getNet]
     $out_iterm($chain) disconnect
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
@@ -376,7 +412,16 @@ for {set group 0} {$group < 4} {incr group} {
         odb::dbNet_destroy $tie_net
       }
     }
-    $out_iterm($chain) connect $source
+    set gate [odb::dbInst_create $block $scan_out_gate scan_out_gate_$chain]
+    set gate_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $test_mode_net
+    [$gate findITerm B] connect $source
+    [$gate findITerm X] connect $gate_net
+    $out_iterm($chain) connect $gate_net
+    lassign $out_point($chain) gate_x gate_y
+    $gate setLocation [expr {min(max($gate_x, [$core xMin]), [$core xMax] - [$scan_out_gate getWidth])}] \
+      [expr {min(max($gate_y, [$core yMin]), [$core yMax] - [$scan_out_gate getHeight])}]
+    $gate setPlacementStatus PLACED
     incr wire [distance $previous $out_point($chain)]
 
     lappend lengths [llength $order]

@@ -36,6 +36,14 @@ set row_halo 2.0
 set scan_exclude_patterns {*shift_phase*}
 set scan_enable_port scan_en
 set stagger_gate_pattern {*test_ctrl*}
+set scan_out_gate_master sg13g2_and2_1
+set test_mode_port test_mode
+
+# scan enable tree from its pad, eight loads a buffer as the cells' fanout limit allows, and a
+# stronger cell a level up
+set scan_enable_fanout 8
+set scan_enable_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set scan_enable_root_master sg13g2_buf_16
 
 # power grid
 set ring_width 20.0
@@ -82,7 +90,7 @@ set cts_max_skew 0.1
 set hold_margin 0.1
 
 # tester ports behind the clock tree
-set tester_hold_ports {rst_core_n rst_smp_n rst_out_n scan_en smp_i[*] smp_q[*] smp_valid smp_sop out_ready}
+set tester_hold_ports {rst_core_n rst_smp_n rst_out_n scan_en scan_in[*] smp_i[*] smp_q[*] smp_valid smp_sop out_ready}
 set tester_reset_ports {rst_core_n rst_smp_n rst_out_n}
 # Routing and its hold repair take about 0.2 ns off these paths after the tree is built. The sample
 # inputs get less, because their chains also eat into the 4.5 ns input delay of the functional mode.
@@ -110,8 +118,16 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # eco
 set extraction_rules IHP_rcx_patterns.rules
-# the extracted slow corner reads about 11 % more wire than the nominal rules give
-set eco_setup_margin 0.15
+# The shift phase counter sits on the root of clk_core, balanced against the group trees by the tree
+# builder on estimated wires. On extracted wires its clock chain is shortened when it arrives more than
+# this step after the mean of the other core sinks.
+set phase_clock_pattern {*u_test_ctrl.shift_phase*}
+set phase_clock_tolerance 0.08
+set eco_setup_margin 0.05
+# the tester ports on extracted wires, timed as sign-off times them
+set eco_port_hold_margins {* 0.1}
+# hold in the test modes on extracted wires, above the sign-off's fast wires
+set test_hold_margin 0.05
 
 # finishing
 set fill_margin 40.0

@@ -64,3 +64,110 @@ proc report_corners {stage} {
       [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
   }
 }
+
+# Shift and capture time the tester ports against clk_core at its pin. This view puts the functional
+# constraints into that state, so hold and removal on the ports read as the test modes give them.
+proc test_view {} {
+  set_case_analysis 1 [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_ports $::tester_reset_ports]
+  set_input_delay -clock clk_core -min 0.0 [get_ports $::tester_hold_ports]
+}
+
+# Hold of the test modes inside the core, which the functional constraints leave untimed on the scan
+# paths. The tester ports are left out, since their delay chains are sized for both modes and a hold
+# cell there would take the sample inputs' functional setup slack.
+proc repair_test_hold {margin} {
+  test_view
+  set_false_path -hold -from [get_ports $::tester_hold_ports]
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -from [get_ports $::tester_hold_ports]
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+# Sign-off reads one extraction with its capacitance scaled by 1.12 at the slow corner and 0.88 at the
+# fast one, and the timer counts couplings as ground, so the flow reads its extracted wires that way.
+proc read_extracted_corners {name} {
+  extract_parasitics -ext_model_file $::platform_dir/$::extraction_rules
+  set spef $::reports_dir/$name.spef
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::reports_dir/${name}_$corner.spef
+    exec sed -E "1,40s/^\\*C_UNIT +1 +(\[A-Z\]+)\$/*C_UNIT $scale \\1/" $spef > $scaled
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+  file delete $spef
+}
+
+proc port_hold_slack {port corner} {
+  set paths [find_timing_paths -from $port -path_delay min -scene $corner]
+  if {[llength $paths] == 0} {
+    return Inf
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# one delay cell a round behind each tester pad whose hold misses its margin at either corner
+proc grow_port_delays {stage margins estimate} {
+  set core [$::block getCoreArea]
+  set chains [dict create]
+  foreach port [get_ports $::tester_hold_ports] {
+    set name [get_full_name $port]
+    foreach iterm [[[$::block findBTerm $name] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        set pad [$iterm getInst]
+      }
+    }
+    set box [[$pad findITerm p2c] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($::dbu)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($::dbu)}]
+    foreach {pattern margin} $margins {
+      if {[string match $pattern $name]} {
+        break
+      }
+    }
+    dict set chains $name [dict create pad $pad location [list $x $y] margin $margin cells {}]
+  }
+  set delay_cells {}
+  for {set round 1} {$round <= $::port_delay_limit} {incr round} {
+    set short [dict create]
+    dict for {name chain} $chains {
+      set master {}
+      foreach corner {slow fast} {
+        set missing [expr {[dict get $chain margin] - [port_hold_slack [get_ports $name] $corner]}]
+        if {$missing > [dict get $::port_delay_step $corner]} {
+          set master $::port_delay_long
+        } elseif {$missing > 0.0 && $master eq {}} {
+          set master $::port_delay_short
+        }
+      }
+      if {$master ne {}} {
+        dict set short $name $master
+      }
+    }
+    if {[dict size $short] == 0} {
+      break
+    }
+    dict for {name master} $short {
+      set pad [dict get $chains $name pad]
+      set net [[$pad findITerm p2c] getNet]
+      set cell [insert_buffer -buffer_cell $master -net [$net getName] \
+        -location [dict get $chains $name location] -buffer_name port_delay -net_name port_delay]
+      lappend delay_cells $cell
+      dict with chains $name {
+        lappend cells $cell
+      }
+    }
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+  }
+  set_dont_touch $delay_cells
+  dict for {name chain} $chains {
+    puts [format "%s: %s gets %d delay cells, hold %.3f ns slow, %.3f ns fast" $stage $name [llength [dict get $chain cells]] \
+      [port_hold_slack [get_ports $name] slow] [port_hold_slack [get_ports $name] fast]]
+  }
+  puts "$stage: [llength $delay_cells] delay cells on [dict size $chains] tester ports"
+}

@@ -49,7 +49,14 @@ if {$spef ne ""} {
   read_spef $spef
   set wires "wires from $spef"
 } elseif {$routed && ![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-  set wires "extracted wires"
+  # The timer counts coupling capacitance only as sign-off reads it, from a SPEF whose capacitance is
+  # scaled for the corner, so the extracted wires take that way too.
+  set spef $reports_dir/clock_${mode}_${corner}.spef
+  write_spef $spef
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  exec sed -i -E "1,40s/^\\*C_UNIT +1 +(\[A-Z\]+)\$/*C_UNIT $scale \\1/" $spef
+  read_spef $spef
+  set wires "extracted wires, capacitance scaled by $scale"
 } elseif {$routed} {
   puts "clock report: extraction failed ($message), so the global routes are estimated"
   foreach {layer adjustment} $route_layer_adjustments {
