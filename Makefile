@@ -17,7 +17,7 @@ include tools/tools.mk
 
 NETLIST ?= $(BUILD)/synth.v
 STAGE_SCRIPTS = flow/clock.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl
-FLOW_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_SCRIPTS = $(filter-out $(STAGE_SCRIPTS) flow/handoff.tcl flow/handoff_timing.tcl,$(wildcard flow/*.tcl))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # A stage runs only when the sha256 of its inputs differs from the sum in its stamp, or its output is
@@ -35,7 +35,7 @@ fi
 endef
 
 .PHONY: all model cases lint bench synth equiv floorplan place cts route eco finish gds picture early checks \
-	clock-report tm2-spacing handoff scan-shift scan-groups checks-final fourstate signoff ci FORCE
+	clock-report tm2-spacing handoff handoff-check scan-shift scan-groups checks-final fourstate signoff ci FORCE
 
 all: place
 
@@ -163,11 +163,23 @@ HANDOFF_INPUTS = $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def 
 HANDOFF_VIEWS = mkdir -p $(HANDOFF) && cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds && \
 	$(LAYOUT) flow/handoff.tcl && \
 	for corner in slow typical fast; do HANDOFF_CORNER=$$corner $(HANDOFF_TIMING) || exit 1; done && \
-	python3 scripts/pin_list.py $(BUILD)/6_final.def -o $(HANDOFF)/$(TOP)_pins.csv && \
-	python3 scripts/chain_description.py $(HANDOFF)/$(TOP).v -o $(HANDOFF)/$(TOP).chains.json
+	python3 scripts/pin_list.py $(BUILD)/6_final.def -o $(HANDOFF)/$(TOP)_pins.csv \
+		--rst $(HANDOFF)/pins.rst --source "$(HANDOFF_SOURCE)" && \
+	python3 scripts/chain_description.py $(HANDOFF)/$(TOP).v -o $(HANDOFF)/$(TOP).chains.json \
+		--rst $(HANDOFF)/chains.rst --source "$(HANDOFF_SOURCE)"
+
+# the layout that the generated tables in doc/ name
+HANDOFF_SOURCE ?= $(BUILD)/6_final.def
 
 handoff: $(HANDOFF)/$(TOP).chains.json
 	@grep -h '^handoff \|^pin list\|^chain description' $(BUILD)/handoff.log
+
+# read-back of the views, against the sign-off run of the same layout
+HANDOFF_SIGNOFF ?= $(BUILD)/../signoff/$(TOP)
+
+handoff-check: $(HANDOFF)/$(TOP).chains.json
+	python3 scripts/handoff_check.py $(HANDOFF) --layout $(BUILD)/6_final.def --signoff $(HANDOFF_SIGNOFF) \
+		--work $(BUILD)/handoff_check --jobs $(JOBS)
 
 $(HANDOFF)/$(TOP).chains.json: $(BUILD)/6_final.gds FORCE
 	$(call stage,handoff,$(HANDOFF_INPUTS),( $(HANDOFF_VIEWS) ) > $(BUILD)/handoff.log 2>&1,$@)

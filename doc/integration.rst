@@ -1,12 +1,36 @@
 Chip integration
 ================
 
-TOFINO-CPD is delivered as a complete die with its pad ring, seal ring and
-bond pads. It has three clock inputs from the board, three asynchronous resets,
-a sample port from the channelizer FPGA, a byte output port to the board and a
-scan test port. The pins and their timing are in the Interface document,
-the pad order in Physical design, section Pads, and the test protocol in the
-Test document.
+TOFINO-CPD is delivered as a complete die of 2,800 um square with its pad
+ring, seal ring and bond pads. It has three clock inputs from the board, three
+asynchronous resets, a sample port from the channelizer FPGA, a byte output
+port to the board and a scan test port. The pin functions are those of the
+Interface document, section Pins, and the pad order is derived in Physical
+design, section Pads. Figures in this document come from the whole sign-off
+run r06 (third full sign-off) on its final layout unless a row names another
+source.
+
+Pads
+----
+
+Inputs use the kit's ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
+Every pad sits on the same ring and takes all four supplies: its driver or
+receiver runs from IOVDD and IOVSS, and its core side from VDD and VSS. A bond
+pad of 70 um square lies outside each pad, 125 um from the pad's centre
+towards the die edge.
+
+The constraints assume a 1 ns transition at each input pin and a 10 pF load on
+each output pin, against the pin and not the bond pad. The package and board
+must stay within that load, because every output figure below is taken at it.
+At the slow corner an output pad drives that load with a 2.81 ns edge, which
+is over the 1 ns transition limit of the constraints (an open item of run r06).
+
+The table below is generated from the final layout and lists every pad with
+its slot, centre, signal and domain. Slots are 80 um wide and are counted from
+the west end of the north and south rows and from the south end of the east
+and west rows.
+
+.. include:: pins.rst
 
 Supplies
 --------
@@ -15,35 +39,26 @@ Supplies
    :header-rows: 1
 
    * - net
-     - pads
+     - pads by side
      - voltage
      - serves
    * - VDD, VSS
-     - six each: two on the north and south sides, one on the east and west
+     - six each: north 2, south 2, east 1, west 1
      - 1.2 V, timed from 1.08 V to 1.32 V
      - core, SRAMs and the core side of the pads
    * - IOVDD, IOVSS
-     - five each: one pair on the north, south and west sides, two on the east
+     - five each: north 1, south 1, west 1, east 2
      - 3.3 V, timed from 3.0 V to 3.6 V
      - pad drivers and receivers
 
-The chip is timed at corners from -40 C and 1.32 V to 125 C and 1.08 V.
-Inputs use the kit's ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
-The constraints assume a 1 ns transition at each input pin and a 10 pF load on
-each output pin. The die's limit for the
-static drop of the core supply is 1.6% at each workload's own power, measured
-from the pads (Physical design, section IR drop). The drop in the package and
-the board adds to it and is not part of that budget.
+The chip is timed at corners from -40 C and 1.32 V to 125 C and 1.08 V. The
+die's limit for the static drop of the core supply is 1.6% at each workload's
+own power, measured from the pads (Physical design, section IR drop). Run r06
+gives 0.48% (5.7 mV) on VDD at 87.0 mW for the sustained workload. The drop in
+the package and the board adds to it and is not part of that budget.
 
 Any change to the pad ring must keep the kit's rules on neighbouring supply
 pads (Physical design, section Pads).
-
-The keep-out at the south-west corner of the core is left for the process
-monitor and its clamps. It is a square of one fifth of the core side, rounded up
-to whole rows (362.9 um for the planned core, and the floorplan log gives the
-final size), with no cell
-and no wire on Metal1 to Metal5. The TopMetal1 and TopMetal2 supply straps
-cross it, and only supply pads face it from the west and south.
 
 Clocks
 ------
@@ -52,21 +67,21 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - source
+     - source and pad
      - frequency
      - notes
    * - ``clk_core``
-     - board, north pad
+     - board, north slot 13
      - 117.5 MHz at most in operation, 50 MHz in test
      - throughput scales with it (one burst every 1,600 cycles)
    * - ``clk_smp``
-     - channelizer FPGA, forwarded with the samples
+     - channelizer FPGA, forwarded with the samples, west slot 18
      - 100 MHz
-     - samples change 1.0 to 4.5 ns after each rising edge at the pins
+     - only in operation
    * - ``clk_out``
-     - board
+     - board, east slot 17
      - 50 MHz
-     - outputs valid 12 ns after each rising edge, ``out_ready`` 2 to 9 ns
+     - only in operation
 
 The three clocks need no phase or frequency relation to each other. The
 constraints define each with a 50% duty cycle and a setup uncertainty of
@@ -100,14 +115,60 @@ cleared (Specification, section Resets):
 At power-up all three resets are held low with the clocks running for at least
 80 ns, and may then be released in any order. The control registers start at
 their reset values, so no configuration packet is needed before the first
-burst. The chip takes a sample word from the fourth rising edge of ``clk_smp``
-after ``rst_smp_n`` and ``rst_core_n`` are both high, so the sender must not
-start a packet earlier. A reset of one domain alone during traffic loses only
-what the Specification, section Resets, states for it, and the record numbers
-show the records lost at the output.
+burst. A reset of one domain alone during traffic loses only what the
+Specification, section Resets, states for it, and the record numbers show the
+records lost at the output.
 
-Sender and receiver
--------------------
+Port timing
+-----------
+
+Budgets are given at the chip's pins, against the clock at its own pin, as the
+specification's limits state them. The slacks are the worst of each group in
+run r06, at the slow corner for setup and at the fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 15 15
+
+   * - pins
+     - reference
+     - budget
+     - setup slack
+     - hold slack
+   * - ``smp_i``, ``smp_q``, ``smp_valid``, ``smp_sop``
+     - rising ``clk_smp``
+     - change 1.0 to 4.5 ns after an edge, taken at the next edge
+     - +0.111 ns
+     - +1.832 ns
+   * - ``out_data``, ``out_valid``, ``out_sop``
+     - rising ``clk_out``
+     - valid 12 ns after the edge (8 ns output delay, 0 ns hold), into 10 pF
+     - +4.941 ns
+     - +2.035 ns
+   * - ``out_ready``
+     - rising ``clk_out``
+     - input delay 2 ns minimum, 9 ns maximum
+     - +4.481 ns
+     - not reported, as no endpoint's worst hold path starts at it
+   * - ``rst_core_n``, ``rst_smp_n``, ``rst_out_n``
+     - none in operation
+     - reach their synchronizers within 8.51 ns
+     - +1.373 ns
+     - not timed
+   * - ``scan_in``, ``scan_en``, ``scan_out`` in shift and capture
+     - rising ``clk_core`` at 50 MHz
+     - 0 to 8 ns input and output delay
+     - +3.215 ns
+     - -1.210 ns (``scan_in[7]``)
+
+In the test modes every tester input, the sample and reset pins included, is
+held to the same 0 to 8 ns window. Two hold paths of run r06 miss it at the
+fast corner: ``scan_in[7]`` into the serializer's ``out_valid`` flop by
+1.210 ns (2.706 ns at slow), and ``smp_valid`` by 0.018 ns. Until the layout
+is repaired, these two pins must change at least 2.71 ns after the pad edge.
+
+Sample port
+-----------
 
 The sender (the channelizer FPGA) must deliver frequency-corrected,
 symbol-aligned bursts of 1,024 samples in the packet format of the
@@ -116,23 +177,83 @@ Specification, section Sample port and packets, at an average of one burst per
 rate are absorbed, and a burst that finds no free slot is dropped and counted
 (Interface, section Throughput).
 
-The chip estimates each burst's carrier phase modulo 90 degrees and rotates
-the observations back (Specification, section Carrier phase). The phase must
-stay constant over a burst.
+The chip takes a sample word from the fourth rising edge of ``clk_smp`` after
+``rst_smp_n`` and ``rst_core_n`` are both high, so the sender must not start a
+packet earlier. ``smp_valid`` may be low between the words of a packet for any
+number of cycles. The chip estimates each burst's carrier phase modulo
+90 degrees and rotates the observations back (Specification, section Carrier
+phase), so the phase must stay constant over a burst.
+
+Output port
+-----------
+
+A byte moves on a rising edge of ``clk_out`` at which ``out_valid`` and
+``out_ready`` are both high, and ``out_sop`` marks byte 0 of a record. Each
+decoded burst gives one record of 36 bytes in burst arrival order, whether or
+not its CRC passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - contents
+   * - 0
+     - bit 7 CRC passed, bits 6:4 drop count, bit 3 state machine error,
+       bit 2 zero, bits 1:0 channel[9:8]
+   * - 1
+     - channel[7:0]
+   * - 2
+     - sequence number
+   * - 3
+     - record number since the core reset, modulo 256
+   * - 4 + j
+     - payload byte j = 0 to 31, whose bit i is u[8j + i]
 
 The receiver must discard a record that ends before its 36th byte, and may use
 the record numbers to count records lost in an output reset (Specification,
 section Output record).
 
-In operation ``test_mode`` and ``scan_en`` must be held low. ``scan_in[7:0]``
-may be tied to either level. ``scan_out[7:0]`` follow the last flop of each
-chain and toggle in operation, and may be left open.
+In operation ``test_mode`` and ``scan_en`` must be held low and
+``scan_in[7:0]`` may be tied to either level. ``scan_out[7:0]`` follow the last
+flop of each chain and toggle in operation, and may be left open. The layout
+will soon place a gate on ``test_mode`` in front of each ``scan_out`` pad, so
+that these pins stay low outside test mode.
+
+Tester protocol
+---------------
+
+The tester drives ``clk_core`` at 50 MHz (20 ns, rising edges active) and
+holds ``test_mode`` high for the whole test and the three reset pins high
+during shift. The four stagger groups shift on successive pad edges, so each
+chain shifts at 12.5 MHz and a load of chains of length L takes 4L pad edges.
+``scan_en`` is raised 0 to 8 ns after the last capture edge and lowered 0 to
+8 ns after edge 4L. Each ``scan_in`` pin changes 0 to 8 ns after each shift
+edge of its chain, and each ``scan_out`` pin is strobed 15 ns after each shift
+edge of its chain. The edge numbering, the windows and the pattern time are
+given in Test, section Tester protocol.
+
+The chains of run r06 hold 1,066 to 1,101 flops, so L = 1,101, a load takes
+4,404 pad cycles (88.1 us) and a pattern with one capture edge 4,405 cycles.
+Chain c belongs to group c / 2 (integer part). The chain description that
+comes with the hand-off netlist lists the flops of each chain in shift order
+and the number of inverting stages between its pins, so that the tester can
+invert the expected bits of flops whose value arrives inverted.
+
+Process monitor keep-out
+------------------------
+
+The south-west corner of the core is left for the process monitor and its
+clamps. It is a square of one fifth of the core side, rounded up to whole rows,
+which gives 400.68 um for the 2,000 um core of run r06 (floorplan log), with
+its lower left corner at the core's, (399.84, 400.68) um. It holds no cell and
+no wire on Metal1 to Metal5. The TopMetal1 and TopMetal2 supply straps cross
+it, and only supply pads face it from the west and south.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into
-``build/tofino/handoff/``. Every file is rebuilt from the committed sources.
+``make handoff`` writes the views of the final layout into the ``handoff``
+folder of the build, and every file is rebuilt from the committed sources.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +261,7 @@ Hand-off views
    * - view
      - file
    * - GDS with seal ring and fill
-     - ``tofino.gds`` (a copy of ``build/tofino/6_final.gds``)
+     - ``tofino.gds`` (a copy of the final GDS)
    * - LEF abstract of the chip
      - ``tofino.lef``
    * - final netlist, without and with supply pins
@@ -151,19 +272,126 @@ Hand-off views
    * - SDC by mode, with the shared files written in
      - ``tofino_func.sdc``, ``tofino_shift.sdc``, ``tofino_capture.sdc``
    * - pin list
-     - ``tofino_pins.csv`` (pad, cell, side, slot, centre, signal, direction)
+     - ``tofino_pins.csv`` and the table of section Pads (``pins.rst``)
    * - scan chain description
-     - ``tofino.chains.json`` (each chain's ports, group, length and flops
-       in shift order)
+     - ``tofino.chains.json`` and its table (``chains.rst``)
 
-The timing views cover the functional mode. The slow and fast SPEF scale the
-kit's single extraction model by 1.12 and 0.88 in capacitance, as the
-sign-off does.
+The netlist without supply pins leaves out the bond pads, pad corners and pad
+fillers, which carry no logic. The SPEF names the bond pads, so timing with the
+SPEF reads the netlist with supply pins, where the tools take those cells for
+black boxes. The Liberty views cover the functional mode. The slow and fast
+SPEF scale the kit's single extraction model by 1.12 and 0.88 in capacitance,
+as the sign-off does.
+
+The extraction runs without letting layout faults through. On the layout of
+run r06, and on the layout of the previous hand-off, it found no open and no short, and the
+router's own wiring check found none either. The 57 signal port nets, on
+which the pad and bond pad pins touch with no wire between them, are extracted
+from their pin shapes. With the wires of one net removed from the r06 layout
+in a session, the extraction stops with an open on that net.
+
+Read-back
+---------
+
+``make handoff-check`` reads every view back with the open tools and fails
+when one read-back fails. It compares the port timing of the Liberty view with
+the flat timing of the netlist and SPEF in the same tool, and the flat timing
+with the figures of the sign-off run, which must have read the same layout
+(its DEF checksum is compared). At each port and for setup and hold the worst
+path is compared. Where the sign-off names no path from the same start at that
+endpoint, its own worst path there bounds the port's figure. The tolerances
+are 0.02 ns against the flat views and 0.15 ns against the sign-off.
+
+Results on the views of the r06 layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 12
+
+   * - view
+     - read back
+     - result
+   * - GDS
+     - one top cell ``tofino``, bounding box (0, 0) to (2800, 2800) um, the
+       die of the DEF
+     - pass
+   * - LEF
+     - macro ``tofino`` of class BLOCK, 2,800 x 2,800 um, 57 signal pins for
+       the 57 netlist ports and the four supply pins, every pin with shapes
+     - pass
+   * - netlist and SPEF, each corner
+     - 71,147 nets with a load, none unannotated or partly annotated; the
+       100 unannotated drivers are unused outputs and the four supplies
+     - pass
+   * - SDC, each mode and corner
+     - read on the netlist and SPEF without error, and timed
+     - pass
+   * - Liberty against the flat views, each corner
+     - 97 of 100 port checks within 0.008 ns; the three reset pins read
+       2.19 to 2.51 ns more setup slack in the view
+     - fail
+   * - flat views against the sign-off, func, shift and capture
+     - inputs within 0.136 ns; outputs 0.29 to 0.43 ns later at slow,
+       0.14 to 0.25 ns at typical and 0.07 to 0.15 ns at fast
+     - fail at slow and typical, and at fast in func
+
+A copy of the slow SPEF without one net (``u_core._0894_``, driven by an SRAM
+output of the posterior bank) fails the SPEF item with that net unannotated,
+and leaves the other items as they were.
+
+The view misses the reset bound because the reset pins are constrained by
+``set_max_delay -ignore_clock_latency``. The view stores each reset arc less
+the clock latency at the synchronizers, and a tool that reads the view with
+the same constraint then ignores the latency that was taken off. The reset
+pins must therefore be judged on the flat views or the sign-off figures.
+
+The outputs differ because the hand-off extraction counts the metal of the pad
+and bond pad pins on each port net, 1.64 pF at the nominal model and 1.84 pF at
+slow beside the 10 pF board load, while the sign-off's extraction gives these
+nets, which have no routed wire, no parasitics. The rest of the difference is
+that the hand-off extraction reads about 4.5% more wire on the signal nets
+(790 pF against 756 pF at slow, the pad nets aside). The views are therefore
+pessimistic for output setup and optimistic for output hold by up to 0.43 ns
+against the sign-off.
+
+The read-back does not cover the following. The GDS and LEF are compared in
+outline only; their layers and pin positions are checked against each other
+by the sign-off's DRC and LVS, not here. The supply connections of the netlist
+with supply pins are not compared with the layout. The pin list and the chain
+description are not read back, but their scripts fail on a pad without a net
+or signal, or a chain that breaks, leaves its group or does not reach its
+pads, and the scan shift simulation runs on the chain description. The
+Liberty views were not read by any tool other than OpenSTA.
+
+Each Liberty view gives every input pin a maximum transition of 0.62 ns and
+every output pin a maximum capacitance of 2.10 pF at slow (6.50 pF at fast),
+both below the board's 1 ns edge and 10 pF load, and its delay tables reach
+0.6 ns of input transition and 15 pF of load. A tool that reads a view under
+the constraints will report design rule violations at every port, and it
+extrapolates the input arcs.
+
+Models behind the figures
+-------------------------
+
+Some figures of run r06 rest on abstract or typical-only models:
+
+- LVS takes the 14 SRAMs, the pads, bond pads, corners and pad fillers as the
+  kit's black boxes, so nothing inside them is compared.
+- The timing of every SRAM path rests on the kit's SRAM Liberty, and the
+  extraction of the wires over the SRAMs on their LEF abstracts.
+- Power and IR drop are analysed at the typical corner only, and the SRAM
+  power (17.0 mW of 87.0 mW) comes from the library's access energies at that
+  corner. The switching activity comes from a simulation without cell delays,
+  so glitch power is left out.
+- Gate-level and four-state simulations use the kit's behavioural SRAM models,
+  which carry no timing.
+- The chip's LEF blocks every layer in use over the whole die, so it holds no
+  detail of the wiring inside.
 
 Status
 ------
 
-The sizes, power and IR figures in these documents are derived or estimated
-from the plan and marked as such. Measured figures come from the runs listed
-in ``runs/``. The README gives the sign-off status of the chip, and
+The sizes, power and IR figures of the other documents are derived or
+estimated from the plan where they say so. Measured figures come from the runs
+listed in ``runs/``. The README gives the sign-off status of the chip, and
 ``signoff/pending`` lists each limit that is not met yet with its figure.

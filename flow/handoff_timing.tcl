@@ -44,7 +44,7 @@ set_propagated_clock [all_clocks]
 # parasitics
 set spef $handoff_dir/${top}_$name.spef
 define_process_corner -ext_model_index 0 $name
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[env_or EXTRACTION_OPTIONS ""]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 set scale [dict get $corner capacitance]
 if {$scale != 1.0} {

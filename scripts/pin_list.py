@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Write the pad list of a chip from its DEF: one row a pad, with its cell,
-side, slot along the side, centre, bond pad centre, signal and direction."""
+side, slot along the side, centre, bond pad centre, signal, direction,
+function, clock or reset domain and supplies."""
 
 import argparse
 import csv
+import fnmatch
 import os
 import re
 import sys
@@ -14,6 +16,39 @@ BOND_PREFIX = "IO_BOND_"
 CORNER_CELL = "sg13g2_Corner"
 SIDES = ("north", "east", "south", "west")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+# function and domain of each port, first match wins
+FUNCTIONS = [
+    ("clk_core", "core clock", "clk_core"),
+    ("clk_smp", "sample clock", "clk_smp"),
+    ("clk_out", "output clock", "clk_out"),
+    ("rst_core_n", "core reset, active low", "asynchronous, released in clk_core, clk_smp and clk_out"),
+    ("rst_smp_n", "sample reset, active low", "asynchronous, released in clk_smp and clk_core"),
+    ("rst_out_n", "output reset, active low", "asynchronous, released in clk_out and clk_core"),
+    ("smp_i[[]*", "sample or packet word, I", "clk_smp"),
+    ("smp_q[[]*", "sample or packet word, Q", "clk_smp"),
+    ("smp_valid", "sample word present", "clk_smp"),
+    ("smp_sop", "packet header", "clk_smp"),
+    ("out_data[[]*", "record byte", "clk_out"),
+    ("out_valid", "byte offered", "clk_out"),
+    ("out_sop", "first byte of a record", "clk_out"),
+    ("out_ready", "byte taken", "clk_out"),
+    ("test_mode", "test mode, low in operation", "static"),
+    ("scan_en", "scan shift enable", "clk_core (test)"),
+    ("scan_in[[]*", "scan chain input", "clk_core (test)"),
+    ("scan_out[[]*", "scan chain output", "clk_core (test)"),
+    ("VDD", "core supply, 1.2 V", ""),
+    ("VSS", "core ground", ""),
+    ("IOVDD", "pad supply, 3.3 V", ""),
+    ("IOVSS", "pad ground", ""),
+]
+
+
+def function_of(signal):
+    for pattern, function, domain in FUNCTIONS:
+        if fnmatch.fnmatchcase(signal, pattern):
+            return function, domain
+    return None
 
 
 def read_macros(paths):
@@ -27,11 +62,18 @@ def read_macros(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"class": "", "size": (0.0, 0.0)}
-                elif name and words[0] == "CLASS":
+                    macros[name] = {"class": "", "size": (0.0, 0.0), "supply_pins": []}
+                    pin = None
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    macros[name]["supply_pins"].append(pin)
+                elif name and words[0] == "CLASS" and pin is None:
                     macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name and words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and pin and words[0] == "END" and words[1:] == [pin]:
+                    pin = None
                 elif name and words[0] == "END" and words[1:] == [name]:
                     name = None
     return macros
@@ -45,6 +87,7 @@ class Def:
         self.pins = {}
         self.net_use = {}
         self.net_of = {}
+        self.wildcard = {}
         section = None
         statement = None
         with open(path) as handle:
@@ -114,7 +157,9 @@ class Def:
         if use:
             self.net_use[name] = use.group(1).lower()
         for instance, pin in CONNECTION.findall(head):
-            if instance != "PIN" and instance != "*":
+            if instance == "*":
+                self.wildcard.setdefault(pin, name)
+            elif instance != "PIN":
                 self.net_of[(instance, pin)] = name
 
 
@@ -130,11 +175,34 @@ def centre(component, macros):
     return component["x"] + width / 2.0, component["y"] + height / 2.0
 
 
+def rst_table(rows, source):
+    lines = [
+        f".. Written by scripts/pin_list.py --rst from {source}.",
+        "",
+        ".. list-table:: Pads",
+        "   :header-rows: 1",
+        "",
+    ]
+    header = ["side", "slot", "pad", "cell", "centre (um)", "bond pad centre (um)", "signal", "direction", "function",
+              "clock or reset domain", "supplies"]
+    table = [header]
+    for row in rows:
+        table.append([row["side"], str(row["slot"]), f"``{row['pad']}``", f"``{row['cell']}``",
+                      f"{row['x_um']:.1f}, {row['y_um']:.1f}", f"{row['bond_x_um']:.1f}, {row['bond_y_um']:.1f}",
+                      f"``{row['signal']}``", row["direction"], row["function"], row["domain"], row["supplies"]])
+    for row in table:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" if cell else "     -" for cell in row[1:]]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF of the chip")
     parser.add_argument("-o", "--output", required=True, help="pad list to write (CSV)")
     parser.add_argument("--lef", action="append", help="LEF of the pads and bond pads (default: the platform's)")
+    parser.add_argument("--rst", help="also write the list as an RST table")
+    parser.add_argument("--source", help="layout or run named in the RST table's note (default: the DEF)")
     arguments = parser.parse_args()
 
     macros = read_macros(arguments.lef or LEF)
@@ -166,6 +234,14 @@ def main():
             direction = pin["use"]
         else:
             direction = pin["direction"]
+        known = function_of(signal)
+        if known is None:
+            problems.append(f"{name} carries {signal}, which has no function in the table")
+            known = ("", "")
+        supplies = sorted({design.net_of.get((name, pin)) or design.wildcard.get(pin, "")
+                           for pin in macros[component["master"]]["supply_pins"]})
+        if "" in supplies or not supplies:
+            problems.append(f"{name} has a supply pin on no net")
         rows.append({
             "pad": name,
             "cell": component["master"],
@@ -176,6 +252,9 @@ def main():
             "bond_y_um": bond_y,
             "signal": signal,
             "direction": direction,
+            "function": known[0],
+            "domain": known[1],
+            "supplies": " ".join(supplies),
         })
 
     # Slots are one pad wide and count from the west end of the north and south rows and from the south end
@@ -205,12 +284,16 @@ def main():
         if name not in signals:
             problems.append(f"port {name} has no pad")
 
-    columns = ["pad", "cell", "side", "slot", "x_um", "y_um", "bond_x_um", "bond_y_um", "signal", "direction"]
+    columns = ["pad", "cell", "side", "slot", "x_um", "y_um", "bond_x_um", "bond_y_um", "signal", "direction",
+               "function", "domain", "supplies"]
     with open(arguments.output, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=columns)
         writer.writeheader()
         for row in rows:
             writer.writerow({key: f"{value:.3f}" if isinstance(value, float) else value for key, value in row.items()})
+    if arguments.rst:
+        with open(arguments.rst, "w") as handle:
+            handle.write(rst_table(rows, arguments.source or os.path.normpath(arguments.def_file)))
 
     counts = ", ".join(f"{sum(row['side'] == side for row in rows)} {side}" for side in SIDES)
     supplies = sum(row["direction"] in ("power", "ground") for row in rows)
