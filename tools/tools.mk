@@ -43,9 +43,7 @@ EQUIVALENCE = mkdir -p $(BUILD)/equiv && folder=$$(cd $(BUILD)/equiv && pwd -P) 
 	status=$$?; grep -h Verdict $(BUILD)/equiv/equiv.log | tail -n 1; exit $$status
 
 # hand-off timing views and parasitics, one layout session a corner
-# The router's extraction takes every port net for open, because pad and bond pad pins touch with no wire
-# between them, and keeps no parasitics unless such faults are let through.
-HANDOFF_TIMING = EXTRACTION_OPTIONS=-allow_connection_faults $(LAYOUT) flow/handoff_timing.tcl
+HANDOFF_TIMING = $(LAYOUT) flow/handoff_timing.tcl
 
 # four-state simulation from an unknown start, of the rtl or of a netlist with the kit's cell models
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
