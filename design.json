@@ -65,7 +65,8 @@
       "+test=reset_core",
       "+test=reset_out",
       "+test=reset_all",
-      "+test=shift +period_ns=20"
+      "+test=shift +period_ns=20",
+      "+test=stagger"
     ]
   },
   "spec": "doc/specification.rst",

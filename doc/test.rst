@@ -214,3 +214,190 @@ Checks
      - 2.5 ns between successive groups' edges at every flop
    * - bench run ``shift`` (random ``scan_in`` for 4,000 pad cycles at 20 ns)
      - activity of the shift workload for power and IR drop
+
+Mutants
+-------
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 in
+control logic from the RTL and runs every bench run on each. In its last
+whole run (``build/signoff/full3``) it proved mutants 1, 7 and 11 equivalent
+and left seven survivors. The bench run ``stagger`` was added for survivor 98.
+The other six cannot be reached by a test of the pins, for the reasons in the
+table. The mutants check run alone on the bench with ``stagger``
+(``build/signoff/tests_4``) caught 27 of 30 mutants over all modules and 17 of
+20 in control logic, against 27 and 16 before, and it left the same six
+survivors.
+
+.. list-table:: Survivors of the whole run
+   :header-rows: 1
+
+   * - number
+     - draw
+     - place
+     - change
+     - answer
+   * - 5
+     - all
+     - ``rtl/burst_sched.sv:568``
+     - ``region_scale`` is never reset
+     - Not reachable. The scheduler writes the burst's MS_SCALE into
+       ``region_scale`` when pass 1 starts, and the decoder first reads it
+       at chunk 1, after that pass. The reset value is never read.
+   * - 27
+     - all
+     - ``rtl/sram_512x64.sv:11``
+     - ``A_REN`` of observation macro 0 stuck at 1
+     - Not reachable. A write to the macro then also loads its read
+       register. The demodulator takes each read word in the cycle after the
+       read, and a write in that cycle changes the register only at its end.
+       The written word is therefore seen only in cycles without a read,
+       whose stages are not valid and change no metric, LLR or posterior.
+   * - 29
+     - all
+     - ``rtl/reset_sync.sv:24``
+     - bypass of ``u_sync_sample_core`` selected in functional mode
+     - Not reachable without delays. The read side of the sample FIFO and
+       the parser's synchronizer then leave reset at the release of the pins
+       instead of two core edges later. The first word written after a
+       release reaches the read side at least 30 ns and two core cycles after
+       it, later than either release, and the records do not change. What
+       the synchronizer adds is protection against a release close to a
+       clock edge, which a simulation without delays does not show.
+   * - 91
+     - control
+     - ``rtl/burst_sched.sv:499``
+     - demodulator term of ``region_needed`` stuck at 1
+     - Not reachable. The term frees a posterior region only after its burst
+       entry has left it without ending chunk 3, which happens only when the
+       entry meets an illegal state code. No input sequence leads to one, and
+       the bench drives the pins alone.
+   * - 94
+     - control
+     - ``rtl/burst_sched.sv:320``
+     - ``!framer_running`` stuck at 1 in ``frame_go``
+     - Not reachable at the pins. The next record is then started in the
+       cycle in which the framer reports ``frame_done``, one core cycle
+       earlier. Every record keeps its bytes and its place, and the
+       specification sets no cycle-exact spacing of records. The workload run
+       with the mutant on printed 1,540 cycles a burst, as without it.
+   * - 98
+     - control
+     - ``rtl/test_ctrl.sv:35``
+     - bit 1 of the shift phase increment stuck at 0
+     - Caught by ``stagger``. The counter then steps 0, 1, 0, 1, so groups 2
+       and 3 never take a shift edge and the output port stops.
+   * - 108
+     - control
+     - ``rtl/ldpc_schedule.sv:320``
+     - ``guess_odd[step] != 3'd0`` stuck at 0 in the bank guess
+     - Not reachable at the pins. The guess only chooses the write-back that
+       the decoder prepares next, and the decoded bits do not depend on the
+       order of a layer's reads and write-backs. The workload run with the
+       mutant on printed 1,538 cycles a burst against 1,540, inside the
+       specification's 1,600.
+
+The workload figures with a mutant on come from the bench of the mutants
+check of ``build/signoff/full3``, rerun with ``+test=workload`` and the
+mutant's number.
+
+Run ``stagger`` decodes the first burst of the ``phases`` case with
+``out_ready`` low, so that its record waits in the output FIFO with byte 0 on
+the port. It then raises ``test_mode``, drives ``clk_core`` at 20 ns, keeps
+``scan_en`` low over three edges and shifts for 400 pad edges with
+``out_ready`` high and random ``scan_in``. In test mode the output domain runs
+on group 3, so the port may change only after edges 4j + 4, and it must change
+after at least 8 of these 100 edges. The RTL and the synthesized netlist move
+the waiting record (35 changes), and the final netlist, whose output flops lead
+chain 7, moves chain data (100 changes). Both figures come from the runs of
+``build/signoff/tests_2``. The run takes 42 us of simulated time.
+
+Checks on bad inputs
+--------------------
+
+Each check that the project writes was run once on a copy of its input with
+one fault put in. The copies were made from the synthesized netlist and the
+final layout of the third whole sign-off run (record r06), and are kept in
+``build/tests/faults`` only. On the unchanged inputs every command below
+passed, apart from the four-state run of the netlist, which fails on
+``scan_out[7]`` as listed in ``signoff/pending``. The group balance check had
+also failed on a real group table in record r03.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - printed
+     - exit status
+   * - floorplan check (``scripts/check_floorplan.tcl``), on the final
+       database through ``CHECK_LAYOUT``
+     - final database in which the scan input of
+       ``strong_power[24]``, the second flop of chain 0, is moved onto the
+       net that feeds the first, so that ``strong_power[22]`` leaves the chain
+     - ``scan: chain 0 has 1065 flops in group 0``,
+       ``FAIL 8649 of 8650 scan flops are on the chains``,
+       ``floorplan check: failed for .../chain_bypass.odb``
+     - 1
+   * - clock report (``scripts/clock_report.tcl``), mode func, slow corner,
+       wires from ``CLOCK_SPEF``
+     - the report's own parasitics of the final database, in which the first
+       node of the leaf clock net ``clknet_leaf_8_u_core__0916_`` carries
+       2.24 pF instead of 0.45 fF
+     - ``FAIL clock:clk_core skew 2.728 ns over 0.6 ns``, ``FAIL group:2 skew
+       2.653 ns over 0.6 ns``, both ending at
+       ``u_schedule.check_read_done``, one of the net's eight flops
+     - 1
+   * - group balance (``scripts/scan_groups.py``)
+     - synthesized netlist with the ``GCLK`` output of
+       ``u_gate_group3.u_cell`` left open
+     - group 3 with 0 flops, ``FAIL 2162 flops reach no group gate``,
+       ``FAIL chains would run from 0 to 1101 flops, unbounded apart``,
+       ``scan groups: failed``
+     - 1
+   * - chain description (``scripts/chain_description.py``)
+     - final netlist in which flop 10 of chain 2
+       (``u_obs.read_word[23]``, group 1) takes its scan input from flop 10
+       of chain 4 (``g_column[1].data[49]``, group 2)
+     - ``FAIL chain 2 starts at port scan_in[4], not scan_in[2]``,
+       ``chain description: not written``
+     - 1
+   * - scan shift simulation (``tests/scan``, the command of
+       ``make scan-shift`` with ``--netlist``)
+     - final netlist with the D input of ``shift_phase[1]`` tied to 0, run
+       against the chain description of the unchanged netlist
+     - unload bits of every chain unknown or wrong (``chain 7: group 3, 1081
+       flops, 2243 strobes, 2243 wrong``), ``SHIFT FAIL``
+     - 1
+   * - four-state run (``make fourstate`` with ``FOURSTATE_NETLIST``)
+     - final netlist with the reset pin of the ``out_sop`` flop of the
+       serializer tied high
+     - ``unknown at 3.500 ns: out_sop is 0000000x`` beside the known
+       ``scan_out is x0000000``, ``out_sop: 32524 strobes unknown``,
+       ``FAIL fourstate netlist``
+     - 1 (make returns 2)
+   * - TopMetal2 spacing (``scripts/tm2_spacing.py``)
+     - final GDS with a TopMetal2 strip of 2 x 100 um placed 3 um south of
+       the 20 um supply line at y = 335.68 um
+     - ``1 closer than 5 um over more than 50 um``,
+       ``3.00 um apart between (434.84, 332.68) and (538.84, 335.68)``,
+       ``TopMetal2 spacing fails in .../tm2_close.gds``
+     - 1
+   * - pin list (``scripts/pin_list.py``)
+     - final DEF without the component ``IO_BOND_u_pad_scan_en``
+     - ``FAIL u_pad_scan_en has no bond pad IO_BOND_u_pad_scan_en``
+     - 1
+   * - model self-test (``model/test_model.py``)
+     - copy of the model beside a copy of the RTL package in which
+       ``BASE_SHIFT`` row 2, column 3 holds 4 instead of -1
+     - ``FAIL test_base_matrix``, ``FAIL test_word_limits_noisy``,
+       ``2 of 16 tests failed``
+     - 1
+
+The clock fault is placed in the parasitics, because a cell added to or
+swapped in the database leaves its wires short of the new pins. The extraction
+then fails, and the report falls back to wires estimated on global routes. The
+clock slew line of the faulty run read 3.542 ns at the loaded flops and passed,
+since the constraints give no clock slew limit. A first four-state copy, with
+the reset of ``out_valid`` removed instead, passed on that output, because
+``out_ready`` is high for the whole run and the first output clock edge loads
+``out_valid`` low.

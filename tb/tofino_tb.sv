@@ -17,6 +17,9 @@ module tofino_tb;
   localparam real CORE_RESET_NS = 80.0;
   localparam real OUT_RESET_NS = 80.0;
   localparam real LONG_OUT_RESET_NS = 45000.0;
+  localparam real TEST_PERIOD = 20.0;
+  localparam int STAGGER_EDGES = 400;
+  localparam int STAGGER_MOVES = 8;
 
   localparam int KIND_JUNK = 0;
   localparam int KIND_BURST = 1;
@@ -30,6 +33,7 @@ module tofino_tb;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_BACKPRESSURE = 1;
+  localparam int READY_HELD = 2;
 
   localparam int PLAN_NONE = 0;
   localparam int PLAN_SMP = 1;
@@ -768,6 +772,9 @@ module tofino_tb;
           @(negedge clk_out);
           out_ready = 1'b1;
         end
+      end else if (ready_policy == READY_HELD) begin
+        out_ready = 1'b0;
+        break;
       end else begin
         @(negedge clk_out);
         out_ready = ready_in_reset();
@@ -834,6 +841,55 @@ module tofino_tb;
     $display("shift: %0d cycles of random scan_in", cycles);
   endtask
 
+  // In test mode the output domain runs on group 3, and in shift the port may change only after every fourth
+  // pad edge. The rtl moves the record that out_ready held back, and a netlist moves the data of its chains.
+  task automatic run_stagger();
+    logic [9:0] previous;
+    logic [9:0] present;
+    int         moves;
+
+    wait (out_valid === 1'b1);
+    repeat (200)
+      @(posedge clk_core);
+    if (out_sop !== 1'b1)
+      error("the byte held at the port is not the start of a record");
+    monitor_on = 1'b0;
+
+    // capture edges at the tester's 50 MHz, then edge 0 with scan_en low
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    core_period = TEST_PERIOD;
+    repeat (3)
+      @(posedge clk_core);
+    #(2.0);
+    scan_en = 1'b1;
+    out_ready = 1'b1;
+    previous = {out_valid, out_sop, out_data};
+
+    moves = 0;
+    for (int edge_number = 1; edge_number <= STAGGER_EDGES; edge_number++) begin
+      @(posedge clk_core);
+      #(2.0);
+      scan_in = 8'($urandom);
+      present = {out_valid, out_sop, out_data};
+      if ($isunknown(present)) begin
+        error($sformatf("out_valid, out_sop or out_data is unknown after shift edge %0d", edge_number));
+      end else if (present != previous) begin
+        if (edge_number % 4 != 0)
+          error($sformatf("the output port changed at shift edge %0d, which belongs to group %0d", edge_number,
+                          (edge_number - 1) % 4));
+        else
+          moves++;
+      end
+      previous = present;
+    end
+    scan_en = 1'b0;
+
+    $display("stagger: the output port changed at %0d of the %0d shift edges of group 3", moves, STAGGER_EDGES / 4);
+    if (moves < STAGGER_MOVES)
+      error($sformatf("the output port changed at only %0d shift edges of group 3", moves));
+  endtask
+
   task automatic configure_run();
     case (test_name)
       "workload": begin
@@ -898,6 +954,12 @@ module tofino_tb;
         burst_limit = 6;
         reset_plan = PLAN_ALL;
         resets_planned = 3;
+      end
+      "stagger": begin
+        case_name = "phases";
+        burst_limit = 1;
+        bursts_after_reset = 1;
+        ready_policy = READY_HELD;
       end
       "shift":
         case_name = "";
@@ -977,6 +1039,10 @@ module tofino_tb;
       @(posedge clk_smp);
 
     send_case();
+    if (test_name == "stagger") begin
+      run_stagger();
+      return;
+    end
     drain();
 
     // run results
