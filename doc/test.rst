@@ -320,7 +320,11 @@ final layout of the third whole sign-off run (record r06), and are kept in
 ``build/tests/faults`` only. On the unchanged inputs every command below
 passed, apart from the four-state run of the netlist, which fails on
 ``scan_out[7]`` as listed in ``signoff/pending``. The group balance check had
-also failed on a real group table in record r03.
+also failed on a real group table in record r03. The clock report's slew
+limit first came only from clock-path limits, which the constraints do not
+set, so the fault below passed its slew part. It now falls back to the
+design's 1.0 ns limit, and a routed layout whose extraction fails stops the
+report instead of falling back to estimated wires.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +349,9 @@ also failed on a real group table in record r03.
        2.24 pF instead of 0.45 fF
      - ``FAIL clock:clk_core skew 2.728 ns over 0.6 ns``, ``FAIL group:2 skew
        2.653 ns over 0.6 ns``, both ending at
-       ``u_schedule.check_read_done``, one of the net's eight flops
+       ``u_schedule.check_read_done``, one of the net's eight flops, and
+       ``FAIL clock slew 3.542 ns at clkbuf_leaf_8_u_core__0916_/X over the
+       limit of 1.000 ns`` at the net's driver and its eight clock pins
      - 1
    * - group balance (``scripts/scan_groups.py``)
      - synthesized netlist with the ``GCLK`` output of

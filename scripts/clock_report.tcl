@@ -22,17 +22,27 @@ foreach size $sram_sizes {
 read_db $layout
 
 # the constraints of the mode, with any clock slew limit noted on the way
+# a clock-path limit where the constraints give one, else the design's own
 set clock_slew_limit Inf
+set design_slew_limit Inf
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
+  set values [lsearch -all -inline -regexp $args {^[0-9.]+$}]
   if {"-clock_path" in $args} {
-    set values [lsearch -all -inline -regexp $args {^[0-9.]+$}]
     set ::clock_slew_limit [expr {min($::clock_slew_limit, [lindex $values 0])}]
+  } else {
+    set ::design_slew_limit [expr {min($::design_slew_limit, [lindex $values 0])}]
   }
   sdc_set_max_transition {*}$args
 }
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/tofino_$mode.sdc
+if {$clock_slew_limit == Inf} {
+  set clock_slew_limit $design_slew_limit
+}
+if {$clock_slew_limit == Inf} {
+  error "clock report: the constraints of mode $mode set no slew limit"
+}
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
@@ -56,16 +66,10 @@ if {$spef ne ""} {
   set scale [dict get {slow 1.12 fast 0.88} $corner]
   exec sed -i -E "1,40s/^\\*C_UNIT +1 +(\[A-Z\]+)\$/*C_UNIT $scale \\1/" $spef
   read_spef $spef
+  file delete $spef
   set wires "extracted wires, capacitance scaled by $scale"
 } elseif {$routed} {
-  puts "clock report: extraction failed ($message), so the global routes are estimated"
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set_routing_layers -signal $route_min_layer-$route_max_layer
-  global_route
-  estimate_parasitics -global_routing
-  set wires "wires estimated on global routes"
+  error "clock report: extraction of the routed layout failed: $message"
 } else {
   estimate_parasitics -placement
   set wires "wires estimated on the placement"
@@ -252,7 +256,7 @@ foreach name [lsort -unique $tree_pins] {
   }
 }
 note [format "clock slew: %d tree pins, worst %.3f ns at %s, limit %s" [llength [lsort -unique $tree_pins]] \
-  $worst_slew $worst_pin [expr {$clock_slew_limit == Inf ? "none in the constraints" : "$clock_slew_limit ns"}]]
+  $worst_slew $worst_pin "$clock_slew_limit ns"]
 
 set output [open $report_file w]
 puts $output [join $lines \n]
