@@ -22,7 +22,7 @@ module fourstate_tb;
   logic [7:0] out_data;
   logic       out_valid;
   logic       out_sop;
-  logic       out_ready = 1'b1;
+  logic       out_ready = 1'b0;
   logic       test_mode = 1'b0;
   logic       scan_en = 1'b0;
   logic [7:0] scan_in = '0;
@@ -192,6 +192,8 @@ module fourstate_tb;
     // one burst, so that out_data is checked over a whole record
     repeat (8)
       @(posedge clk_smp);
+    // out_ready stays low until now, so that the output flops hold their reset values for a while
+    out_ready = 1'b1;
     sending = 1'b1;
     send_burst();
     fork
