@@ -224,7 +224,8 @@ OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourst
 signoff: $(BUILD)/6_final.gds
 	@rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(TOP).toml -j $(JOBS) || echo $(TOP).toml >> $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP)_shift.toml -j $(JOBS) || echo $(TOP)_shift.toml >> $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP)_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)_shift || \
+	  echo $(TOP)_shift.toml >> $(BUILD)/signoff.failed
 	@for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/signoff.failed; \

@@ -558,6 +558,22 @@ proc net_driver {net} {
   return NULL
 }
 
+# the net that a chain of buffers starts from
+proc buffered_from {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return $net
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
 proc walk_chain {chain} {
   set head [pad_core_net scan_in\[$chain\] p2c]
   set net [pad_core_net scan_out\[$chain\] c2p]
@@ -574,6 +590,8 @@ proc walk_chain {chain} {
       set net [net_of $cell SCD]
     } elseif {[$cell findITerm GATE_N] ne "NULL"} {
       set net [net_of $cell D]
+    } elseif {[[$cell getMaster] getName] eq $::scan_out_gate_master && [buffered_from [net_of $cell A]] eq $::test_mode_net} {
+      set net [net_of $cell B]
     } elseif {[is_repeater $cell]} {
       set next NULL
       foreach iterm [$cell getITerms] {
@@ -589,19 +607,31 @@ proc walk_chain {chain} {
   return [list $flops [expr {$net ne "NULL" && $net eq $head}]]
 }
 
+# each scan_out passes an and2 whose other input is test_mode
+set test_mode_net [pad_core_net $test_mode_port p2c]
+
+# The swap ties each scan input to the flop's own output, so chains count as stitched once any scan
+# input is driven by another cell that is no tie cell.
 set group_gates {}
 set scan_flop_count 0
+set stitched 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm GCLK] ne "NULL" && [string match $stagger_gate_pattern [$inst getName]]} {
     lappend group_gates [$inst getName]
   }
   if {[$inst findITerm SCD] ne "NULL"} {
     incr scan_flop_count
+    set scan_net [net_of $inst SCD]
+    set scan_driver [expr {$scan_net eq "NULL" ? "NULL" : [net_driver $scan_net]}]
+    if {$scan_driver ne "NULL" && [$scan_driver getInst] ne $inst &&
+        ![string match sg13g2_tie* [[[$scan_driver getInst] getMaster] getName]]} {
+      set stitched 1
+    }
   }
 }
 set group_gates [lsort -dictionary $group_gates]
 
-if {[llength [lindex [walk_chain 0] 0]] == 0} {
+if {!$stitched} {
   puts "scan: $scan_flop_count scan flops, chains not stitched yet, so lengths and groups are not checked"
 } else {
   if {[llength $group_gates] != 4} {
