@@ -27,9 +27,9 @@ set_input_delay -clock clk_core -min 0.0 $test_inputs
 set_output_delay -clock clk_core -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 
-# the chains carry data only in the test modes, so here the scan pins are bounded by the tester's 20 ns period
+# The chains carry data only in the test modes, so here scan_in is bounded by the tester's 20 ns period.
+# scan_out needs no bound, since its gate holds it low outside test mode.
 set_max_delay 20.0 -from [get_ports {scan_in[*]}]
-set_max_delay 20.0 -to [get_ports {scan_out[*]}]
 
 # reset pins
 # each reset pin is asynchronous here and reaches only its reset synchronizers, so it has a bound and no input delay
