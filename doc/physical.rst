@@ -353,6 +353,35 @@ No net, clock nets included, drives more than eight pins. A group of about
 2,000 sinks therefore needs four buffer levels below its gate
 (8^3 = 512 < 2,000 <= 8^4 = 4,096), and the tree of the whole core five.
 
+Test signals
+------------
+
+In shift and capture the tester pins are timed against ``clk_core`` at its
+pad with 0 ns of hold, while the flops that they reach are clocked one tree
+insertion delay later (2.8 to 3.2 ns at slow, 1.2 to 1.3 ns at fast). Each
+tester input (the three reset pins, ``scan_en``, the eight ``scan_in`` pins and
+the sample and ``out_ready`` pins) therefore passes a chain of delay cells
+right behind its pad. After the tree is built, the flow adds one cell a round
+to each chain until hold meets 0.4 ns at both corners (0.2 ns for the sample
+pins, whose chains also take functional setup slack), and the ECO stage adds
+more where the extracted wires leave less than 0.1 ns. Hold inside the core
+in the test modes is repaired in the same stages, with the tester ports left
+to their chains.
+
+``scan_en`` reaches 8,688 pins, the scan enables of every flop and the logic of
+the test controller. It drives a tree built from its pad: the pins are grouped
+by location, eight to a buffer, and the buffers again, in five levels
+(``sg13g2_buf_2`` at the leaves, then ``buf_4``, two levels of ``buf_8`` and a
+``buf_16`` root beside the pad). The tree's cells are kept out of timing
+repair, and its nets are repaired for slew on extracted wires in the ECO stage.
+Cells and nets of the tree have different names, because a SPEF reader takes
+a net's node ``NAME:N`` for a pin of an instance ``NAME``.
+
+Each ``scan_out`` leaves the core through an ``sg13g2_and2_1`` whose other input
+is ``test_mode``, so the pin is low in functional mode whatever the chain holds.
+Each tied pin has its own tie cell, and buffers that synthesis puts behind a
+tie cell are taken out before the tie cells are split.
+
 Supply grid
 -----------
 

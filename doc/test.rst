@@ -20,6 +20,15 @@ group. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and chains 2g and
 2g + 1 belong to group g. The chain description that comes with the netlist
 lists the flops of each chain in shift order.
 
+Each chain ends on a flop with a reset, so that the first bit of an unload
+after a reset is known. A chain of decoder lanes alone, which has none, takes
+the reset flop of its sibling chain that lies nearest to its ``scan_out`` pad.
+Between the last flop and the pad an and2 gate on ``test_mode`` holds
+``scan_out`` low in functional mode. The chains of the final netlist, as
+written by ``scripts/chain_description.py``:
+
+.. include:: chains.rst
+
 The chains are balanced within 5%, so the longest holds at most 1.05 times the
 flops of the shortest, and each group holds a quarter of the flops. Groups are
 assigned by unit clock from one table at the top of ``tofino_core``, balanced
