@@ -125,7 +125,7 @@ set phase_clock_pattern {*u_test_ctrl.shift_phase*}
 set phase_clock_tolerance 0.08
 set eco_setup_margin 0.05
 # the tester ports on extracted wires, timed as sign-off times them
-set eco_port_hold_margins {* 0.1}
+set eco_port_hold_margins {* 0.2}
 # hold in the test modes on extracted wires, above the sign-off's fast wires
 set test_hold_margin 0.05
 
