@@ -131,6 +131,11 @@ set test_hold_margin 0.05
 
 # finishing
 set fill_margin 40.0
+# the seal ring's corners step 4 x 4.2 um into the die from its inner edge at
+# 36.4 um, to 53.2 um, and TopMetal fill keeps 3 um from them
+set fill_corner 56.2
 set fill_tile 200.0
+set fill_density 0.45
 set feol_fill_spacing 1.1
 set metal_fill_spacing 0.43
+set pad_fill_spacing 7.0
