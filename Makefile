@@ -22,9 +22,11 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # A stage runs only when the sha256 of its inputs differs from the sum in its stamp, or its output is
 # missing, so a touched file that reads the same rebuilds nothing. The stamp is written after success only.
+# The Makefile itself is no input, so that an edit of another target rebuilds no stage; the commands
+# that a stage runs stand in tools/tools.mk, which is.
 define stage
 @mkdir -p $(BUILD)
-@sum=$$(sha256sum $(2) Makefile | sha256sum | cut -c 1-64); \
+@sum=$$(sha256sum $(2) | sha256sum | cut -c 1-64); \
 if [ -e $(4) ] && [ "$$sum" = "$$(cat $(BUILD)/$(1).stamp 2>/dev/null)" ]; then \
   echo "$(1): inputs unchanged"; \
 else \
@@ -221,9 +223,12 @@ fourstate: $(FOURSTATE_NETLIST)
 # make -n carries out every line that calls make.
 OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourstate
 
+# SIGNOFF_ARGS=--record writes the figures of the whole run into runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/6_final.gds
 	@rm -f $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP).toml -j $(JOBS) || echo $(TOP).toml >> $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP).toml >> $(BUILD)/signoff.failed
 	signoff run signoff/$(TOP)_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)_shift || \
 	  echo $(TOP)_shift.toml >> $(BUILD)/signoff.failed
 	@for check in $(OWN_CHECKS); do \
