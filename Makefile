@@ -159,11 +159,13 @@ tm2-spacing: $(BUILD)/6_final.gds
 
 # hand-off views of the final layout
 HANDOFF := $(BUILD)/handoff
+# the constraints that the views carry, which must be those that the sign-off run of the layout read
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_INPUTS = $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def flow/setup.tcl flow/settings.tcl \
-	flow/handoff.tcl flow/handoff_timing.tcl $(CONSTRAINTS) scripts/pin_list.py scripts/chain_description.py \
-	scripts/scan_groups.py tools/tools.mk
+	flow/handoff.tcl flow/handoff_timing.tcl $(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc) scripts/pin_list.py \
+	scripts/chain_description.py scripts/scan_groups.py tools/tools.mk
 HANDOFF_VIEWS = mkdir -p $(HANDOFF) && cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds && \
-	$(LAYOUT) flow/handoff.tcl && \
+	HANDOFF_CONSTRAINTS=$(abspath $(HANDOFF_CONSTRAINTS)) $(LAYOUT) flow/handoff.tcl && \
 	for corner in slow typical fast; do HANDOFF_CORNER=$$corner $(HANDOFF_TIMING) || exit 1; done && \
 	python3 scripts/pin_list.py $(BUILD)/6_final.def -o $(HANDOFF)/$(TOP)_pins.csv \
 		--rst $(HANDOFF)/pins.rst --source "$(HANDOFF_SOURCE)" && \
@@ -181,7 +183,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/../signoff/$(TOP)
 
 handoff-check: $(HANDOFF)/$(TOP).chains.json
 	python3 scripts/handoff_check.py $(HANDOFF) --layout $(BUILD)/6_final.def --signoff $(HANDOFF_SIGNOFF) \
-		--work $(BUILD)/handoff_check --jobs $(JOBS)
+		--constraints $(HANDOFF_CONSTRAINTS) --work $(BUILD)/handoff_check --jobs $(JOBS)
 
 $(HANDOFF)/$(TOP).chains.json: $(BUILD)/6_final.gds FORCE
 	$(call stage,handoff,$(HANDOFF_INPUTS),( $(HANDOFF_VIEWS) ) > $(BUILD)/handoff.log 2>&1,$@)

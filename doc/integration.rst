@@ -20,8 +20,9 @@ pad of 70 um square lies outside each pad, 125 um from the pad's centre
 towards the die edge.
 
 The constraints assume a 1 ns transition at each input pin and a 10 pF load on
-each output pin, against the pin and not the bond pad. The package and board
-must stay within that load, because every output figure below is taken at it.
+each output pin. The load includes the bond pad, the package and the board,
+which together must stay within it, because every output figure below is taken
+at it.
 At the slow corner an output pad drives that load with a 2.81 ns edge, which
 is over the 1 ns transition limit of the constraints (an open item of run r06).
 
@@ -283,12 +284,23 @@ black boxes. The Liberty views cover the functional mode. The slow and fast
 SPEF scale the kit's single extraction model by 1.12 and 0.88 in capacitance,
 as the sign-off does.
 
+The SPEF holds the parasitics of every net with routed wire. The 57 signal
+port nets have no wire, because each pad pin touches its bond pad pin, and they
+are left out of the SPEF as the sign-off's extraction leaves them out. A tool
+that reads the SPEF then loads each port net with the Liberty capacitance of
+its pins and the 10 pF board load of the constraints, and it reproduces the
+sign-off's port figures (section Read-back).
+
 The extraction runs without letting layout faults through. On the layout of
-run r06, and on the layout of the previous hand-off, it found no open and no short, and the
-router's own wiring check found none either. The 57 signal port nets, on
-which the pad and bond pad pins touch with no wire between them, are extracted
-from their pin shapes. With the wires of one net removed from the r06 layout
-in a session, the extraction stops with an open on that net.
+run r06, and on the layout of the previous hand-off, it found no open and no
+short, and the router's own wiring check found none either. With the wires of
+one net removed from the r06 layout in a session, the extraction stops with an
+open on that net.
+
+The views carry the constraints of the ``constraints`` folder, or of the
+folder that ``HANDOFF_CONSTRAINTS`` names. These must be the files that the
+sign-off run of the same layout read. The r06 views were written with the
+constraints of run r06, which still bound ``scan_out`` in the functional mode.
 
 Read-back
 ---------
@@ -296,13 +308,30 @@ Read-back
 ``make handoff-check`` reads every view back with the open tools and fails
 when one read-back fails. It compares the port timing of the Liberty view with
 the flat timing of the netlist and SPEF in the same tool, and the flat timing
-with the figures of the sign-off run, which must have read the same layout
-(its DEF checksum is compared). At each port and for setup and hold the worst
-path is compared. Where the sign-off names no path from the same start at that
+with the figures of the sign-off run. That run must have read the same layout
+and the same func, shift and capture constraints, whose checksums in its
+report are compared. At each port and for setup and hold the worst path is
+compared. Where the sign-off names no path from the same start at that
 endpoint, its own worst path there bounds the port's figure. The tolerances
 are 0.02 ns against the flat views and 0.15 ns against the sign-off.
 
-Results on the views of the r06 layout:
+The SPEF passes when every net with a load and routed wire is annotated, none
+is partly annotated, and the port nets without wire carry no parasitics. Any
+other net without parasitics fails it. The port nets without wire are taken
+from the DEF and listed in ``port_nets_without_wire.txt`` of the check's
+folder.
+
+The three reset pins are left out of the comparison of the Liberty view, and
+the check prints the reason. They are bounded by ``set_max_delay
+-ignore_clock_latency``, and the view stores each reset arc less the clock
+latency at the synchronizers. A tool that reads the view with the same
+constraint ignores that latency a second time and reads 2.19 to 2.51 ns too
+much setup slack at slow on the r06 views. The timing of the
+reset pins must therefore be taken from the flat views or from the sign-off
+run. The reset pins stay in the comparison with the sign-off.
+
+Results on the views of the r06 layout, read back against the sign-off run
+r06:
 
 .. list-table::
    :header-rows: 1
@@ -319,49 +348,64 @@ Results on the views of the r06 layout:
      - macro ``tofino`` of class BLOCK, 2,800 x 2,800 um, 57 signal pins for
        the 57 netlist ports and the four supply pins, every pin with shapes
      - pass
-   * - netlist and SPEF, each corner
-     - 71,147 nets with a load, none unannotated or partly annotated; the
-       100 unannotated drivers are unused outputs and the four supplies
+   * - SDC, each mode
+     - written from the constraints that the sign-off read, and timed on the
+       netlist and SPEF without error
      - pass
-   * - SDC, each mode and corner
-     - read on the netlist and SPEF without error, and timed
+   * - netlist and SPEF, each corner
+     - 71,147 nets with a load, every one with wire annotated and none partly,
+       the 57 port nets on pin capacitance only, and 100 other unannotated
+       drivers, which are unused outputs and the four supplies
      - pass
    * - Liberty against the flat views, each corner
-     - 97 of 100 port checks within 0.008 ns; the three reset pins read
-       2.19 to 2.51 ns more setup slack in the view
-     - fail
-   * - flat views against the sign-off, func, shift and capture
-     - inputs within 0.136 ns; outputs 0.29 to 0.43 ns later at slow,
-       0.14 to 0.25 ns at typical and 0.07 to 0.15 ns at fast
-     - fail at slow and typical, and at fast in func
+     - 97 port checks within 0.006 ns, the three reset pins left out
+     - pass
+   * - flat views against the sign-off, each mode and corner
+     - inputs within 0.114 ns, outputs within 0.084 ns and reset pins within
+       0.130 ns
+     - pass
 
-A copy of the slow SPEF without one net (``u_core._0894_``, driven by an SRAM
-output of the posterior bank) fails the SPEF item with that net unannotated,
-and leaves the other items as they were.
+The largest differences by corner, over the three modes, are these:
 
-The view misses the reset bound because the reset pins are constrained by
-``set_max_delay -ignore_clock_latency``. The view stores each reset arc less
-the clock latency at the synchronizers, and a tool that reads the view with
-the same constraint then ignores the latency that was taken off. The reset
-pins must therefore be judged on the flat views or the sign-off figures.
+.. list-table::
+   :header-rows: 1
 
-The outputs differ because the hand-off extraction counts the metal of the pad
-and bond pad pins on each port net, 1.64 pF at the nominal model and 1.84 pF at
-slow beside the 10 pF board load, while the sign-off's extraction gives these
-nets, which have no routed wire, no parasitics. The rest of the difference is
-that the hand-off extraction reads about 4.5% more wire on the signal nets
-(790 pF against 756 pF at slow, the pad nets aside). The views are therefore
-pessimistic for output setup and optimistic for output hold by up to 0.43 ns
-against the sign-off.
+   * - corner
+     - inputs
+     - outputs
+     - reset pins
+   * - slow
+     - 0.114 ns
+     - 0.052 ns
+     - 0.130 ns
+   * - typical
+     - 0.091 ns
+     - 0.065 ns
+     - 0.067 ns
+   * - fast
+     - 0.084 ns
+     - 0.084 ns
+     - 0.071 ns
+
+The check was seen to fail on bad inputs. A copy of the slow SPEF without one
+net (``u_core._0894_``, driven by an SRAM output of the posterior bank) fails
+the SPEF item with that net unannotated and leaves the other items as they
+were. A slow SPEF that still holds the parasitics of the 57 port nets fails
+the SPEF item, and the slow comparisons with the view and the sign-off, in
+which the outputs read up to 0.60 ns less setup slack than the sign-off.
+Views written with constraints that the sign-off did not read fail the
+constraints item.
 
 The read-back does not cover the following. The GDS and LEF are compared in
-outline only; their layers and pin positions are checked against each other
-by the sign-off's DRC and LVS, not here. The supply connections of the netlist
-with supply pins are not compared with the layout. The pin list and the chain
-description are not read back, but their scripts fail on a pad without a net
-or signal, or a chain that breaks, leaves its group or does not reach its
-pads, and the scan shift simulation runs on the chain description. The
-Liberty views were not read by any tool other than OpenSTA.
+outline only, and their layers and pin positions are checked against each
+other by the sign-off's DRC and LVS, not here. The supply connections of the
+netlist with supply pins are not compared with the layout. The shared
+constraints file that the mode files source is compared with the views but not
+with the sign-off run, whose report does not list it. The pin list and the
+chain description are not read back, but their scripts fail on a pad without a
+net or signal, or a chain that breaks, leaves its group or does not reach its
+pads, and the scan shift simulation runs on the chain description. The Liberty
+views were not read by any tool other than OpenSTA.
 
 Each Liberty view gives every input pin a maximum transition of 0.62 ns and
 every output pin a maximum capacitance of 2.10 pF at slow (6.50 pF at fast),
@@ -369,6 +413,27 @@ both below the board's 1 ns edge and 10 pF load, and its delay tables reach
 0.6 ns of input transition and 15 pF of load. A tool that reads a view under
 the constraints will report design rule violations at every port, and it
 extrapolates the input arcs.
+
+Extraction against the sign-off
+-------------------------------
+
+Over the same 71,108 nets, the hand-off SPEF holds 4.5% more capacitance than
+the sign-off's SPEF of the same layout (790 against 756 pF at slow), and the
+two files give each corner the same capacitance scale. Two causes share the
+difference:
+
+- The hand-off extraction counts the metal fill of the layout as grounded
+  metal. Without the fill it reads 771 pF, so the fill adds 19 pF (2.6%). The
+  sign-off's extraction reads the same layout with its fill and stays below
+  the figure without fill.
+- The remaining 1.9% comes from the two extraction engines and lies in the
+  short nets. Nets under 2 fF read 13% more in the hand-off SPEF, nets of 20
+  to 50 fF agree within 0.5%, and nets over 50 fF read 1 to 2% less. A
+  deeper context, a wider coupling reach or a coupling threshold of 0.1 fF
+  changes the hand-off total by less than 0.001 pF.
+
+The fill stays in the hand-off extraction, because it is part of the layout.
+At the ports the difference stays within the figures of the table above.
 
 Models behind the figures
 -------------------------

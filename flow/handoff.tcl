@@ -35,10 +35,11 @@ proc resolved_sdc {path} {
   return $text
 }
 
+set constraints_dir [env_or HANDOFF_CONSTRAINTS $project_dir/constraints]
 foreach mode {func shift capture} {
   set handle [open $handoff_dir/${top}_$mode.sdc w]
-  puts -nonewline $handle [resolved_sdc $project_dir/constraints/${top}_$mode.sdc]
+  puts -nonewline $handle [resolved_sdc $constraints_dir/${top}_$mode.sdc]
   close $handle
 }
 
-puts "handoff: [file tail $layout] written as LEF, netlists and constraints in $handoff_dir"
+puts "handoff: [file tail $layout] written as LEF, netlists and constraints of $constraints_dir in $handoff_dir"

@@ -45,7 +45,23 @@ set_propagated_clock [all_clocks]
 set spef $handoff_dir/${top}_$name.spef
 define_process_corner -ext_model_index 0 $name
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+
+# A signal port net has no routed wire, as its pad pin touches the bond pad pin, so it is left out of
+# the SPEF to match sign-off. Its load is then the pins' Liberty capacitance and the board load of the
+# constraints, which covers the bond pad and the package.
+set wired {}
+set bare_ports 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL" || [llength [$net getSWires]] > 0} {
+    lappend wired [$net getName]
+  } elseif {[llength [$net getBTerms]] > 0} {
+    incr bare_ports
+  }
+}
+write_spef -nets $wired $spef
 set scale [dict get $corner capacitance]
 if {$scale != 1.0} {
   exec sed -i -E "1,40s/^\\*C_UNIT +1 +(\[A-Z\]+)\$/*C_UNIT $scale \\1/" $spef
@@ -53,6 +69,7 @@ if {$scale != 1.0} {
 read_spef $spef
 
 report_checks -path_delay min_max -fields {slew cap fanout} -digits 3 > $reports_dir/handoff_$name.rpt
+puts "handoff $name: [llength $wired] nets with wire in the SPEF, $bare_ports port nets without wire left out"
 puts [format "handoff %s: setup %.3f ns worst, %.3f ns total; hold %.3f ns worst, %.3f ns total" $name \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 

@@ -6,6 +6,7 @@ and with the figures of the sign-off run on the same layout."""
 
 import argparse
 import concurrent.futures
+import fnmatch
 import hashlib
 import json
 import os
@@ -29,8 +30,8 @@ CORNERS = {
 }
 
 # The view must give the flat figure of its own views to within 20 ps. The sign-off extracts with
-# another engine, which reads about 4 % less wire on the signal nets, so its port figures may differ
-# from those of the views by up to 150 ps.
+# another engine, which reads 4.5 % less wire capacitance on the r06 layout (2.6 % of it in the metal
+# fill), so its port figures may differ from those of the views by up to 150 ps.
 MODEL_TOLERANCE = 0.02
 SIGNOFF_TOLERANCE = 0.15
 
@@ -75,6 +76,67 @@ def die_area(def_file):
                 numbers = [float(value) / units for value in re.findall(r"-?\d+", line)]
                 return numbers[0], numbers[1], numbers[2], numbers[3]
     raise ValueError(f"{def_file} has no DIEAREA")
+
+
+# nets of the DEF without routed wire, each with whether it reaches a port of the die, from both net
+# sections, since the layout writes the port nets among the special nets
+def unwired_nets(def_file):
+    nets = {}
+    record = []
+    section = None
+    sections = 0
+    with open(def_file) as handle:
+        for line in handle:
+            if section is None:
+                heading = re.match(r"^(NETS|SPECIALNETS)\s+\d+\s*;", line)
+                if heading:
+                    section = heading.group(1)
+                    sections += 1
+                continue
+            if line.startswith(f"END {section}"):
+                section = None
+                continue
+            record.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = "".join(record)
+            record = []
+            name = text.split()[1].replace("\\", "")
+            if not re.search(r"\+\s*(ROUTED|FIXED|COVER)\b", text):
+                nets[name] = re.search(r"\(\s*PIN\s", text) is not None
+    if sections != 2:
+        raise ValueError(f"{def_file} lacks its NETS or SPECIALNETS section")
+    return nets
+
+
+# ports that a set_max_delay -ignore_clock_latency bounds, with the port lists that the SDC names first
+def latency_free_ports(sdc, port_bits):
+    with open(sdc) as handle:
+        text = handle.read()
+    lists = dict(re.findall(r"^\s*set\s+(\w+)\s+\[get_ports\s+\{?([^}\]]*)\}?\]", text, re.M))
+    found = set()
+    for line in re.findall(r"^\s*set_max_delay\b.*-ignore_clock_latency.*$", text, re.M):
+        source = re.search(r"-from\s+(?:\$(\w+)|\[get_ports\s+\{?([^}\]]*)\}?\])", line)
+        if source is None:
+            continue
+        patterns = (lists.get(source.group(1), "") if source.group(1) else source.group(2)).split()
+        for pattern in patterns:
+            found |= {port for port in port_bits if fnmatch.fnmatchcase(port, pattern.replace("[", "[[]"))}
+    return sorted(found)
+
+
+# a mode's constraints with the files that it sources written in, as the hand-off writes them
+def resolved_sdc(path):
+    text = ""
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            source = re.match(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$", line)
+            if source:
+                text += f"# {source.group(1)}\n" + resolved_sdc(os.path.join(os.path.dirname(path), source.group(1)))
+            else:
+                text += line + "\n"
+    return text
 
 
 def netlist_ports(netlist):
@@ -148,6 +210,8 @@ def main():
     parser.add_argument("handoff", help="folder of the hand-off views")
     parser.add_argument("--layout", required=True, help="final DEF that the views were written from")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off run on the same layout")
+    parser.add_argument("--constraints", default="constraints",
+                        help="folder of the mode constraints that the views were written from")
     parser.add_argument("--work", help="folder for the read-back sessions (default: beside the views)")
     parser.add_argument("--jobs", type=int, default=2, help="read-back sessions at a time")
     arguments = parser.parse_args()
@@ -170,6 +234,8 @@ def main():
         return 1
 
     die = die_area(arguments.layout)
+    bare = unwired_nets(arguments.layout)
+    bare_ports = {name for name, port in bare.items() if port and name not in SUPPLY_NETS}
     ports = netlist_ports(os.path.join(handoff, f"{TOP}.v"))
     port_bits = bits(ports)
 
@@ -183,6 +249,21 @@ def main():
     same = [name for name, value in signoff_inputs.items() if name.endswith(".def") and value == layout_sum]
     checks.item(bool(same), f"sign-off run {arguments.signoff} "
                 + (f"read this layout as {same[0]}" if same else "did not read this layout"))
+
+    # constraints of the views against their files and against those that the sign-off read
+    differing = []
+    for mode in MODES:
+        name = f"{TOP}_{mode}.sdc"
+        source = os.path.join(arguments.constraints, name)
+        with open(os.path.join(handoff, name)) as handle:
+            if not os.path.isfile(source) or handle.read() != resolved_sdc(source):
+                differing.append(f"{name} is not written from {source}")
+                continue
+        if signoff_inputs.get(f"constraints/{name}") != sha256(source):
+            differing.append(f"the sign-off did not read {source}")
+    checks.item(not differing, f"constraints: the views carry the func, shift and capture files of "
+                f"{arguments.constraints}" + (f", but {'; '.join(differing)}" if differing else
+                                              ", and the sign-off read the same files"))
 
     # gds
     import klayout.db
@@ -248,24 +329,42 @@ def main():
                 checks.item(False, f"{' '.join(key)}: session failed with status {status}, "
                             f"see {os.path.join(work, '_'.join(key) + '.log')}")
 
-    # parasitics
+    # parasitics: every loaded net with wire is annotated, and the port nets without wire are left to
+    # their pin capacitance and the board load, as in the sign-off
     for corner in CORNERS:
         rows = results[("flat", "func", corner)]
         if rows is None:
             continue
         counts = {row[0]: int(row[1]) for row in rows if row[0] in ("annotation_unannotated", "annotation_partial",
                                                                      "loaded_nets")}
-        loaded = [row[1] for row in rows if row[0] == "unannotated" and int(row[2]) > 0
-                  and row[1] not in SUPPLY_NETS]
+        unannotated = {row[2].replace("\\", ""): int(row[3]) for row in rows if row[0] == "unannotated"}
+        loaded = {net for net, loads in unannotated.items() if loads > 0 and net not in SUPPLY_NETS}
+        wired = sorted(loaded - bare_ports)
+        pin_only = loaded & bare_ports
+        annotated_bare = sorted(bare_ports - set(unannotated))
         partial = [row[1] for row in rows if row[0] == "partial" and row[1] not in SUPPLY_NETS]
         complete = "annotation_unannotated" in counts and "annotation_partial" in counts and "loaded_nets" in counts
-        checks.item(complete and not loaded and not partial,
-                    f"spef {corner}: {counts.get('loaded_nets', '?')} loaded nets, {len(loaded)} of them unannotated"
-                    f"{' (' + ', '.join(loaded[:5]) + ')' if loaded else ''}, {len(partial)} partly annotated"
-                    f"{' (' + ', '.join(partial[:5]) + ')' if partial else ''}; "
-                    f"{counts.get('annotation_unannotated', '?')} drivers without a load or on a supply unannotated")
+        others = counts.get("annotation_unannotated", 0) - len(pin_only)
+        checks.item(complete and not wired and not partial and not annotated_bare,
+                    f"spef {corner}: {counts.get('loaded_nets', '?')} loaded nets, {len(wired)} unannotated besides "
+                    f"the port nets without wire{' (' + ', '.join(wired[:5]) + ')' if wired else ''}, "
+                    f"{len(partial)} partly annotated{' (' + ', '.join(partial[:5]) + ')' if partial else ''}; "
+                    f"{len(pin_only)} of the {len(bare_ports)} port nets without wire on pin capacitance only, "
+                    f"{len(annotated_bare)} with parasitics"
+                    f"{' (' + ', '.join(annotated_bare[:5]) + ')' if annotated_bare else ''}; "
+                    f"{others} drivers without a load or on a supply unannotated")
+
+    with open(os.path.join(work, "port_nets_without_wire.txt"), "w") as handle:
+        handle.write("".join(f"{name}\n" for name in sorted(bare_ports)))
 
     # liberty view against the flat timing of the same corner
+    # A view stores each arc less the clock latency, so it cannot hold a bound that ignores the latency.
+    # Ports under such a bound are left out here and compared with the sign-off below.
+    latency_free = latency_free_ports(os.path.join(handoff, f"{TOP}_func.sdc"), port_bits)
+    if latency_free:
+        print(f"note liberty: {', '.join(latency_free)} left out of the view comparison, because their "
+              "set_max_delay -ignore_clock_latency bound cannot be held by a timing view; their timing is "
+              "that of the flat views and the sign-off")
     comparison = [("check", "mode", "corner", "port", "side", "view_ns", "reference_ns", "difference_ns", "start")]
     for corner in CORNERS:
         flat, view = results[("flat", "func", corner)], results[("view", "func", corner)]
@@ -275,6 +374,8 @@ def main():
         outside = []
         compared = 0
         for key in sorted(set(flat) | set(view)):
+            if key[0] in latency_free:
+                continue
             reference, modelled = flat.get(key), view.get(key)
             if reference is None and modelled is None:
                 continue
@@ -288,7 +389,8 @@ def main():
             if abs(difference) > MODEL_TOLERANCE:
                 outside.append(f"{key[0]} {key[1]} {modelled[0]:.3f} against {reference[0]:.3f} ns")
         checks.item(not outside, f"liberty {corner}: {compared} port checks within {MODEL_TOLERANCE} ns of the flat "
-                    f"views, {len(outside)} outside" + (f": {'; '.join(outside[:8])}" if outside else ""))
+                    f"views, {len(outside)} outside, {len(latency_free)} ports left out"
+                    + (f": {'; '.join(outside[:8])}" if outside else ""))
 
     # flat views against the sign-off
     for corner in CORNERS:

@@ -38,11 +38,13 @@ if {[info exists env(READBACK_SPEF)]} {
       set net [get_nets -quiet $name]
     }
     set loads 0
+    set net_name ""
     if {$net ne ""} {
+      set net_name [get_full_name $net]
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     }
-    puts $output "unannotated\t$name\t$loads"
+    puts $output "unannotated\t$name\t$net_name\t$loads"
   }
   foreach net [get_nets *] {
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
