@@ -223,7 +223,7 @@ fourstate: $(FOURSTATE_NETLIST)
 # The sign-off runs come first, then the project's own checks. Each failure is noted in signoff.failed, so
 # that all of them run and make fails at the end. The sign-off runs stand on lines of their own, because
 # make -n carries out every line that calls make.
-OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourstate
+OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourstate handoff-check
 
 # SIGNOFF_ARGS=--record writes the figures of the whole run into runs/signoff.csv
 SIGNOFF_ARGS ?=
