@@ -65,3 +65,19 @@ without fill, decap and tap cells.
      - 0
      - 110,462 (fill rules)
      - 1.12
+   * - r07-test-mode-closure
+     - routed, ECO (sign-off slack and electrical alone, trial5 to trial7)
+     - +0.229
+     - 0
+     - +0.103 (shift, fast)
+     - 0 (3 tracks over the adjusted capacity)
+     - not run
+     - 1.12
+   * - r08-fill
+     - GDS of the r06 database with the new fill (sign-off DRC alone, fill_1)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.12
