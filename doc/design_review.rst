@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reading only, before any
-design work. Each row gives the case that broke the plan as first written, its
-severity, the change made or the reason for none, and the run or check that
-covers it. Rows R1 to R10 come from the first review of the plan. Rows C1 to C4
-come from a second reading of the plan and the requirements, which worked the
-same way. Rows P1 to P5 come from the review of the carrier phase estimate that
-C2 added, worked bit-exactly on the first forms of that estimate.
+Each row gives a case that broke the plan as first written, its severity, the
+change made or the reason for none, and the test or run that covers it. Rows
+R1 to R10 come from a first reading of the plan against the requirements,
+before any design work, and rows C1 to C4 from a second reading. Rows P1 to P5
+come from bit-exact calculations on the first forms of the carrier phase
+estimate that C2 added. Bench runs are those of the testbench (Testbench,
+section Runs), and the model self-test is ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - Modulo arithmetic stays inside each half. The offset between the halves
        is tracked exactly in a wider register and added before the LLR step
        compares across them.
-     - bench run ``phases`` (clean full-scale bursts at the four start phases,
-       against the model)
+     - bench run ``phases`` (eight clean full-scale bursts, four of them at
+       0, 90, 180 and 270 degrees, against the model)
    * - R2
      - With the output domain held in reset during traffic, the core saw free
        space in a FIFO held empty and wrote about seven records that were lost
@@ -37,7 +37,8 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - While either side of a dual-clock FIFO is in reset the reader sees it
        empty and the writer full. The framer stalls as under ``out_ready`` low,
        and lost records show as gaps in the record numbers.
-     - bench run ``reset_out``
+     - bench run ``reset_out`` (records framed during a 45 us output reset
+       must come out whole)
    * - R3
      - A 2.5 mm die holds 23 pads a side, but the south side needed at least
        28 (test, reset and clock pads with supplies).
@@ -45,22 +46,26 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - ``clk_core`` moved to the north. The south holds 21 test and reset pads,
        four core and two IO supply pads (27). The die is 2,800 um, sized from
        that side.
-     - floorplan check in CI (pad sides and counts)
+     - floorplan check of ``make ci`` on the placed design (pad sides, 27 pads
+       on the south, 79 in all)
    * - R4
      - A new burst's pass 1 wrote into the posterior region of a finished burst
        while the framer was still reading it, so a good burst failed its CRC.
      - moderate
      - Four posterior regions. A region is freed only after the framer has read
        it, and pass 1 does not touch the posteriors in its forward pass.
-     - bench run ``workload`` (the framer and pass 1 overlap)
+     - bench runs ``workload`` and ``backpressure`` (in the second, records
+       wait at the port for 30 to 60 us, so finished bursts hold their
+       posterior regions until the framer has read them)
    * - R5
      - Two or three layers are in flight, so a layer's check-state write meets a
-       later layer's read on the single port at every layer boundary; stalling
+       later layer's read on the single port at every layer boundary. Stalling
        costs 16 cycles an iteration.
      - moderate
      - A one-word check-state write buffer that gives way to reads.
-     - bench run ``workload`` (``FIGURE cycles_per_burst`` against 1,600 and the
-       record comparison)
+     - bench run ``workload``, whose ``cycles_per_burst`` figure the
+       sign-off's goals check holds to 1,600 (1,540 in run
+       r06-third-full-signoff)
    * - R6
      - With groups fixed before the lane count, a change from 16 to 8 lanes
        would leave chains differing by a factor of two against the 5% balance.
@@ -68,7 +73,9 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - Groups are assigned from the synthesis at the final lane count, and the
        decoder has a clock a lane so that lanes can move between groups. The
        balance is rechecked after every synthesis.
-     - floorplan and scan check in CI (chain lengths and groups)
+     - floorplan check of ``make ci`` (chain lengths within 5%, two chains a
+       group) and the group balance check of ``make signoff``
+       (``scripts/scan_groups.py``)
    * - R7
      - The sample port has no ready. After a core reset the first words are
        lost while the release crosses into the sample domain, and a lost header
@@ -77,31 +84,35 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - The specification states the first sample edge that is taken after each
        reset, and the parser discards words until a header, counting a
        truncated burst as dropped.
-     - bench runs ``reset_smp`` and ``reset_core`` (a header at the first taken
-       edge)
+     - bench runs ``reset_smp``, ``reset_core`` and ``reset_all`` (the next
+       header on the first taken edge)
    * - R8
      - The two demodulator macros along the south edge blocked Metal1 to Metal4
        over eleven pad slots, so test and reset nets detoured up to 900 um.
      - moderate
      - Both macros sit beside the demodulator in the centre. No macro stands
        along the south edge.
-     - floorplan check in CI and the global-route congestion map
+     - floorplan check of ``make ci`` (no macro below the top of the
+       keep-out)
    * - R9
      - Metal5 straps and Metal1 rails both run horizontally, so nine rails in
        ten would float.
      - moderate
      - TopMetal1 straps reach the rails through via stacks at every crossing.
        Metal5 straps serve only the SRAMs' Metal4 supply pins.
-     - sign-off grid and IR checks in both workloads
+     - sign-off grid check, and its IR check in both workloads (0.48% and
+       0.083% in run r06-third-full-signoff)
    * - R10
      - Opening one group gate a pad clock edge makes each chain shift at
        12.5 MHz, four times the scan load time.
      - moderate
      - None. A delay stagger inside one cycle cannot keep 2.5 ns between groups
        at the fast corner without passing the next cycle at the slow corner.
-       The test document states the chain rate, load time and tester protocol.
-     - shift simulation through all chains on the final netlist, stagger
-       measurement at both corners, IR on the shift workload
+       Test, section Tester protocol, gives the chain rate, load time and
+       protocol.
+     - scan shift simulation on the final netlist, group separation in the
+       clock report at both corners, IR check of the shift workload and bench
+       run ``stagger``
    * - C1
      - With 8-bit posteriors and 7-bit messages, a bit with LLR -90 corrected
        by three messages of +63 had an extrinsic of 189 that did not fit, so
@@ -110,19 +121,21 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - Demodulator LLRs are limited to 34 and check messages to 31, so every
        posterior lies within 34 + 3 x 31 = 127 and no sum saturates. Memory
        widths are unchanged.
-     - model self-test (posterior and ``q`` ranges on noisy bursts) and bench run
+     - model self-test (posterior, ``q`` and a priori ranges on noisy bursts),
+       the same range checks in ``model/gen_cases.py`` and bench run
        ``workload``
    * - C2
      - Nothing corrected the carrier phase. A burst at 45 degrees keeps a
        margin of 0.5 between the right and a wrong tone pair where an aligned
-       burst has 2.0, so noisy bursts failed depending on their phase; the
+       burst has 2.0, so noisy bursts failed depending on their phase. The
        model lost about 4.5 dB at 45 degrees.
      - serious
      - Each burst's phase is estimated modulo 90 degrees from the fourth power
        of its correlations, and the demodulator rotates every observation back
-       by it before the trellis (specification, Carrier phase).
-     - bench run ``phases`` (clean bursts at 10, 22.5, 45 and 67.5 degrees too)
-       and the model's error-rate table at 0, 22.5 and 45 degrees
+       by it before the trellis (Specification, section Carrier phase).
+     - bench run ``phases`` (clean bursts at 10, 22.5, 45 and 67.5 degrees
+       too) and the error-rate table at 0, 22.5 and 45 degrees
+       (Specification, section Error rate)
    * - C3
      - An output reset in the middle of a record emptied the FIFO, and the
        framer then continued with byte 20, so the board got payload bytes with
@@ -131,7 +144,8 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - Each output FIFO word carries a record start mark. After its reset the
        serializer discards words until a start mark, and the record numbers
        show the loss.
-     - bench runs ``reset_out`` and ``reset_core``
+     - bench runs ``reset_out``, ``reset_core`` and ``reset_all`` (the first
+       byte after each release must carry ``out_sop``)
    * - C4
      - "Sampled by each burst at its start" had two readings, the header at
        the parser or pass 1 in the scheduler, so a queued burst could be
@@ -139,7 +153,8 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - moderate
      - A burst takes every setting when its header reaches the parser and
        carries them to the framer.
-     - bench run ``config``
+     - bench run ``config`` (each configuration packet runs straight into a
+       burst header while earlier bursts are in the chip)
    * - P1
      - The first estimate squared the clamped observations with fixed shifts,
        so a weak burst (amplitude 64 at the reset CORR_SHIFT) left both sums
@@ -148,7 +163,8 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - serious
      - Each symbol's strongest tone is normalized to an amplitude of 32 to 63
        before the fourth power, and a burst with zero sums keeps q = 0.
-     - model self-test (weak and strong clean bursts give q = 0) and bench run
+     - model self-test (clean bursts of amplitude 20 to 511 at 0, 90, 180 and
+       270 degrees give q = 0, and a silent burst q = 0) and bench run
        ``phases``
    * - P2
      - An overdriven burst (CORR_SHIFT 0, amplitude 72) clamped its
@@ -157,20 +173,23 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - serious
      - The estimate takes the correlator sums before their clamp and only the
        strongest tone of each symbol.
-     - model self-test (overdriven clean bursts give q = 0)
+     - model self-test (clean bursts of amplitude 72 and 511 at CORR_SHIFT 0
+       give q = 0)
    * - P3
      - Four complex rotations take about 3,900 cells, which no size figure
        included.
      - moderate
      - The instance count and the core size are taken from the synthesis that
        contains the rotation and the estimator.
-     - floorplan check in CI (utilization from the netlist)
+     - floorplan check of ``make ci`` (53% utilization within one point on
+       the netlist that holds the rotation)
    * - P4
      - The observation macro's read data arrives 6.4 ns into the 8.51 ns cycle,
        and the rotation adds about 3.9 ns, so the two cannot share a stage.
      - minor
      - The rotation has a pipeline stage of its own behind the read register.
-     - placed setup timing at the slow corner
+     - sign-off slack check (functional setup +0.111 ns at slow in run
+       r06-third-full-signoff)
    * - P5
      - The second form chose each symbol's tone by ``|XI| + |XQ|`` and its
        scaling shift by ``max(|XI|, |XQ|)``, which are both larger near 45
@@ -179,5 +198,5 @@ C2 added, worked bit-exactly on the first forms of that estimate.
      - serious
      - Tone and shift are chosen from ``XI^2 + XQ^2``. Bursts at 45 degrees now
        decode within about 0.2 dB of a receiver that knows the phase.
-     - model self-test (rms error on noisy bursts) and the model's error-rate
-       table
+     - model self-test (rms error under 15 degrees on 32 noisy bursts at
+       3 dB) and the error-rate table (Specification, section Error rate)

@@ -7,8 +7,7 @@ from the board, and the core, clocked by ``clk_core`` from its own pad. The
 three clocks are unrelated. The packet, register, record and reset rules that
 the ports follow are those of the specification (sections Sample port and
 packets, Control registers, Burst acceptance and drops, Output record, Output
-port and Resets). This document gives the pins, their timing, and the outcome
-wherever two requests can meet on one register, slot or port.
+port and Resets).
 
 Pins
 ----
@@ -67,15 +66,19 @@ Pins
    * - ``test_mode``
      - in
      - static
-     - low in operation; high for scan shift and capture
+     - low in operation, high for scan shift and capture
    * - ``scan_en``
      - in
      - clk_core
      - shift when high (test mode only)
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - in, out
+   * - ``scan_in[7:0]``
+     - in
      - clk_core
-     - scan chain ends
+     - scan chain inputs (test mode only)
+   * - ``scan_out[7:0]``
+     - out
+     - clk_core
+     - scan chain outputs, held low while ``test_mode`` is low
 
 Port timing
 -----------
@@ -97,9 +100,12 @@ Budgets are given at the chip's pins, against the clock at its own pin.
    * - ``out_ready``
      - rising ``clk_out``
      - input delay 9 ns maximum, 2 ns minimum
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+   * - every pin but the clocks, in shift and capture
      - rising ``clk_core`` at 50 MHz
-     - 8 ns input and output delay
+     - 0 to 8 ns input and output delay
+
+In operation the scan inputs are ignored, and the functional constraints give
+``scan_out`` no budget, because its gate holds it low.
 
 Requests that meet
 ------------------
@@ -110,50 +116,52 @@ Requests that meet
    * - case
      - outcome
    * - a configuration write to a register that a waiting or running burst uses
-     - the burst keeps the value in force when its header arrived; the write
-       applies to later headers only
+     - The burst keeps the value in force when its header arrived. The write
+       applies to later headers only.
    * - two writes to one register in one packet or in successive packets
-     - applied in arrival order, the last one stays
+     - They are applied in arrival order, and the last one stays.
    * - a header while the previous packet is incomplete
-     - the previous packet is truncated; a burst is dropped and counted, a
-       configuration packet keeps the writes already received; the new header
-       starts a packet
+     - The previous packet is truncated. A burst is dropped and counted, and
+       a configuration packet keeps the writes already received. The new
+       header starts a packet.
    * - a burst header when all four observation slots are in use
-     - the burst is dropped whole and counted in the next record's drop count
+     - The burst is dropped whole and counted in the next record's drop count.
    * - more than seven drops between two accepted bursts
-     - the drop count stays at 7
+     - The drop count stays at 7.
    * - ``smp_valid`` low between words of a packet
-     - allowed for any number of cycles; the packet continues
+     - This is allowed for any number of cycles, and the packet continues.
    * - ``out_ready`` held low
-     - records wait in the output FIFO and the core; when the posterior regions
-       are all waiting, new bursts stay in the observation slots, and when
-       those are full, new bursts are dropped at the input; no accepted burst
-       is lost inside
+     - Records wait in the output FIFO and the core. When the posterior
+       regions are all waiting, new bursts stay in the observation slots, and
+       when those are full, new bursts are dropped at the input. No accepted
+       burst is lost inside.
    * - ``out_ready`` high while ``out_valid`` is low, or during an output reset
-     - no byte moves
+     - No byte moves.
    * - an output reset during a record
-     - the record is cut at the port and must be discarded by the receiver;
-       later records arrive whole; the record numbers skip the records lost
+     - The record is cut at the port and must be discarded by the receiver.
+       Later records arrive whole, and the record numbers skip the records
+       lost.
    * - a core reset during traffic
-     - every burst inside is lost without a record; the output port ends the
-       record it was sending and then sends nothing until a new burst is
-       decoded; record numbers restart at 0
+     - Every burst inside is lost without a record. The record on the port is
+       cut and must be discarded, and the port sends nothing more until a new
+       burst is decoded. Record numbers restart at 0.
    * - a sample reset during a burst
-     - that burst is dropped and counted; bursts already accepted are decoded
-       and sent
+     - That burst is dropped and counted. Bursts already accepted are decoded
+       and sent.
    * - resets released in any order
-     - the order is free; each domain resumes when its own reset and the resets
-       that clear its FIFOs are released
+     - Each domain resumes when its own reset and the resets that clear its
+       FIFOs are released.
    * - two records finished in the same period
-     - records leave in burst arrival order
+     - Records leave in burst arrival order.
    * - a burst whose carrier phase is not a multiple of 90 degrees
-     - the chip estimates the phase of each burst and rotates its
-       observations back; the phase must stay constant over the burst
+     - The chip estimates the phase of each burst and rotates its
+       observations back. The phase must stay constant over the burst.
 
 Throughput
 ----------
 
 The chip sustains one burst every 1,600 core cycles (13.6 us) on average.
-Bursts may arrive faster for a while, at up to the port's 100 Msample/s; the
-four observation slots absorb a run of up to four bursts above the average
-rate.
+Bursts may arrive faster for a while, at up to the port's 100 Msample/s, and
+the four observation slots absorb a run of up to four bursts above the average
+rate. The testbench's workload run measured 1,540 cycles a burst in run
+r06-third-full-signoff.

@@ -104,10 +104,10 @@ Parser to scheduler and correlator:
      - valid with ``burst_take``
    * - ``burst_abort``
      - parser to scheduler and correlator
-     - pulse: the burst being received was truncated; its slot is freed
+     - pulse when the burst being received is truncated, which frees its slot
    * - ``sample_valid``, ``sample_i[9:0]``, ``sample_q[9:0]``, ``sample_first``, ``sample_slot[1:0]``, ``sample_shift[2:0]``
      - parser to correlator
-     - one sample of an accepted burst; ``sample_first`` marks sample 0
+     - one sample of an accepted burst, with ``sample_first`` on sample 0
    * - ``obs_done``, ``obs_done_slot[1:0]``, ``obs_done_phase[4:0]``
      - correlator to scheduler
      - pulse: the demodulator has accepted symbol 255 of the burst in that
@@ -173,7 +173,7 @@ they arrived. Each burst's result is independent of this timing.
 
 Each pass reads the observation slot forward and backward once. The forward
 pass of passes 2 and 3 reads each block column of the posterior region, writes
-``La = P - L_old`` back in its place, and feeds ``La`` to the recursion; the
+``La = P - L_old`` back in its place, and feeds ``La`` to the recursion. The
 backward pass reads ``La`` again, writes the new LLRs to its LLR buffer and
 writes ``La + L_new`` to the region. Column 31 is the exception: the backward
 pass starts with it, so its ``La`` stays in a column register and is neither
@@ -188,13 +188,14 @@ one of them the carrier phase rotation behind the observation read register,
 and the backward recursion issues symbol 255 in the cycle after the forward
 recursion issued it, so a pass takes 524 cycles (pass 1) or 525 (passes 2 and
 3) when every posterior request is granted at once. Every posterior request
-leaves the unit from a flip-flop and is held until granted. A late grant only delays
-the issue of symbols. The add-compare-select keeps four 12-bit metrics modulo
-4,096. The offset between the two halves is tracked in a 20-bit register,
-walked forward from the live metrics and backward from the stored metrics of
-consecutive symbols, and limited to 4,095 before the LLR step. The limit is
-exact, because the relative branch values of one symbol stay within 1,011, so
-an offset of 4,095 or more selects the same half in both maxima.
+leaves the unit from a flip-flop and is held until granted, and a late grant
+only delays the issue of symbols. The add-compare-select keeps four 12-bit
+metrics modulo 4,096. The offset between the two halves is tracked in a
+20-bit register, walked forward from the live metrics and backward from the
+stored metrics of consecutive symbols, and limited to 4,095 before the LLR
+step. The limit is exact, because the relative branch values of one symbol
+stay within 1,011, so an offset of 4,095 or more selects the same half in both
+maxima.
 
 Decoder
 -------
@@ -215,8 +216,9 @@ The decoder's layer pipeline reads a layer's check-state word once at its start
 and writes it once at its end, through a one-word write buffer that gives way
 to check-state reads. A layer's first posterior read to its last write-back
 takes at most 20 cycles when the demodulator leaves the ports free. Each cycle
-that the demodulator takes a bank that a write-back waits for adds one. A column read that finds the same column still waiting
-to be written by an earlier layer stalls until that write is made.
+in which the demodulator takes a bank that a write-back waits for adds one. A
+column read that finds the same column still waiting to be written by an
+earlier layer stalls until that write is made.
 
 Clocks and resets
 -----------------
@@ -247,7 +249,7 @@ pad straight through.
    * - ``rst_sample_core_n``
      - core
      - rst_smp_n and rst_core_n
-     - sample FIFO read side; the parser resynchronizes
+     - sample FIFO read side, and the parser, which then waits for a header
    * - ``rst_output_side_n``
      - output
      - rst_out_n and rst_core_n
@@ -294,3 +296,8 @@ synchronizers are in group 0 and the output domain in group 3 through
 ``ldpc_dec`` has a control clock and one clock a lane
 (``clk_lane[LANES-1:0]``), and ``bcjr_demod`` a clock for each of its four
 column registers (``clk_column[3:0]``), so that these can move between groups.
+
+The scan chains are not in the RTL, where ``tofino_core`` drives each
+``scan_out`` low. The layout flow swaps the flops for scan flops, stitches the
+eight chains inside the groups and puts a gate on ``test_mode`` in front of
+each ``scan_out`` pad (Test, section Scan chains).

@@ -10,8 +10,8 @@ iterations. The chip checks the CRC of the 256 information bits and sends a
 function bit-exactly. The reference model in ``model/`` implements it, and the
 RTL must produce the same output records for the same sample stream.
 
-The physical plan, clocking, test and power are described in the companion
-documents of this folder (Physical design, Test, Interface).
+The pins and their timing are given in Interface, and the physical plan,
+clocking, test and power in Physical design and Test.
 
 Sample port and packets
 -----------------------
@@ -287,11 +287,11 @@ Otherwise
    r_new_k  = (xor of s ^ s_k ? -1 : 1) * (k == idx' ? m2 : m1)
    P[v_k]   = q_k + r_new_k
 
-and the state becomes ``(m1, m2, idx', s)``. Because demodulator LLRs are limited to 34, check messages to 31 and no
-column has more than three circulants, every posterior lies within
-34 + 3 x 31 = 127 and every ``q_k`` within 96, so the 8-bit words never
-saturate. The check state takes 24 bits a lane: min1 6, min2 6, idx 3, sgn 8,
-and one unused bit.
+and the state becomes ``(m1, m2, idx', s)``. Because demodulator LLRs are
+limited to 34, check messages to 31 and no column has more than three
+circulants, every posterior lies within 34 + 3 x 31 = 127 and every ``q_k``
+within 96, so the 8-bit words never saturate. The check state of a lane takes
+24 bits (6 each for min1 and min2, 3 for idx, 8 for sgn and one unused bit).
 
 Burst processing
 ----------------
@@ -427,9 +427,9 @@ Error rate
 The reference model decodes noisy bursts at 200 bursts a point (amplitude 160,
 registers at their reset values), with ``python3 model/ber.py --bursts 200
 --ebn0 2 2.5 3 3.5 4 5 6 7 7.5 8 9 --phases 0 22.5 45 --processes 4``.
-Failed bursts of 200:
+No burst failed from 5 dB up.
 
-.. list-table::
+.. list-table:: Failed bursts of 200
    :header-rows: 1
 
    * - Eb/N0 (dB)
@@ -462,7 +462,8 @@ Failed bursts of 200:
      - 0
 
 The carrier phase estimate costs about 0.2 dB against a receiver that knows
-the phase. The full table is in the model's README.
+the phase. Reference model, section Error rates, gives the bit error rates of
+the same run.
 
 RTL freeze
 ----------

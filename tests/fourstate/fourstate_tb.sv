@@ -127,8 +127,8 @@ module fourstate_tb;
   end
 
   // checks
-  // The outputs are strobed on a clock of their own and read by assertions, which take the value from before
-  // the strobe edge, so a value that is unknown only between the events of one time step is not counted.
+  // the outputs are strobed on a clock of their own and read by assertions, which take the value from before
+  // the strobe edge, so a value that is unknown only between the events of one time step is not counted
   bit   strobe = 1'b0;
   bit   checking = 1'b0;
   int   unknown_count [4];

@@ -78,9 +78,9 @@ module scan_shift_tb;
     end
   endtask
 
-  // Each scan_in holds its bit only over the pad cycle that ends at the chain's
+  // each scan_in holds its bit only over the pad cycle that ends at the chain's
   // shift edge and is unknown otherwise, so a chain that shifts on another
-  // group's edge takes an X.
+  // group's edge takes an X
   task automatic drive_inputs(int edge_number);
     for (int chain = 0; chain < CHAINS; chain++) begin
       int group = chain / 2;
@@ -145,8 +145,8 @@ module scan_shift_tb;
     end
     $display("shift: %0d chain advances, %0d pad edges at 20 ns, seed %0d", advances, GROUPS * advances, seed);
 
-    // The reset pins clear the flops and the shift phase counter directly in
-    // test mode. Edge 0 is the last edge with scan_en low.
+    // the reset pins clear the flops and the shift phase counter directly in
+    // test mode, and edge 0 is the last edge with scan_en low
     #10;
     for (int edge_number = -3; edge_number <= GROUPS * advances; edge_number++) begin
       clk_core = 1'b1;
