@@ -42,6 +42,11 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
+# sign-off's extraction leaves the metal fill out, which adds about 2.6 % of wire capacitance at slow,
+# so the views leave it out too
+foreach fill [[ord::get_db_block] getFills] {
+  odb::dbFill_destroy $fill
+}
 set spef $handoff_dir/${top}_$name.spef
 define_process_corner -ext_model_index 0 $name
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
