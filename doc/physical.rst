@@ -96,17 +96,18 @@ views:
      - 14
      - 921,255
 
-With the planned cell area of 0.74 mm2 the side would be 1,808 um. The
-synthesis that the flow now places (record r05) has 1,050,924 um2 of
-standard cells in 64,696 instances, and the floorplan adds 6% for the buffers
-that placement repair inserts, so the floorplan stage derives:
+With the planned cell area of 0.70 mm2 the side would be 1,808 um. The
+netlist that the flow now places (synthesis of the RTL freeze after the scan
+flop swap, floorplan log of run r09) has 1,051,218 um2 of standard cells in
+64,587 instances, and the floorplan adds 6% for the buffers that placement
+repair inserts, so the floorplan stage derives:
 
 .. code-block:: text
 
-   S        = sqrt( (1,113,980 + 921,255) / (0.53 x (1 - 0.2^2)) ) = 2,000 um
+   S        = sqrt( (1,114,291 + 921,255) / (0.53 x (1 - 0.2^2)) ) = 2,000 um
    core     = 2,000.16 x 1,999.62 um at (399.84, 400.68)
    keep-out = 400.68 um square
-   utilization after placement 53.01% by the check's definition
+   utilization after placement 53.02% by the check's definition
 
 Between the core and the pad ring there are (2,160 - 2,000) / 2 = 80 um on
 each side. The supply ring takes 65 um of this (20 um from the core edge, then
@@ -283,9 +284,9 @@ The decoder channels carry a soft placement blockage, so global placement
 leaves them to the buses, and only the tie cells of the macro inputs and the
 buffers of later repair stand there. The observation macros reach 804 um from
 the west edge, which is 121 um into the decoder band at the top of the planned
-core. Halos, channel
-widths and the band are set from the global-route congestion map of each
-placement, and the arrangement is redrawn if a channel overflows.
+core. Halos, channel widths and the band are set from the global-route
+congestion map of each placement, and the arrangement is redrawn if a channel
+overflows.
 
 Clocks
 ------
@@ -364,7 +365,7 @@ the sample and ``out_ready`` pins) therefore passes a chain of delay cells
 right behind its pad. After the tree is built, the flow adds one cell a round
 to each chain until hold meets 0.4 ns at both corners (0.2 ns for the sample
 pins, whose chains also take functional setup slack), and the ECO stage adds
-more where the extracted wires leave less than 0.1 ns. Hold inside the core
+more where the extracted wires leave less than 0.2 ns. Hold inside the core
 in the test modes is repaired in the same stages, with the tester ports left
 to their chains.
 
@@ -379,8 +380,10 @@ a net's node ``NAME:N`` for a pin of an instance ``NAME``.
 
 Each ``scan_out`` leaves the core through an ``sg13g2_and2_1`` whose other input
 is ``test_mode``, so the pin is low in functional mode whatever the chain holds.
-Each tied pin has its own tie cell, and buffers that synthesis puts behind a
-tie cell are taken out before the tie cells are split.
+
+Each tied pin has its own tie cell. Buffers that synthesis puts behind a tie
+cell are taken out before the tie cells are split, so that no constant runs
+across the core on one net.
 
 Supply grid
 -----------

@@ -1,4 +1,4 @@
-.. Written by scripts/pin_list.py --rst from the final layout of run r06 (build/tofino/6_final.def, sha256 1bb94a20).
+.. Written by scripts/pin_list.py --rst from the final layout of run r09-fourth-full-signoff (build/tofino/6_final.def).
 
 .. list-table:: Pads
    :header-rows: 1

@@ -13,7 +13,8 @@ Scan chains
 
 The layout flow swaps each flop for its scan twin after the floorplan (for
 example ``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1``) and connects all
-scan enables to the core side of the ``scan_en`` pad. Only the shift phase
+scan enables to the ``scan_en`` pad, through a buffer tree of five levels
+after placement (Physical design, section Test signals). Only the shift phase
 counter (``u_test_ctrl.shift_phase``) stays a plain flop. After a first global
 placement the flow stitches the chains by location, each chain inside its
 group. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and chains 2g and
@@ -32,7 +33,7 @@ written by ``scripts/chain_description.py``:
 The chains are balanced within 5%, so the longest holds at most 1.05 times the
 flops of the shortest, and each group holds a quarter of the flops. Groups are
 assigned by unit clock from one table at the top of ``tofino_core``, balanced
-from the flop counts of the synthesis (runs, record r03):
+from the flop counts of the synthesis (run r03-phase-and-groups):
 
 .. list-table:: Stagger groups
    :header-rows: 1
@@ -223,13 +224,16 @@ Checks
      - 2.5 ns between successive groups' edges at every flop
    * - bench run ``shift`` (random ``scan_in`` for 4,000 pad cycles at 20 ns)
      - activity of the shift workload for power and IR drop
+   * - bench run ``stagger`` (400 shift edges at 20 ns after a decoded burst)
+     - the output pins change only on the group 3 edges, so the shift phase
+       counter steps through the groups in order
 
 Mutants
 -------
 
 The sign-off's mutants check draws 30 mutants over all modules and 20 in
 control logic from the RTL and runs every bench run on each. In its last
-whole run (``build/signoff/full3``) it proved mutants 1, 7 and 11 equivalent
+whole run (r06-third-full-signoff) it proved mutants 1, 7 and 11 equivalent
 and left seven survivors. The bench run ``stagger`` was added for survivor 98.
 The other six cannot be reached by a test of the pins, for the reasons in the
 table. The mutants check run alone on the bench with ``stagger``
@@ -327,8 +331,8 @@ Each check that the project writes was run once on a copy of its input with
 one fault put in. The copies were made from the synthesized netlist and the
 final layout of the third whole sign-off run (record r06), and are kept in
 ``build/tests/faults`` only. On the unchanged inputs every command below
-passed, apart from the four-state run of the netlist, which fails on
-``scan_out[7]`` as listed in ``signoff/pending``. The group balance check had
+passed, apart from the four-state run of the r06 netlist, which failed on
+``scan_out[7]`` and passes since the scan_out gate of round r07. The group balance check had
 also failed on a real group table in record r03. The clock report's slew
 limit first came only from clock-path limits, which the constraints do not
 set, so the fault below passed its slew part. It now falls back to the
@@ -386,8 +390,9 @@ report instead of falling back to estimated wires.
    * - four-state run (``make fourstate`` with ``FOURSTATE_NETLIST``)
      - final netlist with the reset pin of the ``out_sop`` flop of the
        serializer tied high
-     - ``unknown at 3.500 ns: out_sop is 0000000x`` beside the known
-       ``scan_out is x0000000``, ``out_sop: 32524 strobes unknown``,
+     - ``unknown at 3.500 ns: out_sop is 0000000x`` beside the
+       ``scan_out[7]`` failure of the r06 netlist, ``out_sop: 32524 strobes
+       unknown``,
        ``FAIL fourstate netlist``
      - 1 (make returns 2)
    * - TopMetal2 spacing (``scripts/tm2_spacing.py``)

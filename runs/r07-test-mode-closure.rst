@@ -1,5 +1,5 @@
 r07: test-mode hold, tie and scan enable slew, clock skew and scan_out
-=====================================================================
+======================================================================
 
 The third whole run (r06) left four classes open apart from fill: hold of
 ``scan_in[7]`` in shift and capture, slew on a tie net and on ``scan_en``
