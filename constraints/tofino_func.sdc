@@ -27,8 +27,8 @@ set_input_delay -clock clk_core -min 0.0 $test_inputs
 set_output_delay -clock clk_core -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 
-# The chains carry data only in the test modes, so here scan_in is bounded by the tester's 20 ns period.
-# scan_out needs no bound, since its gate holds it low outside test mode.
+# scan_in carries data only in the test modes, so here it is bounded by the tester's 20 ns period
+# scan_out takes no bound, because its gate holds it low outside test mode
 set_max_delay 20.0 -from [get_ports {scan_in[*]}]
 
 # reset pins

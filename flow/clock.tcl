@@ -25,8 +25,8 @@ report_clock_skew -digits 3 > $reports_dir/4_cts_skew_before_repair.rpt
 
 # delay chains behind the tester pads
 # In the test modes these ports reach the flops about one tree insertion delay before the clock does.
-# A chain of delay cells right behind each pad, grown one cell a round until both corners meet the hold
-# margin, adds that delay once per port instead of on every branch of the reset and scan enable trees.
+# a chain of delay cells right behind each pad, grown one cell a round until both corners meet the hold
+# margin, adds that delay once per port instead of on every branch of the reset and scan enable trees
 test_view
 report_clock_latency -digits 3
 report_corners 4_cts_test_before

@@ -46,8 +46,8 @@ set excess [expr {$phase_arrival - $core_mean}]
 puts [format "eco: shift phase clock at %.3f ns, mean of %d core sinks %.3f ns" $phase_arrival \
   [llength $core_arrivals] $core_mean]
 
-# Buffers that drive only the next buffer of the counter's chain go, from the root side, while the
-# delay they add stays within the excess.
+# buffers that drive only the next buffer of the counter's chain go, from the root side, while the
+# delay they add stays within the excess
 set chain {}
 set net [[lindex $phase_pins 0] getNet]
 while {1} {
@@ -84,8 +84,8 @@ if {$excess > $phase_clock_tolerance} {
   set removed {}
 }
 
-# Test-mode pins are freed for the repair of slew and capacitance, so that the scan enable and test
-# mode trees are mended on the extracted wires too.
+# test-mode pins are freed for the repair of slew and capacitance, so that the scan enable and test
+# mode trees are mended on the extracted wires too
 set setup_fails [expr {[worst_slack -max -scene slow] < $eco_setup_margin || [worst_slack -max -scene fast] < 0}]
 set hold_fails 0
 foreach corner {slow fast} {

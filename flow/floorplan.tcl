@@ -68,9 +68,9 @@ puts [format "core sizing: utilization %.2f %% after placement, %.2f %% now" \
   [expr {100.0 * ($placed_cell_area + $macro_area) / ($core_width * $core_height - $keepout_side ** 2)}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_side ** 2)}]]
 
-# Synthesis buffers some constants, so that one tie net runs through a buffer to loads across the core
-# (the four group gates' test enables and a flop far off among them). The loads go back to the tie net,
-# and each then gets its own tie cell.
+# synthesis buffers some constants, so that one tie net runs through a buffer to loads across the core
+# (the four group gates' test enables and a flop far off among them). the loads go back to the tie net,
+# and each then gets its own tie cell
 set tie_buffers 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 set layout [env_or HANDOFF_LAYOUT $results_dir/6_final.odb]
 set handoff_dir [env_or HANDOFF_DIR $results_dir/handoff]
 
-# The kit's extraction rules hold a single model, so the slow and fast corners scale its capacitance by
-# 1.12 and 0.88, as sign-off does. Resistance stays as extracted.
+# the kit's extraction rules hold a single model, so the slow and fast corners scale its capacitance by
+# 1.12 and 0.88, as sign-off does. resistance stays as extracted
 set corners {
   slow    {name slow_1p08V_125C cells slow_1p08V_125C pads slow_1p08V_3p0V_125C srams slow_1p08V_125C capacitance 1.12 io_volts 3.0}
   typical {name typ_1p20V_25C cells typ_1p20V_25C pads typ_1p2V_3p3V_25C srams typ_1p20V_25C capacitance 1.0 io_volts 3.3}
@@ -27,7 +27,7 @@ if {[file extension $layout] eq ".def"} {
 }
 set top [[ord::get_db_block] getName]
 
-# A driving cell would go into every arc of the view, so the functional constraints are read without one.
+# a driving cell would go into every arc of the view, so the functional constraints are read without one
 set model_sdc $reports_dir/handoff_$name.sdc
 set source [open $handoff_dir/${top}_func.sdc]
 set copy [open $model_sdc w]
@@ -51,9 +51,9 @@ set spef $handoff_dir/${top}_$name.spef
 define_process_corner -ext_model_index 0 $name
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
-# A signal port net has no routed wire, as its pad pin touches the bond pad pin, so it is left out of
-# the SPEF to match sign-off. Its load is then the pins' Liberty capacitance and the board load of the
-# constraints, which covers the bond pad and the package.
+# a signal port net has no routed wire, as its pad pin touches the bond pad pin, so it is left out of
+# the SPEF to match sign-off. its load is then the pins' Liberty capacitance and the board load of the
+# constraints, which covers the bond pad and the package
 set wired {}
 set bare_ports 0
 foreach net [[ord::get_db_block] getNets] {

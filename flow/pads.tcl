@@ -160,9 +160,9 @@ connect_by_abutment
 # bond pads and the chip's ports on them
 place_bondpad -bond $bond_pad_master -offset $bond_pad_offset $placed
 
-# Each signal port is one pin on the Metal5 shape of its pad's own pin, since signals stay at or below
+# each signal port is one pin on the Metal5 shape of its pad's own pin, since signals stay at or below
 # Metal5. place_io_terminals puts the pin on TopMetal2 even with -allow_non_top_layer, so the pins are
-# made here. Supply ports keep the bond pad's TopMetal2 pin.
+# made here. supply ports keep the bond pad's TopMetal2 pin
 set port_layer [[ord::get_db_tech] findLayer $route_max_layer]
 set signal_ports 0
 foreach bterm [$block getBTerms] {

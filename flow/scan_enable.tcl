@@ -1,6 +1,3 @@
-# Scan enable tree: every load of the scan_en pad's core net is grouped by location, eight to a buffer,
-# and the groups again, up to one root buffer beside the pad. Placement legalizes the buffers, and
-# repair on extracted wires in the ECO stage mends what the long upper nets miss.
 proc scan_enable_groups {items groups} {
   if {$groups <= 1} {
     return [list $items]
@@ -16,7 +13,7 @@ proc scan_enable_groups {items groups} {
     [scan_enable_groups [lrange $sorted $size end] [expr {$groups - $first}]]]
 }
 
-# A SPEF reader takes a net's node NAME:N for a pin of an instance NAME, so cells and nets are named apart.
+# a SPEF reader takes a net's node NAME:N for a pin of an instance NAME, so cells and nets are named apart
 proc scan_enable_buffer {master name loads x y} {
   set inst [odb::dbInst_create $::block $master ${name}_buffer]
   set net [odb::dbNet_create $::block $name]
@@ -39,6 +36,7 @@ proc scan_enable_buffer {master name loads x y} {
   return $input
 }
 
+# scan enable tree, eight loads a buffer up to a root beside the pad
 set scan_enable_pad NULL
 foreach iterm [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
   if {[[[$iterm getInst] getMaster] isPad]} {

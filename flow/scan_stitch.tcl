@@ -2,17 +2,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 
-# Every chain ends on a flop of the core domain that is no synchronizer's first
-# stage. scan_out is timed against clk_core, so a sample or output domain flop
-# there is an unsynchronized crossing in functional mode, and a first stage
-# would get a second load. The crossings check fails both.
+# every chain ends on a core-domain flop that is no synchronizer's first stage,
+# because a first stage would get a second load, which the crossings check fails
 set first_stage_pattern {*.stage1*}
 
 # a window of 40 flops keeps the reordering to a few seconds a chain
 set reorder_window 40
 
-# A hop between two clock-gate branches counts 100 um longer, so that chains
-# cross branches less often and the skew between them costs fewer hold buffers.
+# a hop between two clock-gate branches counts 100 um longer, so that chains
+# cross branches less often and the skew between them costs fewer hold buffers
 set branch_penalty [expr {100 * $dbu}]
 
 proc pad_iterm {port pin} {
@@ -207,7 +205,7 @@ proc chain_order {flops in_point out_point} {
     incr reset_ends $reset_end
   }
 
-  # a chain of lanes alone has no flop with a reset, and then ends on any core flop
+  # a chain without a reset flop, even after borrowing from its sibling, ends on any core flop
   set rule [expr {$reset_ends > 0 ? 1 : 0}]
   set can_end [lmap pair $can_end {lindex $pair $rule}]
   if {$reset_ends == 0} {
@@ -328,8 +326,8 @@ foreach group {0 1 2 3} {
     $size [expr {100.0 * $size / $flop_count}] $flop_count]
 }
 
-# Outside test mode a gate on test_mode holds each scan_out low, because a
-# chain of lane flops has no reset and would leave its pad unknown after reset.
+# outside test mode a gate on test_mode holds each scan_out low, because a
+# chain of lane flops has no reset and would leave its pad unknown after reset
 set test_mode_net [[pad_iterm $test_mode_port p2c] getNet]
 set scan_out_gate [[ord::get_db] findMaster $scan_out_gate_master]
 set core [$block getCoreArea]
@@ -359,8 +357,8 @@ for {set group 0} {$group < 4} {incr group} {
   set members([lindex $chains 0]) [lrange $sorted 0 [expr {$west_count - 1}]]
   set members([lindex $chains 1]) [lrange $sorted $west_count end]
 
-  # A chain of lane flops alone takes its sibling's reset flop nearest to its scan_out pad, so that
-  # it can end on a flop with a reset too.
+  # a chain of lane flops alone takes its sibling's reset flop nearest to its scan_out pad, so that
+  # it can end on a flop with a reset too
   foreach chain $chains other [lreverse $chains] {
     if {[llength [lsearch -all -inline -not [lmap flop $members($chain) {reset_end $flop}] 0]] > 0} {
       continue

@@ -92,8 +92,8 @@ set hold_margin 0.1
 # tester ports behind the clock tree
 set tester_hold_ports {rst_core_n rst_smp_n rst_out_n scan_en scan_in[*] smp_i[*] smp_q[*] smp_valid smp_sop out_ready}
 set tester_reset_ports {rst_core_n rst_smp_n rst_out_n}
-# Routing and its hold repair take about 0.2 ns off these paths after the tree is built. The sample
-# inputs get less, because their chains also eat into the 4.5 ns input delay of the functional mode.
+# routing and its hold repair take about 0.2 ns off these paths after the tree is built. the sample
+# inputs get less, because their chains also eat into the 4.5 ns input delay of the functional mode
 set port_hold_margins {smp_* 0.2 * 0.4}
 # the long cell while a corner misses by more than its delay there, then the short one, so that the
 # sample inputs keep their functional setup slack at the slow corner
@@ -101,9 +101,9 @@ set port_delay_long sg13g2_dlygate4sd3_1
 set port_delay_short sg13g2_dlygate4sd1_1
 set port_delay_step {slow 0.65 fast 0.3}
 set port_delay_limit 12
-# The test mode and scan enable trees are constant under case analysis, where repair leaves them alone
-# and setup repair takes their buffers out. They are repaired last with both pins free, to a margin that
-# covers the extracted wires (the SRAM outputs read 79 fF against their 64 fF limit).
+# the test mode and scan enable trees are constant under case analysis, where repair leaves them alone
+# and setup repair takes their buffers out. they are repaired last with both pins free, to a margin that
+# covers the extracted wires (the SRAM outputs read 79 fF against their 64 fF limit)
 set test_slew_margin 20
 set test_cap_margin 25
 
@@ -118,9 +118,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # eco
 set extraction_rules IHP_rcx_patterns.rules
-# The shift phase counter sits on the root of clk_core, balanced against the group trees by the tree
-# builder on estimated wires. On extracted wires its clock chain is shortened when it arrives more than
-# this step after the mean of the other core sinks.
+# the shift phase counter sits on the root of clk_core, balanced against the group trees by the tree
+# builder on estimated wires. on extracted wires its clock chain is shortened when it arrives more than
+# this step after the mean of the other core sinks
 set phase_clock_pattern {*u_test_ctrl.shift_phase*}
 set phase_clock_tolerance 0.08
 set eco_setup_margin 0.05

@@ -65,8 +65,8 @@ proc report_corners {stage} {
   }
 }
 
-# Shift and capture time the tester ports against clk_core at its pin. This view puts the functional
-# constraints into that state, so hold and removal on the ports read as the test modes give them.
+# shift and capture time the tester ports against clk_core at its pin. this view puts the functional
+# constraints into that state, so hold and removal on the ports read as the test modes give them
 proc test_view {} {
   set_case_analysis 1 [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
@@ -74,9 +74,9 @@ proc test_view {} {
   set_input_delay -clock clk_core -min 0.0 [get_ports $::tester_hold_ports]
 }
 
-# Hold of the test modes inside the core, which the functional constraints leave untimed on the scan
-# paths. The tester ports are left out, since their delay chains are sized for both modes and a hold
-# cell there would take the sample inputs' functional setup slack.
+# hold of the test modes inside the core, which the functional constraints leave untimed on the scan
+# paths. the tester ports are left out, since their delay chains are sized for both modes and a hold
+# cell there would take the sample inputs' functional setup slack
 proc repair_test_hold {margin} {
   test_view
   set_false_path -hold -from [get_ports $::tester_hold_ports]
@@ -86,8 +86,8 @@ proc repair_test_hold {margin} {
   set_propagated_clock [all_clocks]
 }
 
-# Sign-off reads one extraction with its capacitance scaled by 1.12 at the slow corner and 0.88 at the
-# fast one, and the timer counts couplings as ground, so the flow reads its extracted wires that way.
+# sign-off reads one extraction with its capacitance scaled by 1.12 at the slow corner and 0.88 at the
+# fast one, and the timer counts couplings as ground, so the flow reads its extracted wires that way
 proc read_extracted_corners {name} {
   extract_parasitics -ext_model_file $::platform_dir/$::extraction_rules
   set spef $::reports_dir/$name.spef

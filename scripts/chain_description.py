@@ -61,8 +61,8 @@ class Walker:
             net = self.design.netlist.net(instance, self.design.cell(instance).inputs[0])
         return False
 
-    # The walk runs from scan_out back to scan_in, because every net has one
-    # driver, whereas a Q net also feeds functional logic and repair buffers.
+    # the walk runs from scan_out back to scan_in, because every net has one
+    # driver, whereas a Q net also feeds functional logic and repair buffers
     def walk(self, chain):
         design = self.design
         netlist = design.netlist

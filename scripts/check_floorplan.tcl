@@ -610,8 +610,8 @@ proc walk_chain {chain} {
 # each scan_out passes an and2 whose other input is test_mode
 set test_mode_net [pad_core_net $test_mode_port p2c]
 
-# The swap ties each scan input to the flop's own output, so chains count as stitched once any scan
-# input is driven by another cell that is no tie cell.
+# the swap ties each scan input to the flop's own output, so chains count as stitched once any scan
+# input is driven by another cell that is no tie cell
 set group_gates {}
 set scan_flop_count 0
 set stitched 0

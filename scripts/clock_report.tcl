@@ -59,8 +59,8 @@ if {$spef ne ""} {
   read_spef $spef
   set wires "wires from $spef"
 } elseif {$routed && ![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-  # The timer counts coupling capacitance only as sign-off reads it, from a SPEF whose capacitance is
-  # scaled for the corner, so the extracted wires take that way too.
+  # the timer counts coupling capacitance only as sign-off reads it, from a SPEF whose capacitance is
+  # scaled for the corner, so the extracted wires take that way too
   set spef $reports_dir/clock_${mode}_${corner}.spef
   write_spef $spef
   set scale [dict get {slow 1.12 fast 0.88} $corner]

@@ -29,9 +29,9 @@ CORNERS = {
     "fast_1p32V_m40C": ("fast_1p32V_m40C", "fast_1p32V_3p6V_m40C", "fast_1p32V_m55C"),
 }
 
-# The view must give the flat figure of its own views to within 20 ps. The sign-off extracts with
-# another engine, which reads 4.5 % less wire capacitance on the r06 layout (2.6 % of it in the metal
-# fill), so its port figures may differ from those of the views by up to 150 ps.
+# the view must give the flat figure of its own views to within 20 ps. the sign-off extracts with
+# another engine, which read 1.9 % less wire capacitance than the views on the r06 layout with the
+# metal fill left out of both, so its port figures may differ from those of the views by up to 150 ps
 MODEL_TOLERANCE = 0.02
 SIGNOFF_TOLERANCE = 0.15
 
@@ -358,8 +358,8 @@ def main():
         handle.write("".join(f"{name}\n" for name in sorted(bare_ports)))
 
     # liberty view against the flat timing of the same corner
-    # A view stores each arc less the clock latency, so it cannot hold a bound that ignores the latency.
-    # Ports under such a bound are left out here and compared with the sign-off below.
+    # a view stores each arc less the clock latency, so it cannot hold a bound that ignores the latency.
+    # ports under such a bound are left out here and compared with the sign-off below
     latency_free = latency_free_ports(os.path.join(handoff, f"{TOP}_func.sdc"), port_bits)
     if latency_free:
         print(f"note liberty: {', '.join(latency_free)} left out of the view comparison, because their "

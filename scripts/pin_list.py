@@ -257,8 +257,8 @@ def main():
             "supplies": " ".join(supplies),
         })
 
-    # Slots are one pad wide and count from the west end of the north and south rows and from the south end
-    # of the others. Each row starts at the inner edge of the corner cell at that end.
+    # slots are one pad wide and count from the west end of the north and south rows and from the south end
+    # of the others. each row starts at the inner edge of the corner cell at that end
     pitch = max(macros[row["cell"]]["size"][0] for row in rows)
     corners = [component for component in design.components.values() if component["master"] == CORNER_CELL]
     if len(corners) != 4:

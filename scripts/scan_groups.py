@@ -343,7 +343,7 @@ class Design:
                 if self.cell(name) is not None and self.cell(name).flop_clock is not None
                 and not any(fnmatch.fnmatchcase(name, pattern) for pattern in self.exclude)]
 
-    # The test input (A1) of a clock mux is followed, because test_mode selects it.
+    # the test input (A1) of a clock mux is followed, because test_mode selects it
     def clock_group(self, net):
         if net in self.net_groups:
             return self.net_groups[net]
