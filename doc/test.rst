@@ -232,9 +232,10 @@ Mutants
 -------
 
 The sign-off's mutants check draws 30 mutants over all modules and 20 in
-control logic from the RTL and runs every bench run on each. In its last
-whole run (r06-third-full-signoff) it proved mutants 1, 7 and 11 equivalent
-and left seven survivors. The bench run ``stagger`` was added for survivor 98.
+control logic from the RTL and runs every bench run on each. In run
+r06-third-full-signoff it proved mutants 1, 7 and 11 equivalent and left seven
+survivors. The bench run ``stagger`` was added for survivor 98, and run
+r09-fourth-full-signoff, on the same draw, left the other six.
 The other six cannot be reached by a test of the pins, for the reasons in the
 table. The mutants check run alone on the bench with ``stagger``
 (``build/signoff/tests_4``) caught 27 of 30 mutants over all modules and 17 of
