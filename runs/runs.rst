@@ -89,3 +89,11 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.12
+   * - r10-release
+     - clean clone, GDS, whole sign-off, SIGNOFF OPEN
+     - +0.229
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.12
