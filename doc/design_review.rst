@@ -6,7 +6,9 @@ change made or the reason for none, and the test or run that covers it. Rows
 R1 to R10 come from a first reading of the plan against the requirements,
 before any design work, and rows C1 to C4 from a second reading. Rows P1 to P5
 come from bit-exact calculations on the first forms of the carrier phase
-estimate that C2 added. Bench runs are those of the testbench (Testbench,
+estimate that C2 added. Rows E1 to E8 come from a reading of the parity flag
+ECO's plan (Parity flag ECO) against the specification, before its RTL was
+written. Bench runs are those of the testbench (Testbench,
 section Runs), and the model self-test is ``make model``.
 
 .. list-table::
@@ -200,3 +202,82 @@ section Runs), and the model self-test is ``make model``.
        decode within about 0.2 dB of a receiver that knows the phase.
      - model self-test (rms error under 15 degrees on 32 noisy bursts at
        3 dB) and the error-rate table (Specification, section Error rate)
+   * - E1
+     - The plan's throughput rested on the 1,540 cycles a burst measured on
+       release 1.0. The demodulator runs one pass at a time, and its three
+       passes take 524 + 525 + 525 = 1,574 cycles with every request granted,
+       so no sustained rate is better than one burst in 1,574 cycles, 26
+       cycles inside the limit. The measured figure is a mean over part of a
+       run of 12 bursts that the observation slots partly absorb.
+     - moderate
+     - The plan states the bound of 1,574 cycles and that the ECO adds no
+       cycle to the demodulator or the decoder. A sustained run of 200
+       bursts does not fit the testbench's 40 s and was not added.
+     - bench run ``workload`` on the patched RTL (1,538 cycles a burst, as
+       measured, against 1,540 on release 1.0)
+   * - E2
+     - Release 1.0's framer asks only for block columns 0 to 15, so
+       synthesis may have taken the top bit of its column as a constant 0 in
+       the posterior macros' address multiplexers. An ECO that changed only
+       the framer's cells would then read column c - 16 for every syndrome
+       read above 15, and clean bursts would get ``parity_ok`` 0.
+     - moderate
+     - The layout ECO rebuilds the logic of every register, macro pin and port
+       whose next value differs in the synthesis of the patched RTL, the
+       macros' address pins included, and the plan says that the arbiter's
+       cells change although its RTL does not.
+     - equivalence of the ECO netlist with the patched RTL, and the sign-off
+       checks ``equiv``, ``rtl`` and ``gatesim`` of release 1.1
+   * - E3
+     - The specification gave bit 2 as zero, defined hard decisions only for
+       the 256 information bits, and tied the region's release to the
+       information reads.
+     - minor
+     - ``parity_ok`` is defined over all 512 decisions, a posterior of zero
+       being a 0, in Specification, section Output record, and the region's
+       release follows the framer's last read in Microarchitecture.
+     - model self-test (the framer's row-by-row form equals the syndrome
+       ``H x`` built from the base matrix, on random words)
+   * - E4
+     - Random traffic sets ``parity_ok`` and ``crc_ok`` alike on most bursts.
+       If byte 0 were written in the cycle in which row 15's last block is
+       added, from the registered flag, a burst whose only failed check is in
+       row 15 would read ``parity_ok`` 1.
+     - moderate
+     - Byte 0 is written only after ``parity_fail`` holds row 15's result.
+       The flag is tested from the pins with bursts of all three kinds, and
+       every single-bit error against the model.
+     - bench run ``parity`` ((1, 1), (0, 0) and (1, 0) records against the
+       model), model self-test (each of the 512 single-bit flips of a
+       codeword clears the flag)
+   * - E5
+     - A 7-bit read count upset above 97 would make the framer read up to
+       128 entries before it releases the region, with a meaningless flag
+       and no error bit.
+     - minor
+     - None. The count is not a state code: it starts at 0 with every burst
+       and ends at 97, and an upset of it spoils one record as an upset of any
+       data register would. The error bit stays for illegal state codes.
+     - not covered, since no pin test can upset the count
+   * - E6
+     - If the check sum were cleared only at a row's end, a core reset or a
+       scan load in the middle of a row would leave a partial sum for the
+       next burst, and a codeword would read ``parity_ok`` 0.
+     - minor
+     - The check sum, the read count and ``parity_fail`` are cleared when the
+       framer takes a burst, besides their resets.
+     - bench run ``parity`` (a core reset during the syndrome reads, then a
+       clean burst whose record is number 0 with ``parity_ok`` 1)
+   * - E7
+     - The plan gave the longest chain as 1,100 flops, and group 1's 2,201
+       flops make one chain of 1,101.
+     - minor
+     - The plan takes the chain lengths from the release 1.0 layout (1,066
+       to 1,101).
+     - chain description and scan shift simulation of the ECO layout
+   * - E8
+     - Microarchitecture named rows 7 and 15 as layers in flight together
+       on column 16, but rows 7 and 15 are never adjacent in the layer order.
+     - minor
+     - Only rows 15 and 0 at each iteration boundary are named.
+     - none needed, a wording fault

@@ -145,6 +145,12 @@ Requests that meet
      - Every burst inside is lost without a record. The record on the port is
        cut and must be discarded, and the port sends nothing more until a new
        burst is decoded. Record numbers restart at 0.
+   * - a core reset while the framer reads a region for the parity flag
+     - The burst is lost without a record, like every burst inside, and the
+       record numbers restart at 0.
+   * - an output reset while the framer reads a region for the parity flag
+     - The framer is not reset. The record waits while the output FIFO is held
+       in reset and leaves whole after the release, with its flag.
    * - a sample reset during a burst
      - That burst is dropped and counted. Bursts already accepted are decoded
        and sent.

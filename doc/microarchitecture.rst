@@ -75,7 +75,9 @@ Memory maps
      - 384 bits, lane i in [24i+23:24i] = {spare, sgn[7:0], idx[2:0], min2[5:0], min1[5:0]}; macro n holds bits [64n+63:64n]
 
 A burst keeps one posterior region and the check-state rows of the same region
-from its first pass until the framer has read its information columns. Region
+from its first pass until the framer has made its last read of the region (the
+16 information columns in release 1.0, and the 81 syndrome reads after them in
+release 1.1, see Parity flag ECO). Region
 and observation slot are allocated independently.
 
 Unit ports
@@ -130,8 +132,9 @@ empty for the first iteration), ``decode_scale[1:0]``, ``decode_busy``,
 
 Scheduler to framer: ``frame_start``, ``frame_region[1:0]``,
 ``frame_channel[9:0]``, ``frame_sequence[7:0]``, ``frame_drops[2:0]``,
-``frame_crc_init[15:0]``, ``frame_busy``, ``frame_release`` (pulse: all 16
-information columns are read and the region is free), ``frame_done``.
+``frame_crc_init[15:0]``, ``frame_busy``, ``frame_release`` (pulse: the
+framer's last read of the region is granted and the region is free),
+``frame_done``. ``frame_busy`` stays high until ``frame_done``.
 
 Posterior column ports of the decoder, one for the demodulator and one for the
 framer:
@@ -146,7 +149,7 @@ framer:
    * - ``*_post_write``
      - write (demodulator only)
    * - ``*_post_region[1:0]``, ``*_post_column[4:0]``
-     - region and block column (the framer asks only for columns 0 to 15)
+     - region and block column (in release 1.0 the framer asks only for columns 0 to 15)
    * - ``*_post_write_data[127:0]``
      - lane j in [8j+7:8j]
    * - ``*_post_grant``
@@ -210,7 +213,7 @@ layer's reads and write-backs may go in any order because the minimum's tie
 is broken by position, not by arrival. A 32-bit mask marks the columns read by
 a finished layer and not yet written back, and a read of a marked column
 waits. In this matrix only column 16 is shared by layers that can be in flight
-together (rows 15 and 0 at each iteration boundary, and rows 7 and 15).
+together (rows 15 and 0 at each iteration boundary).
 
 The decoder's layer pipeline reads a layer's check-state word once at its start
 and writes it once at its end, through a one-word write buffer that gives way

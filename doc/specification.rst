@@ -333,7 +333,7 @@ passes.
    * - byte
      - contents
    * - 0
-     - bit 7 crc_ok, bits 6:4 drop count, bit 3 state machine error, bit 2 zero, bits 1:0 channel[9:8]
+     - bit 7 crc_ok, bits 6:4 drop count, bit 3 state machine error, bit 2 parity_ok, bits 1:0 channel[9:8]
    * - 1
      - channel[7:0]
    * - 2
@@ -342,6 +342,17 @@ passes.
      - record number: records written into the output FIFO since the core reset, modulo 256
    * - 4 + j
      - payload byte j = 0 to 31, bit i = u[8j + i]
+
+``parity_ok`` is set when the 512 hard decisions that the decoding ends with,
+``x[i] = (P[i] < 0)`` for i = 0 to 511 after chunk 3, satisfy all 256 parity
+checks of the code (the syndrome ``H x`` is zero). A posterior of exactly zero
+counts as a 0. The flag and ``crc_ok`` are independent. A burst that ends on a
+codeword whose CRC fails, because the decoder converged to a wrong codeword or
+because the payload was sent with a bad CRC, has ``parity_ok`` set and
+``crc_ok`` clear. A burst whose decoding did not converge has ``parity_ok``
+clear, while its ``crc_ok`` can still be set when the information bits came
+out right and only parity bits are wrong. Release 1.0 sends zero
+in bit 2 whatever the decoding gives, and release 1.1 sends ``parity_ok``.
 
 A gap in the record numbers at the port shows records that were lost in an
 output-side reset. The error bit is set when any core state machine has met an
