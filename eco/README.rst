@@ -1,0 +1,115 @@
+Parity flag patch
+=================
+
+``parity.patch`` turns the RTL, model, testbench and test cases of release 1.0
+into those of release 1.1, in which bit 2 of record byte 0 is ``parity_ok``
+(Parity flag ECO). The files of release 1.0 stay as they are in the
+repository, and the patch is applied to a copy of them.
+
+Framer
+------
+
+``out_framer`` is the only RTL module that changes. After the 16 information
+columns it reads the posterior region once more, one read for each of the 81
+non-zero blocks of ``BASE_SHIFT``, row 0 to row 15 and in ascending block
+column within a row. The read table is built from the package by a constant
+function, so the package stays the only copy of the code. The region is
+released when the last of the 97 reads is granted.
+
+Each returned column of hard decisions is held in ``column_bits``, as the
+information columns are. It is rotated there to ``t[k] = b[(k + s) mod 16]``
+and added into ``check_sum`` by XOR. At the last block of a row a non-zero sum
+sets ``parity_fail``, and the sum is cleared. Byte 0 is written only after the
+last block has been added, with bit 2 = ``!parity_fail``. The payload and the
+CRC take the information columns alone, as before.
+
+The index of a returned read is not carried through the read pipeline. It is
+``read_index - 1``, or ``read_index - 2`` when the next read was granted in
+the meantime, since ``read_index`` counts granted reads.
+
+.. list-table:: New registers
+   :header-rows: 1
+
+   * - register
+     - bits
+     - contents
+   * - ``read_index``
+     - 7
+     - reads granted for the record, 0 to 97
+   * - ``column_high``
+     - 1
+     - bit 4 of ``frame_post_column``, whose bits 3:0 remain ``column``
+   * - ``check_valid``
+     - 1
+     - ``column_bits`` holds a block of the syndrome reads
+   * - ``check_sum``
+     - 16
+     - XOR of the rotated blocks of the current row
+   * - ``parity_fail``
+     - 1
+     - a row of the record has had a non-zero sum, cleared when the framer
+       takes a burst
+
+These are 26 flip-flops. Every register of release 1.0 keeps its name.
+``frame_post_column`` and ``frame_post_request`` still come straight from
+flip-flops. ``column`` now loads the low bits of the next read's column from
+the table, ``column_valid`` is set for the 16 information reads only,
+``frame_release`` and ``frame_post_request`` follow the last of the 97 reads,
+and the state machine enters ``FRAME_WRITE`` on the last syndrome block.
+``payload``, ``crc``, ``column_bits``, ``column_last`` and the record header
+registers keep their next-state functions.
+
+Model, cases and testbench
+--------------------------
+
+The model sets ``parity_ok`` from the syndrome of the signs of all 512 final
+posteriors (``parity_satisfied``). Its self-test checks a clean codeword,
+every single flipped bit, the framer's row-by-row rotated form against the
+model's syndrome, and a valid codeword with a wrong CRC through
+``decode_burst``.
+
+Every case is generated again. The stimulus files are unchanged, and in the
+records only bit 2 of byte 0 differs from release 1.0. The new case
+``parity`` (Reference model, section Test cases) holds 13 bursts.
+
+Bench runs ``config`` and ``malformed`` are joined into one entry,
+``+test=config +then=malformed``, which runs ``malformed`` after ``config``
+and a reset of all three reset pins. The two have the same settings, both
+start from the reset values of the registers, and ``config`` leaves the
+registers changed, so the reset between them is also checked. This frees the
+twelfth entry for ``+test=parity``.
+
+Run ``parity`` sends the first nine bursts of its case back to back and the
+last four one at a time into an empty chip. The first single burst gives the
+number of core cycles from its last sample word to ``out_sop``. The next two
+get an output reset of 1 us and a core reset, each 40 core cycles before the
+``out_sop`` so timed, which falls inside the 81 syndrome reads. The record under the output reset must
+come out whole after the release, and the burst under the core reset must be
+lost, with the port quiet until the last burst brings record number 0. The
+run fails unless the records show the flag pairs (1, 1), (0, 0) and (1, 0) of
+``parity_ok`` and ``crc_ok``.
+
+The syndrome reads of a burst alone in the chip take 81 consecutive cycles.
+With two bursts in flight they wait for banks that the decoder and the
+demodulator leave free, and the workload run measures 1,538 cycles a burst
+against 1,540 in release 1.0 and the specification's limit of 1,600.
+
+Applying the patch
+------------------
+
+``make parity-source`` makes the patched copy in ``build/parity`` from the
+committed files, and every later step of release 1.1 starts from it:
+
+.. code-block:: sh
+
+   rm -rf build/parity && mkdir -p build/parity
+   cp -r rtl tb model tests design.json build/parity/
+   patch -p1 -s -d build/parity < eco/parity.patch
+   python3 scripts/eco_source.py build/parity
+
+The last command rewrites the copy's ``design.json`` so that every path in
+``files``, the bench's ``files`` and ``data``, and ``model`` starts with
+``build/parity/``, and every bench ``plusargs`` entry ends with
+``+cases=build/parity/tests/cases``. Runs go from the project root. The patch
+is a unified diff with ``a/`` and ``b/`` prefixes, made with ``diff -ruN``
+between a copy of the committed files and the edited copy.
