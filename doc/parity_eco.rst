@@ -35,9 +35,9 @@ the 81 blocks (column, shift, last block of its row), built from the base
 matrix by a constant function and indexed by a 7-bit count of granted reads.
 The column of the next request is taken from the table into the column
 register when a read is granted, so the posterior macros' address and bank
-select still come from flip-flops. The entry of a returning read is the count
-less one, and less one more while a later read is in flight, since reads
-return in order two cycles after their grant.
+select still come from flip-flops. The shift and row end of each read are
+taken from the table at its grant and travel with it through the two-stage
+read pipeline, so that the rotation and the row check start from flip-flops.
 Block columns 16 to 31 make the top bit of the framer's column live for the
 first time, so the address multiplexers of the posterior macros in the arbiter
 change in the netlist too, although their RTL does not.
@@ -86,8 +86,9 @@ whole with its flag.
 Scan and layout
 ---------------
 
-The new registers (the 7-bit read count, the top bit of the column, a valid
-bit for syndrome data, the 16-bit check sum and ``parity_fail``, 26 flops)
+The new registers (the 7-bit read count, the top bit of the column, the shift
+and row end in two pipeline stages, a valid bit for syndrome data, the 16-bit
+check sum and ``parity_fail``, 36 flops)
 belong to the framer, whose clock is stagger group 0. Group 0's two chains are the shortest
 of the eight in the release 1.0 layout (1,066 flops each, the others 1,077 to
 1,101), so each can take up to 64 more flops and stay within 5% of the

@@ -23,9 +23,9 @@ sets ``parity_fail``, and the sum is cleared. Byte 0 is written only after the
 last block has been added, with bit 2 = ``!parity_fail``. The payload and the
 CRC take the information columns alone, as before.
 
-The index of a returned read is not carried through the read pipeline. It is
-``read_index - 1``, or ``read_index - 2`` when the next read was granted in
-the meantime, since ``read_index`` counts granted reads.
+The shift and row end of each read are taken from the table when the read is
+granted and travel with it through the two-stage read pipeline, so that the
+rotation and the row check start from flip-flops.
 
 .. list-table:: New registers
    :header-rows: 1
@@ -39,9 +39,15 @@ the meantime, since ``read_index`` counts granted reads.
    * - ``column_high``
      - 1
      - bit 4 of ``frame_post_column``, whose bits 3:0 remain ``column``
+   * - ``read_shift``, ``read_row_end``
+     - 5
+     - shift and row end of the read whose data the macros return next
    * - ``check_valid``
      - 1
      - ``column_bits`` holds a block of the syndrome reads
+   * - ``check_shift``, ``check_row_end``
+     - 5
+     - shift and row end of the block in ``column_bits``
    * - ``check_sum``
      - 16
      - XOR of the rotated blocks of the current row
@@ -50,7 +56,7 @@ the meantime, since ``read_index`` counts granted reads.
      - a row of the record has had a non-zero sum, cleared when the framer
        takes a burst
 
-These are 26 flip-flops. Every register of release 1.0 keeps its name.
+These are 36 flip-flops. Every register of release 1.0 keeps its name.
 ``frame_post_column`` and ``frame_post_request`` still come straight from
 flip-flops. ``column`` now loads the low bits of the next read's column from
 the table, ``column_valid`` is set for the 16 information reads only,
