@@ -16,8 +16,9 @@ SCAN_OUTPUTS := scan_out
 include tools/tools.mk
 
 NETLIST ?= $(BUILD)/synth.v
+ECO ?=
 STAGE_SCRIPTS = flow/clock.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl
-FLOW_SCRIPTS = $(filter-out $(STAGE_SCRIPTS) flow/handoff.tcl flow/handoff_timing.tcl,$(wildcard flow/*.tcl))
+FLOW_SCRIPTS = $(filter-out $(STAGE_SCRIPTS) flow/handoff.tcl flow/handoff_timing.tcl flow/eco_%.tcl,$(wildcard flow/*.tcl))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # A stage runs only when the sha256 of its inputs differs from the sum in its stamp, or its output is
@@ -37,7 +38,8 @@ fi
 endef
 
 .PHONY: all model cases lint bench synth equiv floorplan place cts route eco finish gds picture early checks \
-	clock-report tm2-spacing handoff handoff-check scan-shift scan-groups checks-final fourstate signoff ci FORCE
+	clock-report tm2-spacing handoff handoff-check scan-shift scan-groups checks-final fourstate signoff ci \
+	parity-source parity-synth parity-patch parity-gds parity-equiv parity-signoff FORCE
 
 all: place
 
@@ -112,8 +114,23 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb FORCE
 
 eco: $(BUILD)/5_eco.odb
 
+# A functional ECO (make ECO=NAME with the ECO's own BUILD and RTL, see below) takes the place of the routed
+# stages: its 5_eco stage is a script on the final database of the release in RELEASE_BUILD.
+ifeq ($(ECO),)
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb FORCE
 	$(call stage,5_eco,$< $(FLOW_SCRIPTS) flow/eco.tcl $(CONSTRAINTS) tools/tools.mk,$(LAYOUT) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1,$@)
+else
+$(BUILD)/eco_patch.json: $(BUILD)/synth.v FORCE
+	$(call stage,eco_patch,$< $(RELEASE_BUILD)/6_final.v $(RELEASE_BUILD)/6_final.def scripts/eco_patch.py,\
+		python3 scripts/eco_patch.py --release $(RELEASE_BUILD)/6_final.v --patched $< --def $(RELEASE_BUILD)/6_final.def \
+		$(addprefix --lib ,$(CELL_LIBS) $(PAD_LIB)) --out $@ --netlist $(BUILD)/eco_netlist.v > $(BUILD)/eco_patch.log 2>&1,$@)
+	@tail -n 4 $(BUILD)/eco_patch.log
+
+$(BUILD)/5_eco.odb: $(BUILD)/eco_patch.json FORCE
+	$(call stage,5_eco,$< $(RELEASE_BUILD)/6_final.odb $(FLOW_SCRIPTS) flow/eco_$(ECO).tcl $(CONSTRAINTS) tools/tools.mk,\
+		RELEASE_DB=$(CURDIR)/$(RELEASE_BUILD)/6_final.odb ECO_PATCH=$(CURDIR)/$< $(LAYOUT) flow/eco_$(ECO).tcl \
+		> $(BUILD)/5_eco.log 2>&1,$@)
+endif
 
 # metal fill in the database, then the merged gds with Activ and GatPoly fill and the kit's seal ring
 finish gds: $(BUILD)/6_final.gds
@@ -175,8 +192,14 @@ HANDOFF_VIEWS = mkdir -p $(HANDOFF) && cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP)
 # the layout that the generated tables in doc/ name
 HANDOFF_SOURCE ?= $(BUILD)/6_final.def
 
+# the views handed off are those of the latest release, the parity ECO
+ifeq ($(ECO),)
+handoff: parity-gds
+	@$(MAKE) --no-print-directory $(PARITY) handoff
+else
 handoff: $(HANDOFF)/$(TOP).chains.json
 	@grep -h '^handoff \|^pin list\|^chain description' $(BUILD)/handoff.log
+endif
 
 # read-back of the views, against the sign-off run of the same layout
 HANDOFF_SIGNOFF ?= $(BUILD)/../signoff/$(TOP)
@@ -237,12 +260,58 @@ signoff: $(BUILD)/6_final.gds
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/signoff.failed; \
 	done
+	$(MAKE) --no-print-directory parity-signoff || echo parity >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: failed:" $$(cat $(BUILD)/signoff.failed); exit 1; fi; \
 	echo "signoff: sign-off and own checks passed"
+
+# Release 1.1 is the parity ECO on release 1.0's final database. Its RTL, model and testbench changes stand
+# in eco/parity.patch, applied to a copy of the committed files in build/parity, whose design.json names
+# the copied files. Each step below is a make of this file with the ECO's own BUILD and RTL.
+RELEASE_BUILD ?= $(BUILD)
+PARITY_SOURCE := build/parity
+PARITY_BUILD := build/$(TOP)_parity
+PARITY := ECO=parity RELEASE_BUILD=$(BUILD) BUILD=$(PARITY_BUILD) RTL="$(addprefix $(PARITY_SOURCE)/,$(RTL))" \
+	HANDOFF_SIGNOFF=$(BUILD)/../signoff/$(TOP)-parity HANDOFF_SOURCE=$(PARITY_BUILD)/6_final.def
+PARITY_INPUTS = eco/parity.patch scripts/eco_source.py design.json $(sort $(wildcard rtl/* tb/* model/* tests/*/*))
+
+parity-source: $(PARITY_SOURCE)/design.json
+
+$(PARITY_SOURCE)/design.json: FORCE
+	$(call stage,parity_source,$(PARITY_INPUTS),rm -rf $(PARITY_SOURCE) && mkdir -p $(PARITY_SOURCE) && \
+		cp -r rtl tb model tests design.json $(PARITY_SOURCE)/ && patch -p1 -s -d $(PARITY_SOURCE) < eco/parity.patch && \
+		python3 scripts/eco_source.py $(PARITY_SOURCE),$@)
+
+parity-synth: parity-source
+	@$(MAKE) --no-print-directory $(PARITY) synth
+
+# the release's final netlist comes first, since the ECO compares against it
+parity-patch: $(BUILD)/6_final.v parity-synth
+	@$(MAKE) --no-print-directory $(PARITY) $(PARITY_BUILD)/eco_patch.json
+
+parity-gds: parity-patch
+	@$(MAKE) --no-print-directory $(PARITY) gds
+
+parity-equiv: parity-gds
+	@$(MAKE) --no-print-directory $(PARITY) $(PARITY_BUILD)/6_final.v equiv NETLIST=$(PARITY_BUILD)/6_final.v
+
+parity-signoff: parity-gds
+	@rm -f $(BUILD)/parity_signoff.failed
+	signoff run signoff/$(TOP)_parity.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_parity.toml >> $(BUILD)/parity_signoff.failed
+	signoff run signoff/$(TOP)_parity_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-parity_shift || \
+	  echo $(TOP)_parity_shift.toml >> $(BUILD)/parity_signoff.failed
+	@for check in $(OWN_CHECKS) equiv; do \
+	  echo "== parity $$check"; \
+	  $(MAKE) --no-print-directory $(PARITY) $$check NETLIST=$(PARITY_BUILD)/6_final.v || \
+	    echo parity-$$check >> $(BUILD)/parity_signoff.failed; \
+	done
+	@if [ -s $(BUILD)/parity_signoff.failed ]; then echo "parity signoff: failed:" $$(cat $(BUILD)/parity_signoff.failed); exit 1; fi; \
+	echo "parity signoff: sign-off and own checks passed"
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-function
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/3_place.v
 	$(MAKE) --no-print-directory early checks
+	$(MAKE) --no-print-directory parity-source
+	signoff run signoff/$(TOP)_parity.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-parity
 
 FORCE:
