@@ -238,9 +238,11 @@ except = [
   "clkbuf_eco_parity_*",
 ]
 
-# The ECO's own size, set from the patch of run r11 before its layout: 537 cells added and 88 removed by
-# the patch, room for 83 more cells (scan enable and clock leaf buffers, and repair of the new nets), no
-# release cell moved or resized, and 788 nets with changed pins (573 new) plus a quarter for the router.
+# The ECO's own size was set before its first layout, from the patch of the first form of the RTL: 542
+# gates added (a count that leaves out its 26 registers) and 90 cells removed, room for 78 more cells
+# (scan enable and clock leaf buffers, and repair of the new nets), no release cell moved or resized,
+# and about 790 nets with changed pins plus a quarter for the router. The bounds were kept, not widened,
+# for the final form: 537 gates and 36 registers added, 88 cells removed, 788 nets with changed pins.
 [[goal]]
 figure = "cells_added"
 max = 620
