@@ -126,10 +126,16 @@ $(BUILD)/eco_patch.json: $(BUILD)/synth.v FORCE
 		$(addprefix --lib ,$(CELL_LIBS) $(PAD_LIB)) --out $@ --netlist $(BUILD)/eco_netlist.v > $(BUILD)/eco_patch.log 2>&1,$@)
 	@tail -n 4 $(BUILD)/eco_patch.log
 
+# The stage ends with a check of the layout's own netlist against the patched synthesis, by the same
+# random simulation, so that a scan splice or a repair that changes the function stops it.
 $(BUILD)/5_eco.odb: $(BUILD)/eco_patch.json FORCE
-	$(call stage,5_eco,$< $(RELEASE_BUILD)/6_final.odb $(FLOW_SCRIPTS) flow/eco_$(ECO).tcl $(CONSTRAINTS) tools/tools.mk,\
+	$(call stage,5_eco,$< $(RELEASE_BUILD)/6_final.odb $(FLOW_SCRIPTS) flow/eco_$(ECO).tcl $(CONSTRAINTS) tools/tools.mk \
+		scripts/eco_patch.py,\
 		RELEASE_DB=$(CURDIR)/$(RELEASE_BUILD)/6_final.odb ECO_PATCH=$(CURDIR)/$< $(LAYOUT) flow/eco_$(ECO).tcl \
-		> $(BUILD)/5_eco.log 2>&1,$@)
+		> $(BUILD)/5_eco.log 2>&1 && $(call NETLIST_EXPORT,$(BUILD)/5_eco.odb,$(BUILD)/5_eco.v) >> $(BUILD)/5_eco.log 2>&1 && \
+		python3 scripts/eco_patch.py --release $(BUILD)/5_eco.v --patched $(BUILD)/synth.v \
+		$(addprefix --lib ,$(CELL_LIBS) $(PAD_LIB)) --out $(BUILD)/5_eco_check.json --expect-equal >> $(BUILD)/5_eco.log 2>&1,$@)
+	@grep '^layout against' $(BUILD)/5_eco.log
 endif
 
 # metal fill in the database, then the merged gds with Activ and GatPoly fill and the kit's seal ring

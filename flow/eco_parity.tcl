@@ -242,8 +242,13 @@ proc port_pad {port} {
 
 # scan chains, traced back from each scan_out pad, because every net has one driver. each flop comes
 # with the pin that takes its output toward the next flop, and the chain with the pin behind scan_in
+#
+# A repeater on a link can also drive functional loads (the release's repair buffers serve both), so
+# a link stays at the scan pin behind such a repeater and moves through only a repeater that drives the
+# scan pin alone. Moving a shared repeater's input would change the function.
 proc trace_chain {chain} {
   set sink [[port_pad scan_out\[$chain\]] findITerm c2p]
+  set link $sink
   set flops {}
   while {1} {
     set driver [net_driver [$sink getNet]]
@@ -255,18 +260,23 @@ proc trace_chain {chain} {
       break
     }
     if {[$inst findITerm SCD] ne "NULL"} {
-      set flops [linsert $flops 0 [list $inst $sink]]
+      set flops [linsert $flops 0 [list $inst $link]]
       set sink [$inst findITerm SCD]
+      set link $sink
     } elseif {[is_repeater $inst]} {
+      if {$link eq $sink && [llength [[$sink getNet] getITerms]] == 2} {
+        set link [input_pin $inst]
+      }
       set sink [input_pin $inst]
     } elseif {[[$inst getMaster] getName] eq $::scan_out_gate_master && [llength $flops] == 0} {
       set sink [$inst findITerm B]
+      set link $sink
     } else {
       error "eco parity: chain $chain runs through [$inst getName], which is neither a scan flop nor a repeater"
     }
   }
   set ::chain_flops($chain) $flops
-  set ::chain_head($chain) $sink
+  set ::chain_head($chain) $link
   return [llength $flops]
 }
 set chain_count 8

@@ -1232,6 +1232,8 @@ def main():
     parser.add_argument("--scan-outputs", default="scan_out", help="ports whose pads carry scan data only")
     parser.add_argument("--scan-enable", default="scan_en", help="port of the scan enable")
     parser.add_argument("--break-patch", choices=["master", "reconnect"], help="spoil the patch before the self-check")
+    parser.add_argument("--expect-equal", action="store_true",
+                        help="check a finished layout: fail unless no endpoint differs from the patched netlist")
     options = parser.parse_args()
     start = time.time()
     width = max(64, options.patterns // 64 * 64)
@@ -1255,6 +1257,17 @@ def main():
         release_ends = release_model.endpoint_values(options.seed)
         patched_ends = patched_model.endpoint_values(options.seed)
         changed, vanished = compare(release_ends, patched_ends, release_model, patched_model)
+        if options.expect_equal:
+            for key in sorted(changed, key=str)[:10]:
+                print(f"differs: {key}")
+            for key in sorted(vanished, key=str)[:10]:
+                print(f"no counterpart: {key}")
+            print(f"layout against the patched netlist: {len(changed)} endpoints differ, {len(vanished)} have no counterpart,"
+                  f" {len(release_ends)} compared on {width} patterns")
+            if changed or vanished:
+                raise PatchError("the layout's netlist is not the patched netlist")
+            print("layout netlist equals the patched netlist on these patterns")
+            return 0
         patcher = Patcher(release_model, patched_model, places)
         tainted = patcher.suspects(options.deep_patterns)
         changed = set(changed)
