@@ -325,6 +325,20 @@ the waiting record (35 changes), and the final netlist, whose output flops lead
 chain 7, moves chain data (100 changes). Both figures come from the runs of
 ``build/signoff/tests_2``. The run takes 42 us of simulated time.
 
+Release 1.1
+-----------
+
+The parity patch (Parity flag patch) changes the testbench of release 1.0
+only by the run ``parity`` and by joining runs ``config`` and ``malformed``
+in one entry, and every case's records differ from release 1.0's only in bit 2
+of byte 0. The mutants check of the release 1.1 configuration, run on the
+patched RTL with lock, design, bench and coverage alone (run r11-parity-eco),
+caught 27 of 30 mutants over all modules and 17 of 20 in control logic. Two of the draw's mutants fell in the framer's new logic,
+the compare that tells information from syndrome reads, and both were caught.
+Its six survivors are the six of the table above, under other numbers (6 for 5
+and 93 for 94), so the patch added none. Coverage on the patched RTL passed
+its 90% bars, with 98.0% of lines and 97.2% of branches.
+
 Checks on bad inputs
 --------------------
 
@@ -412,6 +426,22 @@ report instead of falling back to estimated wires.
        ``BASE_SHIFT`` row 2, column 3 holds 4 instead of -1
      - ``FAIL test_base_matrix``, ``FAIL test_word_limits_noisy``,
        ``2 of 16 tests failed``
+     - 1
+   * - patched copy of the sources (``scripts/eco_source.py``)
+     - copy of the sources without ``rtl/out_framer.sv``
+     - ``eco_source.py: .../rtl/out_framer.sv is missing from the copy``
+     - 1
+   * - netlist patch of release 1.1 (``scripts/eco_patch.py``), its own
+       check on fresh patterns
+     - patch with one added gate's master changed (``--break-patch master``)
+       or one reconnection dropped (``--break-patch reconnect``)
+     - ``self-check FAILED: 16 endpoints differ from the patched netlist``,
+       and ``1 endpoints differ`` for the dropped reconnection
+     - 1
+   * - antenna decks (``scripts/antenna_decks.py``)
+     - release 1.1 GDS read with a top cell that it does not hold
+     - ``FAIL antenna kit: the deck stopped with status 1``, the same for
+       the strict form
      - 1
 
 The clock fault is placed in the parasitics, because a cell added to or
