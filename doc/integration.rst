@@ -209,7 +209,8 @@ not its CRC passes:
      - contents
    * - 0
      - bit 7 CRC passed, bits 6:4 drop count, bit 3 state machine error,
-       bit 2 zero, bits 1:0 channel[9:8]
+       bit 2 parity checks passed (release 1.1; zero in release 1.0),
+       bits 1:0 channel[9:8]
    * - 1
      - channel[7:0]
    * - 2
@@ -218,6 +219,14 @@ not its CRC passes:
      - record number since the core reset, modulo 256
    * - 4 + j
      - payload byte j = 0 to 31, whose bit i is u[8j + i]
+
+In release 1.1 bit 2 is set when the decoder's final hard decisions satisfy
+every parity check of the code. A record with bit 2 set and bit 7 clear
+carries a codeword whose CRC fails, a wrong codeword or a payload sent with a
+bad CRC, and one with both clear a burst whose decoding did not converge. The
+framer reads the region again for the flag, so a record of release 1.1 starts
+at least 81 core cycles later after its burst than in release 1.0. The rate
+of records and the bytes within a record are unchanged.
 
 The receiver must discard a record that ends before its 36th byte, and may use
 the record numbers to count records lost in an output reset (Specification,

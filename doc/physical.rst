@@ -584,3 +584,25 @@ that bus in parallel, the same model gives 6.8 mV instead of 8.0 mV at full
 load. The uniform current density covers both workloads, so a grid that meets
 the limit at 1.25 times the full load also meets it with the shift workload's
 pattern of current at that power.
+
+Functional ECO
+--------------
+
+Release 1.1 is made on the final database of release 1.0 by
+``flow/eco_parity.tcl`` (Parity flag ECO). The metal fill and the filler cells
+are taken out, and every cell of the release is FIRM and, during repair,
+dont_touch, as is every release net that the ECO does not connect to. The
+patch's cells go in with the nets of ``scripts/eco_patch.py``, and its new
+flops become scan twins. Each new flop is spliced into chain 0 or 1 of its
+stagger group at the link that adds the least wire. A link through a repeater
+stays at the scan pin unless the repeater drives that pin alone, because the
+release's repair buffers can carry a functional signal and a scan link at once.
+New flops take a clock leaf of their group with room, or a new leaf buffer of
+the leaf's own master on the branch above, and the same holds for the scan
+enable tree. The new cells are spread by a global placement of their own around
+the FIRM cells and legalized, and only nets whose pins changed lose their wires
+before incremental global and detailed routing. Slew, capacitance and fanout of
+the ECO's nets and setup and hold are then repaired on extracted wires, in at
+most two rounds. The stage ends by comparing the layout's netlist with the
+synthesis of the patched RTL by random simulation, and ``flow/finish.tcl``
+adds the fill and writes the GDS as for release 1.0.
