@@ -51,8 +51,10 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
-    out = Path(arguments.out)
+    # the deck reads and writes paths from the layout's folder, so they are made absolute
+    out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    gds = Path(arguments.gds).resolve()
     kit_deck = DECKS / "antenna.drc"
     decks = {"kit": kit_deck, "strict": out / "antenna_strict.drc"}
     decks["strict"].write_text(strict_deck(kit_deck))
@@ -61,7 +63,7 @@ def main():
     for name, deck in decks.items():
         report = out / f"antenna_{name}.lyrdb"
         report.unlink(missing_ok=True)
-        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={arguments.gds}", "-rd", f"topcell={arguments.top}",
+        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={arguments.top}",
                    "-rd", f"report={report}", "-rd", f"threads={arguments.threads}"]
         with open(out / f"antenna_{name}.log", "w") as log:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
