@@ -97,3 +97,19 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.12
+   * - r11-parity-eco
+     - release 1.1, ECO on the release 1.0 database (stage figures)
+     - +0.158
+     - 0
+     - +0.090
+     - 0
+     - 0 (router)
+     - 1.13
+   * - r12-parity-signoff
+     - release 1.1, GDS, whole sign-off, SIGNOFF OPEN with a goal unmet
+     - +0.229
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.13
