@@ -1,4 +1,4 @@
-.. Written by scripts/chain_description.py --rst from the final netlist of run r09-fourth-full-signoff (build/tofino/6_final.def).
+.. Written by scripts/chain_description.py --rst from the final netlist of release 1.1, run r11-parity-eco (build/tofino_parity/6_final.def).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -15,7 +15,7 @@
      - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,066
+     - 1,084
      - 14
      - ``u_core.u_tone_corr.u_tone_phase.power[13]$_DFF_P_``
      - ``u_core.u_tone_corr.u_tone_phase.power_open$_DFF_PN0_``
@@ -23,7 +23,7 @@
      - 0
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,066
+     - 1,084
      - 14
      - ``u_core.u_tone_corr.u_tone_phase.table_sin[0]$_DFF_P_``
      - ``u_core.u_tone_corr.u_tone_phase.search_index[2]$_DFFE_PN0P_``

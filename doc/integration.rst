@@ -6,9 +6,13 @@ ring, seal ring and bond pads. It has three clock inputs from the board, three
 asynchronous resets, a sample port from the channelizer FPGA, a byte output
 port to the board and a scan test port. The pin functions are those of the
 Interface document, section Pins, and the pad order is derived in Physical
-design, section Pads. Figures in this document come from run r09, the fourth
-whole sign-off run, on the layout of commit 9cdb3d2, unless a row or paragraph
-names another source.
+design, section Pads. The views handed off are those of release 1.1, the
+layout of run r11, which changes no pad, port, supply, constraint or clock
+root of release 1.0. Figures in this document come from run r09, the fourth
+whole sign-off run of release 1.0, on the layout of commit 9cdb3d2, unless a
+row or paragraph names another source, and run r12, the sign-off of release
+1.1, gave the same slacks, port figures within the read-back's tolerance, and
+a drop of 0.471% against 0.469%.
 
 Pads
 ----
@@ -348,6 +352,13 @@ constraint ignores that latency a second time and reads 2.19 to 2.51 ns too
 much setup slack at slow on the views of the r06 layout. The timing of the
 reset pins must therefore be taken from the flat views or from the sign-off
 run. The reset pins stay in the comparison with the sign-off.
+
+The views of the release 1.1 layout, written by ``make parity-signoff`` in run
+r12, were read back against the sign-off run r12 and passed all 21 items: 15
+of 15 views present, the GDS and LEF against the die, every loaded net of the
+three SPEF files annotated, 82 port checks a corner within 0.02 ns of the flat
+views, and 82 to 104 port paths a mode and corner within 0.15 ns of the
+sign-off.
 
 Results on the views of the r09 layout, read back against the sign-off run
 r09:
