@@ -10,9 +10,9 @@ design, section Pads. The views handed off are those of release 1.1, the
 layout of run r11, which changes no pad, port, supply, constraint or clock
 root of release 1.0. Figures in this document come from run r09, the fourth
 whole sign-off run of release 1.0, on the layout of commit 9cdb3d2, unless a
-row or paragraph names another source, and run r12, the sign-off of release
-1.1, gave the same slacks, port figures within the read-back's tolerance, and
-a drop of 0.471% against 0.469%.
+row or paragraph names another source. Run r12, the sign-off of release 1.1, gave the same
+worst setup and hold slacks and a drop of 0.471% against 0.469%. Its port
+figures were not compared one by one with those of run r09.
 
 Pads
 ----
