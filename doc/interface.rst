@@ -169,5 +169,7 @@ Throughput
 The chip sustains one burst every 1,600 core cycles (13.6 us) on average.
 Bursts may arrive faster for a while, at up to the port's 100 Msample/s, and
 the four observation slots absorb a run of up to four bursts above the average
-rate. The testbench's workload run measured 1,540 cycles a burst in run
-r06-third-full-signoff.
+rate. The demodulator's three passes take 1,574 cycles a burst with every
+request granted, which bounds the sustained rate. The testbench's workload
+run, a mean over the records of a run of 12 bursts, measured 1,540 cycles a
+burst in run r06-third-full-signoff and 1,538 on release 1.1 (run r12).
