@@ -113,3 +113,11 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.13
+   * - r13-tapeout-checks
+     - release 1.1 GDS, extra DRC rules and antenna decks
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (extra rules on), antennas 0 (kit deck and strict form)
+     - 1.13
