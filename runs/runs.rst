@@ -121,3 +121,11 @@ without fill, decap and tap cells.
      - not run
      - 0 (extra rules on), antennas 0 (kit deck and strict form)
      - 1.13
+   * - r14-release-1.1
+     - clean clone, both releases to GDS, whole sign-off of each, SIGNOFF OPEN
+     - +0.229
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.13
