@@ -600,8 +600,24 @@ release's repair buffers can carry a functional signal and a scan link at once.
 New flops take a clock leaf of their group with room, or a new leaf buffer of
 the leaf's own master on the branch above, and the same holds for the scan
 enable tree. The new cells are spread by a global placement of their own around
-the FIRM cells and legalized, and only nets whose pins changed lose their wires
-before incremental global and detailed routing. Slew, capacitance and fanout of
+the FIRM cells and legalized. Each new cell then slides along the free sites of
+its gap in the row, or is mirrored, to the place where the fewest release nets
+have Metal1 or Metal2 wires over its pins, within its row segment and clear of
+blockages and macro halos. Only nets whose pins changed lose their wires
+before incremental global and detailed routing.
+
+The detailed router rips up and reroutes any wire next to a new one, so the
+release's nets are held while it runs: each routed release net has its wire
+detached, its shapes stand in as special wires that the router takes as fixed,
+and the wire is attached again afterwards, unchanged. Three kinds of release
+nets are let go and may move: those whose Metal1 or Metal2 wires lie over a pin
+of a net to route (without them some pins have no way in), those whose wires
+cross the global routes of the ECO's nets with a half perimeter over 300 um on
+the same layer (held, these long nets detour, and repair then buffers them),
+and those that a violation of the router names, after which it routes again,
+at most four times. A let-go net that the router left as it was is held again in
+later routes. Run r15 records how the held wires took the release nets that the
+router moved from 183 to 134. Slew, capacitance and fanout of
 the ECO's nets and setup and hold are then repaired on extracted wires, in at
 most two rounds. The stage ends by comparing the layout's netlist with the
 synthesis of the patched RTL by random simulation, and ``flow/finish.tcl``

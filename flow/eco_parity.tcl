@@ -7,6 +7,11 @@ set eco_leaf_fanout 8
 set eco_leaf_reach 60.0
 set eco_timing_rounds 2
 set eco_placement_density 0.7
+# while the router runs, release nets whose wires cross the global routes of the eco's nets with a half
+# perimeter over this length are let go, so that these nets keep short paths
+set eco_guide_length 300.0
+# routes of the router, each after the held nets that the last one's violations name are let go
+set eco_route_attempts 4
 
 set release_db [env_or RELEASE_DB $project_dir/build/tofino/6_final.odb]
 set patch_file [env_or ECO_PATCH $results_dir/eco_patch.json]
@@ -743,6 +748,221 @@ foreach inst $new_cells {
 }
 puts [format "eco parity: %d new cells legalized, %.1f um at most from their first places" [llength $new_cells] \
   [expr {double($displacement) / $dbu}]]
+
+# Each new cell slides along the free sites of its gap in the row, and may be mirrored, to the place where
+# the fewest release nets have Metal1 or Metal2 wires over its pins: each such net would have to give way
+# to the routes into the pin. Ties go to the place nearest the legal one.
+proc low_shape_index {} {
+  set index [dict create]
+  set near [dict create]
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::release_cells [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set bx [expr {([$box xMin] - 20000) / 20000}]} {$bx <= ([$box xMax] + 20000) / 20000} {incr bx} {
+      for {set by [expr {([$box yMin] - 20000) / 20000}]} {$by <= ([$box yMax] + 20000) / 20000} {incr by} {
+        dict set near $bx,$by 1
+      }
+    }
+  }
+  set low_layers [list [[$::block getTech] findLayer Metal1] [[$::block getTech] findLayer Metal2]]
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $::touched [$net getName]]} {
+      continue
+    }
+    set box [$wire getBBox]
+    set inside 0
+    for {set bx [expr {[$box xMin] / 20000}]} {$bx <= [$box xMax] / 20000 && !$inside} {incr bx} {
+      for {set by [expr {[$box yMin] / 20000}]} {$by <= [$box yMax] / 20000} {incr by} {
+        if {[dict exists $near $bx,$by]} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    set name [$net getName]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {$layer ni $low_layers} {
+        continue
+      }
+      set item [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      for {set bx [expr {[lindex $item 1] / $::pin_bin}]} {$bx <= [lindex $item 3] / $::pin_bin} {incr bx} {
+        for {set by [expr {[lindex $item 2] / $::pin_bin}]} {$by <= [lindex $item 4] / $::pin_bin} {incr by} {
+          dict lappend index $bx,$by $item
+        }
+      }
+    }
+  }
+  return $index
+}
+proc nets_over_pins {index inst} {
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    for {set bx [expr {$x0 / $::pin_bin}]} {$bx <= $x1 / $::pin_bin} {incr bx} {
+      for {set by [expr {$y0 / $::pin_bin}]} {$by <= $y1 / $::pin_bin} {incr by} {
+        if {![dict exists $index $bx,$by]} {
+          continue
+        }
+        foreach item [dict get $index $bx,$by] {
+          lassign $item name sx0 sy0 sx1 sy1
+          if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+            dict set nets $name 1
+          }
+        }
+      }
+    }
+  }
+  return [dict size $nets]
+}
+proc mirrored {orient} {
+  return [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+}
+proc slide_new_cells {} {
+  set index [low_shape_index]
+  # cells of each row, by their left edges
+  set rows [dict create]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  dict for {y cells} $rows {
+    dict set rows $y [lsort -integer -index 0 $cells]
+  }
+  set site [[lindex [$::block getRows] 0] getSite]
+  set step [$site getWidth]
+  set before 0
+  set after 0
+  set slid 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $::new_slide_cells] {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    # the row that holds the cell bounds the gap, and so do blockages and macros with their halos
+    set left [$::core xMin]
+    set right [$::core xMax]
+    foreach row [$::block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == $y && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+        set left [expr {max($left, [$row_box xMin])}]
+        set right [expr {min($right, [$row_box xMax])}]
+      }
+    }
+    foreach obstacle $::slide_obstacles {
+      lassign $obstacle ox0 oy0 ox1 oy1
+      if {$oy0 < [$box yMax] && $oy1 > $y} {
+        if {$ox1 <= [$box xMin]} {
+          set left [expr {max($left, $ox1)}]
+        } elseif {$ox0 >= [$box xMax]} {
+          set right [expr {min($right, $ox0)}]
+        } else {
+          set right $left
+        }
+      }
+    }
+    foreach cell [dict get $rows $y] {
+      lassign $cell cx0 cx1 other
+      if {$other eq $inst} {
+        continue
+      }
+      if {$cx1 <= [$box xMin]} {
+        set left [expr {max($left, $cx1)}]
+      } elseif {$cx0 >= [$box xMax]} {
+        set right [expr {min($right, $cx0)}]
+      }
+    }
+    set x_start [$box xMin]
+    set orient_start [$inst getOrient]
+    set cost_start [nets_over_pins $index $inst]
+    set best [list $cost_start 0 $x_start $orient_start]
+    if {$cost_start > 0} {
+      set first [expr {$x_start - (($x_start - $left) / $step) * $step}]
+      for {set x $first} {$x + $width <= $right} {incr x $step} {
+        foreach orient [list $orient_start [mirrored $orient_start]] {
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          set cost [nets_over_pins $index $inst]
+          set shift [expr {abs($x - $x_start) + ($orient ne $orient_start)}]
+          if {$cost < [lindex $best 0] || ($cost == [lindex $best 0] && $shift < [lindex $best 1])} {
+            set best [list $cost $shift $x $orient]
+          }
+        }
+      }
+    }
+    lassign $best cost shift x orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr before $cost_start
+    incr after $cost
+    if {$shift > 0} {
+      incr slid
+    }
+    # the row's list keeps the cell where it now stands
+    set cells {}
+    foreach cell [dict get $rows $y] {
+      if {[lindex $cell 2] eq $inst} {
+        set cell [list $x [expr {$x + $width}] $inst]
+      }
+      lappend cells $cell
+    }
+    dict set rows $y [lsort -integer -index 0 $cells]
+  }
+  puts "eco parity: $slid new cells slid or mirrored; release nets over their pins, summed over the cells: $before before, $after after"
+}
+set slide_obstacles {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend slide_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      lappend slide_obstacles [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    } else {
+      lappend slide_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set new_slide_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $release_cells [$inst getName]] && [[$inst getMaster] isCore]} {
+    lappend new_slide_cells $inst
+  }
+}
+set pin_bin 2000
+slide_new_cells
 check_placement -verbose -report_file_name $reports_dir/5_eco_parity_placement.rpt
 lap "placement"
 
@@ -763,13 +983,230 @@ proc destroy_pending_wires {} {
   }
   set ::pending [dict create]
 }
+# The detailed router rips up and reroutes any wire beside a new one. So that the release's nets keep
+# their wires, each routed net outside the eco is held while the router runs: its wire is detached and its
+# shapes stand in as special wires, which the router takes as fixed. Some are let go, and the router may
+# move them: nets whose wires on Metal1 and Metal2 lie over a pin of a net to route, nets whose wires cross
+# the global routes of the eco's long nets on the same layer, and the held nets that a violation of the
+# router names, after which it routes again.
+set released_nets [dict create]
+set held_wires [dict create]
+set eco_route_nets [dict create]
+
+# pins of the nets to route, in bins
+proc pin_boxes {} {
+  set bins [dict create]
+  foreach name [dict keys $::eco_route_nets] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set bx [expr {[lindex $box 0] / $::pin_bin}]} {$bx <= [lindex $box 2] / $::pin_bin} {incr bx} {
+        for {set by [expr {[lindex $box 1] / $::pin_bin}]} {$by <= [lindex $box 3] / $::pin_bin} {incr by} {
+          dict lappend bins $bx,$by $box
+        }
+      }
+    }
+  }
+  return $bins
+}
+proc over_pin {bins x0 y0 x1 y1} {
+  for {set bx [expr {$x0 / $::pin_bin}]} {$bx <= $x1 / $::pin_bin} {incr bx} {
+    for {set by [expr {$y0 / $::pin_bin}]} {$by <= $y1 / $::pin_bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach box [dict get $bins $bx,$by] {
+        if {$x0 < [lindex $box 2] && $x1 > [lindex $box 0] && $y0 < [lindex $box 3] && $y1 > [lindex $box 1]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+# guides of the eco's longest nets, by layer, in bins
+proc long_net_guides {} {
+  set by_layer [dict create]
+  if {$::eco_guide_length <= 0} {
+    return $by_layer
+  }
+  set limit [expr {round($::eco_guide_length * $::dbu)}]
+  set count 0
+  foreach name [dict keys $::eco_route_nets] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set x0 {}
+    foreach iterm [$net getITerms] {
+      lassign [pin_point $iterm] x y
+      if {$x0 eq {}} {
+        lassign [list $x $y $x $y] x0 y0 x1 y1
+      }
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+    if {$x1 - $x0 + $y1 - $y0 < $limit} {
+      continue
+    }
+    incr count
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      set box [$guide getBox]
+      set bins [expr {[dict exists $by_layer $layer] ? [dict get $by_layer $layer] : [dict create]}]
+      set item [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set bx [expr {[lindex $item 0] / $::pin_bin}]} {$bx <= [lindex $item 2] / $::pin_bin} {incr bx} {
+        for {set by [expr {[lindex $item 1] / $::pin_bin}]} {$by <= [lindex $item 3] / $::pin_bin} {incr by} {
+          dict lappend bins $bx,$by $item
+        }
+      }
+      dict set by_layer $layer $bins
+    }
+  }
+  puts "eco parity: guides of $count nets of the eco over $::eco_guide_length um"
+  return $by_layer
+}
+# with at_pins set, nets over the pins to route are let go as well
+proc hold_release_wires {at_pins} {
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set ::held_wires [dict create]
+  set bins [expr {$at_pins ? [pin_boxes] : [dict create]}]
+  set guide_bins [expr {$at_pins ? [long_net_guides] : [dict create]}]
+  set low_layers [list [[$::block getTech] findLayer Metal1] [[$::block getTech] findLayer Metal2]]
+  set let_go 0
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $::eco_route_nets $name]} {
+      continue
+    }
+    if {[dict exists $::released_nets $name]} {
+      continue
+    }
+    set shapes {}
+    set at_pin 0
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via {*}[$shape getViaXY]]
+        set low [expr {[$via getBottomLayer] in $low_layers}]
+      } else {
+        set layer [$shape getTechLayer]
+        lappend shapes [list $layer $x0 $y0 $x1 $y1]
+        set low [expr {$layer in $low_layers}]
+      }
+      if {$low && $at_pins && [over_pin $bins $x0 $y0 $x1 $y1]} {
+        set at_pin 1
+        break
+      }
+      if {$at_pins && ![$shape isVia] && [dict exists $guide_bins [$layer getName]] &&
+          [over_pin [dict get $guide_bins [$layer getName]] $x0 $y0 $x1 $y1]} {
+        set at_pin 1
+        break
+      }
+    }
+    if {$at_pin} {
+      dict set ::released_nets $name 1
+      incr let_go
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+      odb::dbSBox_create $swire {*}$item NONE
+    }
+    $wire detach
+    $net setSpecial
+    dict set ::held_wires $name $wire
+  }
+  puts "eco parity: [dict size $::held_wires] release nets held while routing, [dict size $::released_nets] let go\
+    ($let_go of them newly, over the pins to route or on the long nets' global routes)"
+}
+proc restore_release_wires {} {
+  dict for {name wire} $::held_wires {
+    set net [$::block findNet $name]
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+  set ::held_wires [dict create]
+}
+# held nets that a violation names
+proc violation_nets {drc} {
+  set names [dict create]
+  set in [open $drc]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach token [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $token -> name] && [dict exists $::held_wires $name]} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $in
+  return [dict keys $names]
+}
+# one route with the let-go set, which grows by the held nets that violations name; 1 when clean
+proc route_let_go {drc at_pins} {
+  for {set attempt 1} {1} {incr attempt} {
+    hold_release_wires $at_pins
+    set at_pins 0
+    file delete $drc
+    set failed [catch {detailed_route -output_drc $drc -bottom_routing_layer $::route_min_layer \
+      -top_routing_layer $::route_max_layer } message]
+    set clean [expr {!$failed && (![file exists $drc] || [file size $drc] == 0)}]
+    set blocking [expr {$clean || $failed ? {} : [violation_nets $drc]}]
+    restore_release_wires
+    if {$failed} {
+      puts "eco parity: the router stopped: $message"
+    }
+    if {$clean || [llength $blocking] == 0 || $attempt >= $::eco_route_attempts} {
+      return $clean
+    }
+    foreach name $blocking {
+      dict set ::released_nets $name 1
+    }
+    puts "eco parity: route attempt $attempt left violations; [llength $blocking] held nets named by them are let go"
+  }
+}
+# a let-go net that the router left as it was is held again in later routes
+proc held_detailed_route {drc} {
+  foreach name [dict keys $::touched] {
+    dict set ::eco_route_nets $name 1
+  }
+  set clean [route_let_go $drc 1]
+  set changed [dict create]
+  foreach name [dict keys $::released_nets] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [dict get $::release_wires $name] ne [wire_signature $net]} {
+      dict set changed $name 1
+    }
+  }
+  puts "eco parity: the router changed [dict size $changed] of [dict size $::released_nets] let-go release nets"
+  set ::released_nets $changed
+  return $clean
+}
 proc route_changes {name baseline} {
   touch_changed_cells $baseline
   destroy_pending_wires
   global_route -end_incremental
   set drc $::reports_dir/5_eco_parity_${name}_drc.rpt
-  detailed_route -output_drc $drc -bottom_routing_layer $::route_min_layer -top_routing_layer $::route_max_layer
-  if {[file exists $drc] && [file size $drc] > 0} {
+  if {![held_detailed_route $drc]} {
     release_firm_cells
     write_stage 5_eco
     error "eco parity: detailed routing left violations, see $drc"
@@ -787,8 +1224,7 @@ proc route_changes {name baseline} {
     touch_changed_cells $before_repair
     destroy_pending_wires
     global_route -end_incremental
-    detailed_route -output_drc $drc -bottom_routing_layer $::route_min_layer -top_routing_layer $::route_max_layer
-    if {[file exists $drc] && [file size $drc] > 0} {
+    if {![held_detailed_route $drc]} {
       release_firm_cells
       write_stage 5_eco
       error "eco parity: detailed routing after the antenna repair left violations, see $drc"
@@ -993,6 +1429,7 @@ write_list 5_eco_parity_removed.txt "cells removed" $removed
 write_list 5_eco_parity_resized.txt "cells resized" $resized
 write_list 5_eco_parity_moved.txt "cells moved" $moved
 write_list 5_eco_parity_rerouted.txt "nets rerouted" $rerouted
+write_list 5_eco_parity_released.txt "release nets let go while routing" [dict keys $released_nets]
 set out [open $reports_dir/5_eco_parity_summary.txt w]
 puts $out "release $release_db"
 puts $out "patch $patch_file"

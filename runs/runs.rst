@@ -129,3 +129,11 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.13
+   * - r15-parity-eco-held-wires
+     - release 1.1, ECO with the release's wires held while routing (stage figures)
+     - +0.069
+     - 0
+     - +0.097
+     - 0
+     - 0 (router)
+     - 1.13
