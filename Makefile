@@ -37,7 +37,7 @@ else \
 fi
 endef
 
-.PHONY: all model cases lint bench synth equiv floorplan place cts route eco finish gds picture early checks \
+.PHONY: all model cases lint bench synth equiv floorplan place cts route eco finish gds picture early checks antenna-faults \
 	clock-report tm2-spacing handoff handoff-check scan-shift scan-groups checks-final fourstate signoff ci \
 	parity-source parity-synth parity-patch parity-gds parity-equiv parity-signoff parity-tapeout-checks FORCE
 
@@ -313,8 +313,12 @@ parity-signoff: parity-gds
 	@if [ -s $(BUILD)/parity_signoff.failed ]; then echo "parity signoff: failed:" $$(cat $(BUILD)/parity_signoff.failed); exit 1; fi; \
 	echo "parity signoff: sign-off and own checks passed"
 
+# the antenna decks on small layouts with known cases, which they must tell apart
+antenna-faults:
+	python3 tests/antenna/antenna_faults.py --out $(BUILD)/antenna_faults --threads $(JOBS)
+
 # the kit's extra DRC rules and its antenna deck with a stricter form of it, run once on release 1.1
-parity-tapeout-checks: parity-gds
+parity-tapeout-checks: antenna-faults parity-gds
 	signoff run signoff/$(TOP)_parity_extra.toml --only drc -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-parity_extra
 	python3 scripts/antenna_decks.py $(PARITY_BUILD)/6_final.gds --top $(TOP) --out $(PARITY_BUILD)/antenna --threads $(JOBS)
 

@@ -443,6 +443,18 @@ report instead of falling back to estimated wires.
      - ``FAIL antenna kit: the deck stopped with status 1``, the same for
        the strict form
      - 1
+   * - antenna decks, on small layouts with known cases
+       (``tests/antenna/antenna_faults.py``, ``make antenna-faults``)
+     - one gate of 0.13 um2 under 40 um2 of Metal1: with no diode, and with a
+       diode of 1 um2 joined only through Via1 and Metal2 (and, as a control,
+       joined by Metal1)
+     - no diode: 7 markers from each deck (``Ant.b_Metal1`` to
+       ``Ant.b_TopMetal2``); diode through Metal2: 0 from the kit's deck and
+       7 from the strict form; control: 0 and 0
+     - 0, since every deck gave what the case expects. A copy of
+       ``scripts/antenna_decks.py`` whose strict form was the kit's deck
+       unchanged printed ``FAIL higher_diode strict: 0 markers (none),
+       expected some`` and exited 1
 
 The clock fault is placed in the parasitics, because a cell added to or
 swapped in the database leaves its wires short of the new pins. The extraction
