@@ -1,4 +1,4 @@
-.. Written by scripts/chain_description.py --rst from the final netlist of release 1.1, run r11-parity-eco (build/tofino_parity/6_final.def).
+.. Written by scripts/chain_description.py --rst from the final netlist of release 1.1, run r15-parity-eco-held-wires (build/tofino_parity/6_final.def).
 
 .. list-table:: Scan chains
    :header-rows: 1

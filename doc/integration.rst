@@ -7,12 +7,13 @@ asynchronous resets, a sample port from the channelizer FPGA, a byte output
 port to the board and a scan test port. The pin functions are those of the
 Interface document, section Pins, and the pad order is derived in Physical
 design, section Pads. The views handed off are those of release 1.1, the
-layout of run r11, which changes no pad, port, supply, constraint or clock
+layout of run r15, which changes no pad, port, supply, constraint or clock
 root of release 1.0. Figures in this document come from run r09, the fourth
 whole sign-off run of release 1.0, on the layout of commit 9cdb3d2, unless a
-row or paragraph names another source. Run r12, the sign-off of release 1.1, gave the same
-worst setup and hold slacks and a drop of 0.471% against 0.469%. Its port
-figures were not compared one by one with those of run r09.
+row or paragraph names another source. Run r16, the sign-off of release 1.1,
+gave the same worst hold slack, a worst setup slack of +0.129 ns against
++0.229 ns, on a path from the decoder's schedule that ends in the ECO's address logic, and a drop of 0.471% against
+0.469%. Its port figures were not compared one by one with those of run r09.
 
 Pads
 ----
@@ -354,7 +355,7 @@ reset pins must therefore be taken from the flat views or from the sign-off
 run. The reset pins stay in the comparison with the sign-off.
 
 The views of the release 1.1 layout, written by ``make parity-signoff`` in run
-r12, were read back against the sign-off run r12 and passed all 21 items: 15
+r16, were read back against the sign-off run r16 and passed all 21 items: 15
 of 15 views present, the GDS and LEF against the die, every loaded net of the
 three SPEF files annotated, 82 port checks a corner within 0.02 ns of the flat
 views, and 82 to 104 port paths a mode and corner within 0.15 ns of the

@@ -137,3 +137,11 @@ without fill, decap and tap cells.
      - 0
      - 0 (router)
      - 1.13
+   * - r16-parity-signoff
+     - release 1.1 layout of r15, GDS, whole sign-off, every goal met
+     - +0.129
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.13

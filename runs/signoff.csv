@@ -14,7 +14,7 @@ tofino,synth_cells,57403
 tofino,timed_endpoints,68103
 tofino,wire_length_um,4.33731e+06
 tofino-parity,bench_cycles_per_burst,1538
-tofino-parity,cell_area_um2,1.12769e+06
+tofino-parity,cell_area_um2,1.1277e+06
 tofino-parity,core_area_um2,3.99956e+06
 tofino-parity,die_area_um2,7.84e+06
 tofino-parity,excepted_endpoints,666
@@ -23,7 +23,7 @@ tofino-parity,hold_slack_ns,0.10268
 tofino-parity,max_delays_ns,28.51
 tofino-parity,period_ns,8.51
 tofino-parity,power_mw,81.9183
-tofino-parity,setup_slack_ns,0.22913
+tofino-parity,setup_slack_ns,0.128648
 tofino-parity,synth_cells,58539
 tofino-parity,timed_endpoints,68463
 tofino-parity,wire_length_um,4.38205e+06
