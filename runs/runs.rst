@@ -145,3 +145,19 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.13
+   * - r17-tapeout-checks
+     - release 1.1 GDS of r15, extra DRC rules and antenna decks
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (extra rules on), antennas 0 (kit deck and strict form)
+     - 1.13
+   * - r18-release-1.1
+     - clean clone, both releases to GDS, whole sign-off of each, SIGNOFF OPEN with the bond pad row alone
+     - +0.129
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.13
