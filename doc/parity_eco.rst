@@ -101,4 +101,5 @@ is rebuilt from that synthesis, down to nets that already carry the same
 function in the release database, and cells left without loads are removed.
 New flops take their scan twins, join chains 0 and 1 and hang on existing
 leaves of group 0's clock tree. Setup and hold are repaired on extracted
-wires, and only the changed nets are routed again.
+wires, and only the changed nets are routed again, with those release nets
+that the router must move to reach them.
