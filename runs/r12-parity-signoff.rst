@@ -93,9 +93,9 @@ The project's checks on the ECO layout all passed:
    pass fourstate rtl
    pass fourstate netlist
    handoff check: 0 failed, 21 passed
-   Verdict: EQUIVALENT (exit 0)      (final netlist of the ECO against the patched RTL)
 
-The project's clock report reads 0.421 ns of skew for ``clk_core`` at slow,
+The equivalence checker proved the ECO's final netlist equal to the patched
+RTL, with exit status 0. The project's clock report reads 0.421 ns of skew for ``clk_core`` at slow,
 against 0.362 ns on release 1.0, from ``payload[72]`` to the new
 ``check_sum[7]`` on a new leaf, inside the 0.6 ns limit. Chains 0 and 1 hold
 1,084 flops each. The release check (``--release``) was not run, because items

@@ -36,14 +36,14 @@ the working build of runs r11 and r12:
    PASS  power        5 of 5 items passed, 165 s       (tofino-parity_shift)
    PASS  ir           2 of 2 items passed, 325 s       (tofino-parity_shift)
    handoff check: 0 failed, 21 passed                  (each release)
-   Verdict: EQUIVALENT (exit 0)                        (ECO final netlist against the patched RTL)
    parity signoff: sign-off and own checks passed
    signoff: sign-off and own checks passed
 
 Every project check passed on both layouts: scan shift through the eight
 chains, group balance, floorplan, clock report in three modes at two corners,
 TopMetal2 spacing, four-state runs of the RTL and the final netlist, and the
-hand-off read-back. The record check found every main figure of both
+hand-off read-back. The equivalence checker proved the ECO's final netlist
+equal to the patched RTL, with exit status 0. The record check found every main figure of both
 configurations within 2% of ``runs/signoff.csv``, so the figures of runs r10
 and r12 stand.
 

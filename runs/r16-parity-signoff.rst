@@ -85,9 +85,9 @@ The project's checks on the ECO layout all passed:
    pass fourstate rtl
    pass fourstate netlist
    handoff check: 0 failed, 21 passed
-   Verdict: EQUIVALENT (exit 0)
 
-The shift workload read 15.3 mW and a drop of 0.077 %, as in run r12.
+The equivalence checker proved the ECO's final netlist equal to the patched
+RTL, with exit status 0. The shift workload read 15.3 mW and a drop of 0.077 %, as in run r12.
 
 The bond pad row was tried again on the same layout (run bondtry3): a copy of
 ``signoff/tofino_parity.toml`` in ``build/`` with ``IO_BOND_u_pad_out_data_*/pad``

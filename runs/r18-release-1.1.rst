@@ -37,7 +37,6 @@ the working build of runs r15 and r16:
    PASS  power        5 of 5 items passed, 204 s       (tofino-parity_shift)
    PASS  ir           2 of 2 items passed, 346 s       (tofino-parity_shift)
    handoff check: 0 failed, 21 passed                  (each release)
-   Verdict: EQUIVALENT (exit 0)                        (ECO final netlist against the patched RTL)
    parity signoff: sign-off and own checks passed
    signoff: sign-off and own checks passed
 
@@ -50,7 +49,8 @@ Release 1.0's figures equal those of run r10.
 Every project check passed on both layouts: scan shift through the eight
 chains, group balance, floorplan, clock report in three modes at two corners,
 TopMetal2 spacing, four-state runs of the RTL and the final netlist, and the
-hand-off read-back. The record check of this run compared the figures with
+hand-off read-back. The equivalence checker proved the ECO's final netlist
+equal to the patched RTL, with exit status 0. The record check of this run compared the figures with
 ``runs/signoff.csv`` at commit 7f31905, which held those of run r12 for
 release 1.1, and found all within 2%.
 
