@@ -8,7 +8,10 @@ before any design work, and rows C1 to C4 from a second reading. Rows P1 to P5
 come from bit-exact calculations on the first forms of the carrier phase
 estimate that C2 added. Rows E1 to E8 come from a reading of the parity flag
 ECO's plan (Parity flag ECO) against the specification, before its RTL was
-written. Bench runs are those of the testbench (Testbench,
+written. Rows S1 to S16 come from a reading of the spare cell plan (Physical
+design, sections Spare cells and Metal-only fixes) against the requirements,
+with small computations on the plan and the release 1.1 layout, before the
+spare stage was run. Bench runs are those of the testbench (Testbench,
 section Runs), and the model self-test is ``make model``.
 
 .. list-table::
@@ -281,3 +284,121 @@ section Runs), and the model self-test is ``make model``.
      - minor
      - Only rows 15 and 0 at each iteration boundary are named.
      - none needed, a wording fault
+   * - S1
+     - Each spare flop has ``CLK`` on a tie-low net, and the timer reports such
+       a pin as an unclocked register pin in a three-cell netlist. If the
+       sign-off's check of unconstrained paths counted it, release 1.2 would
+       fail with 106 such pins in every mode.
+     - serious
+     - None needed. The sign-off's ``constrained`` check passed 26 of 26 items
+       on a trial layout of the pool, with the clock pins tied.
+     - run r19 (trial run of ``constrained``, ``structure``, ``equiv``,
+       ``rtl`` and ``frozen``), and the whole sign-off of release 1.2
+   * - S2
+     - The chain checks count every flop with a scan input, so 8,792 scan
+       flops would meet 8,686 on the chains, and the chain description, the
+       hand-off and the floorplan check would fail.
+     - serious
+     - A flop named ``spare_*`` whose scan input is on a tie cell is counted
+       apart, and one that a fix joins to a chain counts again.
+     - chain description and floorplan check of release 1.2
+   * - S3
+     - The plan clocked a spare flop through a spare buffer from a leaf's
+       input, but 935 of the 1,224 leaves are inverters, so the flop would
+       capture on the falling edge, and the cluster held only ``inv_1``.
+     - serious
+     - The second inverter of each cluster is an ``sg13g2_inv_4``, the
+       commonest leaf, and the fix takes a spare of the leaf's own polarity.
+     - mix check of the spare check; the timing of a later fix
+   * - S4
+     - Few clock leaves have a free slot near a cluster (group 3 has 6 such
+       leaves, a median of 1,228 um away), and gated trees have fewer.
+     - moderate
+     - The fix hangs its leaf spare on the leaf's input net (at most seven
+       pins), and the procedure names gated trees and the enable MUX2.
+     - the timing and clock report of a later fix
+   * - S5
+     - A flop's ``SCE`` on the nearest scan enable leaf breaks the fanout
+       limit, since 1,086 of 1,096 leaves drive eight pins.
+     - serious
+     - The procedure splits a full leaf onto a spare buffer that it drives,
+       and the flop takes the freed slot.
+     - the electrical check and scan shift run of a later fix
+   * - S6
+     - 110 of 278 reset nets driven by logic are full, and a register without
+       reset needs ``RESET_B`` high, for which each tie-high net has one slot.
+     - minor
+     - The procedure takes the slots that the used spares free on the tie
+       nets. A second tie-high would take the pool over 2%.
+     - the electrical check of a later fix
+   * - S7
+     - A fix's sign-off that keeps ``clock_tree`` fails on any added sink.
+     - moderate
+     - The procedure lists the joined spares and their leaf nets under
+       ``except``, with the reason.
+     - the ``frozen`` check of a later fix
+   * - S8
+     - The database refuses connections to dont_touch cells, so a stage that
+       marks each spare as it creates it stops at its first tie pin, and a fix
+       stops unless it clears the mark.
+     - moderate
+     - The stage sets dont_touch after every tie net is connected, and the
+       procedure clears and sets it again.
+     - the stage's own run (run r19)
+   * - S9
+     - The cells of a cluster spread up to 76 um from its centre, not 8 um,
+       and the nearest spare of some types lies up to 262.6 um from a cell.
+       The reach in the plan came from cell centres rounded to 5 um.
+     - moderate
+     - The reach is measured from exact cell centres, and the plan gives the
+       spread (79 um at worst in the final plan) and the worst nearest spare of
+       each type (261.5 um) as figures.
+     - plan log and spare check of release 1.2
+   * - S10
+     - The claim that a fix draws on its two or three nearest clusters does
+       not fit the reach: the second and third nearest lie up to 483 and 613
+       um away.
+     - moderate
+     - The claim is dropped, and the plan gives both distances.
+     - plan figures in Physical design, section Spare cells
+   * - S11
+     - 16 of 53 clusters lie in the decoder's channels, which are kept for
+       the macro buses.
+     - moderate
+     - The plan takes sites outside the channels where one serves. The 16
+       clusters stay, because the channels' own cells lie over 250 um from
+       any site outside them.
+     - spare check (reach) of release 1.2
+   * - S12
+     - The goal of 30 rerouted release nets had no support, since 185 tie pins
+       lay under release Metal2 wires of 140 nets.
+     - moderate
+     - A site is taken only where each pin to connect has a free Metal2 track.
+       The trial route then moved no release net.
+     - stage report and ``nets_rerouted`` of the sign-off (run r19)
+   * - S13
+     - The plan did not say how the equivalence, RTL, structure and frozen
+       checks treat 106 new registers and 1,007 open outputs.
+     - moderate
+     - The configuration excepts ``spare_*`` under ``[frozen]``. The trial run
+       passed ``equiv``, ``rtl`` and ``structure`` with no further entry.
+     - run r19 (trial run)
+   * - S14
+     - The mix table's rows summed to 624, not 583, and counted the flow's
+       leaf and repair buffers among the patch's gates.
+     - minor
+     - The table counts the patch's 537 gates alone.
+     - none needed, a counting fault
+   * - S15
+     - Every tie-low net carries eight pins, so a fix cannot tie one more
+       input low.
+     - minor
+     - The procedure takes the slots that the used spares free. A sixth
+       tie-low cell would take the pool over 2%.
+     - the electrical check of a later fix
+   * - S16
+     - The pool has no antenna diode, which a metal-only fix cannot add.
+     - minor
+     - None in the pool. The procedure cures an antenna miss by a jump to a
+       higher layer near the gate, which needs no cell.
+     - the antenna check of a later fix

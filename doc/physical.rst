@@ -622,3 +622,212 @@ the ECO's nets and setup and hold are then repaired on extracted wires, in at
 most two rounds. The stage ends by comparing the layout's netlist with the
 synthesis of the patched RTL by random simulation, and ``flow/finish.tcl``
 adds the fill and writes the GDS as for release 1.0.
+
+Spare cells
+-----------
+
+Release 1.2 adds a pool of spare cells to the base layers of release 1.1, so
+that a later functional fix of tens of gates and a few registers can be made
+in the metal and via layers alone. The pool is placed by
+``flow/eco_spares.tcl`` on the final database of release 1.1, in sites that
+filler cells held, from the plan that ``scripts/spare_plan.py`` derives from
+the final DEF of release 1.1. No release cell is moved, resized or removed,
+and no cell but the pool is added.
+
+Each cluster holds the same 25 cells. The mix follows the gates that the
+functional ECO of release 1.1 added, counted between the final DEFs of
+releases 1.0 and 1.1. Of its 619 new cells, 36 are registers, 11 are clock
+leaf buffers and 35 are repair buffers of the flow, which leaves 537 gates
+of the patch:
+
+.. list-table:: Gates of the release 1.1 ECO
+   :header-rows: 1
+
+   * - cell
+     - added
+     - share
+   * - sg13g2_a22oi_1
+     - 98
+     - 18.2%
+   * - sg13g2_inv_1
+     - 85
+     - 15.8%
+   * - sg13g2_o21ai_1
+     - 59
+     - 11.0%
+   * - sg13g2_nor2_1
+     - 57
+     - 10.6%
+   * - sg13g2_nand2_1
+     - 49
+     - 9.1%
+   * - buffers (buf_1, buf_2, buf_4, buf_8)
+     - 35
+     - 6.5%
+   * - sg13g2_a21oi_1, sg13g2_xnor2_1
+     - 32 each
+     - 6.0% each
+   * - others (a221oi 16, nand3 16, nand2b 14, or2 12, nor2b 7, nor3 6, a21o 5, and2 4, nor4 4, and 6 more)
+     - 90
+     - 16.8%
+
+Every cluster holds one cell of each type that a fix most often needs:
+inverters and buffers, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, XOR2,
+XNOR2, MUX2 and the hold delay cell, and two registers. The registers are the
+scan flop with reset and both outputs (``sg13g2_sdfrbp_1``, the twin of the
+design's ``sg13g2_sdfrbpq_1`` with ``Q_N`` added), so that a new register can
+join a scan chain by metal alone and take either polarity. The second
+inverter is an ``sg13g2_inv_4``, the commonest clock leaf of the tree, so that
+a spare flop can take a clock leaf of its own. Types are then doubled in order
+of their share while the cluster's inputs fit on six tie cells (48 inputs at
+the fanout limit of 8), which admits AOI22 and OAI21, not NOR2. The bound of
+six tie cells comes from the size of the pool: 53 clusters of 25 cells are
+1.87% of release 1.1's placed cells, and a 27th cell would take the pool over
+2%. A cluster thus has 17 gates and 2 registers.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied to
+   * - sg13g2_sdfrbp_1
+     - 2
+     - tie-low (``CLK``, ``D``, ``SCD``, ``SCE``, ``RESET_B``)
+   * - sg13g2_inv_1, sg13g2_inv_4
+     - 1 each
+     - tie-low
+   * - sg13g2_buf_1, sg13g2_buf_2
+     - 1 each
+     - tie-low
+   * - sg13g2_o21ai_1, sg13g2_a22oi_1
+     - 2 each
+     - tie-low
+   * - sg13g2_nor2_1, sg13g2_or2_1, sg13g2_xor2_1, sg13g2_xnor2_1
+     - 1 each
+     - tie-low
+   * - sg13g2_mux2_1, sg13g2_dlygate4sd3_1
+     - 1 each
+     - tie-low
+   * - sg13g2_nand2_1, sg13g2_and2_1, sg13g2_a21oi_1
+     - 1 each
+     - tie-high
+   * - sg13g2_tielo
+     - 5
+     - drives 8 inputs each
+   * - sg13g2_tiehi
+     - 1
+     - drives 7 inputs
+
+Every spare input is tied, and every output is left open. The 40 inputs that
+go low need five tie-low cells, and the seven of the NAND2, AND2 and AOI21 go
+to the cluster's tie-high cell, so that tie cells of both kinds are wired and
+checked. The spare flops sit in reset (``RESET_B`` low, so ``Q`` is 0 and
+``Q_N`` is 1 from power-up), with clock, data, scan input and scan enable low,
+and are on no scan chain. No spare input sees a clock, the scan enable, a
+reset pin or ``test_mode``, so no spare toggles in the functional, shift or
+capture mode, and the chains, their lengths and the clock tree stay those of
+release 1.1. The chain checks count a flop named ``spare_*`` whose scan input
+is on a tie cell apart from the scan flops. Each tie net joins one tie cell to
+at most eight pins of its own cluster, within 63 um.
+
+Spare cells are named ``spare_cNN_KIND_N`` (``spare_c07_nand2_0``), tie cells
+``spare_cNN_tielo_N`` and ``spare_cNN_tiehi_0``, and tie nets
+``spare_cNN_loN`` and ``spare_cNN_hi0``, where NN numbers the cluster. The
+spare cells and the tie nets are dont_touch in the database, so that no
+repair takes or removes them, and a later session finds a cluster by its
+name. The stage sets dont_touch after the tie nets are connected, because the
+database refuses a connection to a dont_touch cell.
+
+The plan places a cluster within 250 um, by Manhattan distance, of every
+placed standard cell, from the cell's centre to the mean of the centres of the
+cluster's cells. A ball of the Manhattan metric is a square in the coordinates
+u = x + y and v = x - y, so the plan covers the cells with squares of
+half-side 222 um in these coordinates, strip by strip, and keeps the offset of
+the strips that needs the fewest. Each cluster centre then moves to the free
+site, outside the decoder's channels where one serves, that still leaves every
+cell of its square within 242 um, and clusters are added where none does. This
+leaves 20 um to move onto free sites and 8 um for the spread of a cluster's
+cells about its centre. Four clusters more go to the logic most likely to
+change: two at the centres of the output framer's cells (the record format,
+changed once in release 1.1), one at the burst scheduler (the number of passes
+and iterations) and one at the configuration registers. A fix there then has
+twice the cells within reach.
+
+The cells of a cluster take free sites within 40 um of rows and 80 um along
+the rows from its centre, largest first, and the tie cells then go to the
+middle of their loads. A site is taken only where no release wire or via on
+Metal1 lies over the cell or within 0.2 um of it, because the cell's own
+Metal1 would short to it, and where each pin to connect has a Metal2 track
+over it (or its middle) with no release Metal2 within 0.36 um, because the
+router could not reach the pin otherwise. Each release shape on Metal2 over
+the cell counts as 4 um of distance, and a site in a decoder channel as 40 um.
+The 16 clusters in the channels serve the channels' own cells (tie cells of
+macro inputs, repair buffers and delay chains), which lie over 250 um from any
+site outside them.
+
+.. list-table:: Pool of the plan on release 1.1 (``build/tofino_spares/spare_plan.log``)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clusters by cover, by reach, near changing logic
+     - 46, 3, 4
+   * - cells (25 a cluster, ties included)
+     - 1,325
+   * - share of the 70,723 placed cells of release 1.1
+     - 1.87% (bounds 1% to 2%, 708 to 1,414 cells)
+   * - worst distance of a placed cell to its nearest cluster
+     - 247.7 um (limit 250 um)
+   * - second and third nearest cluster, median and worst
+     - 264 and 480 um, 333 and 611 um
+   * - nearest spare of one type, worst over the types
+     - 261.5 um (``sg13g2_tiehi``), 260.0 um for the flop and ``sg13g2_inv_1``
+   * - largest distance of a cluster's cell from its centre, median and worst
+     - 25 um and 79 um
+   * - tie nets
+     - 318
+
+The reach is that of clusters. A fix that needs more of one type than a
+cluster holds, or a third NOR2, takes cells from clusters farther away (the
+second nearest at up to 480 um), which a buffer of the pool can drive.
+
+The stage's own goals follow from the plan: 1,325 cells added, none removed,
+moved or resized, and at most 350 nets rerouted (318 tie nets, the two supply
+nets that the new cells join, and 30 release nets, a tenth of the tie nets,
+that the router may have to move to reach the new pins).
+
+Metal-only fixes
+----------------
+
+A fix on release 1.2 changes only Metal1 to TopMetal2 and the vias. It finds
+the nearest spares of each needed type by a query on the database (the
+instances ``spare_*`` of a master and their distance to the gates that the fix
+changes), or in the table of spare cells that ``make handoff`` writes. It
+clears dont_touch on the spares and tie nets that it uses, and sets it again
+afterwards. Each input of a used spare is taken off its tie net, whose wire is
+cut back to the remaining pins, and the output joins the new net. The freed
+slots on the tie nets take the constants that the fix needs (each cluster's
+tie-high has one free slot besides).
+
+A spare flop is clocked from the input net of a leaf of its stagger group
+(each such net has at most seven pins), through a spare of the leaf's own
+polarity, the ``sg13g2_inv_4`` behind an inverter leaf or a buffer behind a
+buffer leaf, so that it sees the leaf's edge. A unit behind a functional clock
+gate takes a leaf of that gate's tree, or the gated clock's enable through the
+cluster's MUX2. The scan enable leaves drive eight pins, so one is split: two
+of its loads move onto a spare buffer that the leaf drives, and the spare flop
+takes the freed slot for ``SCE``. The flop joins a chain of its group between
+two flops, from ``Q`` of the one before to its ``SCD`` and from its ``Q`` to the
+next flop's ``SCD``. ``RESET_B`` goes to the reset net of its domain, or to a
+free tie-high slot for a register without reset. The chain then has one flop
+more, and the chain description and the test patterns are written again. An
+antenna miss on a new net is cured in metal, by a jump to a higher layer near
+the gate.
+
+The fix's sign-off keeps ``base_layers`` under ``[frozen]`` with the final
+database of release 1.2 as its start, besides ports, pins, pin order, outline
+and placement, so that any change of a cell or its place fails it. It keeps
+``clock_tree`` too, with an ``except`` list that names the spares that join
+the tree and their new leaf nets, with the reason, as release 1.1 listed its
+new leaf buffers.
