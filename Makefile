@@ -12,6 +12,7 @@ PERIOD := $(call design,design["clocks"][0]["period_ns"])
 BENCH_TOP := $(call design,design["bench"]["top"])
 BENCH_FILES := $(call design,*design["bench"]["files"])
 SCAN_OUTPUTS := scan_out
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 include tools/tools.mk
 
@@ -39,7 +40,8 @@ endef
 
 .PHONY: all model cases lint bench synth equiv floorplan place cts route eco finish gds picture early checks antenna-faults \
 	clock-report tm2-spacing handoff handoff-check scan-shift scan-groups checks-final fourstate signoff ci \
-	parity-source parity-synth parity-patch parity-gds parity-equiv parity-signoff parity-tapeout-checks FORCE
+	parity-source parity-synth parity-patch parity-gds parity-equiv parity-signoff parity-tapeout-checks \
+	spares-gds spare-check spares-signoff spare-faults spares-tapeout-checks release-signoff FORCE
 
 all: place
 
@@ -84,9 +86,12 @@ bench: $(BUILD)/bench/bench
 # synthesis
 synth: $(BUILD)/synth.v
 
+# the spare pool has no synthesis of its own (see below)
+ifneq ($(ECO),spares)
 $(BUILD)/synth.v: FORCE
 	$(call stage,synth,design.json $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTHESIS) > $(BUILD)/synth.log 2>&1,$@)
 	@sed -n '1,/^total/p' $(BUILD)/synth_cells.txt
+endif
 
 # layout
 floorplan: $(BUILD)/2_floorplan.odb
@@ -119,6 +124,25 @@ eco: $(BUILD)/5_eco.odb
 ifeq ($(ECO),)
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb FORCE
 	$(call stage,5_eco,$< $(FLOW_SCRIPTS) flow/eco.tcl $(CONSTRAINTS) tools/tools.mk,$(LAYOUT) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1,$@)
+else ifeq ($(ECO),spares)
+# The spare pool takes the place of the routed stages on the final database of release 1.1, from a plan
+# of its clusters that scripts/spare_plan.py derives from that layout.
+$(BUILD)/spare_plan.tsv: FORCE
+	$(call stage,spare_plan,$(RELEASE_BUILD)/6_final.def scripts/spare_plan.py,\
+		python3 scripts/spare_plan.py $(RELEASE_BUILD)/6_final.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+		-o $@ > $(BUILD)/spare_plan.log 2>&1,$@)
+	@grep '^spare plan: [0-9]' $(BUILD)/spare_plan.log
+
+$(BUILD)/5_eco.odb: $(BUILD)/spare_plan.tsv FORCE
+	$(call stage,5_eco,$< $(RELEASE_BUILD)/6_final.odb $(FLOW_SCRIPTS) flow/eco_spares.tcl $(CONSTRAINTS) tools/tools.mk,\
+		RELEASE_DB=$(CURDIR)/$(RELEASE_BUILD)/6_final.odb SPARE_PLAN=$(CURDIR)/$< $(LAYOUT) flow/eco_spares.tcl \
+		> $(BUILD)/5_eco.log 2>&1,$@)
+	@grep '^eco spares: cells added' $(BUILD)/5_eco.log
+
+# the netlist that the equivalence run compares against is release 1.1's synthesis, as are its stages
+$(BUILD)/synth.v: FORCE
+	$(call stage,synth,$(RELEASE_BUILD)/synth.v,mkdir -p $(BUILD) && rm -rf $(BUILD)/synth_stages && \
+		cp -r $(RELEASE_BUILD)/synth_stages $(BUILD)/ && cp $(RELEASE_BUILD)/synth.v $@,$@)
 else
 $(BUILD)/eco_patch.json: $(BUILD)/synth.v FORCE
 	$(call stage,eco_patch,$< $(RELEASE_BUILD)/6_final.v $(RELEASE_BUILD)/6_final.def scripts/eco_patch.py,\
@@ -193,18 +217,26 @@ HANDOFF_VIEWS = mkdir -p $(HANDOFF) && cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP)
 	python3 scripts/pin_list.py $(BUILD)/6_final.def -o $(HANDOFF)/$(TOP)_pins.csv \
 		--rst $(HANDOFF)/pins.rst --source "$(HANDOFF_SOURCE)" && \
 	python3 scripts/chain_description.py $(HANDOFF)/$(TOP).v -o $(HANDOFF)/$(TOP).chains.json \
-		--rst $(HANDOFF)/chains.rst --source "$(HANDOFF_SOURCE)"
+		--rst $(HANDOFF)/chains.rst --source "$(HANDOFF_SOURCE)" $(HANDOFF_SPARES)
+
+# release 1.2 hands off the table of its spare cells as well
+ifeq ($(ECO),spares)
+HANDOFF_INPUTS += scripts/spare_check.py
+HANDOFF_SPARES = && python3 scripts/spare_check.py $(BUILD)/6_final.def --netlist $(HANDOFF)/$(TOP).v \
+	--release $(RELEASE_BUILD)/6_final.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	--table $(HANDOFF)/$(TOP)_spares.csv --rst $(HANDOFF)/spares.rst
+endif
 
 # the layout that the generated tables in doc/ name
 HANDOFF_SOURCE ?= $(BUILD)/6_final.def
 
-# the views handed off are those of the latest release, the parity ECO
+# the views handed off are those of the latest release, the spare pool
 ifeq ($(ECO),)
-handoff: parity-gds
-	@$(MAKE) --no-print-directory $(PARITY) handoff
+handoff: spares-gds
+	@$(MAKE) --no-print-directory $(SPARES) handoff
 else
 handoff: $(HANDOFF)/$(TOP).chains.json
-	@grep -h '^handoff \|^pin list\|^chain description' $(BUILD)/handoff.log
+	@grep -h '^handoff \|^pin list\|^chain description\|^SPARE' $(BUILD)/handoff.log
 endif
 
 # read-back of the views, against the sign-off run of the same layout
@@ -257,7 +289,17 @@ OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourst
 # SIGNOFF_ARGS=--record writes the figures of the whole run into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/6_final.gds
+# The three releases are signed off side by side, each as soon as its layout is built, and each goes on
+# when another fails.
+signoff:
+	@rm -f $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed
+	@status=0; $(MAKE) --no-print-directory -k -j 3 release-signoff parity-signoff spares-signoff || status=$$?; \
+	failed="$$(cat $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed 2>/dev/null)"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: a build or check stopped, exit status $$status"; exit 1; fi; \
+	echo "signoff: sign-off and own checks of releases 1.0, 1.1 and 1.2 passed"
+
+release-signoff: $(BUILD)/6_final.gds
 	@rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(TOP).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP).toml >> $(BUILD)/signoff.failed
 	signoff run signoff/$(TOP)_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)_shift || \
@@ -266,9 +308,8 @@ signoff: $(BUILD)/6_final.gds
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/signoff.failed; \
 	done
-	$(MAKE) --no-print-directory parity-signoff || echo parity >> $(BUILD)/signoff.failed
-	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: failed:" $$(cat $(BUILD)/signoff.failed); exit 1; fi; \
-	echo "signoff: sign-off and own checks passed"
+	@if [ -s $(BUILD)/signoff.failed ]; then echo "release signoff: failed:" $$(cat $(BUILD)/signoff.failed); exit 1; fi; \
+	echo "release signoff: sign-off and own checks passed"
 
 # Release 1.1 is the parity ECO on release 1.0's final database. Its RTL, model and testbench changes stand
 # in eco/parity.patch, applied to a copy of the committed files in build/parity, whose design.json names
@@ -313,6 +354,44 @@ parity-signoff: parity-gds
 	@if [ -s $(BUILD)/parity_signoff.failed ]; then echo "parity signoff: failed:" $$(cat $(BUILD)/parity_signoff.failed); exit 1; fi; \
 	echo "parity signoff: sign-off and own checks passed"
 
+# Release 1.2 is release 1.1 with a pool of spare cells in its base layers, added to release 1.1's final
+# database. Its function and sources are those of release 1.1.
+SPARES_BUILD := build/$(TOP)_spares
+SPARES := ECO=spares RELEASE_BUILD=$(PARITY_BUILD) BUILD=$(SPARES_BUILD) RTL="$(addprefix $(PARITY_SOURCE)/,$(RTL))" \
+	HANDOFF_SIGNOFF=$(BUILD)/../signoff/$(TOP)-spares HANDOFF_SOURCE=$(SPARES_BUILD)/6_final.def
+SPARE_CHECK = python3 scripts/spare_check.py $(SPARES_BUILD)/6_final.def --netlist $(SPARES_BUILD)/6_final.v \
+	--release $(PARITY_BUILD)/6_final.def --plan $(SPARES_BUILD)/spare_plan.tsv --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
+
+spares-gds: parity-gds
+	@$(MAKE) --no-print-directory $(SPARES) $(SPARES_BUILD)/synth.v gds
+
+spare-check: spares-gds
+	@$(MAKE) --no-print-directory $(SPARES) $(SPARES_BUILD)/6_final.v
+	$(SPARE_CHECK)
+
+spares-signoff: spares-gds
+	@rm -f $(BUILD)/spares_signoff.failed
+	signoff run signoff/$(TOP)_spares.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_spares.toml >> $(BUILD)/spares_signoff.failed
+	signoff run signoff/$(TOP)_spares_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-spares_shift || \
+	  echo $(TOP)_spares_shift.toml >> $(BUILD)/spares_signoff.failed
+	@for check in $(OWN_CHECKS) equiv; do \
+	  echo "== spares $$check"; \
+	  $(MAKE) --no-print-directory $(SPARES) $$check NETLIST=$(SPARES_BUILD)/6_final.v || \
+	    echo spares-$$check >> $(BUILD)/spares_signoff.failed; \
+	done
+	@echo "== spares spare-check"; $(MAKE) --no-print-directory spare-check || echo spare-check >> $(BUILD)/spares_signoff.failed
+	@if [ -s $(BUILD)/spares_signoff.failed ]; then echo "spares signoff: failed:" $$(cat $(BUILD)/spares_signoff.failed); exit 1; fi; \
+	echo "spares signoff: sign-off and own checks passed"
+
+# the spare check on small layouts with known faults
+spare-faults:
+	python3 tests/spares/spare_faults.py --out $(BUILD)/spare_faults
+
+# the kit's extra DRC rules and its antenna deck with a stricter form of it, run once on release 1.2
+spares-tapeout-checks: antenna-faults spares-gds
+	signoff run signoff/$(TOP)_spares_extra.toml --only drc -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-spares_extra
+	python3 scripts/antenna_decks.py $(SPARES_BUILD)/6_final.gds --top $(TOP) --out $(SPARES_BUILD)/antenna --threads $(JOBS)
+
 # the antenna decks on small layouts with known cases, which they must tell apart
 antenna-faults:
 	python3 tests/antenna/antenna_faults.py --out $(BUILD)/antenna_faults --threads $(JOBS)
@@ -328,5 +407,6 @@ ci:
 	$(MAKE) --no-print-directory early checks
 	$(MAKE) --no-print-directory parity-source
 	signoff run signoff/$(TOP)_parity.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-parity
+	$(MAKE) --no-print-directory spare-faults
 
 FORCE:

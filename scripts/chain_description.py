@@ -11,6 +11,7 @@ import sys
 from scan_groups import CHAINS, LIBERTY, Design, liberty_groups
 
 TEST_MODE_PORT = "test_mode"
+SPARE_PREFIX = "spare_"
 
 
 class ChainError(Exception):
@@ -214,8 +215,22 @@ def main():
         print("chain description: not written")
         return 1
 
+    # spare flops wait off the chains with their scan input on a tie cell; one that a fix has joined to a
+    # chain counts again
     on_chains = sum(entry["length"] for entry in chains)
-    scan_flops = sum(1 for flop in design.flops() if design.cell(flop).scan_in is not None)
+    scan_flops = 0
+    spares = 0
+    for flop in design.flops():
+        scan_in = design.cell(flop).scan_in
+        if scan_in is None:
+            continue
+        driver = design.netlist.drivers.get(design.netlist.net(flop, scan_in))
+        if flop.startswith(SPARE_PREFIX) and driver and driver[0] and \
+                design.netlist.instances[driver[0]][0].startswith("sg13g2_tie"):
+            spares += 1
+        else:
+            scan_flops += 1
+    print(f"spare scan flops off the chains: {spares}")
     if on_chains != scan_flops:
         print(f"FAIL {on_chains} of {scan_flops} scan flops are on the chains")
         print("chain description: not written")

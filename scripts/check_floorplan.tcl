@@ -614,17 +614,23 @@ set test_mode_net [pad_core_net $test_mode_port p2c]
 # input is driven by another cell that is no tie cell
 set group_gates {}
 set scan_flop_count 0
+set spare_flop_count 0
 set stitched 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm GCLK] ne "NULL" && [string match $stagger_gate_pattern [$inst getName]]} {
     lappend group_gates [$inst getName]
   }
   if {[$inst findITerm SCD] ne "NULL"} {
-    incr scan_flop_count
     set scan_net [net_of $inst SCD]
     set scan_driver [expr {$scan_net eq "NULL" ? "NULL" : [net_driver $scan_net]}]
-    if {$scan_driver ne "NULL" && [$scan_driver getInst] ne $inst &&
-        ![string match sg13g2_tie* [[[$scan_driver getInst] getMaster] getName]]} {
+    set tied [expr {$scan_driver ne "NULL" && [string match sg13g2_tie* [[[$scan_driver getInst] getMaster] getName]]}]
+    # spare flops wait off the chains on a tie cell, and count again once a fix joins them to one
+    if {$tied && [string match spare_* [$inst getName]]} {
+      incr spare_flop_count
+      continue
+    }
+    incr scan_flop_count
+    if {$scan_driver ne "NULL" && [$scan_driver getInst] ne $inst && !$tied} {
       set stitched 1
     }
   }
@@ -668,6 +674,7 @@ if {!$stitched} {
       fail "stagger group $group does not hold two chains"
     }
   }
+  puts "scan: $spare_flop_count spare scan flops off the chains"
   if {$on_chains != $scan_flop_count} {
     fail "$on_chains of $scan_flop_count scan flops are on the chains"
   }
