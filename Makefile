@@ -168,11 +168,11 @@ finish gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/5_eco.odb FORCE
 	$(call stage,6_final,$< $(FLOW_SCRIPTS) flow/finish.tcl flow/merge_gds.py tools/tools.mk,$(LAYOUT) flow/finish.tcl > $(BUILD)/6_final.log 2>&1,$@)
 
-picture: $(BUILD)/5_route.png
-
-$(BUILD)/5_route.png: $(BUILD)/5_route.odb FORCE
-	$(call stage,5_route_picture,$(BUILD)/5_route.def scripts/layout_picture.tcl,PICTURE_DEF=$(BUILD)/5_route.def \
-		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/5_route_picture.log 2>&1,$@)
+# the latest release's layout, with release 1.1's ECO cells and the spare pool in colours of their own
+picture: spares-gds
+	python3 scripts/layout_picture.py --def $(SPARES_BUILD)/6_final.def --eco-base $(BUILD)/6_final.def \
+		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+		--lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) -o $(SPARES_BUILD)/layout.png --size 900
 
 # checks
 equiv: $(NETLIST)
