@@ -277,8 +277,10 @@ it, and only supply pads face it from the west and south.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into the ``handoff``
-folder of the build, and every file is rebuilt from the committed sources.
+``make handoff`` writes the views of the final layout of the latest release,
+release 1.2, into the ``handoff`` folder of its build
+(``build/tofino_spares/handoff``), and every file is rebuilt from the
+committed sources.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +302,9 @@ folder of the build, and every file is rebuilt from the committed sources.
      - ``tofino_pins.csv`` and the table of section Pads (``pins.rst``)
    * - scan chain description
      - ``tofino.chains.json`` and its table (``chains.rst``)
+   * - spare cells of release 1.2 (name, cell, location, cluster)
+     - ``tofino_spares.csv`` and its table (``spares.rst``), written by
+       ``scripts/spare_check.py`` from the final DEF
 
 The netlist without supply pins leaves out the bond pads, pad corners and pad
 fillers, which carry no logic. The SPEF names the bond pads, so timing with the

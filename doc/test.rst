@@ -455,6 +455,20 @@ report instead of falling back to estimated wires.
        ``scripts/antenna_decks.py`` whose strict form was the kit's deck
        unchanged printed ``FAIL higher_diode strict: 0 markers (none),
        expected some`` and exited 1
+   * - spare check (``scripts/spare_check.py``), on small layouts with known
+       faults (``tests/spares/spare_faults.py``, ``make spare-faults``)
+     - three clusters among 4,000 cells, clean and with one fault each: a
+       cluster short of its second flop, a cell out of reach, a pool over 2%
+       and under 1%, an open spare input, a flop's scan enable tied high, a
+       tie net with nine loads, a spare output on a cell of the design, and
+       no pool at all
+     - each fault fails its own check, for example ``FAIL ties: tie net
+       spare_c02_lo0 of spare_c02_tielo_0 has 9 loads, limit 8``
+     - 0, since every case was judged as expected. A copy of the check
+       with the fanout test taken out printed ``FAIL tie_fanout``,
+       ``spare faults: 9 of 10 cases as expected``, and exited 1. On the
+       release 1.1 layout the check printed ``FAIL size: no spare cells named
+       spare_* in 6_final.def`` and exited 1
 
 The clock fault is placed in the parasitics, because a cell added to or
 swapped in the database leaves its wires short of the new pins. The extraction

@@ -398,16 +398,25 @@ def main():
     if len(design.group_gates) != GROUPS:
         failures.append(f"{len(design.group_gates)} group gates found, not {GROUPS}")
 
+    # spare flops wait with their clock on a tie cell and belong to no group until a fix clocks them
     members = defaultdict(list)
     lost = []
+    spares = 0
     for flop in design.flops():
         group = design.flop_group(flop)
+        if group is None and flop.startswith("spare_"):
+            driver = design.netlist.drivers.get(design.netlist.net(flop, design.cell(flop).flop_clock))
+            if driver and driver[0] and design.netlist.instances[driver[0]][0].startswith("sg13g2_tie"):
+                spares += 1
+                continue
         if group is None:
             lost.append(flop)
         else:
             members[group].append(flop)
     if lost:
         failures.append(f"{len(lost)} flops reach no group gate, for example {lost[0]}")
+    if spares:
+        print(f"{spares} spare flops with a tied clock, in no group")
 
     total = sum(len(flops) for flops in members.values())
     sizes = [len(members[group]) for group in range(GROUPS)]
