@@ -27,3 +27,17 @@ tofino-parity,setup_slack_ns,0.128648
 tofino-parity,synth_cells,58539
 tofino-parity,timed_endpoints,68463
 tofino-parity,wire_length_um,4.38205e+06
+tofino-spares,bench_cycles_per_burst,1538
+tofino-spares,cell_area_um2,1.14674e+06
+tofino-spares,core_area_um2,3.99956e+06
+tofino-spares,die_area_um2,7.84e+06
+tofino-spares,excepted_endpoints,666
+tofino-spares,exceptions,16
+tofino-spares,hold_slack_ns,0.102935
+tofino-spares,max_delays_ns,28.51
+tofino-spares,period_ns,8.51
+tofino-spares,power_mw,81.9317
+tofino-spares,setup_slack_ns,0.128552
+tofino-spares,synth_cells,58539
+tofino-spares,timed_endpoints,68463
+tofino-spares,wire_length_um,4.39282e+06

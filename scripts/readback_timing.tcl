@@ -37,9 +37,10 @@ if {[info exists env(READBACK_SPEF)]} {
     } else {
       set net [get_nets -quiet $name]
     }
+    # an open output, such as a spare cell's, has no net
     set loads 0
     set net_name ""
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
       set net_name [get_full_name $net]
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
