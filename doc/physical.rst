@@ -731,7 +731,9 @@ release 1.1. The chain checks count a flop named ``spare_*`` whose scan input
 is on a tie cell apart from the scan flops. Each tie net joins one tie cell to
 at most eight pins of its own cluster, within 63 um.
 
-Spare cells are named ``spare_cNN_KIND_N`` (``spare_c07_nand2_0``), tie cells
+The table of every spare cell with its place and cluster is ``doc/spares.rst``,
+which ``make handoff`` writes from the final layout (committed from that of
+run r19). Spare cells are named ``spare_cNN_KIND_N`` (``spare_c07_nand2_0``), tie cells
 ``spare_cNN_tielo_N`` and ``spare_cNN_tiehi_0``, and tie nets
 ``spare_cNN_loN`` and ``spare_cNN_hi0``, where NN numbers the cluster. The
 spare cells and the tie nets are dont_touch in the database, so that no

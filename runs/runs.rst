@@ -161,3 +161,11 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.13
+   * - r19-spare-pool
+     - release 1.2: spare pool on release 1.1's final database, whole sign-off with every project check
+     - +0.129
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.15

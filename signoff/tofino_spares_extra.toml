@@ -100,14 +100,15 @@ reason = "synthesis restructures the demodulator's pipeline registers; the netli
 
 # The spare pool starts from release 1.1's final layout and keeps its ports, pin shapes and order,
 # outline, netlist, logic, the places of its cells and its clock tree, and its power grid and fill on the
-# top metals. Only the pool's own cells and tie nets are excepted. The base layers are left out, because
-# the pool takes sites where filler cells stood.
+# top metals. Only the pool's own cells are excepted. The base layers are left out, because the pool
+# takes sites where filler cells stood, and Metal1 to Metal5, because the tie nets run on Metal1 to
+# Metal4 and the fill is drawn again (a trial that kept Metal5 found one fill shape moved there).
 [frozen]
 start = "build/tofino_parity/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "logic", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
 except = ["spare_*"]
-reason = "base_layers changes because the spare cells take rows where filler cells stood"
+reason = "base_layers changes because the spare cells take rows where filler cells stood; Metal1 to Metal5 carry the tie nets and redrawn fill"
 
 # The goals follow from the plan (Physical design, section Spare cells): 53 clusters of 25 cells, 318
 # tie nets, the two supply nets that the new cells join, and 30 release nets for the router.
