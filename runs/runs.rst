@@ -169,3 +169,19 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.15
+   * - r20-tapeout-checks
+     - release 1.2 GDS of r19, extra DRC rules and antenna decks
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (extra rules on), antennas in the record
+     - 1.15
+   * - r21-release-1.2
+     - clean clone, three releases to GDS, whole sign-off of each side by side, SIGNOFF OPEN with the bond pad row alone
+     - +0.129
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.15
