@@ -6,14 +6,16 @@ ring, seal ring and bond pads. It has three clock inputs from the board, three
 asynchronous resets, a sample port from the channelizer FPGA, a byte output
 port to the board and a scan test port. The pin functions are those of the
 Interface document, section Pins, and the pad order is derived in Physical
-design, section Pads. The views handed off are those of release 1.1, the
-layout of run r15, which changes no pad, port, supply, constraint or clock
-root of release 1.0. Figures in this document come from run r09, the fourth
+design, section Pads. The views handed off are those of release 1.2, the
+layout of run r19, which adds spare cells to release 1.1 (run r15) and, like
+it, changes no pad, port, supply, constraint or clock root of release 1.0. Figures in this document come from run r09, the fourth
 whole sign-off run of release 1.0, on the layout of commit 9cdb3d2, unless a
 row or paragraph names another source. Run r16, the sign-off of release 1.1,
 gave the same worst hold slack, a worst setup slack of +0.129 ns against
 +0.229 ns, on a path from the decoder's schedule that ends in the ECO's address logic, and a drop of 0.471% against
 0.469%. Its port figures were not compared one by one with those of run r09.
+Run r19, the sign-off of release 1.2, gave the slacks, skew, power and drop of
+run r16, and its hand-off read-back passed 21 of 21 items (run r21 again).
 
 Pads
 ----

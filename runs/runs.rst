@@ -175,7 +175,7 @@ without fill, decap and tap cells.
      - not run
      - not run
      - not run
-     - 0 (extra rules on), antennas in the record
+     - 0 (extra rules on), antennas 0 (kit deck and strict form)
      - 1.15
    * - r21-release-1.2
      - clean clone, three releases to GDS, whole sign-off of each side by side, SIGNOFF OPEN with the bond pad row alone
