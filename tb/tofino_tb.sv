@@ -30,6 +30,9 @@ module tofino_tb;
   localparam int SKIP_NEVER = 0;
   localparam int SKIP_DROPPED = 1;
   localparam int SKIP_LOST = 2;
+`ifdef UPSET
+  localparam int SKIP_SPOILED = 3;
+`endif
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_BACKPRESSURE = 1;
@@ -163,6 +166,9 @@ module tofino_tb;
   // reporting
 
   task automatic finish_run();
+`ifdef UPSET
+    upset_finish();
+`endif
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -578,6 +584,9 @@ module tofino_tb;
           wait_for_quiet();
         if (flow_control)
           wait_for_slot();
+`ifdef UPSET
+        upset_pace(p);
+`endif
         if (test_name == "config" && packet_kind[p] == KIND_CONFIG && p + 1 < packet_count
             && packet_kind[p + 1] == KIND_BURST && chip_holds() == 0)
           error("a configuration packet ahead of a burst went out with no earlier burst in the chip");
@@ -630,6 +639,9 @@ module tofino_tb;
     end else if (record < epoch_first) begin
       error($sformatf("record of sequence %0d came out after the core reset that lost its burst", record_bytes[2]));
       return;
+`ifdef UPSET
+    end else if (upset_reordered(record)) begin
+`endif
     end else if (record <= last_received) begin
       error($sformatf("record of sequence %0d came out again or out of order", record_bytes[2]));
       return;
@@ -647,6 +659,9 @@ module tofino_tb;
         end
         SKIP_LOST:
           lost_in_epoch++;
+`ifdef UPSET
+        SKIP_SPOILED: ;
+`endif
         default:
           error($sformatf("record of sequence %0d is missing before sequence %0d", expected[r][2], expected[record][2]));
       endcase
@@ -663,6 +678,17 @@ module tofino_tb;
       want[b] = expected[record][b];
     want[0][6:4] = 3'(drops);
     want[3] = 8'(number);
+`ifdef UPSET
+    if (upset_judged(record, want)) begin
+      if (upset_mismatch)
+        error($sformatf("record %0d (sequence %0d), held at the upset, differs\n  expected %s\n  got      %s", record,
+                        want[2], record_text(want), record_text(record_bytes)));
+      if (record > last_received)
+        last_received = record;
+      received_in_epoch++;
+      return;
+    end
+`endif
     for (int b = 0; b < RECORD_BYTES; b++)
       if (record_bytes[b] !== want[b]) begin
         error($sformatf("record %0d (sequence %0d) byte %0d expected %02h got %02h\n  expected %s\n  got      %s",
@@ -687,6 +713,10 @@ module tofino_tb;
       end
     end
     if (sop) begin
+`ifdef UPSET
+      if (record_open && upset_cut_allowed())
+        record_open = 1'b0;
+`endif
       if (record_open)
         error($sformatf("record cut short after %0d bytes by out_sop", record_fill));
       record_open = 1'b1;
@@ -890,12 +920,479 @@ module tofino_tb;
       error($sformatf("the output port changed at only %0d shift edges of group 3", moves));
   endtask
 
+`ifdef UPSET
+  // upset run, one deposit into one register of a unit busy with a burst
+
+  localparam int UPSET_ARM_BURST = 5;
+  localparam int UPSET_BURSTS = 10;
+  localparam int UPSET_TRIGGER_CYCLES = 40000;
+  localparam int UPSET_ERROR_CYCLES = 2000;
+  localparam int UPSET_END_CYCLES = 400;
+  localparam int UPSET_LAYERS = 16;
+
+  // the register table, written from tests/upset/cases.tsv by tests/upset/run_upsets.py into its build folder
+`include "upset_registers.svh"
+
+  string       upset_name;
+  int          upset_register;
+  int          upset_trigger;
+  int          upset_delay;
+  logic [31:0] upset_value;
+  logic [31:0] upset_idle;
+  string       upset_check;
+  string       upset_unit;
+  bit          upset_sparse;
+  bit          upset_held;
+  bit          upset_order;
+
+  bit  upset_armed = 1'b0;
+  bit  upset_applied = 1'b0;
+  bit  upset_recovered = 1'b0;
+  bit  upset_finished = 1'b0;
+  bit  upset_error_seen = 1'b0;
+  bit  upset_error_started = 1'b0;
+  int  upset_error_sequence = -1;
+  int  upset_record = -1;
+  int  upset_inside = 0;
+  int  upset_whole = 0;
+  int  upset_cut = 0;
+  bit  written [MAX_RECORDS];
+  int  write_fill = 0;
+  int  write_sequence = 0;
+  bit  upset_mismatch = 1'b0;
+  bit  held_burst [MAX_RECORDS];
+  bit  held_taken [MAX_RECORDS];
+  string held_sequences = "";
+  string taken_sequences = "";
+
+  task automatic configure_upset();
+    case_name = "traffic";
+    burst_limit = UPSET_BURSTS;
+    if (!$value$plusargs("upset_case=%s", upset_name) || !$value$plusargs("upset_register=%d", upset_register)
+        || !$value$plusargs("upset_value=%d", upset_value) || !$value$plusargs("upset_check=%s", upset_check)
+        || !$value$plusargs("upset_unit=%s", upset_unit) || !$value$plusargs("upset_trigger=%d", upset_trigger)
+        || !$value$plusargs("upset_delay=%d", upset_delay)) begin
+      data_error("an upset run needs +upset_case, +upset_register, +upset_value, +upset_check, +upset_unit, +upset_trigger and +upset_delay");
+      return;
+    end
+    if (!$value$plusargs("upset_idle=%d", upset_idle))
+      upset_idle = '1;
+    if (!(upset_check inside {"idle", "read_end", "record_end", "chunk_end", "oldest"}))
+      data_error($sformatf("unknown upset check %s", upset_check));
+    if (!(upset_unit inside {"parser", "entry0", "entry1", "demod", "decoder", "framer", "slots", "regions"}))
+      data_error($sformatf("unknown upset unit %s", upset_unit));
+    upset_sparse = $test$plusargs("upset_sparse");
+    upset_held = $test$plusargs("upset_held");
+    upset_order = upset_unit inside {"slots", "regions"};
+    for (int r = 0; r < MAX_RECORDS; r++) begin
+      written[r] = 1'b0;
+      held_burst[r] = 1'b0;
+      held_taken[r] = 1'b0;
+    end
+
+    // The port stays stalled until the upset, so that the framer stops inside its record and the finished
+    // regions and the complete slots pile up behind it. The bench paces the bursts itself, on free slots.
+    if (upset_held) begin
+      flow_control = 1'b0;
+      ready_policy = READY_HELD;
+    end
+    fork
+      upset_monitor();
+      upset_write_monitor();
+    join_none
+
+    // a process of its own only in held runs, since every new process draws on the seed
+    if (upset_held)
+      fork
+        upset_release_port();
+      join_none
+  endtask
+
+  task automatic upset_release_port();
+    wait (upset_applied);
+    @(negedge clk_out);
+    out_ready = 1'b1;
+  endtask
+
+  // sequence number of the burst that the unit works on
+  function automatic int unit_sequence();
+    case (upset_unit)
+      "parser":
+        return int'(dut.u_core.u_burst_sched.slot_sequence[dut.u_core.u_pkt_parser.burst_slot]);
+      "entry0":
+        return int'(dut.u_core.u_burst_sched.region_sequence[dut.u_core.u_burst_sched.entry_region[0]]);
+      "entry1":
+        return int'(dut.u_core.u_burst_sched.region_sequence[dut.u_core.u_burst_sched.entry_region[1]]);
+      "demod":
+        return int'(dut.u_core.u_burst_sched.region_sequence[dut.u_core.u_burst_sched.demod_region]);
+      "decoder":
+        return int'(dut.u_core.u_burst_sched.region_sequence[dut.u_core.u_ldpc_dec.u_schedule.region]);
+      default:
+        return int'(dut.u_core.u_out_framer.sequence_number);
+    endcase
+  endfunction
+
+  // Sparse runs hold the next burst back until the chip is empty, send the armed burst alone, and send the
+  // rest after the unit has recovered, so that every later burst is accepted after the recovery.
+  task automatic upset_pace(int p);
+    if (test_name != "upset" || packet_kind[p] != KIND_BURST)
+      return;
+
+    // held runs send while a slot is free, and after the upset only once the scheduler has recovered
+    if (upset_held) begin
+      upset_armed = 1'b1;
+      while (!upset_applied && !dut.u_core.u_burst_sched.slot_available) begin
+        slot();
+        drive_idle();
+      end
+      while (upset_applied && !upset_recovered) begin
+        slot();
+        drive_idle();
+      end
+      if (upset_applied)
+        wait_for_slot();
+      return;
+    end
+    if (packet_record[p] == UPSET_ARM_BURST - 1) begin
+      while (upset_sparse && (last_received < packet_record[p] - 1 || record_open)) begin
+        slot();
+        drive_idle();
+      end
+      upset_armed = 1'b1;
+    end
+    while (upset_sparse && packet_record[p] >= UPSET_ARM_BURST && !upset_recovered) begin
+      slot();
+      drive_idle();
+    end
+  endtask
+
+  // The trigger and the deposit come 1 ns after the falling edge, and the monitors look 2 ns after it, so
+  // that they see the deposited value and whatever the next rising edge takes.
+  task automatic upset_monitor();
+    int          count;
+    int          cycles;
+    logic [31:0] seen;
+
+    wait (upset_armed);
+    count = 0;
+    cycles = 0;
+    forever begin
+      @(negedge clk_core);
+      #1.0;
+      if (upset_when(upset_trigger)) begin
+        if (count == upset_delay)
+          break;
+        count++;
+      end
+      cycles++;
+      if (cycles == UPSET_TRIGGER_CYCLES) begin
+        error($sformatf("upset %s: the trigger did not hold in %0d cycles", upset_name, cycles));
+        finish_run();
+      end
+    end
+
+    if (!upset_order)
+      upset_record = record_of_sequence(8'(unit_sequence()));
+    for (int r = 0; r < sent_bursts; r++)
+      if (!written[r] && skip_kind[r] == SKIP_NEVER) begin
+        upset_inside++;
+        held_burst[r] = upset_order;
+      end
+    upset_deposit(upset_register, upset_value);
+    seen = upset_read(upset_register);
+    upset_applied = 1'b1;
+    if (upset_order)
+      $display("upset at %0.3f ns: %s, %0d bursts inside the core", $realtime, upset_name, upset_inside);
+    else
+      $display("upset at %0.3f ns: %s, %0d bursts inside the core, the unit's burst has sequence %0d", $realtime,
+               upset_name, upset_inside, unit_sequence());
+    if (seen != upset_value)
+      error($sformatf("upset %s: the register reads %0d after the deposit of %0d", upset_name, seen, upset_value));
+
+    // An order upset may change the order of every burst inside the core, but each must still give its record.
+    if (upset_order) begin
+      for (int r = 0; r < sent_bursts; r++)
+        if (held_burst[r]) begin
+          skip_kind[r] = SKIP_SPOILED;
+          held_sequences = {held_sequences, $sformatf(" %0d", expected[r][2])};
+        end
+    end else if (upset_record < 0) begin
+      error($sformatf("upset %s: the unit's sequence number %0d belongs to no burst", upset_name, unit_sequence()));
+    end else if (upset_unit == "parser") begin
+      // a parser upset truncates the burst, which is dropped and counted
+      skip_kind[upset_record] = SKIP_DROPPED;
+      must_skip[upset_record] = 1'b1;
+    end else begin
+      skip_kind[upset_record] = SKIP_SPOILED;
+    end
+
+    fork
+      upset_check_unit();
+      upset_wait_error();
+    join
+    upset_recovered = 1'b1;
+  endtask
+
+  task automatic upset_check_unit();
+    logic [31:0] seen;
+    int          position;
+    int          layers;
+    int          limit;
+
+    #1.0;
+    case (upset_check)
+      "idle": begin
+        @(negedge clk_core);
+        #2.0;
+        seen = upset_read(upset_register);
+        if (seen != upset_idle)
+          error($sformatf("upset %s: the register is %0d in the cycle after the upset, not the idle code %0d",
+                          upset_name, seen, upset_idle));
+      end
+
+      // the next granted read ends the read and releases the posterior region
+      "read_end": begin
+        for (int cycle = 0; cycle < UPSET_END_CYCLES; cycle++) begin
+          if (dut.u_core.u_out_framer.frame_post_request && dut.u_core.u_out_framer.frame_post_grant) begin
+            @(negedge clk_core);
+            #2.0;
+            if (dut.u_core.u_out_framer.frame_post_request || !dut.u_core.u_out_framer.frame_release)
+              error($sformatf("upset %s: the read after the upset did not end the read and release the region",
+                              upset_name));
+            return;
+          end
+          @(negedge clk_core);
+          #2.0;
+        end
+        error($sformatf("upset %s: no read was granted in %0d cycles", upset_name, UPSET_END_CYCLES));
+      end
+
+      // the next byte written ends the record
+      "record_end": begin
+        for (int cycle = 0; cycle < UPSET_END_CYCLES; cycle++) begin
+          if (dut.u_core.u_out_framer.u_fifo.write_valid) begin
+            @(negedge clk_core);
+            #2.0;
+            if (dut.u_core.u_out_framer.state != 0 || !dut.u_core.u_out_framer.frame_done)
+              error($sformatf("upset %s: the byte written after the upset did not end the record", upset_name));
+            return;
+          end
+          @(negedge clk_core);
+          #2.0;
+        end
+        error($sformatf("upset %s: no byte was written in %0d cycles", upset_name, UPSET_END_CYCLES));
+      end
+
+      "oldest": begin
+        @(negedge clk_core);
+        #2.0;
+        if (!oldest_held())
+          error($sformatf("upset %s: the %s held in the cycle after the upset have no oldest", upset_name, upset_unit));
+      end
+
+      // the chunk ends with the iteration that the upset came in
+      default: begin
+        position = int'(dut.u_core.u_ldpc_dec.u_schedule.position);
+        limit = UPSET_LAYERS - position;
+        layers = 0;
+        while (dut.u_core.u_ldpc_dec.u_schedule.state == 1 && layers <= limit) begin
+          @(negedge clk_core);
+          #2.0;
+          if (int'(dut.u_core.u_ldpc_dec.u_schedule.position) != position)
+            layers++;
+          position = int'(dut.u_core.u_ldpc_dec.u_schedule.position);
+        end
+        if (layers > limit)
+          error($sformatf("upset %s: the chunk went on past the %0d layers left in its iteration", upset_name, limit));
+      end
+    endcase
+  endtask
+
+  // the search of the scheduler for the oldest ready slot or held region, on the order word as it stands
+  function automatic bit oldest_held();
+    logic [5:0] order;
+    bit         held [4];
+    bit         oldest;
+    bit         lower_first;
+    bit         some;
+
+    order = upset_unit == "slots" ? dut.u_core.u_burst_sched.slot_order : dut.u_core.u_burst_sched.region_order;
+    for (int a = 0; a < 4; a++)
+      held[a] = upset_unit == "slots" ? dut.u_core.u_burst_sched.slot_state[a] == 2
+                                      : dut.u_core.u_burst_sched.region_state[a] != 0;
+    some = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      if (!held[a])
+        continue;
+      some = 1'b1;
+      oldest = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        if (b == a || !held[b])
+          continue;
+        // bit of the pair, set when the lower number came first
+        lower_first = order[b < a ? (b == 0 ? a - 1 : a + b) : (a == 0 ? b - 1 : a + b)];
+        if (b < a ? lower_first : !lower_first)
+          oldest = 1'b0;
+      end
+      if (oldest)
+        return 1'b1;
+    end
+    return !some;
+  endfunction
+
+  task automatic upset_wait_error();
+    for (int cycle = 0; cycle < UPSET_ERROR_CYCLES && !upset_error_seen; cycle++)
+      @(negedge clk_core);
+    if (!upset_error_seen)
+      error($sformatf("upset %s: no unit reported an error in %0d cycles", upset_name, UPSET_ERROR_CYCLES));
+  endtask
+
+  // records written into the output FIFO, and the error bit of the first one started after the error
+  task automatic upset_write_monitor();
+    logic [8:0] data;
+    int         record;
+    forever begin
+      @(negedge clk_core);
+      #2.0;
+      if (dut.u_core.u_out_framer.u_fifo.write_valid) begin
+        data = dut.u_core.u_out_framer.u_fifo.write_data;
+        if (data[8]) begin
+          write_fill = 0;
+          if (upset_error_seen && !upset_error_started) begin
+            upset_error_started = 1'b1;
+            if (!data[3])
+              error($sformatf("upset %s: the first record written after the error has the error bit clear",
+                              upset_name));
+          end
+        end
+        if (write_fill == 2) begin
+          write_sequence = int'(data[7:0]);
+          if (upset_error_started && upset_error_sequence < 0)
+            upset_error_sequence = write_sequence;
+        end
+        write_fill++;
+        if (write_fill == RECORD_BYTES) begin
+          record = record_of_sequence(8'(write_sequence));
+          if (record >= 0)
+            written[record] = 1'b1;
+        end
+      end
+      if (upset_applied && dut.u_core.unit_error)
+        upset_error_seen = 1'b1;
+    end
+  endtask
+
+  // Each record expects the error bit only if it was the first written after the error. The record of the
+  // unit's own burst may differ anywhere, and is counted instead of failed.
+  function automatic bit upset_judged(int record, ref logic [7:0] want [RECORD_BYTES]);
+    bit same;
+    if (test_name != "upset")
+      return 1'b0;
+    want[0][3] = upset_error_sequence >= 0 && want[2] == 8'(upset_error_sequence);
+    upset_mismatch = 1'b0;
+    if (upset_order) begin
+      if (!held_burst[record])
+        return 1'b0;
+      held_taken[record] = 1'b1;
+      taken_sequences = {taken_sequences, $sformatf(" %0d", want[2])};
+      for (int b = 0; b < RECORD_BYTES; b++)
+        if (record_bytes[b] !== want[b])
+          upset_mismatch = 1'b1;
+      return 1'b1;
+    end
+    if (record != upset_record || upset_unit == "parser")
+      return 1'b0;
+    same = 1'b1;
+    for (int b = 0; b < RECORD_BYTES; b++)
+      if (record_bytes[b] !== want[b])
+        same = 1'b0;
+    upset_whole = same ? 1 : 2;
+    if (!same)
+      $display("upset: record of sequence %0d differs\n  expected %s\n  got      %s", want[2], record_text(want),
+               record_text(record_bytes));
+    return 1'b1;
+  endfunction
+
+  // a record held at an order upset may come out after a later one
+  function automatic bit upset_reordered(int record);
+    return test_name == "upset" && upset_order && held_burst[record] && !held_taken[record] && record <= last_received;
+  endfunction
+
+  function automatic bit upset_cut_allowed();
+    bit own;
+    if (test_name != "upset" || !upset_applied || upset_record < 0)
+      return 1'b0;
+    own = record_fill >= 3 ? record_bytes[2] == expected[upset_record][2] : upset_unit == "framer";
+    if (own) begin
+      upset_cut++;
+      $display("upset: record of sequence %0d cut short after %0d bytes", expected[upset_record][2], record_fill);
+      // a record that a byte index past its last byte ends counts in the record number, so the next one
+      // shows the gap
+      if (upset_check == "record_end")
+        lost_in_epoch++;
+    end
+    return own;
+  endfunction
+
+  // the chip must end idle, with every slot and region free
+  task automatic upset_finish();
+    string outcome;
+    if (test_name != "upset" || upset_finished)
+      return;
+    upset_finished = 1'b1;
+    if (!upset_applied) begin
+      error($sformatf("upset %s was never applied", upset_name));
+      return;
+    end
+    if (error_count == 0) begin
+      for (int s = 0; s < SLOTS; s++)
+        if (dut.u_core.u_burst_sched.slot_state[s] != 0)
+          error($sformatf("observation slot %0d is held at the end of the run", s));
+      for (int r = 0; r < 4; r++)
+        if (dut.u_core.u_burst_sched.region_state[r] != 0)
+          error($sformatf("posterior region %0d is held at the end of the run", r));
+      for (int e = 0; e < 2; e++)
+        if (dut.u_core.u_burst_sched.entry_state[e] != 0)
+          error($sformatf("scheduler entry %0d is not idle at the end of the run", e));
+      if (dut.u_core.u_pkt_parser.state != 0 || dut.u_core.u_bcjr_demod.state != 0
+          || dut.u_core.u_ldpc_dec.u_schedule.state != 0 || dut.u_core.u_out_framer.state != 0)
+        error("a unit is not idle at the end of the run");
+    end
+    for (int r = 0; r < MAX_RECORDS; r++)
+      if (held_burst[r] && !held_taken[r])
+        error($sformatf("record of sequence %0d, held at the upset, never came out", expected[r][2]));
+    if (upset_order) begin
+      $display("upset summary: %s: %0d inside, held%s came out as%s, error bit on %s", upset_name, upset_inside,
+               held_sequences, taken_sequences == "" ? " none" : taken_sequences,
+               upset_error_sequence < 0 ? "no record" : $sformatf("sequence %0d", upset_error_sequence));
+      return;
+    end
+    if (upset_record < 0)
+      outcome = "unknown";
+    else if (upset_whole == 1)
+      outcome = upset_cut > 0 ? "cut, then whole" : "whole";
+    else if (upset_whole == 2)
+      outcome = upset_cut > 0 ? "cut, then wrong" : "wrong";
+    else if (upset_cut > 0)
+      outcome = "cut";
+    else
+      outcome = upset_unit == "parser" ? "dropped" : "lost";
+    $display("upset summary: %s: %0d inside, unit's sequence %0d %s, error bit on %s", upset_name, upset_inside,
+             upset_record < 0 ? -1 : int'(expected[upset_record][2]), outcome,
+             upset_error_sequence < 0 ? "no record" : $sformatf("sequence %0d", upset_error_sequence));
+  endtask
+`endif
+
   task automatic configure_run();
     case (test_name)
       "workload": begin
         case_name = "workload";
         packet_gap_max = 3;
       end
+`ifdef UPSET
+      "upset":
+        configure_upset();
+`endif
       "phases": begin
         case_name = "phases";
         word_gap_percent = 10;
