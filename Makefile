@@ -15,6 +15,7 @@ SCAN_OUTPUTS := scan_out
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 include tools/tools.mk
+include tools/upset.mk
 
 NETLIST ?= $(BUILD)/synth.v
 ECO ?=
@@ -41,7 +42,9 @@ endef
 .PHONY: all model cases lint bench synth equiv floorplan place cts route eco finish gds picture early checks antenna-faults \
 	clock-report tm2-spacing handoff handoff-check scan-shift scan-groups checks-final fourstate signoff ci \
 	parity-source parity-synth parity-patch parity-gds parity-equiv parity-signoff parity-tapeout-checks \
-	spares-gds spare-check spares-signoff spare-faults spares-tapeout-checks release-signoff FORCE
+	spares-gds spare-check spares-signoff spare-faults spares-tapeout-checks release-signoff \
+	upset-source upset-synth upset-gds upset-spare-check upset-signoff upset-tapeout-checks upset-cases upset-cases-1.2 \
+	upset-gates upset-mutants FORCE
 
 all: place
 
@@ -143,6 +146,25 @@ $(BUILD)/5_eco.odb: $(BUILD)/spare_plan.tsv FORCE
 $(BUILD)/synth.v: FORCE
 	$(call stage,synth,$(RELEASE_BUILD)/synth.v,mkdir -p $(BUILD) && rm -rf $(BUILD)/synth_stages && \
 		cp -r $(RELEASE_BUILD)/synth_stages $(BUILD)/ && cp $(RELEASE_BUILD)/synth.v $@,$@)
+else ifeq ($(ECO),upset)
+# Release 1.3's gates stand on spares of release 1.2's pool, chosen by scripts/spare_fix.py, and the stage
+# connects them in the metal and via layers alone. It ends with a comparison of the layout's netlist and
+# the synthesis of the patched RTL by random simulation.
+$(BUILD)/spare_fix.tsv: FORCE
+	$(call stage,spare_fix,eco/upset_fix.tsv scripts/spare_fix.py scripts/spare_plan.py $(RELEASE_BUILD)/spare_plan.tsv \
+		$(RELEASE_BUILD)/6_final.def,python3 scripts/spare_fix.py eco/upset_fix.tsv --plan $(RELEASE_BUILD)/spare_plan.tsv \
+		--def $(RELEASE_BUILD)/6_final.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef -o $@ --table $(BUILD)/spare_fix.csv \
+		--rst $(BUILD)/spare_fix.rst --source $(RELEASE_BUILD)/6_final.def > $(BUILD)/spare_fix.log 2>&1,$@)
+	@grep '^spare fix: [0-9]' $(BUILD)/spare_fix.log
+
+$(BUILD)/5_eco.odb: $(BUILD)/spare_fix.tsv $(BUILD)/synth.v FORCE
+	$(call stage,5_eco,$< $(BUILD)/synth.v $(RELEASE_BUILD)/6_final.odb $(FLOW_SCRIPTS) flow/eco_upset.tcl $(CONSTRAINTS) \
+		tools/tools.mk scripts/fix_check.py scripts/eco_patch.py,\
+		RELEASE_DB=$(CURDIR)/$(RELEASE_BUILD)/6_final.odb SPARE_FIX=$(CURDIR)/$< $(LAYOUT) flow/eco_upset.tcl \
+		> $(BUILD)/5_eco.log 2>&1 && $(call NETLIST_EXPORT,$(BUILD)/5_eco.odb,$(BUILD)/5_eco.v) >> $(BUILD)/5_eco.log 2>&1 && \
+		python3 scripts/fix_check.py --layout $(BUILD)/5_eco.v --patched $(BUILD)/synth.v \
+		$(addprefix --lib ,$(CELL_LIBS) $(PAD_LIB)) >> $(BUILD)/5_eco.log 2>&1,$@)
+	@grep '^eco upset: cells\|^layout against' $(BUILD)/5_eco.log
 else
 $(BUILD)/eco_patch.json: $(BUILD)/synth.v FORCE
 	$(call stage,eco_patch,$< $(RELEASE_BUILD)/6_final.v $(RELEASE_BUILD)/6_final.def scripts/eco_patch.py,\
@@ -219,24 +241,30 @@ HANDOFF_VIEWS = mkdir -p $(HANDOFF) && cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP)
 	python3 scripts/chain_description.py $(HANDOFF)/$(TOP).v -o $(HANDOFF)/$(TOP).chains.json \
 		--rst $(HANDOFF)/chains.rst --source "$(HANDOFF_SOURCE)" $(HANDOFF_SPARES)
 
-# release 1.2 hands off the table of its spare cells as well
+# release 1.2 hands off the table of its spare cells as well, and release 1.3 marks those that its fix uses
 ifeq ($(ECO),spares)
 HANDOFF_INPUTS += scripts/spare_check.py
 HANDOFF_SPARES = && python3 scripts/spare_check.py $(BUILD)/6_final.def --netlist $(HANDOFF)/$(TOP).v \
 	--release $(RELEASE_BUILD)/6_final.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	--table $(HANDOFF)/$(TOP)_spares.csv --rst $(HANDOFF)/spares.rst
 endif
+ifeq ($(ECO),upset)
+HANDOFF_INPUTS += scripts/spare_check.py $(BUILD)/spare_fix.csv
+HANDOFF_SPARES = && python3 scripts/spare_check.py $(BUILD)/6_final.def --netlist $(HANDOFF)/$(TOP).v \
+	--release build/$(TOP)_parity/6_final.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --used $(BUILD)/spare_fix.csv \
+	--table $(HANDOFF)/$(TOP)_spares.csv --rst $(HANDOFF)/spares.rst && cp $(BUILD)/spare_fix.rst $(HANDOFF)/spare_fix.rst
+endif
 
 # the layout that the generated tables in doc/ name
 HANDOFF_SOURCE ?= $(BUILD)/6_final.def
 
-# the views handed off are those of the latest release, the spare pool
+# the views handed off are those of the latest release, the read index fix
 ifeq ($(ECO),)
-handoff: spares-gds
-	@$(MAKE) --no-print-directory $(SPARES) handoff
+handoff: upset-gds
+	@$(MAKE) --no-print-directory $(UPSET) handoff
 else
 handoff: $(HANDOFF)/$(TOP).chains.json
-	@grep -h '^handoff \|^pin list\|^chain description\|^SPARE' $(BUILD)/handoff.log
+	@grep -h '^handoff \|^pin list\|^chain description\|^SPARE\|^used:' $(BUILD)/handoff.log
 endif
 
 # read-back of the views, against the sign-off run of the same layout
@@ -289,15 +317,16 @@ OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourst
 # SIGNOFF_ARGS=--record writes the figures of the whole run into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-# The three releases are signed off side by side, each as soon as its layout is built, and each goes on
+# The four releases are signed off side by side, each as soon as its layout is built, and each goes on
 # when another fails.
 signoff:
-	@rm -f $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed
-	@status=0; $(MAKE) --no-print-directory -k -j 3 release-signoff parity-signoff spares-signoff || status=$$?; \
-	failed="$$(cat $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed 2>/dev/null)"; \
+	@rm -f $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed $(BUILD)/upset_signoff.failed
+	@status=0; $(MAKE) --no-print-directory -k -j 4 release-signoff parity-signoff spares-signoff upset-signoff || status=$$?; \
+	failed="$$(cat $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed \
+	  $(BUILD)/upset_signoff.failed 2>/dev/null)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a build or check stopped, exit status $$status"; exit 1; fi; \
-	echo "signoff: sign-off and own checks of releases 1.0, 1.1 and 1.2 passed"
+	echo "signoff: sign-off and own checks of releases 1.0, 1.1, 1.2 and 1.3 passed"
 
 release-signoff: $(BUILD)/6_final.gds
 	@rm -f $(BUILD)/signoff.failed
@@ -319,13 +348,13 @@ PARITY_SOURCE := build/parity
 PARITY_BUILD := build/$(TOP)_parity
 PARITY := ECO=parity RELEASE_BUILD=$(BUILD) BUILD=$(PARITY_BUILD) RTL="$(addprefix $(PARITY_SOURCE)/,$(RTL))" \
 	HANDOFF_SIGNOFF=$(BUILD)/../signoff/$(TOP)-parity HANDOFF_SOURCE=$(PARITY_BUILD)/6_final.def
-PARITY_INPUTS = eco/parity.patch scripts/eco_source.py design.json $(sort $(wildcard rtl/* tb/* model/* tests/*/*))
+PARITY_INPUTS = eco/parity.patch scripts/eco_source.py design.json $(sort $(shell find rtl tb model tests -type f))
 
 parity-source: $(PARITY_SOURCE)/design.json
 
 $(PARITY_SOURCE)/design.json: FORCE
 	$(call stage,parity_source,$(PARITY_INPUTS),rm -rf $(PARITY_SOURCE) && mkdir -p $(PARITY_SOURCE) && \
-		cp -r rtl tb model tests design.json $(PARITY_SOURCE)/ && patch -p1 -s -d $(PARITY_SOURCE) < eco/parity.patch && \
+		cp -r rtl tb model tests design.json $(PARITY_SOURCE)/ && patch -p1 -s --no-backup-if-mismatch -d $(PARITY_SOURCE) < eco/parity.patch && \
 		python3 scripts/eco_source.py $(PARITY_SOURCE),$@)
 
 parity-synth: parity-source
@@ -383,6 +412,91 @@ spares-signoff: spares-gds
 	@if [ -s $(BUILD)/spares_signoff.failed ]; then echo "spares signoff: failed:" $$(cat $(BUILD)/spares_signoff.failed); exit 1; fi; \
 	echo "spares signoff: sign-off and own checks passed"
 
+# Release 1.3 is a metal-only fix on release 1.2's final database, whose gates stand on spares of the
+# pool. Its RTL change stands in eco/upset.patch, applied after eco/parity.patch to a copy in build/upset.
+UPSET_SOURCE := build/upset
+UPSET_BUILD := build/$(TOP)_upset
+UPSET := ECO=upset RELEASE_BUILD=$(SPARES_BUILD) BUILD=$(UPSET_BUILD) RTL="$(addprefix $(UPSET_SOURCE)/,$(RTL))" \
+	HANDOFF_SIGNOFF=$(BUILD)/../signoff/$(TOP)-upset HANDOFF_SOURCE=$(UPSET_BUILD)/6_final.def
+UPSET_INPUTS = $(PARITY_INPUTS) eco/upset.patch
+
+upset-source: $(UPSET_SOURCE)/design.json
+
+$(UPSET_SOURCE)/design.json: FORCE
+	$(call stage,upset_source,$(UPSET_INPUTS),rm -rf $(UPSET_SOURCE) && mkdir -p $(UPSET_SOURCE) && \
+		cp -r rtl tb model tests design.json $(UPSET_SOURCE)/ && patch -p1 -s --no-backup-if-mismatch -d $(UPSET_SOURCE) < eco/parity.patch && \
+		patch -p1 -s --no-backup-if-mismatch -d $(UPSET_SOURCE) < eco/upset.patch && python3 scripts/eco_source.py $(UPSET_SOURCE),$@)
+
+upset-synth: upset-source
+	@$(MAKE) --no-print-directory $(UPSET) synth
+
+upset-gds: spares-gds upset-synth
+	@$(MAKE) --no-print-directory $(UPSET) gds
+
+# The upset cases on the sources of release 1.3 pass but for its listed misses, and those on the sources
+# of releases 1.1 and 1.2 fail exactly as their list says.
+upset-cases: upset-source
+	python3 tests/upset/run_upsets.py $(UPSET_SOURCE) --out $(BUILD)/upset_cases --misses tests/upset/misses_release_1.3.txt \
+		--jobs $(JOBS)
+
+upset-cases-1.2: parity-source
+	python3 tests/upset/run_upsets.py $(PARITY_SOURCE) --out $(BUILD)/upset_cases_1.2 \
+		--misses tests/upset/misses_release_1.2.txt --jobs $(JOBS)
+
+# The mutants that no test of the pins reaches for want of an upset run against the upset cases of
+# release 1.3's sources, and each must fail at least one case.
+upset-mutants: upset-source
+	@for patch in tests/upset/mutants/*.patch; do \
+	  name=$$(basename $$patch .patch); copy=$(BUILD)/upset_mutants/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && \
+	  cp -r $(UPSET_SOURCE)/rtl $(UPSET_SOURCE)/tb $(UPSET_SOURCE)/tests $(UPSET_SOURCE)/design.json $$copy/ && \
+	  patch -p1 -s --no-backup-if-mismatch -d $$copy < $$patch || exit 1; \
+	  python3 tests/upset/run_upsets.py $$copy --out $$copy/run --misses tests/upset/misses_release_1.3.txt \
+	    --jobs $(JOBS) > $$copy/run.log 2>&1; \
+	  killers=$$(grep -c '^FAIL ' $$copy/run.log); \
+	  if [ "$$killers" -gt 0 ]; then echo "mutant $$name killed by $$killers cases, see $$copy/run.log"; \
+	  elif grep -q '^upset cases: ' $$copy/run.log; then echo "FAIL mutant $$name survives every upset case"; exit 1; \
+	  else echo "FAIL mutant $$name: the upset run did not finish, see $$copy/run.log"; exit 1; fi; \
+	done
+
+# one gate-level run of the final netlist: an upset of the read index must end the read and flag the record
+UPSET_GATES_NETLIST ?= $(UPSET_BUILD)/6_final.v
+
+upset-gates: upset-gds
+	@$(MAKE) --no-print-directory $(UPSET) $(UPSET_BUILD)/6_final.v
+	@mkdir -p $(UPSET_BUILD)/upset_gates
+	@$(UPSET_GATES) $(UPSET_GATES_NETLIST) tests/upset_gates/read_index_tb.sv +case=$(UPSET_SOURCE)/tests/cases/phases.stim.hex \
+		> $(UPSET_BUILD)/upset_gates/read_index.log 2>&1; \
+	grep '^release\|^read index\|bytes out\|^FAIL' $(UPSET_BUILD)/upset_gates/read_index.log; \
+	grep -qx 'UPSET PASS' $(UPSET_BUILD)/upset_gates/read_index.log
+
+# the pool left after the fix, whose used spares must be those of the fix's table
+upset-spare-check: upset-gds
+	@$(MAKE) --no-print-directory $(UPSET) $(UPSET_BUILD)/6_final.v
+	python3 scripts/spare_check.py $(UPSET_BUILD)/6_final.def --netlist $(UPSET_BUILD)/6_final.v \
+		--release $(PARITY_BUILD)/6_final.def --plan $(SPARES_BUILD)/spare_plan.tsv \
+		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --used $(UPSET_BUILD)/spare_fix.csv
+
+upset-signoff: upset-gds
+	@rm -f $(BUILD)/upset_signoff.failed
+	signoff run signoff/$(TOP)_upset.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_upset.toml >> $(BUILD)/upset_signoff.failed
+	signoff run signoff/$(TOP)_upset_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-upset_shift || \
+	  echo $(TOP)_upset_shift.toml >> $(BUILD)/upset_signoff.failed
+	@for check in $(OWN_CHECKS) equiv; do \
+	  echo "== upset $$check"; \
+	  $(MAKE) --no-print-directory $(UPSET) $$check NETLIST=$(UPSET_BUILD)/6_final.v || \
+	    echo upset-$$check >> $(BUILD)/upset_signoff.failed; \
+	done
+	@echo "== upset spare-check"; $(MAKE) --no-print-directory upset-spare-check || echo upset-spare-check >> $(BUILD)/upset_signoff.failed
+	@echo "== upset upset-gates"; $(MAKE) --no-print-directory upset-gates || echo upset-gates >> $(BUILD)/upset_signoff.failed
+	@if [ -s $(BUILD)/upset_signoff.failed ]; then echo "upset signoff: failed:" $$(cat $(BUILD)/upset_signoff.failed); exit 1; fi; \
+	echo "upset signoff: sign-off and own checks passed"
+
+# the kit's extra DRC rules and its antenna deck with a stricter form of it, run once on release 1.3
+upset-tapeout-checks: antenna-faults upset-gds
+	signoff run signoff/$(TOP)_upset_extra.toml --only drc -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-upset_extra
+	python3 scripts/antenna_decks.py $(UPSET_BUILD)/6_final.gds --top $(TOP) --out $(UPSET_BUILD)/antenna --threads $(JOBS)
+
 # the spare check on small layouts with known faults
 spare-faults:
 	python3 tests/spares/spare_faults.py --out $(BUILD)/spare_faults
@@ -408,5 +522,6 @@ ci:
 	$(MAKE) --no-print-directory parity-source
 	signoff run signoff/$(TOP)_parity.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-parity
 	$(MAKE) --no-print-directory spare-faults
+	$(MAKE) --no-print-directory upset-cases upset-cases-1.2 upset-mutants
 
 FORCE:

@@ -355,9 +355,63 @@ out right and only parity bits are wrong. Release 1.0 sends zero
 in bit 2 whatever the decoding gives, and release 1.1 sends ``parity_ok``.
 
 A gap in the record numbers at the port shows records that were lost in an
-output-side reset. The error bit is set when any core state machine has met an
-illegal state code since the previous record was written. Every such machine
-returns to its idle state in the next cycle.
+output-side reset, or cut short after an upset (see below).
+
+Upsets
+------
+
+The error bit is set in the first record written into the output FIFO after a
+core unit has met an illegal state code, or a count past the last step of a
+sequencing counter. An error in the cycle in which byte 0 of a record is
+written goes to the next record. Every core state machine that meets an
+illegal state code returns to its idle state in the next cycle.
+
+Three counters reach one value past their last step, and only after that
+step. A larger value, or that value while the counter still counts, comes only
+from an upset. It is reported as an illegal state code, and it ends the
+sequence at its next step as the last step does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - range while counting
+     - after an upset past it
+   * - framer read index
+     - 0 to 96, 97 after the last of the 97 reads
+     - A value above 96 is reported while the read request stands. The next
+       granted read ends the read as the last read does, and the posterior
+       region is released. The record is written from the reads done.
+   * - framer byte index
+     - 0 to 35, 36 after byte 35
+     - The next byte written ends the record, which leaves the port cut short.
+       It counts in the record number, so the next record shows a gap.
+   * - decoder iteration count
+     - 0 to 3 in chunk 1, 0 to 2 in chunks 2 and 3
+     - The chunk ends after layer 15 of the iteration that is running.
+
+An upset spoils at most the burst that the unit holds at the time. Every other
+burst gives its record, which differs from the record without the upset only
+in the error bit and in the drop count and record number that the rules above
+give.
+
+- An upset of the parser truncates the burst being received, which is dropped
+  and counted.
+- An upset of a scheduler entry loses its burst. No record is written for it,
+  and it is not counted as a drop.
+- An upset of the demodulator or the decoder ends the pass or chunk that is
+  running, and the burst goes on to its record, whose payload and flags may be
+  wrong.
+- An upset of the framer while it reads loses the record of its burst, or
+  writes it from the reads done, with payload and flags that may be wrong. An
+  upset while it writes ends the record cut short.
+
+These rules hold for illegal codes and counts past the last step. An upset
+that leaves a legal state code or a count inside its range, or an arrival
+order among three held slots or regions that has no oldest one, can spoil a
+record without the error bit or stop the chip until a core reset. Releases 1.0
+to 1.2 end a count only at its last step, so a count past it runs on until it
+wraps, and they do not report it.
 
 Output port
 -----------

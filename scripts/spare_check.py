@@ -269,11 +269,13 @@ def shown(path):
     return os.path.basename(path) if relative.startswith("..") else relative
 
 
-def write_tables(args, spares, units, cluster):
+def write_tables(args, spares, units, cluster, used):
     rows = []
     for name, master, place in sorted(spares):
         rows.append([name, master, f"{place[0] / units:.3f}", f"{place[1] / units:.3f}", place[2], cluster[name]])
-    columns = ["name", "cell", "x_um", "y_um", "orientation", "cluster"]
+        if args.used:
+            rows[-1].append(used[name]["gate"] if name in used else "free")
+    columns = ["name", "cell", "x_um", "y_um", "orientation", "cluster"] + (["used by"] if args.used else [])
     if args.table:
         with open(args.table, "w", newline="") as stream:
             writer = csv.writer(stream)
@@ -304,6 +306,7 @@ def main():
     parser.add_argument("--max-share", type=float, default=0.02)
     parser.add_argument("--table", help="CSV of the spare cells")
     parser.add_argument("--rst", help="RST list-table of the spare cells")
+    parser.add_argument("--used", help="table of the spares that a metal-only fix uses, with their connections")
     args = parser.parse_args()
 
     report = Report()
@@ -408,7 +411,22 @@ def main():
         if len(far) > REPORTED_CELLS:
             report.miss("reach", f"{len(far) - REPORTED_CELLS} more cells beyond {args.reach:g} um")
 
-    write_tables(args, spares, units, cluster)
+    # spares that a fix uses, with the connections that its table gives them
+    used = {}
+    if args.used:
+        try:
+            with open(args.used, newline="") as stream:
+                for row in csv.DictReader(stream):
+                    pins = dict(item.split("=", 1) for item in row["inputs"].split())
+                    used[row["spare"]] = {"gate": row["gate"], "inputs": pins, "output": row["output"]}
+        except (OSError, KeyError, ValueError) as error:
+            report.stop("used", f"cannot read the table of used spares {args.used}: {error}")
+        if not used:
+            report.stop("used", f"no spare listed in {args.used}")
+        for name in sorted(set(used) - {spare[0] for spare in spares}):
+            report.miss("used", f"{name} of the fix's table is not a spare of the layout")
+
+    write_tables(args, spares, units, cluster, used)
 
     # ties, from the netlist
     liberty_inputs, liberty_outputs, fanout = read_liberty(args.liberty)
@@ -465,6 +483,17 @@ def main():
         if inputs is None:
             report.miss("ties", f"input pins of {master} ({name}) are unknown")
             continue
+        if name in used:
+            entry = used[name]
+            for pin in inputs:
+                nets = connections.get(pin, [])
+                if nets[:1] != [entry["inputs"].get(pin)]:
+                    report.miss("used", f"input {pin} of {name} is on {nets[:1] or 'no net'}, the fix's table "
+                                        f"has {entry['inputs'].get(pin)}")
+            outputs = [net for pin, nets in connections.items() if pin not in inputs for net in nets]
+            if outputs != [entry["output"]]:
+                report.miss("used", f"{name} drives {outputs or 'no net'}, the fix's table has {entry['output']}")
+            continue
         flop = "RESET_B" in inputs or "CLK" in inputs
         for pin in inputs:
             nets = connections.get(pin, [])
@@ -503,6 +532,12 @@ def main():
             listing = ", ".join(f"{other[0]}/{other[1]}" for other in strangers[:3])
             report.miss("ties", f"tie net {net} of {name} reaches {len(strangers)} pins outside the pool ({listing})")
 
+    if args.used:
+        free = collections.Counter(master for name, master, place in spares
+                                   if name not in used and master not in TIE_OUTPUT)
+        report.figure(f"used: {len(used)} spares carry the fix, {sum(free.values())} spare logic cells are free")
+        for master, count in sorted(free.items()):
+            report.figure(f"used: free {master} {count}")
     report.figure(f"ties: spare logic cells {logic}")
     report.figure(f"ties: tie cells {len(listed) - logic}")
     report.figure(f"ties: tie nets {len(drivers)}")
