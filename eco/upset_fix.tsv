@@ -16,10 +16,10 @@ gate	request_n	inv	upset_request_n	A=u_core._0647_	near=eco_parity_12
 move	eco_parity_12	C	upset_request_n
 
 # framer read error, from registers alone: READ, the request and an index above 96
-# eco_parity_net_109 is !(read_index[3:0] == 0), so the index is above 96 when [6] & [5] & ([4] | 109);
-# the strong inverter takes it the 800 um from the index flops to the framer's control
-gate	read_over_n	o21ai	upset_read_over_n	A1=u_core.u_out_framer.read_index[4]	A2=eco_parity_net_109	B1=upset_read_end	near=eco_parity_109
-gate	read_over	invx4	upset_read_over	A=upset_read_over_n	near=eco_parity_109
+# the compare of 96 lies inside the read end, so the index is above 96 where the two differ; the strong
+# inverter takes it the 800 um from the index flops to the framer's control
+gate	read_over_n	xnor2	upset_read_over_n	A=upset_read_end	B=net27185	near=eco_parity_91
+gate	read_over	invx4	upset_read_over	A=upset_read_over_n	near=eco_parity_91
 gate	reading	and2	upset_reading	A=net25155	B=u_core._0647_	near=u_core.u_out_framer.fsm_error$_DFF_PN0_
 
 # framer byte index: the record, and its count, end at every index from the last byte up

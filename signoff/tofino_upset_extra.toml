@@ -110,7 +110,7 @@ layers = ["TopMetal1", "TopMetal2"]
 reason = "netlist and logic change because the fix connects 22 spares of the pool; Metal1 to Metal5 carry the fix's nets and redrawn fill"
 
 # The goals follow from the fix's plan (Physical design, section Metal-only fixes): no cell changes, the
-# 67 nets whose pins change (22 new, 28 release nets, 17 tie nets) routed again, and the metal fill, which
+# 64 nets whose pins change (22 new, 26 release nets, 16 tie nets) routed again, and the metal fill, which
 # the stage removes and the finish draws again and which the sign-off counts as one net.
 [[goal]]
 figure = "cells_added"
@@ -130,7 +130,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 68
+max = 65
 
 [power]
 workload = "+test=workload +cases=build/upset/tests/cases"
