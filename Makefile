@@ -190,11 +190,13 @@ finish gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/5_eco.odb FORCE
 	$(call stage,6_final,$< $(FLOW_SCRIPTS) flow/finish.tcl flow/merge_gds.py tools/tools.mk,$(LAYOUT) flow/finish.tcl > $(BUILD)/6_final.log 2>&1,$@)
 
-# the latest release's layout, with release 1.1's ECO cells and the spare pool in colours of their own
-picture: spares-gds
-	python3 scripts/layout_picture.py --def $(SPARES_BUILD)/6_final.def --eco-base $(BUILD)/6_final.def \
+# the latest release's layout, with release 1.1's ECO cells, the spare pool and the spares that release
+# 1.3 uses in colours of their own
+picture: upset-gds
+	python3 scripts/layout_picture.py --def $(UPSET_BUILD)/6_final.def --eco-base $(BUILD)/6_final.def \
+		--used $(UPSET_BUILD)/spare_fix.csv \
 		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
-		--lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) -o $(SPARES_BUILD)/layout.png --size 900
+		--lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) -o $(UPSET_BUILD)/layout.png --size 900
 
 # checks
 equiv: $(NETLIST)

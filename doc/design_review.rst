@@ -11,8 +11,14 @@ ECO's plan (Parity flag ECO) against the specification, before its RTL was
 written. Rows S1 to S16 come from a reading of the spare cell plan (Physical
 design, sections Spare cells and Metal-only fixes) against the requirements,
 with small computations on the plan and the release 1.1 layout, before the
-spare stage was run. Bench runs are those of the testbench (Testbench,
-section Runs), and the model self-test is ``make model``.
+spare stage was run. Rows U1 to U9 come from a reading of release 1.3's fix
+(its RTL change, its gates on the spares, the tie slots, the nets and the
+sign-off's frozen table) against the requirements, the specification and
+Physical design, with timing estimates on the layout of the fix's first whole
+stage. That reading came after the stage had been written and run once, and
+before any sign-off of the layout. Bench runs are those of the testbench
+(Testbench, section Runs), upset cases those of Test, section Upsets, and the
+model self-test is ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +408,91 @@ section Runs), and the model self-test is ``make model``.
      - None in the pool. The procedure cures an antenna miss by a jump to a
        higher layer near the gate, which needs no cell.
      - the antenna check of a later fix
+   * - U1
+     - The decoder's chunk end ran from ``_0648_`` (layer complete at position
+       15) through three new gates in two clusters 700 um apart, across the
+       decoder twice, to ``_2181_``. An estimate with wires from the placement
+       gave the decoder's state and error flops -2.2 ns of setup slack at
+       slow, against +1.75 ns in release 1.2.
+     - serious
+     - ``_2181_`` already ands its input with ``_0648_``, so the new input is
+       ``_1007_`` or (READ, position 15 high bit and a count past the last),
+       formed from registers, and ``_0648_`` enters only the error term. Each
+       gate stands near a release cell that the fix names.
+     - whole sign-off of release 1.3, worst path through the fix's nets
+       (``scripts/fix_paths.tcl``)
+   * - U2
+     - Gates of drive 1 drove branches of 400 to 900 um, and a ``nand3_1`` of
+       the check sum drove 615 um to its new loads. The estimate gave 17 core
+       pins over the 1.0 ns slew limit, and ``read_index[5]`` drove 9 loads
+       against the fanout limit of 8.
+     - serious
+     - Long branches go through a spare ``buf_2`` or ``inv_4``, gates stand
+       beside their weak drivers, and the spare choice fails on a net over 8
+       loads. Bit 5 comes from its inverter.
+     - electrical check of the sign-off (18 pins over, the bond pads alone);
+       ``scripts/spare_fix.py`` on a fix that loads ``read_index[5]``
+   * - U3
+     - The read error was formed from the granted request's nand (``eco_parity_net_189``),
+       whose new load took 0.3 ns from the framer's request and release and
+       left the error flop +0.07 ns.
+     - moderate
+     - The read error is formed from the state, the request and the count
+       alone, so ``eco_parity_189`` gains no load.
+     - whole sign-off of release 1.3
+   * - U4
+     - A record that a byte index past 35 ends was not counted in the record
+       number, so the next record carried the same number and its loss showed
+       no gap.
+     - moderate
+     - The record number counts every record that ends (``byte_index >=
+       LAST_BYTE``), by two pin moves onto the new end term.
+     - upset cases ``framer.byte_index``, which expect the gap
+   * - U5
+     - A one-bit upset of the framer state to a legal code (00 to 01 while
+       idle, 01 to 00 while reading, 10 to 00 while writing) stops the output
+       until a core reset, and no error is reported.
+     - moderate
+     - None in release 1.3. The specification promises recovery from illegal
+       codes and counts past the last step only, and says that an upset to a
+       legal code can stop the chip. A check in the scheduler that the framer
+       runs, or a framer time-out, belongs to the next base tapeout.
+     - none; listed in the README
+   * - U6
+     - The specification promised a return to idle in the next cycle but said
+       nothing of the counters, nor that the flagged record can be another
+       burst's.
+     - moderate
+     - Specification, section Upsets, gives each counter's rule, the records
+       that an upset may spoil, and that the flagged record is the first one
+       written.
+     - upset cases
+   * - U7
+     - An upset to a value inside a counter's range (``read_index`` 32 to 96,
+       ``byte_index`` 10 to 0, ``iterations`` 3 to 1) spoils a record without
+       the error bit, and a read ended early leaves bytes of the previous
+       record in the payload.
+     - minor
+     - None. The specification says that only codes outside the legal range
+       are reported and that a flagged record may hold bytes of the previous
+       one.
+     - none
+   * - U8
+     - Ending the read on ``column_last`` alone let an upset of
+       ``column_last`` during the 16 information reads end the read with the
+       request high and the region never released, where release 1.2 was
+       exposed only during the check reads.
+     - minor
+     - The read ends on ``column_last`` with the request low, through a spare
+       inverter of the request on ``eco_parity_12``.
+     - upset cases ``framer.read_index`` (the read of index 127 ends)
+   * - U9
+     - The goal on nets rerouted equalled the plan's count with no margin, so
+       any change of the spares or one net moved by the router would miss
+       it.
+     - minor
+     - The goal is computed again from each new plan of the spares before
+       its stage runs (64 nets and the fill in the last), and the stage lists
+       every net that it moves outside the plan.
+     - frozen check and goals of the sign-off; the stage's
+       ``5_eco_upset_changes.txt``

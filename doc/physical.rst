@@ -178,8 +178,9 @@ Floorplan
 ---------
 
 Data flows from west to east. The sample capture registers sit beside the
-``clk_smp`` pad, and the parser and correlators in the north-west. The
-demodulator is in the centre of the west half, the decoder's lanes and rotators
+``clk_smp`` pad in the north-west, and the parser and correlators below the
+demodulator in the south-west (the placement put them there, since only the two
+port fences are regions). The demodulator is in the centre of the west half, the decoder's lanes and rotators
 in a band west of the decoder memories, and the framer in the south-east next
 to the output pads. The south edge of the core carries no macro, because the
 test, reset and scan nets enter there and a macro blocks Metal1 to Metal4.
@@ -287,6 +288,27 @@ the west edge, which is 121 um into the decoder band at the top of the planned
 core. Halos, channel widths and the band are set from the global-route
 congestion map of each placement, and the arrangement is redrawn if a channel
 overflows.
+
+The core is as large as the pad ring allows, so its rows outside the channels
+and fences hold cells at a density of only 0.48 (1.034 of 2.166 mm2 at
+placement). The placer spreads cells until no region exceeds its target of
+0.62, which run r05 chose because a lower target crowded the decoder band, and
+stops there. Connected logic therefore settles at about 0.60 and about a
+quarter of the free rows stays empty where nothing pulls cells: along the
+south edge, whose pads carry only test, reset and scan, along the west edge,
+and in seams between units. In the west half these are the seam between the
+demodulator and the decoder band (x 950 to 1,200 um, y 1,400 to 1,550 um), the
+east end of the observation channel, a seam between the decoder lanes, the
+framer and the scheduler (x 1,300 to 1,500 um, y 700 to 800 um) and a pocket
+among the correlators. These regions are a side effect of the density target
+and no reserve. The packed bins of 50 um hold cells at 0.604 after placement
+and 0.624 in release 1.2, and their routed wire fills 22 to 29% of the Metal2
+and Metal3 tracks on average (34 to 46% at the 95th percentile) against the 60
+and 50% that the global router keeps, so they route well inside the adjusted
+capacity. The only overflow of the global route lies at the west mouths of the
+decoder channels. Ten bins of 1,116 in release 1.2 lie above the 80% local
+density that the supply grid assumes (Supply grid), filled by the clock tree
+and repair after placement, and the IR sign-off passed with them.
 
 Clocks
 ------
@@ -797,7 +819,20 @@ second nearest at up to 480 um), which a buffer of the pool can drive.
 The stage's own goals follow from the plan: 1,325 cells added, none removed,
 moved or resized, and at most 350 nets rerouted (318 tie nets, the two supply
 nets that the new cells join, and 30 release nets, a tenth of the tie nets,
-that the router may have to move to reach the new pins).
+that the router may have to move to reach the new pins). The sign-off counted
+319 (run r19). The new cells join the supply nets through their wildcard pins
+and the rails in place, so neither supply net changed, and the 319th is the
+metal fill, which the sign-off's frozen check reads as one net named ``fill``
+and which the stage removes and the finish draws again (record r22).
+
+The plan tested the pins that a cell of the pool has connected, its inputs,
+but not its open output, which only a fix connects. On the final layout of
+release 1.2, 150 of the 1,007 logic spares have a pin that another net's wire
+shuts in by the same test (a Metal2 track over the pin free of other Metal2
+within 0.36 um, and no other Metal1 beside it): 126 outputs and 39 inputs,
+which tie nets routed after the plan shut in. ``or2``, ``and2`` and ``inv``
+lose the most (17, 15 and 17 of 53). A fix passes these over (Metal-only
+fixes).
 
 Metal-only fixes
 ----------------
@@ -833,3 +868,56 @@ and placement, so that any change of a cell or its place fails it. It keeps
 ``clock_tree`` too, with an ``except`` list that names the spares that join
 the tree and their new leaf nets, with the reason, as release 1.1 listed its
 new leaf buffers.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is the first fix made this way. It ends the framer's read and the
+framer's record at every index from their last step up, clears the framer's
+check sum when a record starts, ends a decoder chunk also at layer 15 of an
+iteration past its last, and reports each of these counts as an error
+(Specification, section Upsets, and ``eco/upset.patch``). Its 22 gates stand
+on spares of seven clusters and take 14 pins of release cells, 44 tie slots
+are released and one is taken (``eco/upset_fix.tsv``, and the table that
+``scripts/spare_fix.py`` writes, in the hand-off). No spare flop is used, so
+the clock tree, the scan chains and the chain description stay as they are.
+
+``flow/eco_upset.tcl`` reads release 1.2's final database, removes the metal
+fill but keeps the filler cells, lifts dont_touch on the cells and nets that it
+touches and sets it again afterwards, and makes the table's connections. The
+wires of every net whose pins change are removed, and the router routes them
+again while every other routed net is held as special wires, as in the spare
+stage. The stage fails if a cell is added, removed, moved or resized, or if
+the antenna check finds anything, and lists any other net that the router
+moved. ``scripts/fix_check.py`` then compares the layout's netlist with the
+synthesis of the patched RTL on 131,072 random patterns of the register
+states.
+
+The fix differs from the procedure above in these points:
+
+- Each gate names a release cell that it serves, and stands on the nearest
+  spare of its kind to that cell. The first layout took for each gate the
+  spare nearest to all its ends, which spread the decoder's gates over two
+  clusters 700 um apart, and a review estimated 2.2 ns of negative slack on
+  the decoder's state (Design review, row U1).
+- A spare is taken only where every pin to connect, the output included,
+  passes the pin test of the pool's plan. The first trial of the stage stopped
+  on an ``or2`` whose output lay under a release wire on Metal2.
+- A gate takes another kind where the nearest spare of its own kind is shut
+  in or used. An ``xnor2`` with one input on its own tie-low net inverts, and
+  a ``mux2`` with one data input on its tie-low net ands. One ``a22oi`` input
+  takes a free slot of a tie-high net.
+- A branch of 370 to 800 um is driven by the pool's ``buf_2`` or ``inv_4``,
+  and a gate whose release input comes from a weak cell stands as near to it
+  as the pool allows. In the first layouts such branches on ``_1`` gates left
+  19 core pins over the 1.0 ns slew limit.
+- The errors are formed from registers alone (the state, the request and the
+  counts), never from the granted request, so that the framer's request and
+  release, among the slowest paths of the design, gain only the load of one
+  pin.
+- A release net takes a spare input only while its loads stay within the
+  fanout limit of 8. ``read_index[5]`` already drives 8, so the read end takes
+  bit 5 from its inverter.
+- The goal on nets rerouted is the count of nets whose pins change, plus one
+  for the metal fill.
+

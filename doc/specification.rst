@@ -362,8 +362,9 @@ Upsets
 
 The error bit is set in the first record written into the output FIFO after a
 core unit has met an illegal state code, or a count past the last step of a
-sequencing counter. An error in the cycle in which byte 0 of a record is
-written goes to the next record. Every core state machine that meets an
+sequencing counter. That record need not be the one of the burst that the
+upset spoiled. An error in the cycle in which byte 0 of a record is written
+goes to the next record. Every core state machine that meets an
 illegal state code returns to its idle state in the next cycle.
 
 Three counters reach one value past their last step, and only after that
@@ -381,7 +382,8 @@ sequence at its next step as the last step does.
      - 0 to 96, 97 after the last of the 97 reads
      - A value above 96 is reported while the read request stands. The next
        granted read ends the read as the last read does, and the posterior
-       region is released. The record is written from the reads done.
+       region is released. The record is written from the reads done, and
+       payload bytes of the previous record may stand in it.
    * - framer byte index
      - 0 to 35, 36 after byte 35
      - The next byte written ends the record, which leaves the port cut short.

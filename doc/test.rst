@@ -281,10 +281,11 @@ survivors.
      - control
      - ``rtl/burst_sched.sv:499``
      - demodulator term of ``region_needed`` stuck at 1
-     - Not reachable. The term frees a posterior region only after its burst
-       entry has left it without ending chunk 3, which happens only when the
-       entry meets an illegal state code. No input sequence leads to one, and
-       the bench drives the pins alone.
+     - Not reachable at the pins. The term frees a posterior region only
+       after its burst entry has left it without ending chunk 3, which
+       happens only when the entry meets an illegal state code. No input
+       sequence leads to one. The upset cases reach it, and the 8 scheduler
+       entry cases kill it (section Upsets, ``make upset-mutants``).
    * - 94
      - control
      - ``rtl/burst_sched.sv:320``
@@ -324,6 +325,274 @@ after at least 8 of these 100 edges. The RTL and the synthesized netlist move
 the waiting record (35 changes), and the final netlist, whose output flops lead
 chain 7, moves chain data (100 changes). Both figures come from the runs of
 ``build/signoff/tests_2``. The run takes 42 us of simulated time.
+
+Upsets
+------
+
+Every core state machine that meets an illegal state code must return to its
+idle state in the next cycle, every count past the last step of a sequencing
+counter must end its sequence, and the next record written must carry the
+error bit (Specification, section Upsets). No input sequence leads there, so
+the pins cannot test it. A build of the testbench with ``UPSET`` defined
+deposits one illegal state code, or one count past the last step, into one
+register of a unit that is busy with a burst (Testbench, section Upset run).
+The deposit is a hierarchical assignment 1 ns after a falling edge of
+``clk_core``, so the next rising edge starts from it. The build without
+``UPSET``, which the sign-off and the netlist runs compile, holds no
+hierarchical name.
+
+``tests/upset/run_upsets.py`` builds the upset bench once from a patched copy
+of the sources and runs every case of ``tests/upset/cases.tsv``, four at a
+time. It prints ``pass CASE``, ``FAIL CASE: reason`` or, for a case of the
+list given with ``--misses``, ``miss CASE: reason``, each with the bench's
+summary, and exits 1 on a failure or on a listed miss that passed.
+``make upset-cases`` runs it on release 1.3's sources with
+``tests/upset/misses_release_1.3.txt``, and ``make upset-cases-1.2`` on those
+of releases 1.1 and 1.2 with ``tests/upset/misses_release_1.2.txt``. Both are
+part of ``make ci`` and take about 20 s each on 4 cores, the build included.
+
+Registers
+~~~~~~~~~
+
+The case table was written from a reading of the RTL. It holds every state
+register of the core's state machines and every sequencing counter whose
+reachable range is smaller than its width, and the scheduler's two order
+words. Each counter reaches one value past its last step, and only after that
+step, so that value is out of range while the counter still counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - register (in ``u_core``)
+     - width
+     - legal codes or range while busy
+     - values deposited
+   * - packet parser
+     - ``u_pkt_parser.state``
+     - 2
+     - 0 to 2 (idle 0)
+     - 3
+   * - scheduler entry 0 and 1
+     - ``u_burst_sched.entry_state[0]``, ``[1]``
+     - 4
+     - 0 to 11 (idle 0)
+     - 12 to 15
+   * - demodulator
+     - ``u_bcjr_demod.state``
+     - 3
+     - 0, 1, 3, 2 (idle 0)
+     - 4 to 7
+   * - decoder schedule
+     - ``u_ldpc_dec.u_schedule.state``
+     - 2
+     - 0 to 2 (idle 0)
+     - 3
+   * - output framer
+     - ``u_out_framer.state``
+     - 2
+     - 0 to 2 (idle 0)
+     - 3
+   * - output framer
+     - ``u_out_framer.read_index``
+     - 7
+     - 0 to 96 (97 after the last read)
+     - 97 to 127
+   * - output framer
+     - ``u_out_framer.byte_index``
+     - 6
+     - 0 to 35 (36 after the last byte)
+     - 36 to 63
+   * - decoder schedule
+     - ``u_ldpc_dec.u_schedule.iteration``
+     - 3
+     - 0 to 3 in chunk 1, 0 to 2 in chunks 2 and 3
+     - 3 and 4 in a chunk of 3, 5 to 7 in chunk 1
+   * - scheduler
+     - ``u_burst_sched.slot_order``, ``region_order``
+     - 6
+     - the 24 total orders of the four slots or regions
+     - the 16 codes with a cycle among three held items, each word
+
+The registers below are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - reason
+   * - ``slot_state`` and ``region_state`` of the scheduler
+     - All four codes are legal states.
+   * - parser ``sample_count``, ``words_left`` and ``drop_count``,
+       demodulator ``symbol`` and the column jobs ``fill_job``, ``write_job``
+       and ``complete_job``, decoder ``position``, the counters of the
+       correlator and the phase estimate, framer ``column`` and
+       ``record_number``
+     - Every code is reachable.
+   * - scheduler ``demod_pass`` and ``decode_iterations``, decoder
+       ``iterations``
+     - Settings of one pass or chunk, not counters. Every reader decodes
+       ``demod_pass`` as 1 or not 1, and an odd iteration setting only changes
+       the iteration count of one chunk, which still ends.
+   * - decoder ``r1_k``, ``add_k``, ``track_k``, ``prep_k`` (0 to 5 of 8)
+     - Tags of one read in the pipeline. They select a lane's q slot, but
+       the remaining and pending masks set the sequence, so a bad tag spoils
+       one burst's data only.
+   * - FIFO pointers, output serializer
+     - Every pointer code is used. The serializer is in the output domain.
+
+An order word holds one bit for each pair of slots or regions, set when the
+lower number came first. A code with a cycle stops the search for the oldest
+item only where the cycle runs through items that are held, because an item
+that is allocated gets its pairs written again. The order word cases therefore
+use held traffic, in which ``out_ready`` stays low until the upset, so that the
+framer stops inside record 0 and the regions and then the complete slots fill
+up behind it. The trigger names the three held items (slots 1 to 3 complete,
+regions 0 to 2 held), and the values are the 16 codes with a cycle among
+exactly those three, which hold every cycle shape of the word.
+
+Cases
+~~~~~
+
+A case is one register and one value, named ``register=value``, 111 in all.
+The run plays the first 10 bursts of ``traffic``. The trigger is armed as
+burst 4 is sent (with the first burst in held traffic), and the value is
+deposited on a chosen falling edge at which the case's condition holds. In a
+loaded case the earlier bursts are still in the chip. In a sparse case burst 4
+is sent into an empty chip, and the later bursts only after the unit has
+recovered, so that the next record belongs to a burst accepted after the upset.
+Each case checks:
+
+- A state register holds its idle code in the next cycle. The read index ends
+  the read at the next granted read, the byte index ends the record at the
+  next byte written, and the iteration count ends the chunk within the layers
+  left in its iteration. After an order word upset the held slots or regions
+  have an oldest one in the next cycle.
+- A unit reports the error within 2,000 cycles, and the first record written
+  into the output FIFO after that carries the error bit. No other record
+  carries it.
+- The watchdog of the run does not expire.
+- Only the burst that the unit held at the upset may be spoiled, and its
+  outcome is counted: dropped, lost, cut short, whole or wrong. A parser upset
+  must drop its burst and count it. Every other record must be the model's,
+  and the records after a record cut short count it in their record numbers.
+  After an order word upset every burst inside the core must give its exact
+  record, in any order among themselves.
+- At the end every unit is idle, and every observation slot and posterior
+  region is free.
+
+Results
+~~~~~~~
+
+The table gives the runs of ``make upset-cases`` and ``make upset-cases-1.2``
+at commit of release 1.3, and the outcome of the unit's burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - cases
+     - releases 1.1 and 1.2
+     - release 1.3
+     - outcome on release 1.3
+   * - parser state
+     - 1
+     - pass
+     - pass
+     - dropped and counted
+   * - entry 0 and 1 state
+     - 8
+     - pass
+     - pass
+     - lost
+   * - demodulator state
+     - 4
+     - pass
+     - pass
+     - whole 3, wrong 1
+   * - decoder state
+     - 1
+     - pass
+     - pass
+     - whole
+   * - framer state
+     - 1
+     - listed miss
+     - pass
+     - lost
+   * - ``read_index``
+     - 31
+     - listed misses
+     - pass
+     - wrong 16, whole 15
+   * - ``byte_index``
+     - 28
+     - listed misses
+     - pass
+     - cut short
+   * - ``iteration``
+     - 5
+     - listed misses
+     - pass
+     - whole
+   * - ``slot_order``, ``region_order``
+     - 32
+     - listed misses
+     - listed misses
+     - the chip stops
+
+On releases 1.1 and 1.2 the framer state case fails on the record after the
+upset, which belongs to a burst sent after the recovery:
+
+.. code-block:: text
+
+   FAIL framer.state=3: mismatch at 142735.780 ns: record 5 (sequence 5) byte 0
+   expected 8f got 8b [1 inside, unit's sequence 4 lost, error bit on sequence 5]
+
+The framer cleared ``check_sum`` at the end of each syndrome row only, so a
+record aborted inside a row left its partial row sum to the first row of the
+next record, whose ``parity_ok`` was then wrong. The three counters ended their
+sequence only on an equal compare, so a larger value ran on to the wrap of the
+counter with no error bit. The read index made up to 127 more reads, the byte
+index wrote the record on and then again from byte 0, which sent bytes outside
+a record or a record twice, and the chunk ran up to 7 more iterations. Release
+1.3 fixes all four (Physical design, section Metal-only fixes). Its read index
+fix leaves the read on ``column_last`` with the request low rather than on the
+last check read, because an index of 127 wraps to 0 with the ending read, the
+last beat is then taken for an information read, and the framer waited for a
+check read that never came. A first form of the fix hung on that case.
+
+The order word cases fail on every release. With a cycle among three held
+items no burst is started, or no record framed, again, and no unit reports an
+error. The change that the next base tapeout needs makes the lowest-numbered
+held item the oldest in the word and flags the scheduler's error. With it
+every order word case passed on a copy of release 1.3's sources, and every run
+of the bench passed with the same throughput figure. A metal-only form was not
+made, because it needs about 36 spare gates and the clusters beside the
+scheduler hold about 25 free logic cells.
+
+The netlist is run once as well. ``make upset-gates`` plays the first burst of
+the ``phases`` case on the final netlist with the kit's cell models, forces the
+read index nets to 100 over one core edge while the framer reads at index 40,
+and checks that the region is released in the next cycle, that the framer
+reports one error and that the record carries the error bit. On release 1.3's
+final netlist it printed ``release 1 core cycles after the upset edge, 1
+releases and 1 error pulses in all`` and ``byte 0 = 10001101``, and on release
+1.2's it failed with the release 125 cycles later and no error bit.
+
+Mutant 91 of the sign-off's draw (``tests/upset/mutants/91.patch``, the
+demodulator term of ``region_needed`` at 1) passes every bench run, and
+``make upset-mutants`` shows it killed by the 8 scheduler entry cases. The
+region of the lost burst stays in flight and becomes the oldest region held,
+so the framer never starts again.
+
+The cases do not cover every point. Each case has one trigger point and one
+seed, so an upset at another cycle of the same state is not run. A framer state
+upset during FRAME_WRITE, a parser upset in CONFIG, upsets of idle units, two
+upsets at once and upsets to legal codes are not run, and the bench simulates
+two states only. An upset to a legal code is outside the specification's
+promise, and one was seen to stop the chip in the review (Design review, row
+U5).
 
 Release 1.1
 -----------
@@ -469,6 +738,35 @@ report instead of falling back to estimated wires.
        ``spare faults: 9 of 10 cases as expected``, and exited 1. On the
        release 1.1 layout the check printed ``FAIL size: no spare cells named
        spare_* in 6_final.def`` and exited 1
+
+   * - upset runs (``tests/upset/run_upsets.py``)
+     - a case table whose parser case expects idle code 1; a framer that
+       never sets ``error_sticky``; a testbench that holds slot 3 at the end;
+       release 1.2's RTL; release 1.2's list of misses on release 1.3's RTL
+     - ``the register is 0 in the cycle after the upset, not the idle code
+       1``; ``the first record written after the error has the error bit
+       clear``; ``observation slot 3 is held at the end of the run``; the
+       counter and record checks of section Upsets; ``listed as an expected
+       miss, but passed`` for each fixed case
+     - 1 in each case
+   * - layout netlist against the patched synthesis (``scripts/fix_check.py``)
+     - release 1.2's final netlist, which lacks the fix, against the
+       synthesis of release 1.3's RTL
+     - ``layout against the patched netlist: 39 endpoints differ``, the
+       framer's state, request, release, error, byte index and check sum and
+       the decoder's state and error
+     - 1
+   * - spare choice of a fix (``scripts/spare_fix.py``)
+     - a gate that loads ``read_index[5]``, which drives 8 loads already
+     - ``spare fix: FAIL: net u_core.u_out_framer.read_index[5] would drive
+       9 loads, more than 8``
+     - 1
+   * - read index upset on a final netlist (``make upset-gates``)
+     - release 1.2's final netlist
+     - ``FAIL: the region is released 125 cycles after the upset, not in the
+       next cycle``, ``0 error pulses of the framer``, ``the record's error bit
+       is clear``
+     - 1
 
 The clock fault is placed in the parasitics, because a cell added to or
 swapped in the database leaves its wires short of the new pins. The extraction

@@ -119,3 +119,40 @@ The last command rewrites the copy's ``design.json`` so that every path in
 ``+cases=build/parity/tests/cases``. Runs go from the project root. The patch
 is a unified diff with ``a/`` and ``b/`` prefixes, made with ``diff -ruN``
 between a copy of the committed files and the edited copy.
+
+Upset recovery patch
+====================
+
+``upset.patch`` turns the RTL of release 1.2, that of the parity patch, into
+that of release 1.3. It is applied after ``parity.patch`` to the copy in
+``build/upset`` (``make upset-source``), and changes two modules and no
+register. The testbench, the model and the cases stay those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``out_framer``
+     - The read ends at every ``read_index`` from ``LAST_READ`` up, and an
+       index above ``LAST_READ`` is reported (``fsm_error``) while the request
+       stands. ``FRAME_READ`` ends on ``column_last`` with the request low,
+       not on the last check read, which an index of 127 never reaches since
+       the ending read wraps it. The record and its count end at every
+       ``byte_index`` from ``LAST_BYTE`` up, and an index above it is
+       reported. ``check_sum`` is cleared with ``parity_fail`` when a record
+       starts.
+   * - ``ldpc_schedule``
+     - The chunk ends at layer 15 of iteration ``iterations - 1`` or of any
+       later one (``iteration_over``, 4 and up, or 3 in a chunk of 3, since
+       the scheduler gives 3 or 4 iterations), and a chunk that ends on
+       ``iteration_over`` is reported.
+
+``column`` keeps its load from the read table for every index but the last,
+as before, because no read follows the end. Release 1.3 is a metal-only fix
+(Physical design, section Metal-only fixes), so the patch is written in the
+terms that the spares can carry: each change replaces an equal compare by a
+compare from the last step up, whose net already exists in release 1.2's
+netlist or takes a few gates, and every error term comes from registers.
+``eco/upset_fix.tsv`` gives the same change as gates on release 1.2's final
+netlist.

@@ -185,3 +185,11 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.15
+   * - r22-release-1.2-findings
+     - release 1.2 layout of r19, read again: the 319th net rerouted and the empty regions
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.15

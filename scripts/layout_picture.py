@@ -4,6 +4,7 @@ class of cell, so that the floorplan and the cells of an engineering change can
 be told apart. Wires, the power grid and fill are left out."""
 
 import argparse
+import csv
 import gzip
 import math
 import os
@@ -25,6 +26,7 @@ CLASSES = [
     ("standard", "standard cells", "light green", (125, 205, 105)),
     ("eco", "eco cells", "orange", (255, 145, 20)),
     ("spare", "spare cells", "magenta", (250, 40, 210)),
+    ("used", "spares of the fix", "yellow", (255, 235, 40)),
 ]
 BACKGROUND = (16, 19, 24)
 DIE_COLOUR = ("white", (235, 235, 235))
@@ -35,6 +37,7 @@ MARGIN = 8
 # eco and spare cells are far below a pixel, so they are drawn solid and spares
 # are widened to this many pixels to show their clusters
 SPARE_PIXELS = 3
+USED_PIXELS = 7
 
 # 5 by 7 glyphs, with two rows more for descenders
 FONT = {
@@ -229,7 +232,7 @@ def core_area(rows, sites, units):
     return left, bottom, right, top
 
 
-def classify(components, spare_prefix, base_names):
+def classify(components, spare_prefix, base_names, used=frozenset()):
     classes = {key: [] for key, _, _, _ in CLASSES}
     fill = unplaced = 0
     unknown = set()
@@ -242,7 +245,9 @@ def classify(components, spare_prefix, base_names):
             fill += 1
             continue
         elif master.startswith(STANDARD_MASTERS):
-            if spare_prefix and name.startswith(spare_prefix):
+            if name in used:
+                key = "used"
+            elif spare_prefix and name.startswith(spare_prefix):
                 key = "spare"
             elif base_names is not None and name not in base_names:
                 key = "eco"
@@ -428,6 +433,7 @@ parser.add_argument("--def", dest="def_file", required=True, help="layout DEF (.
 parser.add_argument("--lef", action="extend", nargs="+", required=True, help="LEF files with the cell and site sizes")
 parser.add_argument("--eco-base", help="DEF before the change, whose missing instance names make the eco cells")
 parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of spare cells (default spare_)")
+parser.add_argument("--used", help="CSV of the spares that a fix uses (column spare), drawn apart")
 parser.add_argument("--size", type=int, default=1400, help="pixels on the longer side (default 1400)")
 parser.add_argument("-o", "--output", required=True, help="PNG file to write")
 arguments = parser.parse_args()
@@ -438,7 +444,15 @@ macros, sites = read_lef(arguments.lef)
 layout = read_def(arguments.def_file)
 units = layout["units"]
 base_names = read_def(arguments.eco_base, names_only=True) if arguments.eco_base else None
-classes, fill, unplaced = classify(layout["components"], arguments.spare_prefix, base_names)
+used = set()
+if arguments.used:
+    with open(arguments.used, newline="") as stream:
+        used = {row["spare"] for row in csv.DictReader(stream)}
+    if not used:
+        fail(f"no spare listed in {arguments.used}")
+classes, fill, unplaced = classify(layout["components"], arguments.spare_prefix, base_names, used)
+if len(classes["used"]) != len(used):
+    fail(f"{len(used)} spares listed in {arguments.used}, {len(classes['used'])} found in the layout")
 
 missing = sorted({master for members in classes.values() for master, _ in members if master not in macros})
 if missing:
@@ -460,6 +474,8 @@ for key, _, _, colour in CLASSES:
         boxes.append((x, y, x + width * units, y + height * units))
     if key == "spare":
         cover = picture.coverage(boxes, solid=True, minimum=SPARE_PIXELS)
+    elif key == "used":
+        cover = picture.coverage(boxes, solid=True, minimum=USED_PIXELS)
     else:
         cover = picture.coverage(boxes, solid=key == "eco")
     picture.blend(cover, colour)
@@ -471,7 +487,8 @@ picture.outline([core_box[:2], core_box[2:]], CORE_COLOUR[1])
 
 # legend strip
 counts = {key: len(members) for key, members in classes.items()}
-entries = [(f"{label} {counts[key]}", colour, False) for key, label, _, colour in CLASSES]
+entries = [(f"{label} {counts[key]}", colour, False) for key, label, _, colour in CLASSES
+           if key != "used" or used]
 entries.append(("die", DIE_COLOUR[1], True))
 entries.append(("core rows", CORE_COLOUR[1], True))
 microns = 1 / (picture.scale * units)
