@@ -761,6 +761,13 @@ report instead of falling back to estimated wires.
      - ``spare fix: FAIL: net u_core.u_out_framer.read_index[5] would drive
        9 loads, more than 8``
      - 1
+   * - spare check of a fix (``scripts/spare_check.py --used``, ``make
+       upset-spare-check``)
+     - release 1.3's layout with a table of used spares that leaves out
+       ``spare_c13_nor2_0``
+     - ``FAIL ties: input A of spare_c13_nor2_0 is on upset_layer_n, which no
+       tie cell of the pool drives``, and two more for its other pins
+     - 1
    * - read index upset on a final netlist (``make upset-gates``)
      - release 1.2's final netlist
      - ``FAIL: the region is released 125 cycles after the upset, not in the

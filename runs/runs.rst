@@ -193,3 +193,11 @@ without fill, decap and tap cells.
      - not run
      - not run
      - 1.15
+   * - r23-upset-fix
+     - release 1.3: metal-only fix on release 1.2's spares, whole sign-off with every project check
+     - +0.067
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.15

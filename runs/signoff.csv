@@ -41,3 +41,17 @@ tofino-spares,setup_slack_ns,0.128552
 tofino-spares,synth_cells,58539
 tofino-spares,timed_endpoints,68463
 tofino-spares,wire_length_um,4.39282e+06
+tofino-upset,bench_cycles_per_burst,1538
+tofino-upset,cell_area_um2,1.14674e+06
+tofino-upset,core_area_um2,3.99956e+06
+tofino-upset,die_area_um2,7.84e+06
+tofino-upset,excepted_endpoints,666
+tofino-upset,exceptions,16
+tofino-upset,hold_slack_ns,0.102935
+tofino-upset,max_delays_ns,28.51
+tofino-upset,period_ns,8.51
+tofino-upset,power_mw,81.9391
+tofino-upset,setup_slack_ns,0.066896
+tofino-upset,synth_cells,58093
+tofino-upset,timed_endpoints,68463
+tofino-upset,wire_length_um,4.39834e+06

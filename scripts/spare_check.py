@@ -487,9 +487,17 @@ def main():
             entry = used[name]
             for pin in inputs:
                 nets = connections.get(pin, [])
-                if nets[:1] != [entry["inputs"].get(pin)]:
+                wanted = entry["inputs"].get(pin)
+                if wanted in ("0", "1"):
+                    # a constant of the table stands on a tie net of the spare's own cluster
+                    driver = drivers.get(nets[0]) if nets else None
+                    level = "sg13g2_tielo" if wanted == "0" else "sg13g2_tiehi"
+                    if driver is None or driver[1] != level or driver[2] != cluster_of(name, args.prefix):
+                        report.miss("used", f"input {pin} of {name} is on {nets[:1] or 'no net'}, not on a "
+                                            f"{level} net of its cluster as the fix's table has it ({wanted})")
+                elif nets[:1] != [wanted]:
                     report.miss("used", f"input {pin} of {name} is on {nets[:1] or 'no net'}, the fix's table "
-                                        f"has {entry['inputs'].get(pin)}")
+                                        f"has {wanted}")
             outputs = [net for pin, nets in connections.items() if pin not in inputs for net in nets]
             if outputs != [entry["output"]]:
                 report.miss("used", f"{name} drives {outputs or 'no net'}, the fix's table has {entry['output']}")
