@@ -6,16 +6,26 @@ ring, seal ring and bond pads. It has three clock inputs from the board, three
 asynchronous resets, a sample port from the channelizer FPGA, a byte output
 port to the board and a scan test port. The pin functions are those of the
 Interface document, section Pins, and the pad order is derived in Physical
-design, section Pads. The views handed off are those of release 1.2, the
-layout of run r19, which adds spare cells to release 1.1 (run r15) and, like
-it, changes no pad, port, supply, constraint or clock root of release 1.0. Figures in this document come from run r09, the fourth
+design, section Pads. The views handed off are those of release 1.3, the
+layout of run r23, which reconnects 22 spare cells of release 1.2 (run r19) in
+the metal layers. Release 1.2 added the spares to release 1.1 (run r15), and
+no release changes a pad, port, supply, constraint or clock root of release
+1.0. Figures in this document come from run r09, the fourth
 whole sign-off run of release 1.0, on the layout of commit 9cdb3d2, unless a
 row or paragraph names another source. Run r16, the sign-off of release 1.1,
 gave the same worst hold slack, a worst setup slack of +0.129 ns against
 +0.229 ns, on a path from the decoder's schedule that ends in the ECO's address logic, and a drop of 0.471% against
 0.469%. Its port figures were not compared one by one with those of run r09.
 Run r19, the sign-off of release 1.2, gave the slacks, skew, power and drop of
-run r16, and its hand-off read-back passed 21 of 21 items (run r21 again).
+run r16, and its hand-off read-back passed 21 of 21 items (run r21 again). Run
+r23, the sign-off of release 1.3, gave a worst setup slack of +0.067 ns, on
+the same path as run r16, the same hold slack, skew, power and drop, and its
+hand-off read-back passed 21 of 21 items.
+
+Release 1.3 changes what a record carries only after an upset of the core
+(Specification, section Upsets). A record whose byte index is upset is cut
+short and counts in the record numbers, so the receiver sees a gap after it,
+and the first record written after an upset carries the error bit.
 
 Pads
 ----
@@ -280,9 +290,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout of the latest release,
-release 1.2, into the ``handoff`` folder of its build
-(``build/tofino_spares/handoff``), and every file is rebuilt from the
-committed sources.
+release 1.3, into the ``handoff`` folder of its build
+(``build/tofino_upset/handoff``), and every file is rebuilt from the
+committed sources. Each timing view is written in a layout session of its own
+corner, because with several corners loaded every view takes the slow
+corner's clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +316,13 @@ committed sources.
      - ``tofino_pins.csv`` and the table of section Pads (``pins.rst``)
    * - scan chain description
      - ``tofino.chains.json`` and its table (``chains.rst``)
-   * - spare cells of release 1.2 (name, cell, location, cluster)
+   * - spare cells (name, cell, location, cluster, and the gate of release
+       1.3's fix that a used spare carries)
      - ``tofino_spares.csv`` and its table (``spares.rst``), written by
        ``scripts/spare_check.py`` from the final DEF
+   * - spares of release 1.3's fix (gate, inputs, output, tie slots released
+       and taken)
+     - ``spare_fix.rst``, written by ``scripts/spare_fix.py``
 
 The netlist without supply pins leaves out the bond pads, pad corners and pad
 fillers, which carry no logic. The SPEF names the bond pads, so timing with the

@@ -152,6 +152,9 @@ in this run, which wrote the rows of ``runs/signoff.csv``.
    * - power, IR drop
      - 81.9 mW, 0.471%
      - 81.9 mW, 0.471%
+   * - shift workload at 50 MHz, power and IR drop (``--only power,ir``)
+     - 15.3 mW, 0.077%
+     - 15.3 mW, 0.077%
    * - placed cells
      - 72,048
      - 72,048
