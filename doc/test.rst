@@ -484,8 +484,10 @@ Each case checks:
 Results
 ~~~~~~~
 
-The table gives the runs of ``make upset-cases`` and ``make upset-cases-1.2``
-at commit of release 1.3, and the outcome of the unit's burst.
+The table gives the results of ``make upset-cases`` and ``make
+upset-cases-1.2`` in the working build of run r23 and in a run of ``.ci/run``
+on a clean clone of commit 92db38b, which agreed case by case, and the outcome
+of the unit's burst.
 
 .. list-table::
    :header-rows: 1
