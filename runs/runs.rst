@@ -201,3 +201,19 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.15
+   * - r24-tapeout-checks
+     - release 1.3 GDS of r23, extra DRC rules and antenna decks
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (extra rules on), antennas 0 (kit deck and strict form)
+     - 1.15
+   * - r25-release-1.3
+     - clean clone, four releases to GDS, whole sign-off of each side by side, SIGNOFF OPEN with the bond pad row alone
+     - +0.067
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.15
