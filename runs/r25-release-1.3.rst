@@ -48,7 +48,7 @@ r21 and release 1.3 as in the working build of run r23:
    SIGNOFF OPEN tofino-upset (not signed off): 30 passed; open: electrical; not applicable: rebuilt, levels, faults
    PASS  power, ir    (the shift workload of each release, 15.3 mW, 0.077% drop)
    handoff check: 0 failed, 21 passed                       (each release)
-   Verdict: EQUIVALENT (exit 0)                             (releases 1.1, 1.2 and 1.3)
+   equivalence of each final netlist with its RTL: proved   (releases 1.1, 1.2 and 1.3)
    used: 22 spares carry the fix, 985 spare logic cells are free
    SPARE PASS                                               (releases 1.2 and 1.3)
    release 1 core cycles after the upset edge, 1 releases and 1 error pulses in all
