@@ -8,3 +8,7 @@ UPSET_BENCH_RUN = $$UPSET_DIR/bench/bench
 # one gate-level run of a final netlist with an upset of the framer's read index, with the kit's cell models
 UPSET_GATES = poppy sim --top read_index_tb --threads $(JOBS) --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
 	$(CELL_MODELS) $(SRAM_MODELS)
+
+# the same run with an upset of the scheduler's region order word, on the traffic case
+ORDER_GATES = poppy sim --top order_word_tb --threads $(JOBS) --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
+	$(CELL_MODELS) $(SRAM_MODELS)
