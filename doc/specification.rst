@@ -408,12 +408,23 @@ give.
   writes it from the reads done, with payload and flags that may be wrong. An
   upset while it writes ends the record cut short.
 
-These rules hold for illegal codes and counts past the last step. An upset
-that leaves a legal state code or a count inside its range, or an arrival
-order among three held slots or regions that has no oldest one, can spoil a
-record without the error bit or stop the chip until a core reset. Releases 1.0
-to 1.2 end a count only at its last step, so a count past it runs on until it
-wraps, and they do not report it.
+The scheduler keeps the arrival order of the complete observation slots and of
+the held posterior regions in two order words, one bit for each pair. An upset
+of an order word can leave a cycle among three held items, so that none of
+them is the oldest. In the next cycle in which no slot or region is allocated,
+the scheduler then sets the word to a total order and reports the error:
+slots 0 and 1 come before slots 2 and 3, the pairs (0, 1) and (2, 3) keeping
+their order, and regions 0 to 3 come in turn, the pair (0, 1) keeping its
+order. One held item is then the oldest, and every burst inside the core gives
+its record, though the records of the held bursts may leave in another order.
+
+These rules hold for illegal codes, counts past the last step and order words
+with no oldest held item. An upset that leaves a legal state code or a count
+inside its range can spoil a record without the error bit or stop the chip
+until a core reset. Releases 1.0 to 1.2 end a count only at its last step, so a
+count past it runs on until it wraps, and they do not report it. Releases 1.0
+to 1.3 do not repair an order word, and an order word with no oldest held item
+stops the chip until a core reset.
 
 Output port
 -----------

@@ -156,3 +156,39 @@ compare from the last step up, whose net already exists in release 1.2's
 netlist or takes a few gates, and every error term comes from registers.
 ``eco/upset_fix.tsv`` gives the same change as gates on release 1.2's final
 netlist.
+
+Order word patch
+================
+
+``order.patch`` turns the RTL of release 1.3 into that of release 1.4. It is
+applied after ``parity.patch`` and ``upset.patch`` to the copy in
+``build/order`` (``make order-source``), and changes ``burst_sched`` alone.
+No register is added, and the testbench, the model and the cases stay those
+of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - change
+   * - ``region_found``
+     - New, high where one held region is the oldest, from the search that
+       gives ``oldest_region``.
+   * - ``slot_repair``
+     - Slot 0 or 1 is complete, no complete slot is the oldest
+       (``ready_found`` low) and no burst is taken. Bits 1 to 4 of
+       ``slot_order`` are set.
+   * - ``region_repair``
+     - Region 0 or 3 is held, no held region is the oldest and no burst
+       starts (``new_go`` low). Bits 1 to 5 of ``region_order`` are set.
+   * - ``fsm_error``
+     - Also set by either repair.
+
+A cycle needs three held items, and any three of the four slots include slot
+0 or 1, any three regions region 0 or 3, so these terms cover every cycle and
+cost one gate input each. A word with the set bits is a total order whatever
+the others hold: slots 0 and 1 come before slots 2 and 3, and regions come in
+turn but for the pair 0 and 1. The repair waits for a cycle without an
+allocation, because an allocation writes the pairs of the new item in the same
+cycle. ``eco/order_fix.tsv`` gives the same change as gates on release 1.3's
+final netlist (Physical design, section Metal-only fixes).
