@@ -31,7 +31,21 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $run/timing/$mode/$corner/effective.sdc
 
-set nets [get_nets -quiet ${prefix}*]
+# FIX_NETS, where given, names the nets instead: the release nets that a planned fix joins, on the
+# layout before it
+if {[info exists ::env(FIX_NETS)]} {
+  set nets {}
+  foreach name $::env(FIX_NETS) {
+    set net [get_nets -quiet $name]
+    if {[llength $net] == 0} {
+      error "fix paths: no net named $name"
+    }
+    lappend nets $net
+  }
+  set prefix "named nets"
+} else {
+  set nets [get_nets -quiet ${prefix}*]
+}
 if {[llength $nets] == 0} {
   error "fix paths: no net named ${prefix}*"
 }

@@ -433,7 +433,8 @@ parser.add_argument("--def", dest="def_file", required=True, help="layout DEF (.
 parser.add_argument("--lef", action="extend", nargs="+", required=True, help="LEF files with the cell and site sizes")
 parser.add_argument("--eco-base", help="DEF before the change, whose missing instance names make the eco cells")
 parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of spare cells (default spare_)")
-parser.add_argument("--used", help="CSV of the spares that a fix uses (column spare), drawn apart")
+parser.add_argument("--used", action="append", default=[],
+                    help="CSV of the spares that a fix uses (column spare), drawn apart; repeatable")
 parser.add_argument("--size", type=int, default=1400, help="pixels on the longer side (default 1400)")
 parser.add_argument("-o", "--output", required=True, help="PNG file to write")
 arguments = parser.parse_args()
@@ -445,14 +446,17 @@ layout = read_def(arguments.def_file)
 units = layout["units"]
 base_names = read_def(arguments.eco_base, names_only=True) if arguments.eco_base else None
 used = set()
-if arguments.used:
-    with open(arguments.used, newline="") as stream:
-        used = {row["spare"] for row in csv.DictReader(stream)}
-    if not used:
-        fail(f"no spare listed in {arguments.used}")
+for table in arguments.used:
+    with open(table, newline="") as stream:
+        listed = {row["spare"] for row in csv.DictReader(stream)}
+    if not listed:
+        fail(f"no spare listed in {table}")
+    if listed & used:
+        fail(f"{len(listed & used)} spares of {table} are listed in another table too")
+    used |= listed
 classes, fill, unplaced = classify(layout["components"], arguments.spare_prefix, base_names, used)
 if len(classes["used"]) != len(used):
-    fail(f"{len(used)} spares listed in {arguments.used}, {len(classes['used'])} found in the layout")
+    fail(f"{len(used)} spares listed in {', '.join(arguments.used)}, {len(classes['used'])} found in the layout")
 
 missing = sorted({master for members in classes.values() for master, _ in members if master not in macros})
 if missing:

@@ -306,7 +306,8 @@ def main():
     parser.add_argument("--max-share", type=float, default=0.02)
     parser.add_argument("--table", help="CSV of the spare cells")
     parser.add_argument("--rst", help="RST list-table of the spare cells")
-    parser.add_argument("--used", help="table of the spares that a metal-only fix uses, with their connections")
+    parser.add_argument("--used", action="append", default=[],
+                        help="table of the spares that a metal-only fix uses, with their connections; one for each fix")
     args = parser.parse_args()
 
     report = Report()
@@ -413,16 +414,21 @@ def main():
 
     # spares that a fix uses, with the connections that its table gives them
     used = {}
-    if args.used:
+    for table in args.used:
+        listed = {}
         try:
-            with open(args.used, newline="") as stream:
+            with open(table, newline="") as stream:
                 for row in csv.DictReader(stream):
                     pins = dict(item.split("=", 1) for item in row["inputs"].split())
-                    used[row["spare"]] = {"gate": row["gate"], "inputs": pins, "output": row["output"]}
+                    listed[row["spare"]] = {"gate": row["gate"], "inputs": pins, "output": row["output"]}
         except (OSError, KeyError, ValueError) as error:
-            report.stop("used", f"cannot read the table of used spares {args.used}: {error}")
-        if not used:
-            report.stop("used", f"no spare listed in {args.used}")
+            report.stop("used", f"cannot read the table of used spares {table}: {error}")
+        if not listed:
+            report.stop("used", f"no spare listed in {table}")
+        for name in sorted(set(listed) & set(used)):
+            report.miss("used", f"{name} stands in two fix tables")
+        used.update(listed)
+    if used:
         for name in sorted(set(used) - {spare[0] for spare in spares}):
             report.miss("used", f"{name} of the fix's table is not a spare of the layout")
 

@@ -215,6 +215,9 @@ def main():
     parser.add_argument("--table", help="CSV of the spares used")
     parser.add_argument("--rst", help="RST list-table of the spares used")
     parser.add_argument("--source", default="", help="layout named in the generated table")
+    parser.add_argument("--pool", metavar="CSV",
+                        help="write the logic spares of each cluster and kind: in the plan, taken by an earlier fix, "
+                             "with a pin shut in, and free")
     parser.add_argument("--show-near", action="append", default=[], metavar="CELL",
                         help="list the nearest reachable spare of each kind to CELL")
     parser.add_argument("--verilog", nargs=2, metavar=("IN", "OUT"),
@@ -270,10 +273,24 @@ def main():
                     points.append((spare["x"], spare["y"]))
             return points
 
+        # spares that an earlier fix of this layout took: a net on the output pin, or an input pin off the tie
+        # net of the plan; and the loads that each tie net has in the layout
+        wanted_pins = {(name, pin) for name, spare in spares.items() for pin in spare["pins"]}
+        wanted_pins |= {(name, OUTPUT_PIN[kind_of(name)[1]]) for name in spares if kind_of(name)[1] in OUTPUT_PIN}
+        layout_nets = find_pin_nets(args.def_file, wanted_pins)
+        prior = set()
+        for name, spare in spares.items():
+            kind = kind_of(name)[1]
+            if kind in OUTPUT_PIN and layout_nets.get((name, OUTPUT_PIN[kind])) is not None:
+                prior.add(name)
+            elif any(layout_nets.get((name, pin)) != net for pin, net in spare["pins"].items()):
+                prior.add(name)
+        tie_loads = {net: count - 1 for net, count in pin_counts(args.def_file, set(ties)).items()}
+
         # a spare whose pins another net's wire shuts in gives the router no way in
         kinds = {gate["kind"] for gate in gates}
         kind_spares = {name: spare for name, spare in spares.items()
-                       if kind_of(name)[1] in kinds or (args.show_near and kind_of(name)[1] in OUTPUT_PIN)}
+                       if kind_of(name)[1] in kinds or ((args.show_near or args.pool) and kind_of(name)[1] in OUTPUT_PIN)}
         sizes = spare_plan.read_lef_sizes(args.lef)
         height = round(sizes[next(iter(kind_spares.values()))["master"]][1] * 1000)
         pin_boxes = spare_pin_boxes(kind_spares, spare_plan.read_lef_pins(args.lef), height)
@@ -281,6 +298,8 @@ def main():
         shut = {}
 
         def reachable_any(name, kind):
+            if name in prior:
+                return False
             own = set(spares[name]["pins"].values())
             for pin in list(spares[name]["pins"]) + [OUTPUT_PIN[kind]]:
                 if (name, pin) not in pin_boxes or shut_by((name, pin), own):
@@ -288,6 +307,8 @@ def main():
             return True
 
         def reachable(name, gate):
+            if name in prior:
+                return False
             own = set(spares[name]["pins"].values()) | set(gate["pins"].values()) | {gate["output"]}
             pins = list(spares[name]["pins"]) + [OUTPUT_PIN[gate["kind"]]]
             for pin in pins:
@@ -298,6 +319,29 @@ def main():
                     shut[name] = f"{pin} under {blocker}"
                     return False
             return True
+
+        if args.pool:
+            counts = {}
+            for name in sorted(spares):
+                cluster, kind = kind_of(name)
+                if kind not in OUTPUT_PIN:
+                    continue
+                row = counts.setdefault((cluster, kind), [0, 0, 0, 0])
+                row[0] += 1
+                if name in prior:
+                    row[1] += 1
+                elif not reachable_any(name, kind):
+                    row[2] += 1
+                else:
+                    row[3] += 1
+            with open(args.pool, "w", newline="") as handle:
+                writer = csv.writer(handle)
+                writer.writerow(["cluster", "kind", "plan", "taken", "shut", "free"])
+                for (cluster, kind), row in sorted(counts.items()):
+                    writer.writerow([cluster, kind] + row)
+            total = [sum(row[i] for row in counts.values()) for i in range(4)]
+            print(f"spare fix: pool of {total[0]} spares but ties: {total[1]} taken by an earlier fix, {total[2]} with a pin "
+                  f"shut in, {total[3]} free")
 
         for cell in args.show_near:
             if cell not in places:
@@ -393,7 +437,8 @@ def main():
                 if target in CONSTANTS:
                     if tie.split("_")[-1].startswith(CONSTANTS[target]):
                         continue
-                    target = take_slot(ties, spares[spare]["cluster"], CONSTANTS[target], spare, pin)
+                    target = take_slot(ties, spares[spare]["cluster"], CONSTANTS[target], spare, pin, tie_loads,
+                                       args.max_fanout)
                     taken.append((spare, pin, target))
                     changed_nets[target] = "tie net, slot taken"
                 released.append((spare, pin, tie))
@@ -452,6 +497,7 @@ def main():
           f"{len(released)} tie slots released, {len(taken)} taken")
     print(f"spare fix: {len(changed_nets)} nets with changed pins: " +
           ", ".join(f"{count} {reason}" for reason, count in sorted(kinds.items())))
+    print(f"spare fix: {len(prior)} spares taken by an earlier fix left out")
     print(f"spare fix: {len(shut)} spares of the fix's kinds passed over with a pin shut in")
     for name in sorted(shut):
         print(f"spare fix: passed over {name}: {shut[name]}")
@@ -463,11 +509,13 @@ def main():
     return 0
 
 
-def take_slot(ties, cluster, level, spare, pin):
+def take_slot(ties, cluster, level, spare, pin, loads, limit):
+    """The first tie net of the level in the cluster with a load below the limit, which it then takes."""
     for net in sorted(ties):
-        if net.startswith(cluster + "_" + level):
+        if net.startswith(cluster + "_" + level) and loads.get(net, 0) < limit:
+            loads[net] = loads.get(net, 0) + 1
             return net
-    raise FixError(f"no tie net of level {level} in {cluster} for {spare}/{pin}")
+    raise FixError(f"no tie net of level {level} in {cluster} with a free slot for {spare}/{pin}")
 
 
 def pin_counts(path, wanted):
