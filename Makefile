@@ -44,7 +44,8 @@ endef
 	parity-source parity-synth parity-patch parity-gds parity-equiv parity-signoff parity-tapeout-checks \
 	spares-gds spare-check spares-signoff spare-faults spares-tapeout-checks release-signoff \
 	upset-source upset-synth upset-gds upset-spare-check upset-signoff upset-tapeout-checks upset-cases upset-cases-1.2 \
-	upset-gates upset-mutants FORCE
+	upset-gates upset-mutants order-source order-synth order-gds order-cases order-gates order-spare-check order-signoff \
+	order-tapeout-checks FORCE
 
 all: place
 
@@ -146,25 +147,26 @@ $(BUILD)/5_eco.odb: $(BUILD)/spare_plan.tsv FORCE
 $(BUILD)/synth.v: FORCE
 	$(call stage,synth,$(RELEASE_BUILD)/synth.v,mkdir -p $(BUILD) && rm -rf $(BUILD)/synth_stages && \
 		cp -r $(RELEASE_BUILD)/synth_stages $(BUILD)/ && cp $(RELEASE_BUILD)/synth.v $@,$@)
-else ifeq ($(ECO),upset)
-# Release 1.3's gates stand on spares of release 1.2's pool, chosen by scripts/spare_fix.py, and the stage
-# connects them in the metal and via layers alone. It ends with a comparison of the layout's netlist and
-# the synthesis of the patched RTL by random simulation.
+else ifneq ($(filter upset order,$(ECO)),)
+# The gates of releases 1.3 and 1.4 stand on spares of release 1.2's pool, chosen by scripts/spare_fix.py
+# from the free spares of the release's final layout, and the stage connects them in the metal and via
+# layers alone. It ends with a comparison of the layout's netlist and the synthesis of the patched RTL by
+# random simulation.
 $(BUILD)/spare_fix.tsv: FORCE
-	$(call stage,spare_fix,eco/upset_fix.tsv scripts/spare_fix.py scripts/spare_plan.py $(RELEASE_BUILD)/spare_plan.tsv \
-		$(RELEASE_BUILD)/6_final.def,python3 scripts/spare_fix.py eco/upset_fix.tsv --plan $(RELEASE_BUILD)/spare_plan.tsv \
+	$(call stage,spare_fix,eco/$(ECO)_fix.tsv scripts/spare_fix.py scripts/spare_plan.py $(SPARES_BUILD)/spare_plan.tsv \
+		$(RELEASE_BUILD)/6_final.def,python3 scripts/spare_fix.py eco/$(ECO)_fix.tsv --plan $(SPARES_BUILD)/spare_plan.tsv \
 		--def $(RELEASE_BUILD)/6_final.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef -o $@ --table $(BUILD)/spare_fix.csv \
-		--rst $(BUILD)/spare_fix.rst --source $(RELEASE_BUILD)/6_final.def > $(BUILD)/spare_fix.log 2>&1,$@)
+		--rst $(BUILD)/spare_fix.rst --source $(RELEASE_BUILD)/6_final.def $(SPARE_POOL) > $(BUILD)/spare_fix.log 2>&1,$@)
 	@grep '^spare fix: [0-9]' $(BUILD)/spare_fix.log
 
 $(BUILD)/5_eco.odb: $(BUILD)/spare_fix.tsv $(BUILD)/synth.v FORCE
-	$(call stage,5_eco,$< $(BUILD)/synth.v $(RELEASE_BUILD)/6_final.odb $(FLOW_SCRIPTS) flow/eco_upset.tcl $(CONSTRAINTS) \
+	$(call stage,5_eco,$< $(BUILD)/synth.v $(RELEASE_BUILD)/6_final.odb $(FLOW_SCRIPTS) flow/eco_$(ECO).tcl $(CONSTRAINTS) \
 		tools/tools.mk scripts/fix_check.py scripts/eco_patch.py,\
-		RELEASE_DB=$(CURDIR)/$(RELEASE_BUILD)/6_final.odb SPARE_FIX=$(CURDIR)/$< $(LAYOUT) flow/eco_upset.tcl \
+		RELEASE_DB=$(CURDIR)/$(RELEASE_BUILD)/6_final.odb SPARE_FIX=$(CURDIR)/$< $(LAYOUT) flow/eco_$(ECO).tcl \
 		> $(BUILD)/5_eco.log 2>&1 && $(call NETLIST_EXPORT,$(BUILD)/5_eco.odb,$(BUILD)/5_eco.v) >> $(BUILD)/5_eco.log 2>&1 && \
 		python3 scripts/fix_check.py --layout $(BUILD)/5_eco.v --patched $(BUILD)/synth.v \
 		$(addprefix --lib ,$(CELL_LIBS) $(PAD_LIB)) >> $(BUILD)/5_eco.log 2>&1,$@)
-	@grep '^eco upset: cells\|^layout against' $(BUILD)/5_eco.log
+	@grep '^eco $(ECO): cells\|^layout against' $(BUILD)/5_eco.log
 else
 $(BUILD)/eco_patch.json: $(BUILD)/synth.v FORCE
 	$(call stage,eco_patch,$< $(RELEASE_BUILD)/6_final.v $(RELEASE_BUILD)/6_final.def scripts/eco_patch.py,\
@@ -190,13 +192,13 @@ finish gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/5_eco.odb FORCE
 	$(call stage,6_final,$< $(FLOW_SCRIPTS) flow/finish.tcl flow/merge_gds.py tools/tools.mk,$(LAYOUT) flow/finish.tcl > $(BUILD)/6_final.log 2>&1,$@)
 
-# the latest release's layout, with release 1.1's ECO cells, the spare pool and the spares that release
-# 1.3 uses in colours of their own
-picture: upset-gds
-	python3 scripts/layout_picture.py --def $(UPSET_BUILD)/6_final.def --eco-base $(BUILD)/6_final.def \
-		--used $(UPSET_BUILD)/spare_fix.csv \
+# the latest release's layout, with release 1.1's ECO cells, the spare pool and the spares that releases
+# 1.3 and 1.4 use in colours of their own
+picture: order-gds
+	python3 scripts/layout_picture.py --def $(ORDER_BUILD)/6_final.def --eco-base $(BUILD)/6_final.def \
+		--used $(UPSET_BUILD)/spare_fix.csv --used $(ORDER_BUILD)/spare_fix.csv \
 		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
-		--lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) -o $(UPSET_BUILD)/layout.png --size 900
+		--lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) -o $(ORDER_BUILD)/layout.png --size 900
 
 # checks
 equiv: $(NETLIST)
@@ -257,13 +259,21 @@ HANDOFF_SPARES = && python3 scripts/spare_check.py $(BUILD)/6_final.def --netlis
 	--table $(HANDOFF)/$(TOP)_spares.csv --rst $(HANDOFF)/spares.rst && cp $(BUILD)/spare_fix.rst $(HANDOFF)/spare_fix.rst
 endif
 
+ifeq ($(ECO),order)
+HANDOFF_INPUTS += scripts/spare_check.py build/$(TOP)_upset/spare_fix.csv $(BUILD)/spare_fix.csv
+HANDOFF_SPARES = && python3 scripts/spare_check.py $(BUILD)/6_final.def --netlist $(HANDOFF)/$(TOP).v \
+	--release build/$(TOP)_parity/6_final.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	--used build/$(TOP)_upset/spare_fix.csv --used $(BUILD)/spare_fix.csv \
+	--table $(HANDOFF)/$(TOP)_spares.csv --rst $(HANDOFF)/spares.rst && cp $(BUILD)/spare_fix.rst $(HANDOFF)/spare_fix.rst
+endif
+
 # the layout that the generated tables in doc/ name
 HANDOFF_SOURCE ?= $(BUILD)/6_final.def
 
-# the views handed off are those of the latest release, the read index fix
+# the views handed off are those of the latest release, the order word fix
 ifeq ($(ECO),)
-handoff: upset-gds
-	@$(MAKE) --no-print-directory $(UPSET) handoff
+handoff: order-gds
+	@$(MAKE) --no-print-directory $(ORDER) handoff
 else
 handoff: $(HANDOFF)/$(TOP).chains.json
 	@grep -h '^handoff \|^pin list\|^chain description\|^SPARE\|^used:' $(BUILD)/handoff.log
@@ -319,16 +329,21 @@ OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourst
 # SIGNOFF_ARGS=--record writes the figures of the whole run into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-# The four releases are signed off side by side, each as soon as its layout is built, and each goes on
-# when another fails.
+# The five releases are signed off side by side, each as soon as its layout is built, and each goes on
+# when another fails. A sign-off of this design peaks at about 11 GB, so no more than SIGNOFF_JOBS run at
+# once (Physical design, section Sign-off memory).
+SIGNOFF_JOBS ?= 3
+
 signoff:
-	@rm -f $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed $(BUILD)/upset_signoff.failed
-	@status=0; $(MAKE) --no-print-directory -k -j 4 release-signoff parity-signoff spares-signoff upset-signoff || status=$$?; \
+	@rm -f $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed $(BUILD)/upset_signoff.failed \
+	  $(BUILD)/order_signoff.failed
+	@status=0; $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) release-signoff parity-signoff spares-signoff upset-signoff \
+	  order-signoff || status=$$?; \
 	failed="$$(cat $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed \
-	  $(BUILD)/upset_signoff.failed 2>/dev/null)"; \
+	  $(BUILD)/upset_signoff.failed $(BUILD)/order_signoff.failed 2>/dev/null)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a build or check stopped, exit status $$status"; exit 1; fi; \
-	echo "signoff: sign-off and own checks of releases 1.0, 1.1, 1.2 and 1.3 passed"
+	echo "signoff: sign-off and own checks of releases 1.0, 1.1, 1.2, 1.3 and 1.4 passed"
 
 release-signoff: $(BUILD)/6_final.gds
 	@rm -f $(BUILD)/signoff.failed
@@ -499,6 +514,77 @@ upset-tapeout-checks: antenna-faults upset-gds
 	signoff run signoff/$(TOP)_upset_extra.toml --only drc -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-upset_extra
 	python3 scripts/antenna_decks.py $(UPSET_BUILD)/6_final.gds --top $(TOP) --out $(UPSET_BUILD)/antenna --threads $(JOBS)
 
+# Release 1.4 is a metal-only fix on release 1.3's final database, on spares that release 1.3 left free.
+# Its RTL change stands in eco/order.patch, applied after eco/upset.patch to a copy in build/order.
+ORDER_SOURCE := build/order
+ORDER_BUILD := build/$(TOP)_order
+ORDER := ECO=order RELEASE_BUILD=$(UPSET_BUILD) BUILD=$(ORDER_BUILD) RTL="$(addprefix $(ORDER_SOURCE)/,$(RTL))" \
+	HANDOFF_SIGNOFF=$(BUILD)/../signoff/$(TOP)-order HANDOFF_SOURCE=$(ORDER_BUILD)/6_final.def \
+	SPARE_POOL="--pool $(ORDER_BUILD)/spare_pool.csv"
+ORDER_INPUTS = $(UPSET_INPUTS) eco/order.patch
+
+order-source: $(ORDER_SOURCE)/design.json
+
+$(ORDER_SOURCE)/design.json: FORCE
+	$(call stage,order_source,$(ORDER_INPUTS),rm -rf $(ORDER_SOURCE) && mkdir -p $(ORDER_SOURCE) && \
+		cp -r rtl tb model tests design.json $(ORDER_SOURCE)/ && \
+		for fix in parity upset order; do patch -p1 -s --no-backup-if-mismatch -d $(ORDER_SOURCE) < eco/$$fix.patch || exit 1; done && \
+		python3 scripts/eco_source.py $(ORDER_SOURCE),$@)
+
+order-synth: order-source
+	@$(MAKE) --no-print-directory $(ORDER) synth
+
+order-gds: upset-gds order-synth
+	@$(MAKE) --no-print-directory $(ORDER) gds
+
+# the upset cases on the sources of release 1.4, which must all pass
+order-cases: order-source
+	python3 tests/upset/run_upsets.py $(ORDER_SOURCE) --out $(BUILD)/order_cases --misses tests/upset/misses_release_1.4.txt \
+		--jobs $(JOBS)
+
+# gate-level runs of the final netlist: an upset of each order word into a cycle among three held items
+# must be repaired in the next cycle and flagged in a record, and every record must come out. The slot
+# word needs nine bursts before three slots wait complete behind four held regions.
+ORDER_GATES_NETLIST ?= $(ORDER_BUILD)/6_final.v
+
+order-gates: order-gds
+	@$(MAKE) --no-print-directory $(ORDER) $(ORDER_BUILD)/6_final.v
+	@mkdir -p $(ORDER_BUILD)/order_gates
+	@status=0; for run in region:5 slot:9; do \
+	  word=$${run%%:*}; log=$(ORDER_BUILD)/order_gates/$$word.log; \
+	  $(ORDER_GATES) $(ORDER_GATES_NETLIST) tests/upset_gates/order_word_tb.sv \
+	    +case=$(ORDER_SOURCE)/tests/cases/traffic.stim.hex +word=$$word +bursts=$${run##*:} > $$log 2>&1; \
+	  grep '^[a-z]* order\|^records\|^error\|^FAIL' $$log; \
+	  grep -qx 'ORDER PASS' $$log || status=1; \
+	done; exit $$status
+
+# the pool left after both fixes, whose used spares must be those of the two fix tables
+order-spare-check: order-gds
+	@$(MAKE) --no-print-directory $(ORDER) $(ORDER_BUILD)/6_final.v
+	python3 scripts/spare_check.py $(ORDER_BUILD)/6_final.def --netlist $(ORDER_BUILD)/6_final.v \
+		--release $(PARITY_BUILD)/6_final.def --plan $(SPARES_BUILD)/spare_plan.tsv \
+		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --used $(UPSET_BUILD)/spare_fix.csv --used $(ORDER_BUILD)/spare_fix.csv
+
+order-signoff: order-gds
+	@rm -f $(BUILD)/order_signoff.failed
+	signoff run signoff/$(TOP)_order.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_order.toml >> $(BUILD)/order_signoff.failed
+	signoff run signoff/$(TOP)_order_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-order_shift || \
+	  echo $(TOP)_order_shift.toml >> $(BUILD)/order_signoff.failed
+	@for check in $(OWN_CHECKS) equiv; do \
+	  echo "== order $$check"; \
+	  $(MAKE) --no-print-directory $(ORDER) $$check NETLIST=$(ORDER_BUILD)/6_final.v || \
+	    echo order-$$check >> $(BUILD)/order_signoff.failed; \
+	done
+	@echo "== order spare-check"; $(MAKE) --no-print-directory order-spare-check || echo order-spare-check >> $(BUILD)/order_signoff.failed
+	@echo "== order order-gates"; $(MAKE) --no-print-directory order-gates || echo order-gates >> $(BUILD)/order_signoff.failed
+	@if [ -s $(BUILD)/order_signoff.failed ]; then echo "order signoff: failed:" $$(cat $(BUILD)/order_signoff.failed); exit 1; fi; \
+	echo "order signoff: sign-off and own checks passed"
+
+# the kit's extra DRC rules and its antenna deck with a stricter form of it, run once on release 1.4
+order-tapeout-checks: antenna-faults order-gds
+	signoff run signoff/$(TOP)_order_extra.toml --only drc -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-order_extra
+	python3 scripts/antenna_decks.py $(ORDER_BUILD)/6_final.gds --top $(TOP) --out $(ORDER_BUILD)/antenna --threads $(JOBS)
+
 # the spare check on small layouts with known faults
 spare-faults:
 	python3 tests/spares/spare_faults.py --out $(BUILD)/spare_faults
@@ -524,6 +610,6 @@ ci:
 	$(MAKE) --no-print-directory parity-source
 	signoff run signoff/$(TOP)_parity.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-parity
 	$(MAKE) --no-print-directory spare-faults
-	$(MAKE) --no-print-directory upset-cases upset-cases-1.2 upset-mutants
+	$(MAKE) --no-print-directory upset-cases upset-cases-1.2 upset-mutants order-cases
 
 FORCE:

@@ -16,7 +16,12 @@ spare stage was run. Rows U1 to U9 come from a reading of release 1.3's fix
 sign-off's frozen table) against the requirements, the specification and
 Physical design, with timing estimates on the layout of the fix's first whole
 stage. That reading came after the stage had been written and run once, and
-before any sign-off of the layout. Bench runs are those of the testbench
+before any sign-off of the layout. Rows O1 to O10 come from a reading of
+release 1.4's plan (the RTL change, its gates on the spares, the tie slots,
+the nets, the estimate of each hop and the sign-off's frozen table) against
+the requirements, the specification and Physical design, with an exhaustive
+random simulation of the planned gates and timing of the release 1.3 layout,
+before the stage was run. Bench runs are those of the testbench
 (Testbench, section Runs), upset cases those of Test, section Upsets, and the
 model self-test is ``make model``.
 
@@ -496,3 +501,90 @@ model self-test is ``make model``.
        every net that it moves outside the plan.
      - frozen check and goals of the sign-off; the stage's
        ``5_eco_upset_changes.txt``
+   * - O1
+     - The plan's slews come from placement parasitics, which read 1.02 to
+       1.27 times lower than the sign-off's on the same nets of release 1.3.
+       Scaled so, ``_0218_`` (0.72 ns), ``order_slot_repair_n`` (0.71 ns,
+       three pins up to 173 um) and ``_0098_`` (0.68 ns) come within 0.1 to
+       0.15 ns of the 1.0 ns limit, which a detour of the router can take.
+     - moderate
+     - The slot's bit 4 gate takes the repair from the buffer towards the
+       error gates, so the ``o21ai`` drives its two neighbours alone.
+       ``_0218_`` keeps its 121 um branch, since no spare stands nearer to its
+       driver, and a buffer there would add the same wire before it.
+     - electrical check of the sign-off at every corner
+   * - O2
+     - The estimate's setup slacks (2.57 ns through a fix net at the least)
+       were set beside the sign-off's figures before the fix, but the same
+       estimate reads 0.16 to 0.51 ns more optimistic than the sign-off on
+       release 1.3 (2.50 ns against 2.00 ns through ``burst_take``).
+     - minor
+     - Physical design states how the estimate was made, and the record takes
+       the figures after the fix from the sign-off's parasitics
+       (``scripts/fix_paths.tcl``).
+     - fix paths of the sign-off run
+   * - O3
+     - The plan quoted 1.60 to 6.86 ns of setup slack before the fix, smallest
+       through ``_0117_`` and ``new_go``, which no run gave. The run gives
+       2.00 ns (through ``burst_take``) to 6.86 ns.
+     - minor
+     - Corrected from a run on the 23 nets that the fix joins.
+     - none needed
+   * - O4
+     - The plan quoted 0.56 ns of hold slack at fast, a figure of the slow
+       corner. At fast the least is 0.30 ns (``_0041_``). The fix only
+       lengthens these paths.
+     - minor
+     - Corrected.
+     - fix paths of the sign-off run at fast
+   * - O5
+     - The timing run behind the plan covered an earlier set of nets and
+       missed 10 of the 25 that the fix joins.
+     - minor
+     - Run again on the nets of the plan (``FIX_NETS``).
+     - none needed
+   * - O6
+     - Physical design called ``_0217_`` and ``_0218_`` the inverted oldest
+       terms of regions 1 and 2. They are the oldest terms, and an inverted
+       reading would flag every cycle in which region 1 or 2 is the oldest.
+     - minor
+     - Corrected. The gates were right.
+     - random comparison of the layout netlist, equivalence run
+   * - O7
+     - The upset cases made cycles only with slots 1 to 3 complete and
+       regions 0 to 2 held, and the gate-level run covered the region word
+       alone. Slot 0 in a cycle, region 3 held (the mux's second input), four
+       held items, both words at once and an upset in a cycle with an
+       allocation ran in no simulation.
+     - moderate
+     - 64 cases with all four slots complete or all four regions held, and a
+       gate-level run of the slot word. Other sets of three held items do not
+       come up in the bench's traffic, because the scheduler allocates the
+       lowest free item and the port holds the first region, and the upset
+       runner deposits one register at a time. Those states are covered by
+       the random comparison of the planned gates with the patched RTL
+       (8.4 million patterns in the review, every state of each word's
+       registers) and by the equivalence proof, not by a run.
+     - upset cases, ``make order-gates``
+   * - O8
+     - The tie net ``spare_c07_hi0`` loses all seven of its loads, so
+       ``spare_c07_tiehi_0`` drives a net with no load, which no earlier fix
+       left.
+     - minor
+     - None in the plan. The sign-off's structure and layout-versus-schematic
+       checks and the spare check judge it on the layout.
+     - structure and lvs of the sign-off, ``make order-spare-check``
+   * - O9
+     - The specification said the repair waits for a cycle with no slot or
+       region allocated, where the RTL waits only for no allocation of that
+       word.
+     - minor
+     - Reworded.
+     - none needed
+   * - O10
+     - The goal on nets rerouted equals the plan's count with no margin, so
+       one held net that the router lets go misses it.
+     - minor
+     - The goal stays at the plan's 59 nets and the fill. The stage holds
+       every other routed net and lists any that it lets go or moves.
+     - goals of the sign-off, the stage's ``5_eco_order_changes.txt``

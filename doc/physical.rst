@@ -921,3 +921,477 @@ The fix differs from the procedure above in these points:
 - The goal on nets rerouted is the count of nets whose pins change, plus one
   for the metal fill.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 repairs an order word of the scheduler that holds no oldest item
+(Specification, section Upsets, and ``eco/order.patch``, applied after
+``eco/upset.patch``). Its gates stand on spares of release 1.3's layout.
+
+**The logic.** A cycle among held items needs three of them, and any three of
+the four slots include slot 0 or 1, any three regions region 0 or 3. The slot
+word is repaired when slot 0 or 1 is complete, ``ready_found`` is low and no
+burst is taken; the region word when region 0 or 3 is held, no held region is
+the oldest and no burst starts. The repair sets bits 1 to 4 of the slot word
+(slots 0 and 1 before 2 and 3) and bits 1 to 5 of the region word (regions in
+turn but for the pair 0 and 1), both total orders whatever the other bits
+hold, and either repair goes into the scheduler's error register. The release
+netlist has ``ready_found``, the oldest terms of regions 1 and 2 and the held
+decodes as nets, but no net for the oldest terms of regions 0 and 3:
+region 0 is the oldest where ``_0212_`` (held[3] and not after region 0) is
+low and held[0] & y0 holds, y0 being no held region 1 or 2 before it, and
+region 3 where ``_0212_`` is high and ``_0214_ & _0213_``, so a mux2 on
+``_0212_`` gives both. The register inputs are reached at the nets that enable
+the order bits: slot bits 1 and 3 through one ``o21ai`` input, bit 2 through
+the OR input of an ``a21o``, bit 4 through an AND input of its ``a21oi``;
+region bits 1 and 3 through ``_1462_`` and bits 2, 4 and 5 through ``_1470_``.
+The enables are gates of ``burst_take`` or ``new_go``, constant while that is
+low, and each repair is low while its allocation is high, so an enable and the
+repair meet in an ``xor2`` where an AND with one inverted input would
+otherwise stand. ``scripts/fix_check.py`` and the equivalence run prove these
+forms equal to the patched RTL.
+
+**The pool.** Of the 1,007 spares but ties of release 1.3's layout, 22 carry
+release 1.3's fix, 155 have a pin that a wire of another net shuts in
+(``scripts/spare_fix.py --pool``, by the pool plan's access test, on release
+1.3's final DEF), and 830 are free: 737 logic cells and 93 flops. The
+scheduler's order logic stands between the clusters ``spare_c07`` and
+``spare_c51``, which share one area 80 to 170 um west of the region registers
+and 50 to 100 um east of the slot registers; ``spare_c52`` lies 150 to 200 um
+west of the slot registers, ``spare_c14`` 230 um north-east of the error
+register and ``spare_c06`` 250 um north-west of the slot registers. Free
+spares of each kind, of the plan's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - ``c07``
+     - ``c51``
+     - ``c52``
+     - ``c14``
+     - ``c06``
+     - all 53
+   * - ``nand2``
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 49 of 53
+   * - ``nor2``
+     - 0 of 1
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 47 of 53
+   * - ``and2``
+     - 1 of 1
+     - 0 of 1
+     - 0 of 1
+     - 0 of 1
+     - 1 of 1
+     - 36 of 53
+   * - ``or2``
+     - 0 of 1
+     - 0 of 1
+     - 1 of 1
+     - 0 of 1
+     - 1 of 1
+     - 34 of 53
+   * - ``a21oi``
+     - 1 of 1
+     - 0 of 1
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 49 of 53
+   * - ``o21ai``
+     - 1 of 2
+     - 0 of 2
+     - 2 of 2
+     - 2 of 2
+     - 1 of 2
+     - 94 of 106
+   * - ``a22oi``
+     - 0 of 2
+     - 1 of 2
+     - 1 of 2
+     - 2 of 2
+     - 2 of 2
+     - 93 of 106
+   * - ``mux2``
+     - 1 of 1
+     - 0 of 1
+     - 0 of 1
+     - 0 of 1
+     - 1 of 1
+     - 33 of 53
+   * - ``xor2``
+     - 1 of 1
+     - 1 of 1
+     - 0 of 1
+     - 1 of 1
+     - 1 of 1
+     - 47 of 53
+   * - ``xnor2``
+     - 1 of 1
+     - 0 of 1
+     - 0 of 1
+     - 1 of 1
+     - 1 of 1
+     - 44 of 53
+   * - ``inv``
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 0 of 1
+     - 1 of 1
+     - 35 of 53
+   * - ``invx4``
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 50 of 53
+   * - ``buf``
+     - 1 of 1
+     - 0 of 1
+     - 1 of 1
+     - 0 of 1
+     - 0 of 1
+     - 41 of 53
+   * - ``bufx2``
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 1 of 1
+     - 0 of 1
+     - 47 of 53
+   * - ``dly``
+     - 1 of 1
+     - 0 of 1
+     - 1 of 1
+     - 0 of 1
+     - 0 of 1
+     - 38 of 53
+   * - ``sdfrbp``
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+     - 93 of 106
+
+The region logic needs 8 gates of 8 different kinds and the two enables 2
+more, which are exactly the free logic spares of ``c07`` and ``c51``
+(``a22oi``, two ``nand2``, ``mux2``, ``nor2``, ``and2``, ``o21ai``, ``a21oi``
+and two ``xor2``). The slot logic takes 6 gates of ``c52``, whose ``nor2``
+and ``or2`` the two near clusters lack, and the slot's bit 4 the ``xnor2`` of
+``c07``, fed from the buffer towards the error gates; the error takes 2 gates
+of ``c14``. An ``a22oi`` or ``a21oi`` with two
+inputs on one net stands in for the missing ``nor2`` kinds. No flop is used,
+so the clock tree and the scan chains stay as they are.
+
+**The plan.** 21 gates (``eco/order_fix.tsv``): 6 for the slot word's
+detection and its bits, 10 for the region word, 2 for the error, and three
+buffers, ``buf`` on ``_0117_``, whose driver is a ``nand3_1`` with 240 um to
+go, and ``buf_2`` on each repair towards the error gates (640 and 410 um). 10
+release pins move, 46 tie slots are released and none is taken. 59 nets
+change pins: the 21 new nets, 7 release nets that lose a load, 18 that gain
+one and 13 tie nets. With the metal fill, which the stage removes and the
+finish draws again, the goal on nets rerouted is 60.
+
+The estimate below comes from the fix's connections made on release 1.3's
+final database, with parasitics estimated from the placement (no routing),
+propagated clocks and the func constraints at the slow corner. Each new pin is
+the fix's, and the slack is the worst setup slack of the paths through the
+net. On release 1.3 the same estimate read slews 1.02 to 1.27 times lower and
+setup slacks 0.16 to 0.51 ns higher than the sign-off's parasitics (Design
+review, rows O1 and O2), so the sign-off's figures of the layout stand in the
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - new pins
+     - farthest new pin, um
+     - slew, ns
+     - setup slack, ns
+   * - ``order_error``
+     - ``spare_c14_nand2_0``
+     - 1
+     - 258
+     - 0.48
+     - 3.78
+   * - ``order_error_keep``
+     - ``spare_c14_a21oi_0``
+     - 1
+     - 25
+     - 0.17
+     - 2.63
+   * - ``order_region_ends_n``
+     - ``spare_c07_mux2_0``
+     - 1
+     - 4
+     - 0.06
+     - 3.61
+   * - ``order_region_first0_n``
+     - ``spare_c51_nand2_0``
+     - 1
+     - 50
+     - 0.16
+     - 4.34
+   * - ``order_region_first3_n``
+     - ``spare_c07_nand2_0``
+     - 1
+     - 21
+     - 0.16
+     - 4.21
+   * - ``order_region_found_n``
+     - ``spare_c07_and2_0``
+     - 1
+     - 15
+     - 0.06
+     - 3.56
+   * - ``order_region_mid``
+     - ``spare_c51_nor2_0``
+     - 1
+     - 56
+     - 0.24
+     - 3.56
+   * - ``order_region_repair``
+     - ``spare_c07_a21oi_0``
+     - 3
+     - 30
+     - 0.36
+     - 2.63
+   * - ``order_region_repair_far``
+     - ``spare_c07_bufx2_0``
+     - 1
+     - 436
+     - 0.26
+     - 2.63
+   * - ``order_region_set13``
+     - ``spare_c07_xor2_0``
+     - 2
+     - 127
+     - 0.41
+     - 2.65
+   * - ``order_region_set245``
+     - ``spare_c51_xor2_0``
+     - 3
+     - 156
+     - 0.52
+     - 2.60
+   * - ``order_region_wait_n``
+     - ``spare_c07_o21ai_1``
+     - 1
+     - 34
+     - 0.20
+     - 2.63
+   * - ``order_region_y0``
+     - ``spare_c51_a22oi_1``
+     - 1
+     - 10
+     - 0.18
+     - 4.46
+   * - ``order_slot_found``
+     - ``spare_c07_buf_0``
+     - 2
+     - 198
+     - 0.26
+     - 3.30
+   * - ``order_slot_keep13``
+     - ``spare_c52_nor2_0``
+     - 2
+     - 190
+     - 0.53
+     - 3.84
+   * - ``order_slot_repair``
+     - ``spare_c52_inv_0``
+     - 2
+     - 23
+     - 0.11
+     - 4.20
+   * - ``order_slot_repair_far``
+     - ``spare_c52_bufx2_0``
+     - 2
+     - 639
+     - 0.41
+     - 3.77
+   * - ``order_slot_repair_n``
+     - ``spare_c52_o21ai_0``
+     - 2
+     - 32
+     - 0.23
+     - 3.77
+   * - ``order_slot_set2``
+     - ``spare_c52_or2_0``
+     - 1
+     - 179
+     - 0.22
+     - 3.51
+   * - ``order_slot_set4``
+     - ``spare_c07_xnor2_0``
+     - 1
+     - 149
+     - 0.44
+     - 3.77
+   * - ``order_slot_wait``
+     - ``spare_c52_a22oi_0``
+     - 1
+     - 29
+     - 0.17
+     - 3.77
+   * - ``core _1364_``
+     - ``u_core._1952_``
+     - 2
+     - 113
+     - 0.20
+     - 2.95
+   * - ``core _1370_``
+     - ``u_core._1958_``
+     - 1
+     - 180
+     - 0.50
+     - 2.95
+   * - ``_0041_``
+     - ``u_core.u_burst_sched._1582_``
+     - 1
+     - 118
+     - 0.23
+     - 4.08
+   * - ``_0050_``
+     - ``u_core.u_burst_sched._1591_``
+     - 1
+     - 121
+     - 0.21
+     - 4.00
+   * - ``_0096_``
+     - ``u_core.u_burst_sched._1637_``
+     - 1
+     - 198
+     - 0.66
+     - 2.60
+   * - ``_0098_``
+     - ``u_core.u_burst_sched._1639_``
+     - 1
+     - 202
+     - 0.68
+     - 2.75
+   * - ``_0117_``
+     - ``u_core.u_burst_sched._1658_``
+     - 1
+     - 107
+     - 0.44
+     - 2.60
+   * - ``_0120_``
+     - ``u_core.u_burst_sched._1661_``
+     - 1
+     - 171
+     - 0.62
+     - 2.57
+   * - ``_0121_``
+     - ``u_core.u_burst_sched._1662_``
+     - 1
+     - 123
+     - 0.29
+     - 2.88
+   * - ``_0123_``
+     - ``u_core.u_burst_sched._1664_``
+     - 1
+     - 160
+     - 0.64
+     - 2.57
+   * - ``_0126_``
+     - ``u_core.u_burst_sched._1667_``
+     - 1
+     - 146
+     - 0.45
+     - 3.03
+   * - ``_0136_``
+     - ``u_core.u_burst_sched._1677_``
+     - 1
+     - 130
+     - 0.38
+     - 2.60
+   * - ``_0190_``
+     - ``u_core.u_burst_sched._1731_``
+     - 1
+     - 175
+     - 0.42
+     - 2.95
+   * - ``_0211_``
+     - ``u_core.u_burst_sched._1752_``
+     - 1
+     - 128
+     - 0.33
+     - 2.57
+   * - ``_0212_``
+     - ``u_core.u_burst_sched._1753_``
+     - 1
+     - 184
+     - 0.57
+     - 2.58
+   * - ``_0213_``
+     - ``u_core.u_burst_sched._1754_``
+     - 1
+     - 157
+     - 0.59
+     - 2.98
+   * - ``_0214_``
+     - ``u_core.u_burst_sched._1755_``
+     - 1
+     - 146
+     - 0.58
+     - 2.57
+   * - ``_0217_``
+     - ``u_core.u_burst_sched._1758_``
+     - 1
+     - 117
+     - 0.61
+     - 2.57
+   * - ``_0218_``
+     - ``u_core.u_burst_sched._1759_``
+     - 1
+     - 121
+     - 0.72
+     - 2.96
+   * - ``_0360_``
+     - ``u_core.u_burst_sched._1901_``
+     - 1
+     - 177
+     - 0.45
+     - 3.51
+   * - ``_1462_``
+     - ``u_core.u_burst_sched._3003_``
+     - 1
+     - 147
+     - 0.40
+     - 2.65
+   * - ``_1470_``
+     - ``u_core.u_burst_sched._3011_``
+     - 1
+     - 116
+     - 0.39
+     - 2.60
+   * - ``_1537_``
+     - ``u_core.u_burst_sched._3078_``
+     - 2
+     - 260
+     - 0.49
+     - 5.71
+
+On release 1.3's sign-off parasitics, before the fix, the paths through the
+23 release nets that it joins had 2.00 to 6.86 ns of setup slack at slow
+(``scripts/fix_paths.tcl`` with ``FIX_NETS``), the least through
+``burst_take`` and ``_0190_`` on paths from the sample FIFO's storage under
+the crossing's path delay, and 0.30 ns of hold slack at fast at the least
+(``_0041_``). The estimate's worst slew is 0.72 ns on ``_0218_`` (an
+``a221oi_1``) against the 1.0 ns limit, and its worst setup slack through a
+fix net 2.60 ns.

@@ -411,8 +411,8 @@ give.
 The scheduler keeps the arrival order of the complete observation slots and of
 the held posterior regions in two order words, one bit for each pair. An upset
 of an order word can leave a cycle among three held items, so that none of
-them is the oldest. In the next cycle in which no slot or region is allocated,
-the scheduler then sets the word to a total order and reports the error:
+them is the oldest. In the next cycle in which no item of that word is
+allocated, the scheduler then sets the word to a total order and reports the error:
 slots 0 and 1 come before slots 2 and 3, the pairs (0, 1) and (2, 3) keeping
 their order, and regions 0 to 3 come in turn, the pair (0, 1) keeping its
 order. One held item is then the oldest, and every burst inside the core gives
