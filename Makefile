@@ -329,15 +329,16 @@ OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourst
 # SIGNOFF_ARGS=--record writes the figures of the whole run into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-# The five releases are signed off side by side, each as soon as its layout is built, and each goes on
-# when another fails. A sign-off of this design peaks at about 11 GB, so no more than SIGNOFF_JOBS run at
-# once (Physical design, section Sign-off memory).
+# The five releases are built and signed off side by side, each as soon as its layout is built, and each
+# goes on when another fails. A sign-off of this design peaks at about 11 GB, so each sign-off run waits
+# for one of SIGNOFF_JOBS slots, while the builds and the project's checks go on beside them.
 SIGNOFF_JOBS ?= 3
+SIGNOFF_SLOT = SIGNOFF_SLOTS=$(SIGNOFF_JOBS) SIGNOFF_LOCKS=$(BUILD)/signoff_slots scripts/signoff_slot.sh
 
 signoff:
 	@rm -f $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed $(BUILD)/upset_signoff.failed \
 	  $(BUILD)/order_signoff.failed
-	@status=0; $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) release-signoff parity-signoff spares-signoff upset-signoff \
+	@status=0; $(MAKE) --no-print-directory -k -j 5 release-signoff parity-signoff spares-signoff upset-signoff \
 	  order-signoff || status=$$?; \
 	failed="$$(cat $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed \
 	  $(BUILD)/upset_signoff.failed $(BUILD)/order_signoff.failed 2>/dev/null)"; \
@@ -347,8 +348,8 @@ signoff:
 
 release-signoff: $(BUILD)/6_final.gds
 	@rm -f $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP).toml >> $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP)_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)_shift || \
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP).toml >> $(BUILD)/signoff.failed
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)_shift || \
 	  echo $(TOP)_shift.toml >> $(BUILD)/signoff.failed
 	@for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
@@ -389,8 +390,8 @@ parity-equiv: parity-gds
 
 parity-signoff: parity-gds
 	@rm -f $(BUILD)/parity_signoff.failed
-	signoff run signoff/$(TOP)_parity.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_parity.toml >> $(BUILD)/parity_signoff.failed
-	signoff run signoff/$(TOP)_parity_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-parity_shift || \
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_parity.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_parity.toml >> $(BUILD)/parity_signoff.failed
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_parity_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-parity_shift || \
 	  echo $(TOP)_parity_shift.toml >> $(BUILD)/parity_signoff.failed
 	@for check in $(OWN_CHECKS) equiv; do \
 	  echo "== parity $$check"; \
@@ -417,8 +418,8 @@ spare-check: spares-gds
 
 spares-signoff: spares-gds
 	@rm -f $(BUILD)/spares_signoff.failed
-	signoff run signoff/$(TOP)_spares.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_spares.toml >> $(BUILD)/spares_signoff.failed
-	signoff run signoff/$(TOP)_spares_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-spares_shift || \
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_spares.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_spares.toml >> $(BUILD)/spares_signoff.failed
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_spares_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-spares_shift || \
 	  echo $(TOP)_spares_shift.toml >> $(BUILD)/spares_signoff.failed
 	@for check in $(OWN_CHECKS) equiv; do \
 	  echo "== spares $$check"; \
@@ -478,14 +479,15 @@ upset-mutants: upset-source
 
 # one gate-level run of the final netlist: an upset of the read index must end the read and flag the record
 UPSET_GATES_NETLIST ?= $(UPSET_BUILD)/6_final.v
+UPSET_GATES_LOGS ?= $(UPSET_BUILD)/upset_gates
 
 upset-gates: upset-gds
 	@$(MAKE) --no-print-directory $(UPSET) $(UPSET_BUILD)/6_final.v
-	@mkdir -p $(UPSET_BUILD)/upset_gates
+	@mkdir -p $(UPSET_GATES_LOGS)
 	@$(UPSET_GATES) $(UPSET_GATES_NETLIST) tests/upset_gates/read_index_tb.sv +case=$(UPSET_SOURCE)/tests/cases/phases.stim.hex \
-		> $(UPSET_BUILD)/upset_gates/read_index.log 2>&1; \
-	grep '^release\|^read index\|bytes out\|^FAIL' $(UPSET_BUILD)/upset_gates/read_index.log; \
-	grep -qx 'UPSET PASS' $(UPSET_BUILD)/upset_gates/read_index.log
+		> $(UPSET_GATES_LOGS)/read_index.log 2>&1; \
+	grep '^release\|^read index\|bytes out\|^FAIL' $(UPSET_GATES_LOGS)/read_index.log; \
+	grep -qx 'UPSET PASS' $(UPSET_GATES_LOGS)/read_index.log
 
 # the pool left after the fix, whose used spares must be those of the fix's table
 upset-spare-check: upset-gds
@@ -496,8 +498,8 @@ upset-spare-check: upset-gds
 
 upset-signoff: upset-gds
 	@rm -f $(BUILD)/upset_signoff.failed
-	signoff run signoff/$(TOP)_upset.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_upset.toml >> $(BUILD)/upset_signoff.failed
-	signoff run signoff/$(TOP)_upset_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-upset_shift || \
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_upset.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_upset.toml >> $(BUILD)/upset_signoff.failed
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_upset_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-upset_shift || \
 	  echo $(TOP)_upset_shift.toml >> $(BUILD)/upset_signoff.failed
 	@for check in $(OWN_CHECKS) equiv; do \
 	  echo "== upset $$check"; \
@@ -567,8 +569,8 @@ order-spare-check: order-gds
 
 order-signoff: order-gds
 	@rm -f $(BUILD)/order_signoff.failed
-	signoff run signoff/$(TOP)_order.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_order.toml >> $(BUILD)/order_signoff.failed
-	signoff run signoff/$(TOP)_order_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-order_shift || \
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_order.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_order.toml >> $(BUILD)/order_signoff.failed
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_order_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-order_shift || \
 	  echo $(TOP)_order_shift.toml >> $(BUILD)/order_signoff.failed
 	@for check in $(OWN_CHECKS) equiv; do \
 	  echo "== order $$check"; \
@@ -577,6 +579,8 @@ order-signoff: order-gds
 	done
 	@echo "== order spare-check"; $(MAKE) --no-print-directory order-spare-check || echo order-spare-check >> $(BUILD)/order_signoff.failed
 	@echo "== order order-gates"; $(MAKE) --no-print-directory order-gates || echo order-gates >> $(BUILD)/order_signoff.failed
+	@echo "== order upset-gates"; $(MAKE) --no-print-directory upset-gates UPSET_GATES_NETLIST=$(ORDER_BUILD)/6_final.v \
+	  UPSET_GATES_LOGS=$(ORDER_BUILD)/upset_gates || echo order-upset-gates >> $(BUILD)/order_signoff.failed
 	@if [ -s $(BUILD)/order_signoff.failed ]; then echo "order signoff: failed:" $$(cat $(BUILD)/order_signoff.failed); exit 1; fi; \
 	echo "order signoff: sign-off and own checks passed"
 

@@ -6,9 +6,10 @@ ring, seal ring and bond pads. It has three clock inputs from the board, three
 asynchronous resets, a sample port from the channelizer FPGA, a byte output
 port to the board and a scan test port. The pin functions are those of the
 Interface document, section Pins, and the pad order is derived in Physical
-design, section Pads. The views handed off are those of release 1.3, the
-layout of run r23, which reconnects 22 spare cells of release 1.2 (run r19) in
-the metal layers. Release 1.2 added the spares to release 1.1 (run r15), and
+design, section Pads. The views handed off are those of release 1.4, the
+layout of run r26, which reconnects 21 more spare cells in the metal layers of
+release 1.3 (run r23), itself a reconnection of 22 spare cells of release 1.2
+(run r19). Release 1.2 added the spares to release 1.1 (run r15), and
 no release changes a pad, port, supply, constraint or clock root of release
 1.0. Figures in this document come from run r09, the fourth
 whole sign-off run of release 1.0, on the layout of commit 9cdb3d2, unless a
@@ -20,12 +21,16 @@ Run r19, the sign-off of release 1.2, gave the slacks, skew, power and drop of
 run r16, and its hand-off read-back passed 21 of 21 items (run r21 again). Run
 r23, the sign-off of release 1.3, gave a worst setup slack of +0.067 ns, on
 the same path as run r16, the same hold slack, skew, power and drop, and its
-hand-off read-back passed 21 of 21 items.
+hand-off read-back passed 21 of 21 items. Run r26, the sign-off of release
+1.4, gave +0.066 ns on the same path, the same hold slack, power and drop, a
+skew of 0.417 ns, and its hand-off read-back passed 21 of 21 items.
 
-Release 1.3 changes what a record carries only after an upset of the core
-(Specification, section Upsets). A record whose byte index is upset is cut
-short and counts in the record numbers, so the receiver sees a gap after it,
-and the first record written after an upset carries the error bit.
+Releases 1.3 and 1.4 change what a record carries only after an upset of the
+core (Specification, section Upsets). A record whose byte index is upset is
+cut short and counts in the record numbers, so the receiver sees a gap after
+it, and the first record written after an upset carries the error bit. After
+an upset of an order word of the scheduler, the records of the bursts held in
+the core at the time may leave in another order than their bursts arrived.
 
 Pads
 ----
@@ -290,8 +295,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout of the latest release,
-release 1.3, into the ``handoff`` folder of its build
-(``build/tofino_upset/handoff``), and every file is rebuilt from the
+release 1.4, into the ``handoff`` folder of its build
+(``build/tofino_order/handoff``), and every file is rebuilt from the
 committed sources. Each timing view is written in a layout session of its own
 corner, because with several corners loaded every view takes the slow
 corner's clock-to-output.
@@ -316,11 +321,11 @@ corner's clock-to-output.
      - ``tofino_pins.csv`` and the table of section Pads (``pins.rst``)
    * - scan chain description
      - ``tofino.chains.json`` and its table (``chains.rst``)
-   * - spare cells (name, cell, location, cluster, and the gate of release
-       1.3's fix that a used spare carries)
+   * - spare cells (name, cell, location, cluster, and the gate of the fix of
+       release 1.3 or 1.4 that a used spare carries)
      - ``tofino_spares.csv`` and its table (``spares.rst``), written by
        ``scripts/spare_check.py`` from the final DEF
-   * - spares of release 1.3's fix (gate, inputs, output, tie slots released
+   * - spares of release 1.4's fix (gate, inputs, output, tie slots released
        and taken)
      - ``spare_fix.rst``, written by ``scripts/spare_fix.py``
 

@@ -755,7 +755,9 @@ at most eight pins of its own cluster, within 63 um.
 
 The table of every spare cell with its place and cluster is ``doc/spares.rst``,
 which ``make handoff`` writes from the final layout (committed from that of
-run r19). Spare cells are named ``spare_cNN_KIND_N`` (``spare_c07_nand2_0``), tie cells
+run r26, with the gate that each used spare carries). The spares of each
+metal-only fix are listed in ``doc/spare_fix.rst`` (release 1.3) and
+``doc/spare_fix_1.4.rst``. Spare cells are named ``spare_cNN_KIND_N`` (``spare_c07_nand2_0``), tie cells
 ``spare_cNN_tielo_N`` and ``spare_cNN_tiehi_0``, and tie nets
 ``spare_cNN_loN`` and ``spare_cNN_hi0``, where NN numbers the cluster. The
 spare cells and the tie nets are dont_touch in the database, so that no
@@ -1395,3 +1397,16 @@ the crossing's path delay, and 0.30 ns of hold slack at fast at the least
 (``_0041_``). The estimate's worst slew is 0.72 ns on ``_0218_`` (an
 ``a221oi_1``) against the 1.0 ns limit, and its worst setup slack through a
 fix net 2.60 ns.
+
+**The layout.** ``flow/eco_order.tcl`` is release 1.3's stage with release
+1.3's final database as its start. Its one run reconnected 31 cells, routed
+the 59 nets again with 71,870 release nets held, let none go and left no
+violation and no antenna, and changed no cell (record r26). The sign-off of
+the layout gave +0.066 ns of setup slack at slow against +0.067 ns, no core
+pin over a limit, 60 nets rerouted against the goal of 60, and +2.27 ns of
+setup slack at slow and +0.52 ns of hold slack at fast on the paths through
+the fix's nets. The paths through the joined release nets lost 0.34 ns at the
+most (``burst_take``, +2.00 to +1.66 ns). No path within 0.2 ns of the worst
+has a net beside a wire of the fix (``scripts/fix_neighbours.tcl``). The tie
+net ``spare_c07_hi0`` keeps its tie cell with no load, which the structure
+and layout-versus-schematic checks of the sign-off passed.

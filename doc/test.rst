@@ -346,10 +346,12 @@ of the sources and runs every case of ``tests/upset/cases.tsv``, four at a
 time. It prints ``pass CASE``, ``FAIL CASE: reason`` or, for a case of the
 list given with ``--misses``, ``miss CASE: reason``, each with the bench's
 summary, and exits 1 on a failure or on a listed miss that passed.
-``make upset-cases`` runs it on release 1.3's sources with
-``tests/upset/misses_release_1.3.txt``, and ``make upset-cases-1.2`` on those
-of releases 1.1 and 1.2 with ``tests/upset/misses_release_1.2.txt``. Both are
-part of ``make ci`` and take about 20 s each on 4 cores, the build included.
+``make order-cases`` runs it on release 1.4's sources with
+``tests/upset/misses_release_1.4.txt``, which lists no case, ``make
+upset-cases`` on release 1.3's with ``tests/upset/misses_release_1.3.txt``, and
+``make upset-cases-1.2`` on those of releases 1.1 and 1.2 with
+``tests/upset/misses_release_1.2.txt``. All three are part of ``make ci`` and
+take about 30 s each on 4 cores, the build included.
 
 Registers
 ~~~~~~~~~
@@ -454,7 +456,12 @@ exactly those three, which hold every cycle shape of the word.
 Cases
 ~~~~~
 
-A case is one register and one value, named ``register=value``, 111 in all.
+A case is one register and one value, named ``register=value``, 175 in all.
+The rows ``sched.slot_order_all`` and ``sched.region_order_all`` deposit the 32
+codes with no oldest among four held items, once all four slots are complete
+or all four regions held. Other sets of three held items do not come up in the
+bench's traffic, because the scheduler allocates the lowest free item and the
+stalled port holds the first region.
 The run plays the first 10 bursts of ``traffic``. The trigger is armed as
 burst 4 is sent (with the first burst in held traffic), and the value is
 deposited on a chosen falling edge at which the case's condition holds. In a
@@ -484,10 +491,12 @@ Each case checks:
 Results
 ~~~~~~~
 
-The table gives the results of ``make upset-cases`` and ``make
-upset-cases-1.2`` in the working build of run r23 and in a run of ``.ci/run``
-on a clean clone of commit 92db38b, which agreed case by case, and the outcome
-of the unit's burst.
+The table gives the results of ``make order-cases``, ``make upset-cases`` and
+``make upset-cases-1.2`` in the working build of run r26, and the outcome of
+the unit's burst. The 111 cases of the first rows gave the same results on
+releases 1.1 to 1.3 in run r23 and in a run of ``.ci/run`` on a clean clone of
+commit 92db38b, and every case that is not an order word case gives the same
+outcome on release 1.4 as on release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -496,9 +505,11 @@ of the unit's burst.
      - cases
      - releases 1.1 and 1.2
      - release 1.3
-     - outcome on release 1.3
+     - release 1.4
+     - outcome on release 1.4
    * - parser state
      - 1
+     - pass
      - pass
      - pass
      - dropped and counted
@@ -506,9 +517,11 @@ of the unit's burst.
      - 8
      - pass
      - pass
+     - pass
      - lost
    * - demodulator state
      - 4
+     - pass
      - pass
      - pass
      - whole 3, wrong 1
@@ -516,32 +529,44 @@ of the unit's burst.
      - 1
      - pass
      - pass
+     - pass
      - whole
    * - framer state
      - 1
      - listed miss
+     - pass
      - pass
      - lost
    * - ``read_index``
      - 31
      - listed misses
      - pass
+     - pass
      - wrong 16, whole 15
    * - ``byte_index``
      - 28
      - listed misses
+     - pass
      - pass
      - cut short
    * - ``iteration``
      - 5
      - listed misses
      - pass
+     - pass
      - whole
-   * - ``slot_order``, ``region_order``
+   * - ``slot_order``, ``region_order``, three held
      - 32
      - listed misses
      - listed misses
-     - the chip stops
+     - pass
+     - every record, 16 in another order
+   * - ``slot_order``, ``region_order``, four held
+     - 64
+     - listed misses
+     - listed misses
+     - pass
+     - every record, 48 in another order
 
 On releases 1.1 and 1.2 the framer state case fails on the record after the
 upset, which belongs to a burst sent after the recovery:
@@ -564,14 +589,16 @@ last check read, because an index of 127 wraps to 0 with the ending read, the
 last beat is then taken for an information read, and the framer waited for a
 check read that never came. A first form of the fix hung on that case.
 
-The order word cases fail on every release. With a cycle among three held
-items no burst is started, or no record framed, again, and no unit reports an
-error. The change that the next base tapeout needs makes the lowest-numbered
-held item the oldest in the word and flags the scheduler's error. With it
-every order word case passed on a copy of release 1.3's sources, and every run
-of the bench passed with the same throughput figure. A metal-only form was not
-made, because it needs about 36 spare gates and the clusters beside the
-scheduler hold about 25 free logic cells.
+The order word cases fail on releases 1.1 to 1.3. With no oldest among the
+held items no burst is started, or no record framed, again, and no unit
+reports an error. Release 1.4 sets the word to a total order in the next cycle
+with no allocation of that word and flags the scheduler's error
+(Specification, section Upsets), and passes all 96. The error bit stands on
+the next record written, every burst inside the core gives its record, and 64
+cases send the held bursts' records in another order than they arrived, which
+the specification allows. Every run of the bench gives the same output on
+release 1.4's sources as on release 1.3's, the throughput figure included
+(1538 cycles a burst).
 
 The netlist is run once as well. ``make upset-gates`` plays the first burst of
 the ``phases`` case on the final netlist with the kit's cell models, forces the
@@ -581,6 +608,18 @@ reports one error and that the record carries the error bit. On release 1.3's
 final netlist it printed ``release 1 core cycles after the upset edge, 1
 releases and 1 error pulses in all`` and ``byte 0 = 10001101``, and on release
 1.2's it failed with the release 125 cycles later and no error bit.
+
+``make order-gates`` runs the final netlist of release 1.4 twice in the same
+way with ``tests/upset_gates/order_word_tb.sv`` on the ``traffic`` case, with
+the port held until the upset. The region run sends 5 bursts, forces the
+region order word to 2 (a cycle among regions 0 to 2) once regions 0 to 2 are
+held and region 3 is free, and the slot run sends 9 bursts and forces the slot
+order word to 16 (a cycle among slots 1 to 3) once slots 1 to 3 are complete
+and slot 0 is not. Each checks the word after the upset edge, one error pulse
+of the scheduler, every record out and equal to the model's but for the error
+bit and the record number, and the error bit on one record. On release 1.3's
+final netlist both fail: the words read 2 and 16 after the edge, no error
+pulse comes, and 1 of 5 and 5 of 9 records come out.
 
 Mutant 91 of the sign-off's draw (``tests/upset/mutants/91.patch``, the
 demodulator term of ``region_needed`` at 1) passes every bench run, and
@@ -592,7 +631,14 @@ The cases do not cover every point. Each case has one trigger point and one
 seed, so an upset at another cycle of the same state is not run. A framer state
 upset during FRAME_WRITE, a parser upset in CONFIG, upsets of idle units, two
 upsets at once and upsets to legal codes are not run, and the bench simulates
-two states only. An upset to a legal code is outside the specification's
+two states only. The order word repair is run with the held sets that the
+traffic gives (slots 1 to 3, regions 0 to 2, and all four of each). A cycle
+with slot 0 or region 3 among three held items, both words upset at once and
+an upset in a cycle with an allocation are not run. The random comparison of
+the layout's netlist with the synthesis of the patched RTL and the equivalence
+proof cover those states, and the plan review compared the planned gates with
+the patched RTL on every state of each word's registers (Design review, row
+O7). An upset to a legal code is outside the specification's
 promise, and one was seen to stop the chip in the review (Design review, row
 U5).
 
@@ -775,6 +821,35 @@ report instead of falling back to estimated wires.
      - ``FAIL: the region is released 125 cycles after the upset, not in the
        next cycle``, ``0 error pulses of the framer``, ``the record's error bit
        is clear``
+     - 1
+   * - order word upsets on a final netlist (``make order-gates``)
+     - release 1.3's final netlist
+     - ``FAIL: the region order word is 2 after the upset edge, not
+       repaired``, ``0 error pulses of the scheduler``, ``1 records of 5 came
+       out``; the slot run the same with 16 and 5 of 9
+     - 2
+   * - random comparison of a fix's layout netlist (``scripts/fix_check.py``)
+     - release 1.3's final netlist against the synthesis of release 1.4's RTL
+     - ``layout against the patched netlist: 10 endpoints differ``, the D
+       inputs of ``slot_order[1]`` to ``[4]``, ``region_order[1]`` to ``[5]``
+       and ``fsm_error``
+     - 1
+   * - tie slots of a fix (``scripts/spare_fix.py``)
+     - two gates in ``spare_c00`` that each take a tie-high slot, where the
+       cluster's tie-high net has one free slot
+     - ``spare fix: FAIL: no tie net of level hi in spare_c00 with a free slot
+       for spare_c00_xnor2_0/B``
+     - 1
+   * - spare check of two fixes (``make order-spare-check``)
+     - release 1.4's layout with release 1.3's table of used spares alone
+     - ``FAIL ties: input A1 of spare_c07_a21oi_0 is on
+       u_core.u_burst_sched._0120_, which no tie cell of the pool drives``,
+       and more for each of release 1.4's spares
+     - 1
+   * - upset cases with release 1.4's empty list
+     - release 1.3's sources
+     - ``FAIL sched.region_order=2: ... the regions held in the cycle after the
+       upset have no oldest``
      - 1
 
 The clock fault is placed in the parasitics, because a cell added to or

@@ -217,3 +217,11 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.15
+   * - r26-order-fix
+     - release 1.4: metal-only fix on release 1.3's spares, whole sign-off with every project check
+     - +0.066
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.15

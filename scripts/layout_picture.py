@@ -26,7 +26,7 @@ CLASSES = [
     ("standard", "standard cells", "light green", (125, 205, 105)),
     ("eco", "eco cells", "orange", (255, 145, 20)),
     ("spare", "spare cells", "magenta", (250, 40, 210)),
-    ("used", "spares of the fix", "yellow", (255, 235, 40)),
+    ("used", "spares of the metal-only fixes", "yellow", (255, 235, 40)),
 ]
 BACKGROUND = (16, 19, 24)
 DIE_COLOUR = ("white", (235, 235, 235))
