@@ -120,7 +120,15 @@ Whole sign-off
    SIGNOFF FAIL tofino-order (not signed off): 29 passed; failed: record; open: electrical;
      not applicable: rebuilt, levels, faults
 
-RECORD_RUN
+The second whole sign-off of the same layout, ``signoff run
+signoff/tofino_order.toml -j 6 --record --out build/signoff/order-record``,
+wrote the 14 rows of ``tofino-order`` into ``runs/signoff.csv``, with the
+same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tofino-order (not signed off): 29 passed; open: electrical;
+     not applicable: rebuilt, levels, faults, record
 
 The open item is the bond pad row, 18 pins at 2.81 ns, as in every release,
 and no other pin is over its limit. ``frozen`` with ``base_layers``,

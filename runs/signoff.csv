@@ -13,6 +13,20 @@ tofino,setup_slack_ns,0.22913
 tofino,synth_cells,57403
 tofino,timed_endpoints,68103
 tofino,wire_length_um,4.33731e+06
+tofino-order,bench_cycles_per_burst,1538
+tofino-order,cell_area_um2,1.14674e+06
+tofino-order,core_area_um2,3.99956e+06
+tofino-order,die_area_um2,7.84e+06
+tofino-order,excepted_endpoints,668
+tofino-order,exceptions,16
+tofino-order,hold_slack_ns,0.102935
+tofino-order,max_delays_ns,28.51
+tofino-order,period_ns,8.51
+tofino-order,power_mw,81.9454
+tofino-order,setup_slack_ns,0.065917
+tofino-order,synth_cells,58439
+tofino-order,timed_endpoints,68463
+tofino-order,wire_length_um,4.40395e+06
 tofino-parity,bench_cycles_per_burst,1538
 tofino-parity,cell_area_um2,1.1277e+06
 tofino-parity,core_area_um2,3.99956e+06
