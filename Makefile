@@ -330,8 +330,10 @@ OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourst
 SIGNOFF_ARGS ?=
 
 # The five releases are built and signed off side by side, each as soon as its layout is built, and each
-# goes on when another fails. A sign-off of this design peaks at about 11 GB, so each sign-off run waits
-# for one of SIGNOFF_JOBS slots, while the builds and the project's checks go on beside them.
+# goes on when another fails. Each sign-off run waits for one of SIGNOFF_JOBS slots, while the builds and
+# the project's checks go on beside them. A sign-off of this design holds 8 to 10 GB and more at a larger
+# JOBS: three at JOBS=4 peaked at 43.4 GB of the machine's 47 (record r28), so with JOBS above 2 set
+# SIGNOFF_JOBS=2.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_SLOT = SIGNOFF_SLOTS=$(SIGNOFF_JOBS) SIGNOFF_LOCKS=$(BUILD)/signoff_slots scripts/signoff_slot.sh
 

@@ -1,5 +1,5 @@
 r26: release 1.4, the order word repair as a metal-only ECO on release 1.3's spares
-==================================================================================
+===================================================================================
 
 Release 1.4 repairs an order word of the scheduler that holds no oldest item
 (Specification, section Upsets) in the metal and via layers of release 1.3's
