@@ -225,3 +225,19 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.15
+   * - r27-tapeout-checks
+     - release 1.4 GDS of r26, extra DRC rules and antenna decks
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (extra rules on), antennas 0 (kit deck and strict form)
+     - 1.15
+   * - r28-release-1.4
+     - clean clone, five releases to GDS, whole sign-off of each in three slots, SIGNOFF OPEN with the bond pad row alone
+     - +0.066
+     - 0
+     - +0.103 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.15
