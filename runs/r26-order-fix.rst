@@ -57,11 +57,11 @@ the region registers, with the slot gates on ``c52`` and the error on
 and the plan took two buffers for the branches to the error gates and one on
 ``_0117_``: 21 gates, 10 pins moved, 59 nets with changed pins.
 
-A fresh reviewer read the requirements, the specification, Physical design
-and the plan before the stage ran, modelled the planned gates on release
-1.3's netlist and compared them with the patched RTL on every state of each
-word's registers with random settings of the rest (8.4 million patterns), and
-timed the joined nets on release 1.3's parasitics. No logic fault was found.
+Before the stage ran, the plan was read against the requirements, the
+specification and Physical design, the planned gates were modelled on release
+1.3's netlist and compared with the patched RTL on every state of each word's
+registers with random settings of the rest (8.4 million patterns), and the
+joined nets were timed on release 1.3's parasitics. No logic fault was found.
 Rows O1 to O10 of the design review give the findings. The slot's bit 4 gate
 now takes the repair from the buffer, the upset cases and the gate-level run
 cover more held sets, and the plan's figures were corrected. The goal on nets
