@@ -1,0 +1,663 @@
+module ldpc_schedule
+  import tofino_pkg::*;
+#(
+  parameter int WEIGHT = 6
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    decode_start,
+  input  logic [1:0]              decode_region,
+  input  logic [2:0]              decode_iterations,
+  input  logic                    decode_first,
+  input  logic [1:0]              decode_scale,
+  output logic                    decode_busy,
+  output logic                    decode_done,
+  output logic                    fsm_error,
+
+  input  logic [1:0]              demod_bank,
+  output logic [1:0]              region,
+  output logic                    read_request,
+  output logic [4:0]              read_column,
+  output logic                    write_request,
+  output logic [4:0]              write_column,
+  output logic [3:0]              write_shift,
+  output logic                    write_bank,
+
+  output logic                    check_read,
+  output logic [3:0]              check_read_row,
+  output logic                    check_write,
+  output logic [3:0]              check_write_row,
+  output logic                    check_entry,
+
+  output logic                    lane_enable,
+  output logic                    read_load,
+  output logic                    check_load,
+  output logic                    add_valid,
+  output logic                    add_zero,
+  output logic                    add_entry,
+  output logic [2:0]              add_k,
+  output logic [3:0]              add_shift,
+  output logic                    track_valid,
+  output logic                    track_first,
+  output logic                    track_last,
+  output logic                    track_entry,
+  output logic [2:0]              track_k,
+  output logic [1:0]              scale,
+  output logic                    prep_valid,
+  output logic                    prep_entry,
+  output logic [2:0]              prep_k,
+  output logic                    prep_bank
+);
+
+  localparam int LAYERS = BASE_ROWS;
+
+  // tables hold ROW_WEIGHT_MAX positions so that every 3-bit k selects inside them
+  typedef logic [ROW_WEIGHT_MAX-1:0][4:0] column_list_t;
+  typedef logic [ROW_WEIGHT_MAX-1:0][3:0] shift_list_t;
+
+  // layer tables in LAYER_ORDER, positions k in ascending column order
+  function automatic column_list_t [LAYERS-1:0] layer_columns();
+    column_list_t [LAYERS-1:0] columns;
+    columns = '0;
+    for (int p = 0; p < LAYERS; p++) begin
+      int k;
+      k = 0;
+      for (int c = 0; c < BASE_COLUMNS; c++) begin
+        if (BASE_SHIFT[LAYER_ORDER[p]][c] >= 0) begin
+          columns[p][k] = 5'(c);
+          k++;
+        end
+      end
+    end
+    return columns;
+  endfunction
+
+  function automatic shift_list_t [LAYERS-1:0] layer_shifts();
+    shift_list_t [LAYERS-1:0] shifts;
+    shifts = '0;
+    for (int p = 0; p < LAYERS; p++) begin
+      int k;
+      k = 0;
+      for (int c = 0; c < BASE_COLUMNS; c++) begin
+        if (BASE_SHIFT[LAYER_ORDER[p]][c] >= 0) begin
+          shifts[p][k] = 4'(BASE_SHIFT[LAYER_ORDER[p]][c]);
+          k++;
+        end
+      end
+    end
+    return shifts;
+  endfunction
+
+  function automatic logic [LAYERS-1:0][WEIGHT-1:0] layer_masks(input bit even_only);
+    logic [LAYERS-1:0][WEIGHT-1:0] masks;
+    masks = '0;
+    for (int p = 0; p < LAYERS; p++) begin
+      int k;
+      k = 0;
+      for (int c = 0; c < BASE_COLUMNS; c++) begin
+        if (BASE_SHIFT[LAYER_ORDER[p]][c] >= 0) begin
+          masks[p][k] = !even_only || (c % 2 == 0);
+          k++;
+        end
+      end
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [LAYERS-1:0][BASE_COLUMNS-1:0] layer_column_sets();
+    logic [LAYERS-1:0][BASE_COLUMNS-1:0] sets;
+    sets = '0;
+    for (int p = 0; p < LAYERS; p++) begin
+      for (int c = 0; c < BASE_COLUMNS; c++) begin
+        sets[p][c] = BASE_SHIFT[LAYER_ORDER[p]][c] >= 0;
+      end
+    end
+    return sets;
+  endfunction
+
+  function automatic logic [LAYERS-1:0][3:0] layer_rows();
+    logic [LAYERS-1:0][3:0] rows;
+    for (int p = 0; p < LAYERS; p++) begin
+      rows[p] = 4'(LAYER_ORDER[p]);
+    end
+    return rows;
+  endfunction
+
+  localparam column_list_t [LAYERS-1:0]           LAYER_COLUMN = layer_columns();
+  localparam shift_list_t [LAYERS-1:0]            LAYER_SHIFT = layer_shifts();
+  localparam logic [LAYERS-1:0][WEIGHT-1:0]       LAYER_MASK = layer_masks(1'b0);
+  localparam logic [LAYERS-1:0][WEIGHT-1:0]       LAYER_EVEN = layer_masks(1'b1);
+  localparam logic [LAYERS-1:0][3:0]              LAYER_ROW = layer_rows();
+  localparam logic [LAYERS-1:0][BASE_COLUMNS-1:0] LAYER_COLUMN_SET = layer_column_sets();
+
+  function automatic logic [2:0] lowest(input logic [WEIGHT-1:0] mask);
+    lowest = 3'd0;
+    for (int k = WEIGHT - 1; k >= 0; k--) begin
+      if (mask[k]) begin
+        lowest = 3'(k);
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] count(input logic [WEIGHT-1:0] mask);
+    count = 3'd0;
+    for (int k = 0; k < WEIGHT; k++) begin
+      count = count + 3'(mask[k]);
+    end
+  endfunction
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] READ = 2'd1;
+  localparam logic [1:0] DRAIN = 2'd2;
+
+  logic [1:0]        state;
+  logic [2:0]        iterations;
+  logic              first_chunk;
+
+  // read side
+  logic [3:0]        position;
+  logic [2:0]        iteration;
+  logic [WEIGHT-1:0] remaining;
+  logic              layer_entry;
+  logic              last_bank;
+  logic              check_read_done;
+  column_list_t      current_columns;
+  logic [WEIGHT-1:0] even_positions;
+  logic [WEIGHT-1:0] next_mask;
+  logic [WEIGHT-1:0] next_even;
+
+  // result entries of the layers waiting for write-back
+  logic [WEIGHT-1:0] pending [2];
+  logic [3:0]        entry_position [2];
+  logic [WEIGHT-1:0] entry_even [2];
+  logic [1:0]        entry_ready;
+  logic              newest;
+
+  // write-back registers, one a bank
+  logic [1:0]        write_full;
+  logic [4:0]        write_held_column [2];
+  logic [3:0]        write_held_shift [2];
+  logic              older;
+
+  // read pipeline
+  logic              r1_valid;
+  logic              r1_first;
+  logic              r1_last;
+  logic              r1_entry;
+  logic              r1_zero;
+  logic [2:0]        r1_k;
+  logic [3:0]        r1_shift;
+  logic              r2_valid;
+  logic              r2_first;
+  logic              r2_last;
+  logic              r2_entry;
+  logic              zero_hold;
+  logic              check_write_pending;
+
+  logic              reading;
+  logic              zero_layer;
+
+  assign reading = state == READ;
+  assign zero_layer = first_chunk && (iteration == 3'd0);
+
+  // columns read by a finished layer and not yet written back
+  logic [BASE_COLUMNS-1:0] outstanding;
+  column_list_t            entry_columns [2];
+  logic [WEIGHT-1:0]       hazard;
+
+  assign entry_columns[0] = LAYER_COLUMN[entry_position[0]];
+  assign entry_columns[1] = LAYER_COLUMN[entry_position[1]];
+
+  always_comb begin
+    for (int k = 0; k < WEIGHT; k++) begin
+      hazard[k] = outstanding[current_columns[k]];
+    end
+  end
+
+  // read candidates
+  logic [WEIGHT-1:0] layer_pending;
+  logic              one_left;
+  logic [WEIGHT-1:0] candidate;
+  logic [WEIGHT-1:0] candidate_in_bank [2];
+  logic [1:0]        read_possible;
+  logic [1:0]        remaining_in_bank;
+  logic              preferred;
+  logic [1:0]        write_possible;
+
+  // a position's q slot is free once the layer two back has prepared it, and the last read
+  // waits for all of them because it overwrites that layer's result entry
+  assign layer_pending = pending[layer_entry];
+  assign one_left = (remaining & (remaining - 1'b1)) == '0;
+
+  always_comb begin
+    candidate = '0;
+    if (reading && !(one_left && |layer_pending)) begin
+      candidate = remaining & ~hazard & ~layer_pending;
+    end
+  end
+
+  assign candidate_in_bank[0] = candidate & even_positions;
+  assign candidate_in_bank[1] = candidate & ~even_positions;
+  assign read_possible[0] = |candidate_in_bank[0] && !demod_bank[0];
+  assign read_possible[1] = |candidate_in_bank[1] && !demod_bank[1];
+  assign remaining_in_bank[0] = |(remaining & even_positions);
+  assign remaining_in_bank[1] = |(remaining & ~even_positions);
+  assign preferred = (&remaining_in_bank) ? !last_bank : remaining_in_bank[1];
+  assign write_possible = write_full & ~demod_bank;
+
+  // issue, one read and one write to different banks
+  logic read_issue;
+  logic read_bank;
+  logic write_issue;
+
+  always_comb begin
+    read_issue = 1'b0;
+    read_bank = preferred;
+    write_issue = 1'b0;
+    write_bank = 1'b0;
+    if (write_possible[0] && read_possible[1] && write_possible[1] && read_possible[0]) begin
+      read_issue = 1'b1;
+      write_issue = 1'b1;
+      read_bank = preferred;
+      write_bank = !preferred;
+    end else if (write_possible[0] && read_possible[1]) begin
+      read_issue = 1'b1;
+      write_issue = 1'b1;
+      read_bank = 1'b1;
+      write_bank = 1'b0;
+    end else if (write_possible[1] && read_possible[0]) begin
+      read_issue = 1'b1;
+      write_issue = 1'b1;
+      read_bank = 1'b0;
+      write_bank = 1'b1;
+    end else if (|write_possible) begin
+      write_issue = 1'b1;
+      write_bank = (&write_possible) ? older : write_possible[1];
+    end else if (|read_possible) begin
+      read_issue = 1'b1;
+      read_bank = read_possible[preferred] ? preferred : !preferred;
+    end
+  end
+
+  logic [2:0]        read_k;
+  logic [WEIGHT-1:0] remaining_after;
+  logic              layer_complete;
+  logic              last_layer;
+  logic [3:0]        next_position;
+
+  assign read_k = lowest(candidate_in_bank[read_bank]);
+  assign remaining_after = read_issue ? remaining & ~(WEIGHT'(1) << read_k) : remaining;
+  assign layer_complete = read_issue && (remaining_after == '0);
+  // An iteration count above the chunk's last comes only from an upset, and it ends the chunk at the end
+  // of its layer 15 too. The scheduler gives 3 or 4 iterations, so the count is above the last when it
+  // is 4 or more, or 3 in a chunk of 3.
+  logic iteration_over;
+
+  assign iteration_over = iteration[2] || (iteration[1] && iteration[0] && !iterations[2]);
+  assign last_layer = (position == 4'(LAYERS - 1)) && ((iteration == iterations - 3'd1) || iteration_over);
+  assign next_position = position + 4'd1;
+
+  assign read_request = read_issue;
+  assign read_column = current_columns[read_k];
+  assign write_request = write_issue;
+  assign write_column = write_held_column[write_bank];
+  assign write_shift = write_held_shift[write_bank];
+
+  // bank of the fourth read from now by the read rule, registered for the next cycle's choice,
+  // so that the write-back prepared then meets a read in the other bank when it issues
+  logic [2:0] guess_even [5];
+  logic [2:0] guess_odd [5];
+  logic       guess_bank [5];
+  logic [2:0] next_even_count;
+  logic [2:0] next_odd_count;
+  logic       want_bank;
+
+  assign next_even_count = count(next_mask & next_even);
+  assign next_odd_count = count(next_mask & ~next_even);
+
+  always_comb begin
+    guess_even[0] = count(remaining & even_positions);
+    guess_odd[0] = count(remaining & ~even_positions);
+    guess_bank[0] = last_bank;
+    for (int step = 0; step < 4; step++) begin
+      guess_even[step+1] = guess_even[step];
+      guess_odd[step+1] = guess_odd[step];
+      if ((guess_even[step] != 3'd0) && (guess_odd[step] != 3'd0)) begin
+        guess_bank[step+1] = !guess_bank[step];
+      end else begin
+        guess_bank[step+1] = guess_odd[step] != 3'd0;
+      end
+      if (guess_bank[step+1]) begin
+        guess_odd[step+1] = guess_odd[step] - 3'd1;
+      end else begin
+        guess_even[step+1] = guess_even[step] - 3'd1;
+      end
+      if ((guess_even[step+1] == 3'd0) && (guess_odd[step+1] == 3'd0)) begin
+        guess_even[step+1] = next_even_count;
+        guess_odd[step+1] = next_odd_count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      want_bank <= 1'b0;
+    end else begin
+      want_bank <= !guess_bank[4];
+    end
+  end
+
+  // choose the next write-back to prepare, oldest layer first
+  logic [1:0]        occupied;
+  logic [1:0]        eligible;
+  logic              choose_valid;
+  logic              choose_entry;
+  logic              choose_bank;
+  logic [2:0]        choose_k;
+
+  assign occupied[0] = (write_full[0] && !(write_issue && !write_bank)) || (prep_valid && !prep_bank);
+  assign occupied[1] = (write_full[1] && !(write_issue && write_bank)) || (prep_valid && prep_bank);
+  assign eligible[0] = entry_ready[0] && |pending[0];
+  assign eligible[1] = entry_ready[1] && |pending[1];
+
+  logic              entry;
+  logic [WEIGHT-1:0] in_bank [2];
+
+  // later assignments win, so the older entry and the wanted bank are tried last
+  always_comb begin
+    choose_valid = 1'b0;
+    choose_entry = 1'b0;
+    choose_bank = 1'b0;
+    choose_k = 3'd0;
+    entry = 1'b0;
+    in_bank[0] = '0;
+    in_bank[1] = '0;
+    for (int attempt = 1; attempt >= 0; attempt--) begin
+      entry = (&eligible) ? (newest ^ (attempt == 0)) : eligible[1];
+      in_bank[0] = pending[entry] & entry_even[entry];
+      in_bank[1] = pending[entry] & ~entry_even[entry];
+      if (eligible[entry]) begin
+        if (|in_bank[!want_bank] && !occupied[!want_bank]) begin
+          choose_valid = 1'b1;
+          choose_entry = entry;
+          choose_bank = !want_bank;
+          choose_k = lowest(in_bank[!want_bank]);
+        end
+        if (|in_bank[want_bank] && !occupied[want_bank]) begin
+          choose_valid = 1'b1;
+          choose_entry = entry;
+          choose_bank = want_bank;
+          choose_k = lowest(in_bank[want_bank]);
+        end
+      end
+    end
+  end
+
+  // state machine
+  logic drained;
+
+  assign drained = !(|pending[0]) && !(|pending[1]) && !prep_valid && !(|write_full) && !r1_valid && !r2_valid && !track_valid && !check_write_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      decode_done <= 1'b0;
+      fsm_error <= 1'b0;
+    end else begin
+      decode_done <= 1'b0;
+      fsm_error <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (decode_start) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (layer_complete && last_layer) begin
+            state <= DRAIN;
+            fsm_error <= iteration_over;
+          end
+        end
+        DRAIN: begin
+          if (drained) begin
+            state <= IDLE;
+            decode_done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+          fsm_error <= 1'b1;
+          decode_done <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign decode_busy = state != IDLE;
+  assign lane_enable = state != IDLE;
+
+  logic active;
+
+  assign active = (state == READ) || (state == DRAIN);
+
+  // chunk settings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region <= 2'd0;
+      scale <= 2'd0;
+      iterations <= 3'd0;
+      first_chunk <= 1'b0;
+    end else if (state == IDLE && decode_start) begin
+      region <= decode_region;
+      scale <= decode_scale;
+      iterations <= decode_iterations;
+      first_chunk <= decode_first;
+    end
+  end
+
+  // read position and the tables of the layer being read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= 4'd0;
+      iteration <= 3'd0;
+      remaining <= '0;
+      layer_entry <= 1'b0;
+      last_bank <= 1'b0;
+      check_read_done <= 1'b0;
+      current_columns <= '0;
+      even_positions <= '0;
+      next_mask <= '0;
+      next_even <= '0;
+    end else if (!active) begin
+      position <= 4'd0;
+      iteration <= 3'd0;
+      remaining <= LAYER_MASK[0];
+      layer_entry <= 1'b0;
+      last_bank <= 1'b0;
+      check_read_done <= 1'b0;
+      current_columns <= LAYER_COLUMN[0];
+      even_positions <= LAYER_EVEN[0];
+      next_mask <= LAYER_MASK[1];
+      next_even <= LAYER_EVEN[1];
+    end else begin
+      if (check_read) begin
+        check_read_done <= 1'b1;
+      end
+      if (read_issue) begin
+        last_bank <= read_bank;
+        remaining <= remaining_after;
+      end
+      if (layer_complete) begin
+        position <= next_position;
+        remaining <= next_mask;
+        layer_entry <= !layer_entry;
+        check_read_done <= 1'b0;
+        current_columns <= LAYER_COLUMN[next_position];
+        even_positions <= next_even;
+        next_mask <= LAYER_MASK[next_position + 4'd1];
+        next_even <= LAYER_EVEN[next_position + 4'd1];
+        if (position == 4'(LAYERS - 1)) begin
+          iteration <= iteration + 3'd1;
+        end
+      end
+    end
+  end
+
+  // result entries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending[0] <= '0;
+      pending[1] <= '0;
+      entry_position[0] <= 4'd0;
+      entry_position[1] <= 4'd0;
+      entry_even[0] <= '0;
+      entry_even[1] <= '0;
+      entry_ready <= 2'b00;
+      newest <= 1'b0;
+    end else if (!active) begin
+      pending[0] <= '0;
+      pending[1] <= '0;
+      entry_ready <= 2'b00;
+    end else begin
+      if (choose_valid) begin
+        pending[choose_entry][choose_k] <= 1'b0;
+      end
+      if (r2_valid && r2_last) begin
+        entry_ready[r2_entry] <= 1'b1;
+      end
+      if (layer_complete) begin
+        pending[layer_entry] <= LAYER_MASK[position];
+        entry_position[layer_entry] <= position;
+        entry_even[layer_entry] <= even_positions;
+        entry_ready[layer_entry] <= 1'b0;
+        newest <= layer_entry;
+      end
+    end
+  end
+
+  // write-back preparation, registers and outstanding columns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_valid <= 1'b0;
+      prep_entry <= 1'b0;
+      prep_k <= 3'd0;
+      prep_bank <= 1'b0;
+      outstanding <= '0;
+      write_full <= 2'b00;
+      write_held_column[0] <= 5'd0;
+      write_held_column[1] <= 5'd0;
+      write_held_shift[0] <= 4'd0;
+      write_held_shift[1] <= 4'd0;
+      older <= 1'b0;
+    end else if (!active) begin
+      outstanding <= '0;
+      prep_valid <= 1'b0;
+      write_full <= 2'b00;
+    end else begin
+      outstanding <= (outstanding & ~(write_issue ? BASE_COLUMNS'(1) << write_column : '0)) | (layer_complete ? LAYER_COLUMN_SET[position] : '0);
+      prep_valid <= choose_valid;
+      if (choose_valid) begin
+        prep_entry <= choose_entry;
+        prep_k <= choose_k;
+        prep_bank <= choose_bank;
+      end
+      if (write_issue) begin
+        write_full[write_bank] <= 1'b0;
+      end
+      if (prep_valid) begin
+        write_full[prep_bank] <= 1'b1;
+        write_held_column[prep_bank] <= entry_columns[prep_entry][prep_k];
+        write_held_shift[prep_bank] <= LAYER_SHIFT[entry_position[prep_entry]][prep_k];
+        older <= occupied[!prep_bank] ? !prep_bank : prep_bank;
+      end
+    end
+  end
+
+  // read pipeline control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r1_valid <= 1'b0;
+      r1_first <= 1'b0;
+      r1_last <= 1'b0;
+      r1_entry <= 1'b0;
+      r1_zero <= 1'b0;
+      r1_k <= 3'd0;
+      r1_shift <= 4'd0;
+      r2_valid <= 1'b0;
+      r2_first <= 1'b0;
+      r2_last <= 1'b0;
+      r2_entry <= 1'b0;
+      add_k <= 3'd0;
+      add_shift <= 4'd0;
+      zero_hold <= 1'b0;
+      track_valid <= 1'b0;
+      track_first <= 1'b0;
+      track_last <= 1'b0;
+      track_entry <= 1'b0;
+      track_k <= 3'd0;
+    end else begin
+      r1_valid <= read_issue && active;
+      r2_valid <= r1_valid && active;
+      track_valid <= r2_valid && active;
+      if (read_issue) begin
+        r1_first <= remaining == LAYER_MASK[position];
+        r1_last <= layer_complete;
+        r1_entry <= layer_entry;
+        r1_zero <= zero_layer;
+        r1_k <= read_k;
+        r1_shift <= LAYER_SHIFT[position][read_k];
+      end
+      if (r1_valid) begin
+        r2_first <= r1_first;
+        r2_last <= r1_last;
+        r2_entry <= r1_entry;
+        add_k <= r1_k;
+        add_shift <= r1_shift;
+      end
+      if (r1_valid && r1_first) begin
+        zero_hold <= r1_zero;
+      end
+      if (r2_valid) begin
+        track_first <= r2_first;
+        track_last <= r2_last;
+        track_entry <= r2_entry;
+        track_k <= add_k;
+      end
+    end
+  end
+
+  assign read_load = r1_valid;
+  assign check_load = r1_valid && r1_first;
+  assign add_valid = r2_valid;
+  assign add_entry = r2_entry;
+  assign add_zero = zero_hold;
+
+  // check-state port, reads first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_write_pending <= 1'b0;
+      check_entry <= 1'b0;
+      check_write_row <= 4'd0;
+    end else if (!active) begin
+      check_write_pending <= 1'b0;
+    end else begin
+      if (check_write) begin
+        check_write_pending <= 1'b0;
+      end
+      if (track_valid && track_last) begin
+        check_write_pending <= 1'b1;
+        check_entry <= track_entry;
+        check_write_row <= LAYER_ROW[entry_position[track_entry]];
+      end
+    end
+  end
+
+  assign check_read = reading && !check_read_done && !zero_layer;
+  assign check_read_row = LAYER_ROW[position];
+  assign check_write = check_write_pending && !check_read;
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(track_valid && track_last && check_write_pending && !check_write));
+  assert property (@(posedge clk) disable iff (!rst_n) !(layer_complete && |layer_pending));
+
+endmodule
