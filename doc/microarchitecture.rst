@@ -304,3 +304,189 @@ The scan chains are not in the RTL, where ``tofino_core`` drives each
 ``scan_out`` low. The layout flow swaps the flops for scan flops, stitches the
 eight chains inside the groups and puts a gate on ``test_mode`` in front of
 each ``scan_out`` pad (Test, section Scan chains).
+
+Release 2.0
+-----------
+
+Release 2.0 is built from its own source tree ``r2/`` (``r2/rtl``, ``r2/tb``,
+``r2/model``, ``r2/tests/cases`` and ``r2/design.json``). It holds release
+1.0's RTL with the parity flag, the counter and state recovery and the order
+word repair of releases 1.1 to 1.4 written into the units, and the guards of
+this section. Releases 1.0 to 1.4 keep building from ``rtl/`` and
+``eco/*.patch``.
+
+The guards are enabled by ``GUARDS`` in ``tofino_pkg``, which is 1 unless the
+macro ``GUARDS_OFF`` is defined. With ``GUARDS_OFF`` every guard is held off and
+the RTL is that of release 1.4: the equivalence run proves it against release
+1.4's patched RTL, and every bench run gives release 1.4's output line for line.
+
+Every guard reports through the unit's ``fsm_error`` output, which the framer
+ORs into the error bit of the next record, and acts through the unit's existing
+illegal-code path, so that a guard that fires has the effect of an illegal state
+code (specification, section Upsets in release 2.0).
+
+Parity groups
+~~~~~~~~~~~~~
+
+Each group has a parity register, loaded at every edge with the parity of the
+group's next value, and a mismatch register, loaded with the parity of the
+group's present value against the parity register. The mismatch register feeds
+the unit's illegal-code path, so a one-bit upset is acted on two edges after it
+and no parity tree lies on a path into the group's own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - bits
+   * - ``pkt_parser``
+     - ``state``, ``burst_open``, ``burst_slot``, ``sample_count``, ``words_left``
+     - 23
+   * - ``pkt_parser``
+     - ``drop_count``, ``stored_drops``
+     - 6
+   * - ``tone_corr``, ``tone_phase``
+     - ``burst_open``, ``sample_count``, ``collecting``, ``collect_slot``,
+       ``search_active``, ``search_index``, ``search_slot``, ``last_pending``,
+       ``estimate_pending``
+     - 23
+   * - ``burst_sched``
+     - each entry's ``entry_state``, ``entry_slot`` and ``entry_region``
+     - 8 each
+   * - ``burst_sched``
+     - each ``slot_state`` and each ``region_state``
+     - 2 each
+   * - ``burst_sched``
+     - ``framer_running``, ``frame_region``, ``receive_slot``
+     - 5
+   * - ``bcjr_demod``
+     - ``state``, ``symbol``, ``slot``, ``buffer``, ``first_pass``, and in
+       ``bcjr_columns`` ``first_pass``, ``fill_job``, ``write_job``,
+       ``complete_job``, ``post_region``
+     - 35
+   * - ``ldpc_schedule``
+     - ``state``, ``iterations``, ``iteration``, ``position``, ``region``,
+       ``first_chunk``
+     - 15
+   * - ``ldpc_schedule``
+     - ``pending``, ``entry_ready``, ``entry_position``, ``write_full``,
+       ``prep_valid``, ``prep_entry``, ``prep_k``, ``prep_bank``,
+       ``write_held_column``
+     - 46
+   * - ``ldpc_schedule``
+     - ``outstanding``
+     - 32
+   * - ``out_framer``
+     - ``state``, ``frame_post_request``, ``frame_post_region``, ``column``,
+       ``read_index``, ``byte_index``
+     - 23
+   * - ``out_framer``
+     - ``record_number``, ``error_sticky``
+     - 9
+
+The order words keep release 1.4's repair. A slot or region code whose parity
+fails is rebuilt from its users: filling while ``receive_slot`` names the slot
+and the parser holds a burst, started while an entry holds the slot, in flight
+while an entry holds the region, framing while the framer reads it, and free
+otherwise. A READY slot or FINISHED region that fails its parity is lost with
+its burst.
+
+Consistency checks
+~~~~~~~~~~~~~~~~~~
+
+These need no register, because each condition never holds in operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - condition
+     - action
+   * - ``burst_sched``
+     - an entry in a run state of the demodulator (decoder) while
+       ``demod_busy`` (``decode_busy``), the start and the done pulse are low
+     - the entry, its slot and its region are freed
+   * - ``burst_sched``
+     - ``framer_running`` with ``frame_busy``, ``frame_start`` and
+       ``frame_done`` low
+     - ``framer_running`` is cleared
+   * - ``burst_sched``
+     - a region framing that is not ``frame_region`` while the framer runs
+     - the region is freed
+   * - ``burst_sched``
+     - a free slot or region that an entry or the parser holds
+     - the item is rebuilt as above and kept out of allocation in that cycle
+   * - ``out_framer``
+     - ``state`` reading with ``frame_post_request``, ``frame_release`` and
+       ``column_last`` low
+     - the framer's illegal-code path (release, done, idle)
+   * - ``bcjr_demod``
+     - flushing with an empty pipeline, no posterior request, no column write
+       waiting and ``write_job`` short of its end
+     - the demodulator's illegal-code path (done, idle)
+
+Time-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - unit
+     - counts while
+     - limit
+     - bits
+     - action
+   * - ``pass_timer``
+     - ``burst_sched``
+     - an entry is in a pass run state
+     - 1,024
+     - 10
+     - ``demod_abort`` pulse into ``bcjr_demod``'s illegal-code path
+   * - ``chunk_timer``
+     - ``burst_sched``
+     - an entry is in a chunk run state
+     - 2,048
+     - 11
+     - ``decode_abort`` pulse into ``ldpc_schedule``'s illegal-code path
+   * - ``read_timer``
+     - ``out_framer``
+     - ``state`` is reading
+     - 2,048
+     - 11
+     - the framer's illegal-code path
+   * - ``slot_age`` with ``age_prescale``
+     - ``burst_sched``
+     - a slot is filling and the parser no longer receives into it
+     - 128 to 192
+     - 2 a slot, 6 shared
+     - the slot is freed and ``obs_flush`` with its number clears the
+       correlator's and the phase estimate's pending state of that slot
+
+The correlator also keeps ``last_slot``, the slot of the last word written. An
+observation is complete only when ``last_slot`` equals the slot of the phase
+estimate, and a pending mark whose slot differs from the newer one is dropped
+with an error, so that an upset of a pending mark cannot hold every later burst
+back by one.
+
+FIFOs
+~~~~~
+
+Each side of ``async_fifo`` keeps a parity bit with its binary pointer, loaded
+with the parity of the pointer's next value. A mismatch shows an upset of the
+binary pointer, which is then reloaded from the Gray pointer; a Gray pointer
+that differs from the Gray code of its binary pointer is reloaded from it. Each
+synchronized pointer may move by at most one step a cycle at the faster side
+and by at most three at the slower one. A value outside that window is held
+back for one cycle, which hides an upset of a synchronizer stage. Each side
+reports what it repaired: the core sides directly, the sample and output sides
+through a flag that is taken into the core clock by a ``sync_2ff``.
+
+Cost and placement
+~~~~~~~~~~~~~~~~~~
+
+The guards add about 100 flip-flops and 900 gates (estimated from the register
+list, before synthesis). Each guard register joins its unit's stagger group,
+whose balance is checked as before, and the scan flow stitches it like every
+other register.

@@ -1410,3 +1410,48 @@ most (``burst_take``, +2.00 to +1.66 ns). No path within 0.2 ns of the worst
 has a net beside a wire of the fix (``scripts/fix_neighbours.tcl``). The tie
 net ``spare_c07_hi0`` keeps its tie cell with no load, which the structure
 and layout-versus-schematic checks of the sign-off passed.
+
+Release 2.0
+-----------
+
+Release 2.0 is placed and routed again from its own netlist in
+``build/tofino_r2``. It starts from release 1.0's floorplan and flow: the same
+die, pad ring and pad order, south-west keep-out, power grid and scan plan
+(eight chains within 5% in four stagger groups, 2.5 ns apart). The sign-off
+configuration ``signoff/tofino_r2.toml`` keeps release 1.4's outline, ports,
+pin shapes and pin order as frozen, so that the die drops into release 1.x's
+package and board. Its goals hold setup at the slow corner to release 1.4's
++0.066 ns and hold to +0.103 ns.
+
+Changes to the floorplan and flow are made only where a placement or route run
+shows their cause. The places to look are the empty regions of the west half
+(run r22: the placer's target density of 0.62 over free rows at 0.48) and the
+framer paths that hold the worst slack of release 1.0.
+
+Spare pool
+~~~~~~~~~~
+
+The pool is placed with the design, after global placement and before the clock
+tree, so that the tree, the repairs and the router see it. It follows release
+1.2's rules: 1% to 2% of the placed cells, ties included, a cluster within 250
+um (Manhattan) of every placed cell, the mix of release 1.2 (section Spare
+cells), outputs open, ``spare_`` names, and ``dont_touch`` on the cells and
+their tie nets.
+
+Release 1.2's pool was added to a routed layout, and 150 of its 1,007 logic
+spares had a pin shut in by the release's wires. Release 2.0 keeps every input
+pin of every logic spare reachable: routing obstructions over the spare cells
+keep the router's wires off their pin tracks through detailed routing and are
+removed after it. The spare check's pin access test must find none shut in on
+release 2.0, and it finds release 1.2's 150.
+
+A metal fix uses a spare flop of release 2.0 without a base-layer change. The
+spare flops are leaves of the core clock tree, built with the design, and their
+reset pins are on the core's synchronized reset, while D, SCD and SCE are tied
+low and the flops stay off the scan chains. A fix then connects only D and Q,
+and the [frozen] clock tree of a later metal-only release needs no exception.
+The count of flops by cluster follows from what a metal-only time-out of the
+framer (design review row U5) would have needed: a 12-bit counter, its flag and
+the error register, 14 flops within 250 um of the framer's and the scheduler's
+state registers. The clusters in that reach hold at least 14 spare flops
+together, and every other cluster holds 2, as in release 1.2.

@@ -426,6 +426,162 @@ count past it runs on until it wraps, and they do not report it. Releases 1.0
 to 1.3 do not repair an order word, and an order word with no oldest held item
 stops the chip until a core reset.
 
+Upsets in release 2.0
+---------------------
+
+Release 2.0 guards the core's control registers, so that no one-bit upset of
+one of them stops the chip. Control registers are the state codes, counters,
+indexes, pointers, held and valid bits and order words of the units below.
+Datapath registers (samples, metrics, LLRs, messages, payload bytes and the CRC
+state) and the configuration registers are not control registers. Widths are
+the sum over the copies of a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - bits
+   * - sample FIFO (8 x 21)
+     - write and read pointers (binary and Gray), the two synchronizer stages of
+       each Gray pointer, ``full``, ``empty``
+     - 34
+   * - parser
+     - ``state``, ``burst_open``, ``burst_slot``, ``sample_count``,
+       ``words_left``, ``drop_count``, ``stored_drops``, ``sample_valid``,
+       ``sample_first``
+     - 31
+   * - correlator and phase estimate
+     - ``burst_open``, ``sample_count``, the valid bits, slot and symbol tags of
+       the correlation pipeline, ``last_pending``, ``estimate_pending``,
+       ``obs_done``, ``obs_done_slot``, the valid bits, first and last marks and
+       slot tags of the phase pipeline, ``collecting``, ``collect_slot``,
+       ``sums_final``, ``search_active``, ``search_index``, ``search_slot``,
+       the table, multiply and metric indexes, ``phase_valid``, ``phase_slot``
+     - 186
+   * - scheduler
+     - two entries (``entry_state``, ``entry_slot``, ``entry_region``), four
+       ``slot_state`` and four ``region_state`` codes, ``slot_order``,
+       ``region_order``, ``receive_slot``, ``framer_running``, the start pulses
+       and their fields, ``frame_region``
+     - 68
+   * - demodulator
+     - ``state``, ``symbol``, ``fresh``, ``first_pass``, ``slot``, ``buffer``,
+       ``demod_done``, the valid bits and tags of its nine stages, the column
+       counters ``fill_job``, ``write_job`` and ``complete_job``, the posterior
+       request, its region and column, the observation store's two entries
+     - 155
+   * - decoder
+     - ``state``, ``iterations``, ``iteration``, ``first_chunk``, ``region``,
+       ``position``, ``remaining``, the layer and column tags, ``pending``,
+       ``entry_ready``, ``entry_position``, the write-back registers
+       (``write_full``, ``write_held_column``, ``prep_*``), ``outstanding``,
+       the valid bits and tags of the read pipeline, the check-state write,
+       ``decode_done``, the post arbiter's read banks
+     - 208
+   * - framer
+     - ``state``, ``frame_post_request``, ``frame_post_region``, ``column``,
+       ``read_index``, ``byte_index``, ``frame_release``, ``frame_done``,
+       ``column_last``, the read valid bits and tags, ``record_number``,
+       ``error_sticky``
+     - 57
+   * - output FIFO (16 x 9)
+     - write and read pointers (binary and Gray), the two synchronizer stages of
+       each Gray pointer, ``full``, ``empty``
+     - 42
+
+The rule for an upset of one of these registers:
+
+1. The chip goes on. Every burst whose header arrives after the upset gives its
+   record, and so does every burst inside the core at the upset but those in
+   point 2. Each such record equals the record without the upset but for the
+   error bit, the drop count and the record number.
+2. An upset may spoil only the bursts that the register's unit holds at the
+   time: the burst being received (parser, correlator and sample FIFO), the
+   burst of the pass or chunk that is running (demodulator and decoder), the
+   bursts of the scheduler's entries, slots or regions that the register
+   describes, and the record being read or written (framer and output FIFO). A
+   spoiled burst is lost, or gives a record that is cut short or carries a
+   wrong payload and flags.
+3. The error bit is set in the first record written into the output FIFO after
+   the upset is detected, and in no other record. Every upset of a register
+   with a parity bit or a check below is detected within the bound of the
+   table that follows. An upset of a pipeline tag (a valid bit, tag or mark that
+   moves with a sample, symbol or column through a unit's stages) is detected
+   only when it stops the unit, and can otherwise spoil the burst of point 2
+   without the error bit.
+4. An upset of ``record_number`` or of a drop count is detected, and the count
+   goes on from the upset value, so the record numbers show a gap.
+
+Detection and the wait bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guard
+     - sees
+     - bound (core cycles)
+     - longest legal wait and its derivation
+   * - parity of each group of state codes, counters, indexes and held bits
+     - any one-bit upset of the group
+     - 2
+     - none; the parity bit is loaded with the parity of the group's next value
+   * - consistency checks in the scheduler and the framer
+     - a unit marked busy by the scheduler that is idle, a region held for the
+       framer that the framer does not read, a free slot or region that a unit
+       uses, the framer reading with no request and no release
+     - 2
+     - none; each condition never holds in operation
+   * - demodulator pass time-out
+     - a pass that does not end
+     - 1,024
+     - 530: 524 or 525 cycles a pass with every request granted at once (the
+       demodulator goes first at the posterior ports), 2 cycles of buffered
+       observation words and the start and done registers
+   * - decoder chunk time-out
+     - a chunk that does not end
+     - 2,048
+     - about 700: 4 x 81 reads a chunk, plus one cycle for each of the at most
+       284 accesses of a demodulator pass that takes the bank a read waits for,
+       plus 4 x 20 cycles of layer drain and the column 16 hazard at each
+       iteration boundary
+   * - framer read time-out
+     - a read that does not end
+     - 2,048
+     - about 1,500: 97 reads at the lowest priority, each waiting at most for the
+       decoder's traffic in its bank during two chunks
+   * - end-of-burst time-out of a slot
+     - a slot left filling after the parser has stopped receiving into it
+     - 128 to 192
+     - about 51: 3 pipeline stages, 4 tone steps, 5 phase stages and the 32-step
+       search after the last sample of the burst
+   * - FIFO pointer parity and synchronizer step check
+     - any one-bit upset of a pointer or of a synchronizer stage
+     - 4 cycles of the slowest clock
+     - none
+
+While ``out_ready`` is held low (or the output side is in reset) the framer
+waits in its write state with the output FIFO full, regions wait finished and
+complete slots wait for a region. None of these waits has a bound, and none of
+them is timed: the framer writes a byte in every cycle in which the FIFO has
+room, so its write state ends 36 bytes after the port takes them again, and the
+time-outs above count only states that the port does not hold. The parser's
+wait for the next word of a packet has no legal bound either, so the parser has
+no time-out.
+
+When a guard fires, the unit returns to its idle state as after an illegal
+state code and gives up what it holds: the scheduler frees the unit's entry,
+slot or region, the framer releases its region and ends its record, and a
+FIFO reloads the upset pointer from its other copy. A slot or region whose
+parity fails is rebuilt from the unit that uses it (filling while the parser
+receives into it, started while an entry holds it, in flight while an entry
+holds the region, framing while the framer reads it, and free otherwise).
+
+Release 2.0 does not guard the reset synchronizers, whose upset is a reset of
+one domain as in section Resets, the sample capture registers and the
+serializer in the port clocks, whose upset can cut one sample packet or one
+record on the port, and the shift phase counter of test mode.
+
 Output port
 -----------
 
