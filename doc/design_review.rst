@@ -21,7 +21,12 @@ release 1.4's plan (the RTL change, its gates on the spares, the tie slots,
 the nets, the estimate of each hop and the sign-off's frozen table) against
 the requirements, the specification and Physical design, with an exhaustive
 random simulation of the planned gates and timing of the release 1.3 layout,
-before the stage was run. Bench runs are those of the testbench
+before the stage was run. Rows G1 to G11 come from a reading of release 2.0's
+plan (the control registers, the rule, the wait bounds and the guard logic in
+the specification, Microarchitecture and Physical design) against the
+requirements and release 1.4's RTL, with 14 bench runs of a copy of release
+1.4's RTL that checked the plan's consistency conditions, time-out counts and
+pointer steps on every cycle, before any guard was written. Bench runs are those of the testbench
 (Testbench, section Runs), upset cases those of Test, section Upsets, and the
 model self-test is ``make model``.
 
@@ -588,3 +593,195 @@ model self-test is ``make model``.
      - The goal stays at the plan's 59 nets and the fill. The stage holds
        every other routed net and lists any that it lets go or moves.
      - goals of the sign-off, the stage's ``5_eco_order_changes.txt``
+   * - G1
+     - The binary pointer of ``async_fifo`` cannot be reloaded from its Gray
+       pointer once the mismatch register has acted. ``write_gray`` and
+       ``read_gray`` are loaded at every edge with the Gray code of
+       ``*_binary_next``, so an upset of ``write_binary[b]`` in cycle t is
+       copied into ``write_gray`` at edge t+1. The mismatch register, as the
+       plan defines it for every group, is set at edge t+1 and acts at edge
+       t+2, which reloads the binary pointer from a Gray pointer that already
+       carries the upset. The pointer stays 2^b away and the reader takes up
+       to 15 (sample FIFO) or 31 (output FIFO) stale or overwritten words.
+       The store at edge t+1 also goes to ``storage[write_binary]`` with the
+       upset address.
+     - major
+     - The FIFO check is combinational and acts at edge t+1. With
+       ``^write_binary != write_parity`` the binary pointer is loaded with
+       ``gray_to_binary(write_gray) + write_accept``, where ``write_accept``
+       and the storage address use the repaired value in the same cycle, and
+       ``write_gray`` keeps its value. The read side works the same way. The
+       flag to the framer may be registered.
+     - A short run on each FIFO with every bit of ``write_binary`` and
+       ``read_binary`` flipped in turn, at 0, 2 and full occupancy. Every word
+       must come out once and in order.
+   * - G2
+     - The step check passes a one-bit upset of a synchronizer stage that
+       moves the pointer by exactly one step. Adjacent Gray codes differ in
+       one bit. With the sample FIFO empty at ``w = r = 5``, a flip of bit 1 of
+       ``u_write_to_read.q`` turns Gray 5 (0111) into Gray 6 (0101), a step
+       of +1 that lies inside the window of the faster side. ``empty`` falls,
+       the parser pops ``storage[5]``, which was written eight words earlier,
+       and ``read_binary`` becomes 6. In the next cycle the synchronized
+       pointer is back at 5, one step behind the read pointer, so ``empty``
+       stays low and the parser goes on popping stale words until its pointer wraps round to the write pointer. These words can hold a stale
+       configuration header followed by sample words, which the parser then
+       writes into CORR_SHIFT, MS_SCALE or CRC_INIT for every later burst. The
+       table of the specification says that the check sees any one-bit upset
+       of a synchronizer stage.
+     - major
+     - Each side uses the older of its last two synchronized samples
+       (``pointer_synced_used`` is the one of ``q`` and ``q_previous`` that is
+       nearer the local pointer). An upset that lasts one cycle then never
+       moves ``empty`` or ``full`` the wrong way, and legal moves are delayed
+       by one cycle. The window and its hold are dropped, and the
+       specification states that upsets of a synchronizer stage are masked
+       and not reported.
+     - The same FIFO run with each bit of both stages of both synchronizers
+       flipped, at every pointer value of one wrap.
+   * - G3
+     - The step check fires without an upset when ``rst_out_n`` is released
+       while the framer waits in its write state. ``rst_output_core_n`` is
+       released two core cycles after the pad and ``rst_output_side_n`` two
+       ``clk_out`` cycles after it. The framer writes into the FIFO in the
+       cycles between, while ``u_write_to_read`` at the read side is still in
+       reset at zero, so its first value after the release is four steps
+       ahead of the previous one. The bench runs below recorded a step of 4 at
+       the read side of the output FIFO after 8 of 10 output resets (five seeds), against
+       the window of 3. The error bit is then set with no upset. If the hold
+       compares with the last accepted value, no later value is accepted and
+       the port stops.
+     - major
+     - The fix of G2 removes the window. In addition the write side of each
+       FIFO reads as full until the reset of the read side, taken into the
+       write clock by a ``sync_2ff``, has ended, so that no word is written
+       into a FIFO whose reader is in reset.
+     - ``reset_out`` and ``reset_all`` at five seeds, with an assertion that
+       no guard fires in a run without an upset.
+   * - G4
+     - The parity register of the framer's first group takes the parity of
+       the next value of ``column``, ``column_high``, ``read_index`` and
+       ``frame_post_request``, which all depend on ``frame_post_grant``. The
+       path from ``u_schedule.current_columns[0]`` through the posterior
+       arbiter to ``column_high`` is the worst setup path of release 1.4
+       (+0.066 ns at sign-off, +0.011 ns in the hand-off timing of the slow
+       corner). A parity tree of 23 bits adds about five XOR levels behind its
+       end, so the goal of +0.066 ns cannot be held. The next values of the
+       decoder's 32-bit ``outstanding`` and 46-bit write-back groups depend on
+       ``layer_complete`` and ``write_issue``, which come from the same
+       ``current_columns`` and ``hazard`` logic.
+     - major
+     - The parity of the next value is formed for both outcomes of the late
+       signal and selected by it: ``parity_granted`` and ``parity_held`` from
+       registers alone, then ``frame_parity <= frame_post_grant ?
+       parity_granted : parity_held``. The same is done with
+       ``layer_complete`` and ``write_issue`` for the decoder groups. Then one
+       mux lies behind the late signal, as for ``column`` itself.
+     - Timing after placement, with the worst path into each parity register
+       and the worst path of release 1.4 reported against the goal.
+   * - G5
+     - The correlator and phase estimate group has no action. Neither
+       ``tone_corr`` nor ``tone_phase`` has an illegal-code path or an
+       ``fsm_error`` output. The group also holds two bursts at once in
+       back-to-back traffic: ``burst_open`` and ``sample_count`` of burst
+       N+1, whose header follows the last sample of burst N, and
+       ``collecting``, ``search_*`` and ``last_pending`` of burst N during
+       the 51 cycles of its phase search. A reset of the whole unit on a
+       mismatch would spoil burst N, which is no longer being received.
+     - moderate
+     - The group is split in two. The receive group (``burst_open``,
+       ``sample_count``) closes the correlator's burst (``burst_open <= 0``)
+       and leaves the slot to the end-of-burst time-out. The completion group
+       (``collecting``, ``collect_slot``, ``search_*``, ``last_pending``,
+       ``last_slot``, ``estimate_pending``) clears its own state as
+       ``obs_flush`` does and leaves the slot to the time-out too. Each
+       reports through a new ``fsm_error`` output of ``tone_corr``.
+     - Upset runs of each bit of both groups, with traffic back to back.
+   * - G6
+     - An upset of the parser's ``burst_open`` from 0 to 1 in IDLE, in the 51
+       cycles after the last sample of a burst, aborts that complete burst.
+       The parity mismatch enters the illegal-code path, which sets
+       ``truncate = burst_open``. ``burst_abort`` then frees the slot that
+       ``receive_slot`` still names, which is FILLING while its phase search
+       runs, clears the phase collection of ``sample_slot``, and counts a
+       drop. The burst is no longer being received, so the rule does not
+       allow its loss.
+     - moderate
+     - On a parity mismatch the parser truncates only when
+       ``burst_open && state == BURST``. A burst that only one of the two
+       registers shows is left to the end-of-burst time-out.
+     - Upset run of ``burst_open`` in IDLE within 50 cycles of the last
+       sample of a burst.
+   * - G7
+     - A FILLING slot whose code fails parity after the parser has stopped
+       receiving into it is rebuilt as FREE, but the correlator still
+       completes it. In back-to-back traffic the next header takes the lowest
+       free slot, which can be that one. ``obs_done`` of the old burst
+       arrives up to 51 cycles later, the slot goes READY while the new
+       burst has about 50 of its 1,024 samples, and pass 1 starts on
+       observations that are mostly stale. The new burst's own ``obs_done``
+       later finds the slot STARTED and is ignored. Its header arrived after
+       the upset, and its record is wrong.
+     - major
+     - A slot whose code fails parity is rebuilt as FILLING when
+       ``receive_slot`` names it and no entry holds it, whether or not the
+       parser still receives. Either ``obs_done`` makes it READY, or the
+       end-of-burst time-out frees it with ``obs_flush``. Any other path that
+       frees a FILLING slot issues ``obs_flush`` for it.
+     - Upset run of each bit of ``slot_state`` of the receiving slot between
+       the last sample and ``obs_done``, with a header right after the burst.
+   * - G8
+     - ``full`` and ``empty`` of both FIFOs are control registers of the
+       specification's table but have no guard. ``empty`` from 1 to 0 on the
+       output FIFO makes the serializer pop a word that is not written, which
+       puts ``read_binary`` one ahead and lets it send up to 31 stale bytes
+       mixed with the bytes that the framer writes meanwhile. A stale
+       ``out_sop`` byte followed by the rest of a real record gives a 36-byte
+       record that the receiver accepts, with no error bit. ``full`` from 1
+       to 0 lets the framer overwrite unread bytes.
+     - moderate
+     - Each flag gets a second copy, and the FIFO reads as full when either
+       copy of ``full`` is set and as empty when either copy of ``empty`` is
+       set. A one-bit upset then only delays a word by one cycle.
+     - FIFO run with each flag flipped at 0, 1 and full occupancy.
+   * - G9
+     - The repair flags of the sample and output sides reach ``unit_error``
+       through a ``sync_2ff`` as levels. A flag of one ``clk_out`` cycle is
+       high for two or three core cycles. When it is high in the cycle before
+       the framer writes byte 0 and in that cycle, ``error_sticky`` is set in
+       that record and stays set for the next, so two records carry the error
+       bit against point 3 of the rule. A flag held in its own domain, as the
+       list of upsets proposes, has no clear and would mark every record.
+     - moderate
+     - Each side toggles a flop when it repairs, the toggle is taken into the
+       core clock by a ``sync_2ff``, and an edge detector gives one core cycle
+       of ``unit_error``.
+     - FIFO run with a repair at each phase of ``clk_out`` against byte 0 of a
+       record.
+   * - G10
+     - The groups ``drop_count``, ``stored_drops`` and ``record_number``,
+       ``error_sticky`` enter their unit's illegal-code path. An upset of
+       ``drop_count`` while a burst is received truncates it. An upset of
+       ``record_number`` while the framer reads ends the record and releases
+       its region, and in IDLE sends ``frame_release`` and ``frame_done``,
+       which clear ``framer_running`` in the cycle after ``frame_go`` and free
+       the region just chosen while the framer starts reading it. Point 4 of
+       the rule only asks that the count go on.
+     - minor
+     - A mismatch in these groups only raises the unit's ``fsm_error``.
+     - Upset runs of each bit of the two groups, in each framer state.
+   * - G11
+     - The guards load stagger group 1 most, and it is already the longest.
+       Counted from the plan (a parity and a mismatch register for each of
+       the 20 groups, 46 timer flops, ``last_slot``, 22 FIFO flops, 6
+       synchronizer flops for the flags and about 5 pulses), the guards
+       come to about 121 flops, not 100, of which about 64 are in the
+       scheduler and demodulator (group 1). With release 1.4's chains (1,100
+       and 1,101 in group 1, 1,077 and 1,078 in group 2) the longest chain
+       reaches about 1,133 and the shortest about 1,080, a spread of 4.9%
+       against the limit of 5%.
+     - moderate
+     - The scheduler's guard registers get a unit clock of their own in the
+       stagger table of ``tofino_core`` and are placed in group 2, and the
+       documents give the count of guard flops per group.
+     - The group balance check on the synthesized netlist of release 2.0.

@@ -332,7 +332,12 @@ Each group has a parity register, loaded at every edge with the parity of the
 group's next value, and a mismatch register, loaded with the parity of the
 group's present value against the parity register. The mismatch register feeds
 the unit's illegal-code path, so a one-bit upset is acted on two edges after it
-and no parity tree lies on a path into the group's own registers.
+and no parity tree lies on a path into the group's own registers. The unit takes
+one step from the upset value before that. Where a group's next value depends
+on a late signal (``frame_post_grant`` in the framer, ``layer_complete`` and
+``write_issue`` in the decoder), the parity is formed for both outcomes from
+registers and selected by the late signal, so only a multiplexer lies behind
+it. Each parity register resets to the parity of its group's reset value.
 
 .. list-table::
    :header-rows: 1
@@ -346,11 +351,14 @@ and no parity tree lies on a path into the group's own registers.
    * - ``pkt_parser``
      - ``drop_count``, ``stored_drops``
      - 6
+   * - ``tone_corr``
+     - receive group: ``burst_open``, ``sample_count``
+     - 11
    * - ``tone_corr``, ``tone_phase``
-     - ``burst_open``, ``sample_count``, ``collecting``, ``collect_slot``,
-       ``search_active``, ``search_index``, ``search_slot``, ``last_pending``,
+     - completion group: ``collecting``, ``collect_slot``, ``search_active``,
+       ``search_index``, ``search_slot``, ``last_pending``, ``last_slot``,
        ``estimate_pending``
-     - 23
+     - 15
    * - ``burst_sched``
      - each entry's ``entry_state``, ``entry_slot`` and ``entry_region``
      - 8 each
@@ -385,12 +393,21 @@ and no parity tree lies on a path into the group's own registers.
      - ``record_number``, ``error_sticky``
      - 9
 
+A failure of the parser's first group truncates the burst only while the
+parser receives one (``burst_open`` and ``state`` in its burst state), and
+leaves a burst that only one of them shows to the end-of-burst time-out. A
+failure of the correlator's receive group closes its burst, and one of the
+completion group clears the completion state as ``obs_flush`` does; both leave
+the slot to the end-of-burst time-out and report through a new ``fsm_error``
+output of ``tone_corr``. A failure of the groups of ``record_number`` and
+``error_sticky`` or of the drop counts only reports the error.
+
 The order words keep release 1.4's repair. A slot or region code whose parity
 fails is rebuilt from its users: filling while ``receive_slot`` names the slot
-and the parser holds a burst, started while an entry holds the slot, in flight
-while an entry holds the region, framing while the framer reads it, and free
+and no entry holds it, started while an entry holds the slot, in flight while
+an entry holds the region, framing while the framer reads it, and free
 otherwise. A READY slot or FINISHED region that fails its parity is lost with
-its burst.
+its burst. Every path that frees a filling slot sends ``obs_flush`` for it.
 
 Consistency checks
 ~~~~~~~~~~~~~~~~~~
@@ -474,19 +491,25 @@ FIFOs
 ~~~~~
 
 Each side of ``async_fifo`` keeps a parity bit with its binary pointer, loaded
-with the parity of the pointer's next value. A mismatch shows an upset of the
-binary pointer, which is then reloaded from the Gray pointer; a Gray pointer
-that differs from the Gray code of its binary pointer is reloaded from it. Each
-synchronized pointer may move by at most one step a cycle at the faster side
-and by at most three at the slower one. A value outside that window is held
-back for one cycle, which hides an upset of a synchronizer stage. Each side
-reports what it repaired: the core sides directly, the sample and output sides
-through a flag that is taken into the core clock by a ``sync_2ff``.
+with the parity of the pointer's next value. The check is combinational and
+acts at the first edge after an upset, before the Gray pointer, which is loaded
+from the binary one at every edge, takes it in: a binary pointer that fails its
+parity is rebuilt from its Gray pointer in that cycle, and a Gray pointer that
+differs from the Gray code of its binary pointer is reloaded from it. Each side
+uses the older of its last two synchronized pointers, so an upset of a
+synchronizer stage, which lasts one cycle, never moves ``empty`` or ``full``
+the wrong way. ``full`` and ``empty`` are kept in two copies, and either copy
+stops a write or a read. The write side reads as full until the read side's
+reset, taken into the write clock, has ended, so no word is written into a FIFO
+whose reader is in reset. Each side toggles a register when it repairs a
+pointer, and the toggle is taken into the other clock by a ``sync_2ff`` and an
+edge detector, so that one repair gives one error pulse at the core side.
 
 Cost and placement
 ~~~~~~~~~~~~~~~~~~
 
-The guards add about 100 flip-flops and 900 gates (estimated from the register
-list, before synthesis). Each guard register joins its unit's stagger group,
-whose balance is checked as before, and the scan flow stitches it like every
-other register.
+The guards add about 120 flip-flops and 900 gates (estimated from the register
+list, before synthesis). Each guard register joins its unit's stagger group and
+the scan flow stitches it like every other register. The scheduler's guard
+registers have a unit clock of their own in the stagger table of
+``tofino_core``, in group 2, because group 1 holds the longest chains.

@@ -555,9 +555,10 @@ Detection and the wait bounds:
      - 128 to 192
      - about 51: 3 pipeline stages, 4 tone steps, 5 phase stages and the 32-step
        search after the last sample of the burst
-   * - FIFO pointer parity and synchronizer step check
-     - any one-bit upset of a pointer or of a synchronizer stage
-     - 4 cycles of the slowest clock
+   * - FIFO pointer parity
+     - any one-bit upset of a binary or Gray pointer
+     - 1 cycle of the pointer's clock, and the error reaches the core within 4
+       cycles of the slowest clock
      - none
 
 While ``out_ready`` is held low (or the output side is in reset) the framer
@@ -574,8 +575,15 @@ state code and gives up what it holds: the scheduler frees the unit's entry,
 slot or region, the framer releases its region and ends its record, and a
 FIFO reloads the upset pointer from its other copy. A slot or region whose
 parity fails is rebuilt from the unit that uses it (filling while the parser
-receives into it, started while an entry holds it, in flight while an entry
-holds the region, framing while the framer reads it, and free otherwise).
+receives into it or the correlator still has to complete it, started while an
+entry holds it, in flight while an entry holds the region, framing while the
+framer reads it, and free otherwise). A parity failure of ``record_number``,
+``error_sticky`` or a drop count only reports the error.
+
+An upset of a FIFO's synchronizer stage, or of its ``full`` or ``empty`` flag,
+is masked and not reported: each side uses the older of its last two
+synchronized pointers, and each flag is kept in two copies, either of which
+stops a read or a write. The word then moves one cycle later.
 
 Release 2.0 does not guard the reset synchronizers, whose upset is a reset of
 one domain as in section Resets, the sample capture registers and the

@@ -1,5 +1,12 @@
 package tofino_pkg;
 
+  // GUARDS_OFF gives release 1.4's logic, for the equivalence run and the bench comparison
+`ifdef GUARDS_OFF
+  localparam bit GUARDS = 1'b0;
+`else
+  localparam bit GUARDS = 1'b1;
+`endif
+
   localparam int Z = 16;
   localparam int BASE_ROWS = 16;
   localparam int BASE_COLUMNS = 32;
