@@ -733,6 +733,12 @@ module tofino_tb;
     logic [7:0] want [RECORD_BYTES];
 
     records_checked++;
+`ifdef UPSET
+    if (upset_flip) begin
+      flip_judge();
+      return;
+    end
+`endif
     record = record_of_sequence(record_bytes[2]);
     if (record < 0) begin
       error($sformatf("record %0d at the port has sequence number %0d, which no burst carries",
@@ -829,6 +835,10 @@ module tofino_tb;
       record_start_time[record_starts % MAX_RECORDS] = $realtime;
       record_starts++;
     end else if (!record_open) begin
+`ifdef UPSET
+      if (flip_stray_allowed())
+        return;
+`endif
       error($sformatf("byte %02h without out_sop outside a record", data));
       return;
     end
@@ -1069,10 +1079,17 @@ module tofino_tb;
   bit  held_taken [MAX_RECORDS];
   string held_sequences = "";
   string taken_sequences = "";
+  int    upset_arm = UPSET_ARM_BURST;
+  bit    upset_flip = 1'b0;
 
   task automatic configure_upset();
     case_name = "traffic";
     burst_limit = UPSET_BURSTS;
+    if ($value$plusargs("upset_flip=%d", flip_bit)) begin
+      upset_flip = 1'b1;
+      configure_flip();
+      return;
+    end
     if (!$value$plusargs("upset_case=%s", upset_name) || !$value$plusargs("upset_register=%d", upset_register)
         || !$value$plusargs("upset_value=%d", upset_value) || !$value$plusargs("upset_check=%s", upset_check)
         || !$value$plusargs("upset_unit=%s", upset_unit) || !$value$plusargs("upset_trigger=%d", upset_trigger)
@@ -1158,14 +1175,14 @@ module tofino_tb;
         wait_for_slot();
       return;
     end
-    if (packet_record[p] == UPSET_ARM_BURST - 1) begin
+    if (packet_record[p] == upset_arm - 1) begin
       while (upset_sparse && (last_received < packet_record[p] - 1 || record_open)) begin
         slot();
         drive_idle();
       end
       upset_armed = 1'b1;
     end
-    while (upset_sparse && packet_record[p] >= UPSET_ARM_BURST && !upset_recovered) begin
+    while (upset_sparse && packet_record[p] >= upset_arm && !upset_recovered) begin
       slot();
       drive_idle();
     end
@@ -1425,6 +1442,8 @@ module tofino_tb;
 
   function automatic bit upset_cut_allowed();
     bit own;
+    if (upset_flip)
+      return flip_cut_allowed();
     if (test_name != "upset" || !upset_applied || upset_record < 0)
       return 1'b0;
     own = record_fill >= 3 ? record_bytes[2] == expected[upset_record][2] : upset_unit == "framer";
@@ -1445,6 +1464,10 @@ module tofino_tb;
     if (test_name != "upset" || upset_finished)
       return;
     upset_finished = 1'b1;
+    if (upset_flip) begin
+      flip_finish();
+      return;
+    end
     if (!upset_applied) begin
       error($sformatf("upset %s was never applied", upset_name));
       return;
@@ -1485,6 +1508,596 @@ module tofino_tb;
     $display("upset summary: %s: %0d inside, unit's sequence %0d %s, error bit on %s", upset_name, upset_inside,
              upset_record < 0 ? -1 : int'(expected[upset_record][2]), outcome,
              upset_error_sequence < 0 ? "no record" : $sformatf("sequence %0d", upset_error_sequence));
+  endtask
+
+  // flip runs, in which the present value of one register is deposited with one bit inverted
+
+  localparam int FLIP_AFTER = 2;
+  localparam int FLIP_SETTLE_CYCLES = 200;
+  localparam int FLIP_QUIET_CYCLES = 8000;
+
+  int          flip_bit;
+  bit          flip_must;
+  int          flip_bound;
+  string       flip_clock;
+  logic [31:0] flip_before;
+  logic [31:0] flip_after;
+  real         flip_time;
+  int          flip_latency = -1;
+  int          flip_last = -1;
+  bit          flip_pending = 1'b0;
+  bit          flip_backlog = 1'b0;
+  bit          flip_trailing = 1'b0;
+  int          flip_slack = 0;
+  bit          flip_flagged [256];
+  bit          flip_started [MAX_RECORDS];
+  bit          flip_received [MAX_RECORDS];
+  bit          flip_spoiled [MAX_RECORDS];
+  bit          flip_named [MAX_RECORDS];
+  bit          flip_passed [MAX_RECORDS];
+  int          spoil_count = 0;
+  int          named_count = 0;
+  int          phantom_count = 0;
+  int          fragment_count = 0;
+  int          stray_count = 0;
+  int          good_after = 0;
+  string       spoil_text = "";
+  string       outcome_text = "";
+  string       flagged_text = "";
+
+  task automatic configure_flip();
+    string report;
+    string data;
+    if (!$value$plusargs("upset_case=%s", upset_name) || !$value$plusargs("upset_register=%d", upset_register)
+        || !$value$plusargs("upset_unit=%s", upset_unit) || !$value$plusargs("upset_trigger=%d", upset_trigger)
+        || !$value$plusargs("upset_delay=%d", upset_delay) || !$value$plusargs("upset_report=%s", report)
+        || !$value$plusargs("upset_bound=%d", flip_bound) || !$value$plusargs("upset_clock=%s", flip_clock)) begin
+      data_error("a flip run needs +upset_case, +upset_register, +upset_unit, +upset_trigger, +upset_delay, +upset_report, +upset_bound and +upset_clock");
+      return;
+    end
+    if (!(report inside {"must", "may"}))
+      data_error($sformatf("unknown report %s", report));
+    if (flip_bound < 1 || flip_bound > 20000)
+      data_error($sformatf("wait bound of %0d cycles is outside 1 to 20000", flip_bound));
+    if (!(flip_clock inside {"core", "smp", "out"}))
+      data_error($sformatf("unknown clock %s", flip_clock));
+    if (flip_bit < 0 || flip_bit > 31)
+      data_error($sformatf("bit %0d is outside the register table", flip_bit));
+    if (!(upset_unit inside {"capture", "sample_fifo", "parser", "correlator", "phase", "obs_store", "entry0", "entry1",
+                             "slots", "regions", "scheduler", "demod", "columns", "decoder", "arbiter", "framer",
+                             "output_fifo", "serializer", "reset", "test"}))
+      data_error($sformatf("unknown upset unit %s", upset_unit));
+    flip_must = report == "must";
+    if ($value$plusargs("upset_data=%s", data))
+      case_name = data;
+    void'($value$plusargs("upset_arm=%d", upset_arm));
+    void'($value$plusargs("upset_bursts=%d", burst_limit));
+    upset_sparse = $test$plusargs("upset_sparse");
+    upset_held = $test$plusargs("upset_held");
+    flip_backlog = $test$plusargs("upset_backlog");
+    for (int r = 0; r < MAX_RECORDS; r++) begin
+      flip_started[r] = 1'b0;
+      flip_received[r] = 1'b0;
+      flip_spoiled[r] = 1'b0;
+      flip_named[r] = 1'b0;
+      flip_passed[r] = 1'b0;
+    end
+    for (int s = 0; s < 256; s++)
+      flip_flagged[s] = 1'b0;
+
+    // A record cut short at the port may be the first one of the run.
+    awaiting_start = 1'b0;
+
+    // Backlog runs hold the port until all four regions are held, so that every region is framed later on.
+    if (upset_held || flip_backlog) begin
+      upset_held = 1'b1;
+      flow_control = 1'b0;
+      ready_policy = READY_HELD;
+    end
+    fork
+      flip_monitor();
+      flip_write_monitor();
+    join_none
+    if (flip_backlog)
+      fork
+        flip_release_backlog();
+      join_none
+    else if (upset_held)
+      fork
+        upset_release_port();
+      join_none
+  endtask
+
+  // an upset that keeps a region free lets the port go a while later
+  task automatic flip_release_backlog();
+    int cycles;
+    cycles = 0;
+    while (!(dut.u_core.u_burst_sched.region_state[0] != 0 && dut.u_core.u_burst_sched.region_state[1] != 0
+             && dut.u_core.u_burst_sched.region_state[2] != 0 && dut.u_core.u_burst_sched.region_state[3] != 0)
+           && cycles < UPSET_ERROR_CYCLES) begin
+      @(negedge clk_core);
+      if (upset_applied)
+        cycles++;
+    end
+    @(negedge clk_out);
+    out_ready = 1'b1;
+  endtask
+
+  task automatic flip_edge();
+    case (flip_clock)
+      "smp": @(negedge clk_smp);
+      "out": @(negedge clk_out);
+      default: @(negedge clk_core);
+    endcase
+  endtask
+
+  // the trigger and the deposit come 1 ns after a falling edge of the register's own clock
+  task automatic flip_monitor();
+    int count;
+    int cycles;
+
+    wait (upset_armed);
+    count = 0;
+    cycles = 0;
+    forever begin
+      flip_edge();
+      #1.0;
+      if (upset_when(upset_trigger)) begin
+        if (count == upset_delay)
+          break;
+        count++;
+      end
+      cycles++;
+      if (cycles == UPSET_TRIGGER_CYCLES) begin
+        error($sformatf("upset %s: the trigger did not hold in %0d cycles", upset_name, cycles));
+        finish_run();
+      end
+    end
+
+    flip_last = sent_bursts - 1;
+    flip_hold();
+    for (int r = 0; r < sent_bursts; r++)
+      if (!flip_started[r] && !flip_received[r])
+        upset_inside++;
+    flip_before = upset_read(upset_register);
+    flip_after = flip_before ^ (32'd1 << flip_bit);
+
+    // The assertions of the RTL state what fault-free operation holds, which an upset need not.
+    $assertoff(0, dut);
+    upset_deposit(upset_register, flip_after);
+    flip_time = $realtime;
+    upset_applied = 1'b1;
+    $display("upset at %0.3f ns: %s, bit %0d turns %0d into %0d, %0d bursts inside the core, held by the unit:%s",
+             $realtime, upset_name, flip_bit, flip_before, flip_after, upset_inside,
+             spoil_count > 0 ? spoil_text : " none");
+    if (upset_read(upset_register) != flip_after)
+      error($sformatf("upset %s: the register reads %0d after the deposit of %0d", upset_name,
+                      upset_read(upset_register), flip_after));
+
+    fork
+      flip_watch_records();
+    join_none
+    if (flip_must) begin
+      for (int cycle = 0; cycle < flip_bound && !upset_error_seen; cycle++)
+        @(negedge clk_core);
+      if (!upset_error_seen)
+        error($sformatf("upset %s: no unit reported an error in %0d cycles", upset_name, flip_bound));
+    end
+    upset_recovered = 1'b1;
+  endtask
+
+  // A stopped chip ends the run once a guard has had its bound and the oldest burst waiting has had the
+  // time of a whole burst through the core, rather than at the watchdog.
+  task automatic flip_watch_records();
+    int quiet;
+    int count;
+    bit waiting;
+    quiet = 0;
+    count = records_checked;
+    forever begin
+      @(negedge clk_core);
+      waiting = 1'b0;
+      for (int r = 0; r < sent_bursts; r++)
+        if (!flip_received[r] && !flip_spoiled[r] && skip_kind[r] == SKIP_NEVER)
+          waiting = 1'b1;
+      if (records_checked != count || !waiting) begin
+        count = records_checked;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (quiet == flip_bound + FLIP_QUIET_CYCLES) begin
+        error($sformatf("records stopped: none for %0d cycles, %0d records checked, %0d bursts sent", quiet,
+                        records_checked, sent_bursts));
+        finish_run();
+      end
+    end
+  endtask
+
+  // error pulses, and the records that their error bit must go to
+  task automatic flip_write_monitor();
+    logic [8:0] data;
+    int         fill;
+    int         record;
+    bit         flag;
+
+    fill = 0;
+    flag = 1'b0;
+    forever begin
+      @(negedge clk_core);
+      #2.0;
+      if (dut.u_core.u_out_framer.u_fifo.write_valid) begin
+        data = dut.u_core.u_out_framer.u_fifo.write_data;
+        if (data[8]) begin
+          fill = 0;
+          flag = flip_pending;
+          flip_pending = 1'b0;
+        end
+        if (fill == 2) begin
+          flip_flagged[data[7:0]] = flag;
+          if (flag)
+            flagged_text = {flagged_text, $sformatf(" %0d", data[7:0])};
+          record = record_of_sequence(data[7:0]);
+          if (record >= 0)
+            flip_started[record] = 1'b1;
+        end
+        fill++;
+      end
+      if (dut.u_core.unit_error) begin
+        if (!upset_applied) begin
+          error("a unit reported an error before the upset");
+        end else if (!upset_error_seen) begin
+          upset_error_seen = 1'b1;
+          flip_latency = int'($floor(($realtime - flip_time) / core_period));
+        end
+        flip_pending = 1'b1;
+      end
+    end
+  endtask
+
+  // bursts held by the unit at the upset, which it may spoil
+
+  function automatic void flip_spoil(logic [7:0] sequence_number);
+    int record;
+    record = record_of_sequence(sequence_number);
+    if (record < 0 || flip_spoiled[record] || flip_received[record])
+      return;
+    flip_spoiled[record] = 1'b1;
+    skip_kind[record] = SKIP_SPOILED;
+    spoil_count++;
+    spoil_text = {spoil_text, $sformatf(" %0d", sequence_number)};
+    if (record > flip_last)
+      flip_last = record;
+  endfunction
+
+  function automatic void flip_hold_parser();
+    if (dut.u_core.u_pkt_parser.burst_open)
+      flip_spoil(dut.u_core.u_burst_sched.slot_sequence[dut.u_core.u_pkt_parser.burst_slot]);
+  endfunction
+
+  // the burst on its way through the sample port, or the next one when none is
+  function automatic void flip_hold_sample();
+    flip_hold_parser();
+    if (current_packet >= 0 && packet_kind[current_packet] == KIND_BURST && current_words < packet_length[current_packet])
+      flip_spoil(expected[packet_record[current_packet]][2]);
+    if (spoil_count == 0 && sent_bursts < record_count)
+      flip_spoil(expected[sent_bursts][2]);
+  endfunction
+
+  function automatic void flip_hold_filling();
+    flip_hold_parser();
+    for (int s = 0; s < SLOTS; s++)
+      if (dut.u_core.u_burst_sched.slot_state[s] == 1)
+        flip_spoil(dut.u_core.u_burst_sched.slot_sequence[s]);
+  endfunction
+
+  // an entry reads its slot up to pass 3, and only its region after
+  function automatic void flip_hold_entry(int e);
+    int state;
+    state = int'(dut.u_core.u_burst_sched.entry_state[e]);
+    if (state >= 1 && state <= 9)
+      flip_spoil(dut.u_core.u_burst_sched.slot_sequence[dut.u_core.u_burst_sched.entry_slot[e]]);
+    else if (state == 10 || state == 11)
+      flip_spoil(dut.u_core.u_burst_sched.region_sequence[dut.u_core.u_burst_sched.entry_region[e]]);
+  endfunction
+
+  // A burst counts as the unit's own from the cycle in which the scheduler chooses it until its entry has
+  // taken the done, which the unit sends from idle.
+  function automatic void flip_hold_demod();
+    if (dut.u_core.u_bcjr_demod.state != 0 || dut.u_core.u_burst_sched.demod_start)
+      flip_spoil(dut.u_core.u_burst_sched.slot_sequence[dut.u_core.u_burst_sched.demod_slot]);
+    for (int e = 0; e < 2; e++)
+      if (dut.u_core.u_burst_sched.entry_state[e] inside {1, 5, 9})
+        flip_spoil(dut.u_core.u_burst_sched.slot_sequence[dut.u_core.u_burst_sched.entry_slot[e]]);
+    if (dut.u_core.u_burst_sched.new_go)
+      flip_spoil(dut.u_core.u_burst_sched.slot_sequence[dut.u_core.u_burst_sched.ready_slot]);
+    if (dut.u_core.u_burst_sched.pass_go)
+      flip_spoil(dut.u_core.u_burst_sched.slot_sequence[
+        dut.u_core.u_burst_sched.entry_slot[dut.u_core.u_burst_sched.pass_entry]]);
+  endfunction
+
+  function automatic void flip_hold_decoder();
+    if (dut.u_core.u_ldpc_dec.u_schedule.state != 0 || dut.u_core.u_burst_sched.decode_start)
+      flip_spoil(dut.u_core.u_burst_sched.region_sequence[dut.u_core.u_burst_sched.decode_region]);
+    for (int e = 0; e < 2; e++)
+      if (dut.u_core.u_burst_sched.entry_state[e] inside {3, 7, 11})
+        flip_spoil(dut.u_core.u_burst_sched.region_sequence[dut.u_core.u_burst_sched.entry_region[e]]);
+    if (dut.u_core.u_burst_sched.chunk_go)
+      flip_spoil(dut.u_core.u_burst_sched.region_sequence[
+        dut.u_core.u_burst_sched.entry_region[dut.u_core.u_burst_sched.chunk_entry]]);
+  endfunction
+
+  function automatic void flip_hold_framer();
+    if (dut.u_core.u_out_framer.state != 0)
+      flip_spoil(dut.u_core.u_out_framer.sequence_number);
+    else if (dut.u_core.u_burst_sched.frame_start)
+      flip_spoil(dut.u_core.u_burst_sched.frame_sequence);
+    if (dut.u_core.u_burst_sched.frame_go)
+      flip_spoil(dut.u_core.u_burst_sched.region_sequence[dut.u_core.u_burst_sched.oldest_region]);
+  endfunction
+
+  // a region in flight may not yet have its settings, so its burst is named by the entry's slot
+  function automatic void flip_hold_regions();
+    bit found;
+    for (int r = 0; r < 4; r++) begin
+      if (dut.u_core.u_burst_sched.region_state[r] == 0)
+        continue;
+      found = 1'b0;
+      for (int e = 0; e < 2; e++)
+        if (dut.u_core.u_burst_sched.entry_state[e] >= 1 && dut.u_core.u_burst_sched.entry_state[e] <= 9
+            && dut.u_core.u_burst_sched.entry_region[e] == 2'(r)) begin
+          flip_spoil(dut.u_core.u_burst_sched.slot_sequence[dut.u_core.u_burst_sched.entry_slot[e]]);
+          found = 1'b1;
+        end
+      if (!found)
+        flip_spoil(dut.u_core.u_burst_sched.region_sequence[r]);
+    end
+  endfunction
+
+  // the records in the output FIFO or on the port, or the next one to be written when none is
+  function automatic void flip_hold_output();
+    for (int r = 0; r < record_count; r++)
+      if (flip_started[r] && !flip_received[r])
+        flip_spoil(expected[r][2]);
+    if (dut.u_core.u_out_framer.state == 2)
+      flip_spoil(dut.u_core.u_out_framer.sequence_number);
+    if (record_open && record_fill >= 3)
+      flip_spoil(record_bytes[2]);
+    if (spoil_count > 0)
+      return;
+    if (dut.u_core.u_out_framer.state != 0) begin
+      flip_spoil(dut.u_core.u_out_framer.sequence_number);
+      return;
+    end
+    for (int r = last_received + 1; r < record_count; r++)
+      if (!flip_started[r] && !flip_received[r] && skip_kind[r] == SKIP_NEVER) begin
+        flip_spoil(expected[r][2]);
+        return;
+      end
+  endfunction
+
+  function automatic void flip_hold();
+    case (upset_unit)
+      "capture", "sample_fifo":
+        flip_hold_sample();
+      "parser":
+        flip_hold_parser();
+      "correlator", "phase", "obs_store":
+        flip_hold_filling();
+      "entry0":
+        flip_hold_entry(0);
+      "entry1":
+        flip_hold_entry(1);
+      "slots":
+        for (int s = 0; s < SLOTS; s++)
+          if (dut.u_core.u_burst_sched.slot_state[s] != 0)
+            flip_spoil(dut.u_core.u_burst_sched.slot_sequence[s]);
+      "regions":
+        flip_hold_regions();
+      "demod", "columns":
+        flip_hold_demod();
+      "decoder":
+        flip_hold_decoder();
+      "framer":
+        flip_hold_framer();
+      "arbiter": begin
+        flip_hold_demod();
+        flip_hold_decoder();
+        if (dut.u_core.u_out_framer.state == 1)
+          flip_hold_framer();
+      end
+      "output_fifo", "serializer":
+        flip_hold_output();
+      default: ;
+    endcase
+  endfunction
+
+  // records at the port
+
+  function automatic bit flip_whole(int record);
+    if ({record_bytes[0][7], record_bytes[0][2:0]} !== {expected[record][0][7], expected[record][0][2:0]})
+      return 1'b0;
+    for (int b = 1; b < RECORD_BYTES; b++)
+      if (b != 3 && record_bytes[b] !== expected[record][b])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void flip_name(int record, string outcome);
+    flip_named[record] = 1'b1;
+    flip_received[record] = 1'b1;
+    named_count++;
+    flip_slack++;
+    flip_trailing = 1'b1;
+    outcome_text = {outcome_text, $sformatf(" %0d %s", expected[record][2], outcome)};
+  endfunction
+
+  function automatic bit flip_unnamed();
+    return named_count + phantom_count < spoil_count;
+  endfunction
+
+  // A held burst may give its own record with anything in it, or none, or another record in its place.
+  // Every other record must be the model's, in order, with the error bit where a pulse puts it. The drop
+  // count may include a held burst that the parser dropped, and the record number may move by one for each
+  // held record that was lost, cut or stood in for, from the first record after them on.
+  task automatic flip_judge();
+    int         record;
+    int         drops;
+    int         extra;
+    int         number;
+    int         offset;
+    int         field;
+    logic [7:0] want [RECORD_BYTES];
+
+    record = record_of_sequence(record_bytes[2]);
+
+    if (upset_applied && record >= 0 && flip_spoiled[record] && !flip_received[record]) begin
+      if (!flip_unnamed())
+        error($sformatf("record of sequence %0d comes after as many other records as bursts were held", record_bytes[2]));
+      flip_name(record, flip_whole(record) ? "whole" : "wrong");
+      if (!flip_whole(record))
+        $display("upset: record of sequence %0d differs\n  expected %s\n  got      %s", record_bytes[2],
+                 record_text(expected[record]), record_text(record_bytes));
+      received_in_epoch++;
+      return;
+    end
+
+    if (record >= 0 && !flip_spoiled[record] && !flip_received[record] && record > last_received
+        && record < sent_bursts) begin
+      drops = int'(expected[record][0][6:4]);
+      extra = 0;
+      for (int r = last_received + 1; r < record; r++) begin
+        if (flip_received[r])
+          continue;
+        if (flip_spoiled[r]) begin
+          if (upset_unit inside {"capture", "sample_fifo", "parser"})
+            extra += int'(expected[r][0][6:4]) + 1;
+          if (!flip_passed[r])
+            flip_slack++;
+          flip_passed[r] = 1'b1;
+        end else if (skip_kind[r] == SKIP_DROPPED) begin
+          drops += int'(expected[r][0][6:4]) + 1;
+          dropped_total++;
+        end else begin
+          error($sformatf("record of sequence %0d is missing before sequence %0d", expected[r][2], expected[record][2]));
+        end
+      end
+      extra += drops;
+      drops = drops > DROP_LIMIT ? DROP_LIMIT : drops;
+      extra = extra > DROP_LIMIT ? DROP_LIMIT : extra;
+      field = int'(record_bytes[0][6:4]);
+      number = (received_in_epoch + lost_in_epoch) % 256;
+      offset = (int'(record_bytes[3]) - number + 384) % 256 - 128;
+
+      for (int b = 0; b < RECORD_BYTES; b++)
+        want[b] = expected[record][b];
+      want[0][3] = flip_flagged[want[2]];
+      want[0][6:4] = 3'(field >= drops && field <= extra ? field : drops);
+      want[3] = offset >= -flip_slack && offset <= flip_slack ? record_bytes[3] : 8'(number);
+      for (int b = 0; b < RECORD_BYTES; b++)
+        if (record_bytes[b] !== want[b]) begin
+          error($sformatf("record %0d (sequence %0d) byte %0d expected %02h got %02h\n  expected %s\n  got      %s",
+                          record, want[2], b, want[b], record_bytes[b], record_text(want), record_text(record_bytes)));
+          break;
+        end
+      if (want[3] == record_bytes[3])
+        lost_in_epoch += offset;
+
+      flip_slack = 0;
+      flip_trailing = 1'b0;
+      flip_received[record] = 1'b1;
+      last_received = record;
+      received_in_epoch++;
+      if (upset_applied && record > flip_last)
+        good_after++;
+      return;
+    end
+
+    if (upset_applied && flip_unnamed()) begin
+      phantom_count++;
+      flip_slack++;
+      flip_trailing = 1'b1;
+      outcome_text = {outcome_text, $sformatf(" other(%0d)", record_bytes[2])};
+      $display("upset: a record with sequence number %0d stands for a held burst\n  got      %s", record_bytes[2],
+               record_text(record_bytes));
+      return;
+    end
+    if (record < 0)
+      error($sformatf("record %0d at the port has sequence number %0d, which no burst carries", records_checked - 1,
+                      record_bytes[2]));
+    else if (record >= sent_bursts)
+      error($sformatf("record of sequence %0d came out before its burst was sent", record_bytes[2]));
+    else if (flip_spoiled[record])
+      error($sformatf("record of sequence %0d, held at the upset, came out again", record_bytes[2]));
+    else
+      error($sformatf("record of sequence %0d came out again or out of order", record_bytes[2]));
+  endtask
+
+  function automatic bit flip_cut_allowed();
+    int record;
+    if (test_name != "upset" || !upset_applied)
+      return 1'b0;
+    record = record_fill >= 3 ? record_of_sequence(record_bytes[2]) : -1;
+    if (record >= 0 && flip_spoiled[record] && !flip_received[record] && flip_unnamed()) begin
+      flip_name(record, "cut");
+      $display("upset: record of sequence %0d cut short after %0d bytes", record_bytes[2], record_fill);
+      return 1'b1;
+    end
+    if (flip_trailing || flip_unnamed()) begin
+      fragment_count++;
+      flip_slack++;
+      flip_trailing = 1'b1;
+      $display("upset: %0d bytes cut short by out_sop stand for a held burst", record_fill);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit flip_stray_allowed();
+    if (!upset_flip || test_name != "upset" || !upset_applied || !(flip_trailing || flip_unnamed()))
+      return 1'b0;
+    stray_count++;
+    return 1'b1;
+  endfunction
+
+  // The chip must end idle, with both FIFOs empty, once a guard has had its bound to act.
+  task automatic flip_finish();
+    string pulse;
+    if (!upset_applied) begin
+      error($sformatf("upset %s was never applied", upset_name));
+      return;
+    end
+    if (error_count == 0) begin
+      while ($realtime < flip_time + (flip_bound + FLIP_SETTLE_CYCLES) * core_period)
+        @(negedge clk_core);
+      for (int s = 0; s < SLOTS; s++)
+        if (dut.u_core.u_burst_sched.slot_state[s] != 0)
+          error($sformatf("observation slot %0d is held at the end of the run", s));
+      for (int r = 0; r < 4; r++)
+        if (dut.u_core.u_burst_sched.region_state[r] != 0)
+          error($sformatf("posterior region %0d is held at the end of the run", r));
+      for (int e = 0; e < 2; e++)
+        if (dut.u_core.u_burst_sched.entry_state[e] != 0)
+          error($sformatf("scheduler entry %0d is not idle at the end of the run", e));
+      if (dut.u_core.u_pkt_parser.state != 0 || dut.u_core.u_pkt_parser.burst_open || dut.u_core.u_tone_corr.burst_open
+          || dut.u_core.u_tone_corr.last_pending || dut.u_core.u_tone_corr.estimate_pending
+          || dut.u_core.u_bcjr_demod.state != 0 || dut.u_core.u_ldpc_dec.u_schedule.state != 0
+          || dut.u_core.u_out_framer.state != 0 || dut.u_core.u_burst_sched.framer_running)
+        error("a unit is not idle at the end of the run");
+      if (dut.u_core.u_sample_fifo.write_binary != dut.u_core.u_sample_fifo.read_binary
+          || dut.u_core.u_out_framer.u_fifo.write_binary != dut.u_core.u_out_framer.u_fifo.read_binary)
+        error("a FIFO is not empty at the end of the run");
+      if (record_open)
+        error($sformatf("a record stopped after %0d bytes at the end of the run", record_fill));
+      if (good_after < FLIP_AFTER)
+        error($sformatf("upset %s: %0d records of later bursts came out after the held ones, %0d needed", upset_name,
+                        good_after, FLIP_AFTER));
+    end
+    pulse = upset_error_seen ? $sformatf("after %0d cycles", flip_latency) : "none";
+    $display("upset summary: %s: bit %0d, %0d to %0d, %0d inside, held%s gave%s, %0d stray bytes, %0d later records, error pulse %s, error bit on%s",
+             upset_name, flip_bit, flip_before, flip_after, upset_inside, spoil_count > 0 ? spoil_text : " none",
+             outcome_text == "" ? " nothing" : outcome_text, stray_count, good_after, pulse,
+             flagged_text == "" ? " no record" : flagged_text);
   endtask
 `endif
 
