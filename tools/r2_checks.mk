@@ -1,0 +1,66 @@
+# release 2.0 with GUARDS_OFF against release 1.4's patched sources in build/order
+R2_EQUAL := build/r2_equal
+
+# a copy of release 2.0's sources can stand in for r2, with a build folder of its own
+R2_SOURCE ?= r2
+R2_EQUAL_BUILD ?= $(R2_EQUAL)/$(notdir $(R2_SOURCE))
+R2_EQUAL_ORDER := $(R2_EQUAL)/order
+
+r2_equal_design = $(shell python3 -c 'import json; design = json.load(open("r2/design.json")); print($(1))')
+R2_EQUAL_RTL := $(patsubst r2/%,$(R2_SOURCE)/%,$(call r2_equal_design,*design["files"]))
+R2_EQUAL_BENCH_FILES := $(patsubst r2/%,$(R2_SOURCE)/%,$(call r2_equal_design,*design["bench"]["files"]))
+R2_EQUAL_ORDER_RTL := $(addprefix build/order/,$(RTL))
+R2_EQUAL_ORDER_BENCH_FILES := $(addprefix build/order/,$(BENCH_FILES))
+R2_EQUAL_INPUTS = r2/design.json $(R2_EQUAL_RTL) tools/r2_checks.mk
+
+R2_GUARDS_NOTE = @grep -qs GUARDS_OFF $(R2_EQUAL_RTL) || \
+	echo "note: no file of $(R2_SOURCE)/rtl names GUARDS_OFF, so both builds of release 2.0 are the same"
+
+.PHONY: r2-guards-off r2-guards-off-bench r2-guards-off-equiv
+
+r2-guards-off: r2-guards-off-bench r2-guards-off-equiv
+
+# bench builds, each with its own folder and stamp
+R2_EQUAL_BENCHES := $(R2_EQUAL_BUILD)/off/bench/bench $(R2_EQUAL_BUILD)/on/bench/bench $(R2_EQUAL_ORDER)/bench/bench
+
+$(R2_EQUAL_BENCHES): private BUILD = $(patsubst %/bench,%,$(@D))
+$(R2_EQUAL_BUILD)/off/bench/bench: private RTL = -DGUARDS_OFF $(R2_EQUAL_RTL)
+$(R2_EQUAL_BUILD)/on/bench/bench: private RTL = $(R2_EQUAL_RTL)
+$(R2_EQUAL_BUILD)/off/bench/bench $(R2_EQUAL_BUILD)/on/bench/bench: private BENCH_FILES = $(R2_EQUAL_BENCH_FILES)
+
+$(R2_EQUAL_BUILD)/off/bench/bench $(R2_EQUAL_BUILD)/on/bench/bench: FORCE
+	$(call stage,bench,$(R2_EQUAL_INPUTS) $(BENCH_FILES) tb/kit_cells.sv,$(BENCH_BUILD) > $(BUILD)/bench.log 2>&1,$@)
+
+$(R2_EQUAL_ORDER)/bench/bench: private RTL = $(R2_EQUAL_ORDER_RTL)
+$(R2_EQUAL_ORDER)/bench/bench: private BENCH_FILES = $(R2_EQUAL_ORDER_BENCH_FILES)
+
+$(R2_EQUAL_ORDER)/bench/bench: FORCE | order-source
+	$(call stage,bench,$(RTL) $(BENCH_FILES) tb/kit_cells.sv tools/r2_checks.mk,$(BENCH_BUILD) > $(BUILD)/bench.log 2>&1,$@)
+
+# The logs of release 2.0 with GUARDS_OFF must be release 1.4's line for line, and those with the guards on
+# must hold the same lines on records, bursts and figures, since no guard may fire in a run without upsets.
+r2-guards-off-bench: $(R2_EQUAL_BENCHES)
+	$(R2_GUARDS_NOTE)
+	python3 scripts/bench_compare.py r2/design.json --out $(R2_EQUAL_BUILD)/runs --jobs $(JOBS) \
+		--reference release_1.4 $(R2_EQUAL_ORDER)/bench/bench build/order \
+		--equal guards_off $(R2_EQUAL_BUILD)/off/bench/bench $(R2_SOURCE) \
+		--records guards_on $(R2_EQUAL_BUILD)/on/bench/bench $(R2_SOURCE) \
+		--figure cycles_per_burst 1538 1600
+
+# The synthesis script hands its words to read_rtl, so the macro is defined by the option in front of the files.
+$(R2_EQUAL_BUILD)/synth/synth.v: private BUILD = $(R2_EQUAL_BUILD)/synth
+$(R2_EQUAL_BUILD)/synth/synth.v: private RTL = -define GUARDS_OFF $(R2_EQUAL_RTL)
+
+$(R2_EQUAL_BUILD)/synth/synth.v: FORCE
+	$(call stage,synth,$(R2_EQUAL_INPUTS) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTHESIS) > $(BUILD)/synth.log 2>&1,$@)
+	@grep '\[FLOW-040\]' $(BUILD)/synth.log
+
+# the reference is release 1.4's patched RTL, and the hints are the stages of release 2.0's synthesis
+r2-guards-off-equiv: private BUILD = $(R2_EQUAL_BUILD)/synth
+r2-guards-off-equiv: private RTL = $(R2_EQUAL_ORDER_RTL)
+r2-guards-off-equiv: private NETLIST = $(R2_EQUAL_BUILD)/synth/synth.v
+
+r2-guards-off-equiv: $(R2_EQUAL_BUILD)/synth/synth.v order-source
+	$(R2_GUARDS_NOTE)
+	@echo "equivalence of $(NETLIST) ($(R2_SOURCE) with GUARDS_OFF) and the RTL of build/order"
+	@$(EQUIVALENCE)
