@@ -502,7 +502,10 @@ The rule for an upset of one of these registers:
    bursts of the scheduler's entries, slots or regions that the register
    describes, and the record being read or written (framer and output FIFO). A
    spoiled burst is lost, or gives a record that is cut short or carries a
-   wrong payload and flags.
+   wrong payload and flags. An upset of the parser while it receives a
+   configuration packet truncates the packet, whose remaining writes are lost
+   as for any truncated configuration packet, so later bursts take the
+   registers as they stood.
 3. The error bit is set in the first record written into the output FIFO after
    the upset is detected, and in no other record. Every upset of a register
    with a parity bit or a check below is detected within the bound of the

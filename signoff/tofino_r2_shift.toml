@@ -81,6 +81,11 @@ from = ["*.write_gray", "*.read_gray"]
 reason = "Gray-coded pointers of the two dual-clock FIFOs, each taken into the far clock by a sync_2ff"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["*.write_repair_toggle", "*.read_repair_toggle", "*.read_live"]
+reason = "each FIFO side toggles a flop when it repairs a pointer, and the output FIFO's read side shows that it is out of reset; each is taken into the far clock by a sync_2ff"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*.storage"]
 reason = "FIFO words, read only after the write pointer that covers them has passed its synchronizer"

@@ -29,7 +29,11 @@ module bcjr_columns (
   output logic [4:0]    post_column,
   output logic [127:0]  post_write_data,
   input  logic          post_grant,
-  input  logic [127:0]  post_read_data
+  input  logic [127:0]  post_read_data,
+
+  output logic          write_waiting,
+  output logic          parity,
+  output logic          parity_next
 );
 
   // column jobs run in one order, forward columns 0 to 31 and then backward
@@ -54,6 +58,7 @@ module bcjr_columns (
   logic [5:0]   next_fill_job;
   logic [5:0]   next_write_job;
   logic [5:0]   next_complete_job;
+  logic         fill_step;
   logic [1:0]   write_slot;
   logic [127:0] write_column;
   logic         fill_open;
@@ -102,6 +107,7 @@ module bcjr_columns (
                    & ((next_fill_job <= TurnJob) | (next_write_job >= 6'd63 - next_fill_job));
   assign write_wanted = active & ((next_write_job != complete_job) | lane_complete | result_complete);
   assign read_wanted = fill_open & ~first_pass & ~write_wanted;
+  assign fill_step = (fill_open & first_pass) | read_granted;
 
   // lane and result jobs
   assign lane_job = lane_backward ? backward_job(lane_symbol) : {1'b0, lane_symbol[7:3]};
@@ -139,7 +145,7 @@ module bcjr_columns (
     end else begin
       capture <= read_granted;
       capture_slot <= fill_job[1:0];
-      if ((fill_open & first_pass) | read_granted) begin
+      if (fill_step) begin
         fill_job <= fill_job + 6'd1;
       end
       if (write_granted) begin
@@ -183,6 +189,26 @@ module bcjr_columns (
 
   assign filled_jobs = fill_job;
   assign all_written = (write_job == 6'd63);
+  assign write_waiting = write_wanted;
+
+  // parity of the job registers, checked with the demodulator's group
+  if (tofino_pkg::GUARDS) begin : g_parity
+    logic [20:0] loaded;
+
+    always_comb begin
+      if (start) begin
+        loaded = {start_first, {3{start_first ? TurnJob : 6'd0}}, start_region};
+      end else begin
+        loaded = {first_pass, fill_job + 6'(fill_step), write_job + 6'(write_granted), next_complete_job, post_region};
+      end
+    end
+
+    assign parity = ^{first_pass, fill_job, write_job, complete_job, post_region};
+    assign parity_next = ^loaded;
+  end else begin : g_no_parity
+    assign parity = 1'b0;
+    assign parity_next = 1'b0;
+  end
 
   // a priori lanes of the symbol, forward La = P - L_old
   // pass 1 reads zero, so its columns need no clearing before the results

@@ -16,6 +16,7 @@ module bcjr_demod (
   input  logic [1:0]    demod_region,
   input  logic          demod_buffer,
   input  logic [4:0]    demod_phase,
+  input  logic          demod_abort,
   output logic          demod_busy,
   output logic          demod_done,
 
@@ -43,10 +44,13 @@ module bcjr_demod (
   logic [1:0]   slot;
   logic         buffer;
   logic [7:0]   symbol;
+  logic [7:0]   symbol_next;
   logic         busy;
   logic         start;
   logic         illegal;
   logic         finish;
+  logic         guard_fault;
+  logic         guard_error;
 
   logic         clk_data;
 
@@ -55,6 +59,9 @@ module bcjr_demod (
   logic [63:0]  obs_rotated;
   logic [5:0]   filled_jobs;
   logic         all_written;
+  logic         column_write_waiting;
+  logic         column_parity;
+  logic         column_parity_next;
   logic         issue_forward;
   logic         issue_backward;
   logic         issue;
@@ -127,6 +134,20 @@ module bcjr_demod (
         state_next = Idle;
       end
     endcase
+    if (guard_fault) begin
+      state_next = Idle;
+    end
+  end
+
+  always_comb begin
+    symbol_next = symbol;
+    if (start) begin
+      symbol_next = 8'd0;
+    end else if (issue_forward & (symbol != 8'd255)) begin
+      symbol_next = symbol + 8'd1;
+    end else if (issue_backward) begin
+      symbol_next = symbol - 8'd1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,24 +162,66 @@ module bcjr_demod (
     end else begin
       state <= state_next;
       fresh <= start;
-      // an illegal state ends the pass with done as well, so the scheduler
-      // moves on and the record carries the error bit
-      demod_done <= finish | illegal;
+      symbol <= symbol_next;
+      // an illegal state or a guard ends the pass with done as well, so the
+      // scheduler moves on and the record carries the error bit
+      demod_done <= finish | illegal | guard_fault;
       if (start) begin
-        symbol <= 8'd0;
         first_pass <= (demod_pass == 2'd1);
         slot <= demod_slot;
         buffer <= demod_buffer;
-      end else if (issue_forward & (symbol != 8'd255)) begin
-        symbol <= symbol + 8'd1;
-      end else if (issue_backward) begin
-        symbol <= symbol - 8'd1;
       end
     end
   end
 
   assign demod_busy = busy;
-  assign fsm_error = illegal;
+  assign fsm_error = illegal | guard_error;
+
+  // guards
+  if (tofino_pkg::GUARDS) begin : g_guard
+    logic pipeline_empty;
+    logic flush_stuck;
+    logic parity_next;
+    logic group_parity;
+    logic group_mismatch;
+    logic faulted;
+
+    always_comb begin
+      pipeline_empty = 1'b1;
+      for (int i = 0; i < Stages; i++) begin
+        pipeline_empty = pipeline_empty & ~stage_valid[i];
+      end
+    end
+
+    // a flush with nothing left to write never reaches the last job
+    assign flush_stuck = (state == Flush) & pipeline_empty & ~demod_post_request & ~column_write_waiting
+                       & ~all_written;
+
+    assign parity_next = (^{state_next, symbol_next}) ^ column_parity_next
+                       ^ (start ? ^{demod_pass == 2'd1, demod_slot, demod_buffer} : ^{first_pass, slot, buffer});
+
+    // the group's reset values have even parity, since the job counters reset to 63
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_parity <= 1'b0;
+        group_mismatch <= 1'b0;
+        faulted <= 1'b0;
+      end else begin
+        group_parity <= parity_next;
+        group_mismatch <= group_parity ^ column_parity ^ (^{state, symbol, first_pass, slot, buffer});
+        faulted <= illegal | guard_fault;
+      end
+    end
+
+    // a mismatch right after a start concerns values that the start reloaded, and one while idle has
+    // no pass to end, so both are only reported
+    // nothing fires in the cycle after a fault, to avoid a second done and error for one upset
+    assign guard_fault = ~faulted & (demod_abort | flush_stuck | (group_mismatch & busy & ~fresh));
+    assign guard_error = ~faulted & (demod_abort | flush_stuck | group_mismatch);
+  end else begin : g_no_guard
+    assign guard_fault = 1'b0;
+    assign guard_error = 1'b0;
+  end
 
   // symbol tags along the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -263,7 +326,10 @@ module bcjr_demod (
     .post_column      (demod_post_column),
     .post_write_data  (demod_post_write_data),
     .post_grant       (demod_post_grant),
-    .post_read_data   (demod_post_read_data)
+    .post_read_data   (demod_post_read_data),
+    .write_waiting    (column_write_waiting),
+    .parity           (column_parity),
+    .parity_next      (column_parity_next)
   );
 
   always_ff @(posedge clk_data) begin

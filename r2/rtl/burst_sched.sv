@@ -1,5 +1,6 @@
 module burst_sched (
   input  logic        clk,
+  input  logic        clk_guard,
   input  logic        rst_n,
 
   output logic        slot_available,
@@ -11,10 +12,17 @@ module burst_sched (
   input  logic [1:0]  burst_ms_scale,
   input  logic [15:0] burst_crc_init,
   input  logic        burst_abort,
+  input  logic [1:0]  sample_slot,
 
+  input  logic        obs_write_valid,
+  input  logic        obs_write_ready,
+  input  logic [1:0]  obs_write_slot,
+  input  logic [7:0]  obs_write_symbol,
   input  logic        obs_done,
   input  logic [1:0]  obs_done_slot,
   input  logic [4:0]  obs_done_phase,
+  output logic        obs_flush,
+  output logic [1:0]  obs_flush_slot,
 
   output logic        demod_start,
   output logic [1:0]  demod_pass,
@@ -24,6 +32,7 @@ module burst_sched (
   output logic [4:0]  demod_phase,
   input  logic        demod_busy,
   input  logic        demod_done,
+  output logic        demod_abort,
 
   output logic        decode_start,
   output logic [1:0]  decode_region,
@@ -32,6 +41,7 @@ module burst_sched (
   output logic [1:0]  decode_scale,
   input  logic        decode_busy,
   input  logic        decode_done,
+  output logic        decode_abort,
 
   output logic        frame_start,
   output logic [1:0]  frame_region,
@@ -45,6 +55,8 @@ module burst_sched (
 
   output logic        fsm_error
 );
+
+  localparam bit GUARDS = tofino_pkg::GUARDS;
 
   typedef enum logic [1:0] {
     SLOT_FREE    = 2'd0,
@@ -78,6 +90,9 @@ module burst_sched (
   // bit of each pair of slots or regions in the order words, set when the lower number came first
   localparam int PAIR [4][4] = '{'{0, 0, 1, 2}, '{0, 0, 3, 4}, '{1, 3, 0, 5}, '{2, 4, 5, 0}};
 
+  localparam int PASS_LIMIT = 1024;
+  localparam int CHUNK_LIMIT = 2048;
+
   slot_state_t slot_state [4];
   logic [5:0] slot_order;
   logic [1:0] receive_slot;
@@ -101,6 +116,17 @@ module burst_sched (
   logic [1:0] entry_region [2];
 
   logic framer_running;
+
+  // guard results, all low without guards
+  logic [1:0] entry_mismatch;
+  logic [3:0] slot_mismatch;
+  logic [3:0] slot_doubt;
+  logic [3:0] region_mismatch;
+  logic [3:0] region_doubt;
+  logic       link_mismatch;
+  logic       receive_open;
+  logic [3:0] slot_expire;
+  logic       guard_report;
 
   // arrival order
   logic slot_before [4][4];
@@ -184,17 +210,74 @@ module burst_sched (
     end
   end
 
+  // An entry whose parity fails, whose region is not in flight, or whose region the other entry holds
+  // as well starts no unit until the upset behind it is repaired.
+  logic [1:0] entry_doubt;
+  logic [1:0] entry_ready_demod;
+  logic [1:0] entry_ready_decode;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_doubt[e] = GUARDS && (entry_mismatch[e] || (entry_valid[e]
+                                  && (region_state[entry_region[e]] != REGION_FLIGHT
+                                      || (entry_valid[1 - e] && entry_region[1 - e] == entry_region[e]))));
+      entry_ready_demod[e] = entry_wants_demod[e] && !entry_doubt[e];
+      entry_ready_decode[e] = entry_wants_decode[e] && !entry_doubt[e];
+    end
+  end
+
   // entry 1 goes first when it started earlier
   logic entry1_older;
 
   assign entry1_older = region_before[entry_region[1]][entry_region[0]];
+
+  // users of slots and regions
+  logic [3:0] slot_needed;
+  logic [3:0] region_needed;
+
+  // a unit still busy on a recovered burst keeps its slot and region until it stops
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_needed[s] = demod_busy && (demod_slot == 2'(s));
+      for (int e = 0; e < 2; e++) begin
+        if (entry_reads_slot[e] && entry_slot[e] == 2'(s)) begin
+          slot_needed[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      region_needed[r] = (demod_busy && (demod_region == 2'(r))) || (decode_busy && (decode_region == 2'(r)));
+      for (int e = 0; e < 2; e++) begin
+        if (entry_valid[e] && entry_region[e] == 2'(r)) begin
+          region_needed[r] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A slot or region whose parity fails, or a free one that a unit still uses, is not chosen until
+  // it is rebuilt from its users below.
+  logic [3:0] slot_blocked;
+  logic [3:0] region_blocked;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_blocked[s] = GUARDS && (slot_doubt[s] || slot_needed[s] || (receive_open && receive_slot == 2'(s)));
+    end
+    for (int r = 0; r < 4; r++) begin
+      region_blocked[r] = GUARDS && (region_doubt[r] || region_needed[r]);
+    end
+  end
 
   // free slot for the parser
   always_comb begin
     slot_available = 1'b0;
     slot_next = 2'd0;
     for (int s = 3; s >= 0; s--) begin
-      if (slot_state[s] == SLOT_FREE) begin
+      if (slot_state[s] == SLOT_FREE && !slot_blocked[s]) begin
         slot_available = 1'b1;
         slot_next = 2'(s);
       end
@@ -202,17 +285,24 @@ module burst_sched (
   end
 
   // oldest complete burst
+  logic [3:0] slot_ready;
   logic ready_found;
   logic [1:0] ready_slot;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_ready[s] = slot_state[s] == SLOT_READY && !slot_doubt[s];
+    end
+  end
 
   always_comb begin
     ready_found = 1'b0;
     ready_slot = 2'd0;
     for (int s = 0; s < 4; s++) begin
       logic oldest;
-      oldest = (slot_state[s] == SLOT_READY);
+      oldest = slot_ready[s];
       for (int t = 0; t < 4; t++) begin
-        if (t != s && slot_state[t] == SLOT_READY && slot_before[t][s]) begin
+        if (t != s && slot_ready[t] && slot_before[t][s]) begin
           oldest = 1'b0;
         end
       end
@@ -231,7 +321,7 @@ module burst_sched (
     region_available = 1'b0;
     region_next = 2'd0;
     for (int r = 3; r >= 0; r--) begin
-      if (region_state[r] == REGION_FREE) begin
+      if (region_state[r] == REGION_FREE && !region_blocked[r]) begin
         region_available = 1'b1;
         region_next = 2'(r);
       end
@@ -241,7 +331,6 @@ module burst_sched (
   // oldest region still held, which the framer must take next
   logic oldest_finished;
   logic [1:0] oldest_region;
-
   logic region_found;
 
   always_comb begin
@@ -258,22 +347,11 @@ module burst_sched (
       end
       if (oldest) begin
         region_found = 1'b1;
-        oldest_finished = (region_state[r] == REGION_FINISHED);
+        oldest_finished = (region_state[r] == REGION_FINISHED) && !region_doubt[r];
         oldest_region = 2'(r);
       end
     end
   end
-
-  // Order word repair. An upset can leave a cycle among the held items of an order word, and then none of
-  // them is the oldest. A cycle needs three held items, and any three of the four include one of slots 0
-  // and 1 and one of regions 0 and 3. In a cycle with no allocation the word is then set to a total order
-  // whatever its other bits hold: slots 0 and 1 before slots 2 and 3 (the pairs (0,1) and (2,3) keep their
-  // bits), regions 0 to 3 in turn but for the pair (0,1); and the scheduler reports the error.
-  logic slot_repair;
-  logic region_repair;
-
-  assign slot_repair = (slot_state[0] == SLOT_READY || slot_state[1] == SLOT_READY) && !ready_found && !burst_take;
-  assign region_repair = (region_state[0] != REGION_FREE || region_state[3] != REGION_FREE) && !region_found && !new_go;
 
   // demodulator choice
   logic demod_free;
@@ -289,13 +367,13 @@ module burst_sched (
     pass_go = 1'b0;
     pass_entry = 1'b0;
     if (demod_free) begin
-      if (entry_wants_demod[0] && entry_wants_demod[1]) begin
+      if (entry_ready_demod[0] && entry_ready_demod[1]) begin
         pass_go = 1'b1;
         pass_entry = entry1_older;
-      end else if (entry_wants_demod[1]) begin
+      end else if (entry_ready_demod[1]) begin
         pass_go = 1'b1;
         pass_entry = 1'b1;
-      end else if (entry_wants_demod[0]) begin
+      end else if (entry_ready_demod[0]) begin
         pass_go = 1'b1;
         pass_entry = 1'b0;
       end
@@ -316,13 +394,13 @@ module burst_sched (
     chunk_go = 1'b0;
     chunk_entry = 1'b0;
     if (decode_free) begin
-      if (entry_wants_decode[0] && entry_wants_decode[1]) begin
+      if (entry_ready_decode[0] && entry_ready_decode[1]) begin
         chunk_go = 1'b1;
         chunk_entry = entry1_older;
-      end else if (entry_wants_decode[1]) begin
+      end else if (entry_ready_decode[1]) begin
         chunk_go = 1'b1;
         chunk_entry = 1'b1;
-      end else if (entry_wants_decode[0]) begin
+      end else if (entry_ready_decode[0]) begin
         chunk_go = 1'b1;
         chunk_entry = 1'b0;
       end
@@ -334,7 +412,152 @@ module burst_sched (
 
   assign frame_go = !framer_running && !frame_busy && oldest_finished;
 
+  // order word repair
+  // An upset can leave a cycle among three held items of an order word, so that none of them is the
+  // oldest. The word is then set to a total order in the next cycle that allocates no item of it.
+  logic slot_held;
+  logic region_held;
+  logic slot_repair;
+  logic region_repair;
+
+  always_comb begin
+    slot_held = 1'b0;
+    region_held = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      slot_held |= slot_ready[i];
+      region_held |= (region_state[i] != REGION_FREE);
+    end
+  end
+
+  assign slot_repair = slot_held && !ready_found && !burst_take;
+  assign region_repair = region_held && !region_found && !new_go;
+
+  // A unit that runs for exactly one entry must hold that entry's start fields. A unit that two
+  // entries claim is left to the entry parity, since one of the two is not real.
+  logic [1:0] entry_pass [2];
+  logic demod_fields_wrong;
+  logic decode_fields_wrong;
+
+  always_comb begin
+    demod_fields_wrong = 1'b0;
+    decode_fields_wrong = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      case (entry_state[e])
+        PASS1_RUN: entry_pass[e] = 2'd1;
+        PASS2_RUN: entry_pass[e] = 2'd2;
+        default:   entry_pass[e] = 2'd3;
+      endcase
+      if (entry_on_demod[e] && (demod_region != entry_region[e] || demod_slot != entry_slot[e]
+                                || demod_buffer != 1'(e) || demod_pass != entry_pass[e])) begin
+        demod_fields_wrong = 1'b1;
+      end
+      if (entry_on_decode[e] && (decode_region != entry_region[e] || decode_first != (entry_state[e] == CHUNK1_RUN)
+                                 || decode_iterations != ((entry_state[e] == CHUNK1_RUN) ? 3'd4 : 3'd3))) begin
+        decode_fields_wrong = 1'b1;
+      end
+    end
+    demod_fields_wrong &= ^entry_on_demod;
+    decode_fields_wrong &= ^entry_on_decode;
+  end
+
+  // entry drops
+  // An entry whose unit has gone idle without a done, or whose pass or chunk timed out, is freed, and
+  // its slot and region follow once no unit uses them.
+  logic [1:0] entry_stalled;
+  logic [1:0] entry_drop;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_stalled[e] = GUARDS && ((entry_on_demod[e] && !demod_busy && !demod_start && !demod_done)
+                                    || (entry_on_decode[e] && !decode_busy && !decode_start && !decode_done));
+      entry_drop[e] = entry_mismatch[e] || entry_stalled[e] || (entry_on_demod[e] && demod_abort)
+                      || (entry_on_decode[e] && decode_abort);
+    end
+  end
+
   // burst entries
+  entry_state_t entry_state_next [2];
+  logic [1:0] entry_slot_next [2];
+  logic [1:0] entry_region_next [2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_state_next[e] = entry_state[e];
+      entry_slot_next[e] = entry_slot[e];
+      entry_region_next[e] = entry_region[e];
+      case (entry_state[e])
+        ENTRY_IDLE: begin
+          if (new_go && new_entry == 1'(e)) begin
+            entry_state_next[e] = PASS1_RUN;
+            entry_slot_next[e] = ready_slot;
+            entry_region_next[e] = region_next;
+          end
+        end
+        PASS1_RUN: begin
+          if (demod_done) begin
+            entry_state_next[e] = CHUNK1_WAIT;
+          end
+        end
+        CHUNK1_WAIT: begin
+          if (chunk_go && chunk_entry == 1'(e)) begin
+            entry_state_next[e] = CHUNK1_RUN;
+          end
+        end
+        CHUNK1_RUN: begin
+          if (decode_done) begin
+            entry_state_next[e] = PASS2_WAIT;
+          end
+        end
+        PASS2_WAIT: begin
+          if (pass_go && pass_entry == 1'(e)) begin
+            entry_state_next[e] = PASS2_RUN;
+          end
+        end
+        PASS2_RUN: begin
+          if (demod_done) begin
+            entry_state_next[e] = CHUNK2_WAIT;
+          end
+        end
+        CHUNK2_WAIT: begin
+          if (chunk_go && chunk_entry == 1'(e)) begin
+            entry_state_next[e] = CHUNK2_RUN;
+          end
+        end
+        CHUNK2_RUN: begin
+          if (decode_done) begin
+            entry_state_next[e] = PASS3_WAIT;
+          end
+        end
+        PASS3_WAIT: begin
+          if (pass_go && pass_entry == 1'(e)) begin
+            entry_state_next[e] = PASS3_RUN;
+          end
+        end
+        PASS3_RUN: begin
+          if (demod_done) begin
+            entry_state_next[e] = CHUNK3_WAIT;
+          end
+        end
+        CHUNK3_WAIT: begin
+          if (chunk_go && chunk_entry == 1'(e)) begin
+            entry_state_next[e] = CHUNK3_RUN;
+          end
+        end
+        CHUNK3_RUN: begin
+          if (decode_done) begin
+            entry_state_next[e] = ENTRY_IDLE;
+          end
+        end
+        default: begin
+          entry_state_next[e] = ENTRY_IDLE;
+        end
+      endcase
+      if (entry_drop[e] && entry_state[e] != ENTRY_IDLE) begin
+        entry_state_next[e] = ENTRY_IDLE;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < 2; e++) begin
@@ -343,90 +566,77 @@ module burst_sched (
         entry_region[e] <= 2'd0;
       end
     end else begin
-      for (int e = 0; e < 2; e++) begin
-        case (entry_state[e])
-          ENTRY_IDLE: begin
-            if (new_go && new_entry == 1'(e)) begin
-              entry_state[e] <= PASS1_RUN;
-              entry_slot[e] <= ready_slot;
-              entry_region[e] <= region_next;
-            end
-          end
-          PASS1_RUN: begin
-            if (demod_done) begin
-              entry_state[e] <= CHUNK1_WAIT;
-            end
-          end
-          CHUNK1_WAIT: begin
-            if (chunk_go && chunk_entry == 1'(e)) begin
-              entry_state[e] <= CHUNK1_RUN;
-            end
-          end
-          CHUNK1_RUN: begin
-            if (decode_done) begin
-              entry_state[e] <= PASS2_WAIT;
-            end
-          end
-          PASS2_WAIT: begin
-            if (pass_go && pass_entry == 1'(e)) begin
-              entry_state[e] <= PASS2_RUN;
-            end
-          end
-          PASS2_RUN: begin
-            if (demod_done) begin
-              entry_state[e] <= CHUNK2_WAIT;
-            end
-          end
-          CHUNK2_WAIT: begin
-            if (chunk_go && chunk_entry == 1'(e)) begin
-              entry_state[e] <= CHUNK2_RUN;
-            end
-          end
-          CHUNK2_RUN: begin
-            if (decode_done) begin
-              entry_state[e] <= PASS3_WAIT;
-            end
-          end
-          PASS3_WAIT: begin
-            if (pass_go && pass_entry == 1'(e)) begin
-              entry_state[e] <= PASS3_RUN;
-            end
-          end
-          PASS3_RUN: begin
-            if (demod_done) begin
-              entry_state[e] <= CHUNK3_WAIT;
-            end
-          end
-          CHUNK3_WAIT: begin
-            if (chunk_go && chunk_entry == 1'(e)) begin
-              entry_state[e] <= CHUNK3_RUN;
-            end
-          end
-          CHUNK3_RUN: begin
-            if (decode_done) begin
-              entry_state[e] <= ENTRY_IDLE;
-            end
-          end
-          default: begin
-            entry_state[e] <= ENTRY_IDLE;
-          end
-        endcase
-      end
+      entry_state <= entry_state_next;
+      entry_slot <= entry_slot_next;
+      entry_region <= entry_region_next;
     end
   end
 
   // observation slots
-  logic [3:0] slot_needed;
+  // A slot is rebuilt as started while an entry holds it, as filling while receive_slot names it, and
+  // as free otherwise, which loses a complete burst. The correlator may still complete a slot freed
+  // this way, so it is flushed.
+  logic [3:0] slot_rebuild;
+  logic [3:0] slot_dropped;
+  slot_state_t slot_rebuilt [4];
+  slot_state_t slot_state_next [4];
+  logic [1:0] receive_slot_next;
 
-  // a unit still busy on a recovered burst keeps its slot and region until it stops
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slot_needed[s] = demod_busy && (demod_slot == 2'(s));
-      for (int e = 0; e < 2; e++) begin
-        if (entry_reads_slot[e] && entry_slot[e] == 2'(s)) begin
-          slot_needed[s] = 1'b1;
-        end
+      slot_rebuild[s] = slot_mismatch[s] || (slot_blocked[s] && slot_state[s] == SLOT_FREE);
+      if (slot_needed[s] || (new_go && ready_slot == 2'(s))) begin
+        slot_rebuilt[s] = SLOT_STARTED;
+      end else if (receive_slot == 2'(s)) begin
+        slot_rebuilt[s] = SLOT_FILLING;
+      end else begin
+        slot_rebuilt[s] = SLOT_FREE;
       end
+      slot_dropped[s] = slot_rebuild[s] && slot_rebuilt[s] == SLOT_FREE;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_state_t present;
+
+      present = slot_rebuild[s] ? slot_rebuilt[s] : slot_state[s];
+      slot_state_next[s] = present;
+      case (present)
+        SLOT_FREE: begin
+          if (burst_take && slot_next == 2'(s)) begin
+            slot_state_next[s] = SLOT_FILLING;
+          end
+        end
+        SLOT_FILLING: begin
+          if (burst_abort && receive_slot == 2'(s)) begin
+            slot_state_next[s] = SLOT_FREE;
+          end else if (obs_done && obs_done_slot == 2'(s)) begin
+            slot_state_next[s] = SLOT_READY;
+          end else if (slot_expire[s]) begin
+            slot_state_next[s] = SLOT_FREE;
+          end
+        end
+        SLOT_READY: begin
+          if (new_go && ready_slot == 2'(s)) begin
+            slot_state_next[s] = SLOT_STARTED;
+          end
+        end
+        SLOT_STARTED: begin
+          // freed once no burst in flight still reads it, which is after its pass 3
+          if (!slot_needed[s]) begin
+            slot_state_next[s] = SLOT_FREE;
+          end
+        end
+      endcase
+    end
+
+    if (burst_take) begin
+      receive_slot_next = slot_next;
+    end else if (link_mismatch) begin
+      receive_slot_next = sample_slot;
+    end else begin
+      receive_slot_next = receive_slot;
     end
   end
 
@@ -438,42 +648,17 @@ module burst_sched (
       slot_order <= 6'd0;
       receive_slot <= 2'd0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        case (slot_state[s])
-          SLOT_FREE: begin
-            if (burst_take && slot_next == 2'(s)) begin
-              slot_state[s] <= SLOT_FILLING;
-            end
-          end
-          SLOT_FILLING: begin
-            if (burst_abort && receive_slot == 2'(s)) begin
-              slot_state[s] <= SLOT_FREE;
-            end else if (obs_done && obs_done_slot == 2'(s)) begin
-              slot_state[s] <= SLOT_READY;
-            end
-          end
-          SLOT_READY: begin
-            if (new_go && ready_slot == 2'(s)) begin
-              slot_state[s] <= SLOT_STARTED;
-            end
-          end
-          SLOT_STARTED: begin
-            // freed once no burst in flight still reads it, which is after its pass 3
-            if (!slot_needed[s]) begin
-              slot_state[s] <= SLOT_FREE;
-            end
-          end
-        endcase
-      end
+      slot_state <= slot_state_next;
+      receive_slot <= receive_slot_next;
 
       if (burst_take) begin
-        receive_slot <= slot_next;
         for (int s = 0; s < 4; s++) begin
           if (2'(s) != slot_next) begin
             slot_order[PAIR[s][slot_next]] <= (2'(s) < slot_next);
           end
         end
       end
+      // slots 0 and 1 before slots 2 and 3
       if (slot_repair) begin
         slot_order[4:1] <= 4'b1111;
       end
@@ -510,19 +695,6 @@ module burst_sched (
   end
 
   // posterior regions
-  logic [3:0] region_needed;
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      region_needed[r] = (demod_busy && (demod_region == 2'(r))) || (decode_busy && (decode_region == 2'(r)));
-      for (int e = 0; e < 2; e++) begin
-        if (entry_valid[e] && entry_region[e] == 2'(r)) begin
-          region_needed[r] = 1'b1;
-        end
-      end
-    end
-  end
-
   logic chunk3_end;
   logic [1:0] chunk3_region;
 
@@ -537,6 +709,63 @@ module burst_sched (
     end
   end
 
+  // A region is rebuilt as in flight while an entry or a unit holds it, as framing while the framer
+  // reads it, and as free otherwise. A framing region that the framer does not read is rebuilt too.
+  // The framer counts as reading while it is busy or starting, so that an upset of framer_running
+  // alone does not free its region.
+  logic framer_active;
+  logic [3:0] region_rebuild;
+  region_state_t region_rebuilt [4];
+  region_state_t region_state_next [4];
+
+  assign framer_active = framer_running || frame_start || frame_busy;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic framed;
+      region_state_t present;
+
+      framed = (framer_active && frame_region == 2'(r)) || (frame_go && oldest_region == 2'(r));
+      region_rebuild[r] = region_mismatch[r] || (region_blocked[r] && region_state[r] == REGION_FREE)
+                          || (GUARDS && region_state[r] == REGION_FRAMING && !(framer_active && frame_region == 2'(r)));
+      if (region_needed[r]) begin
+        region_rebuilt[r] = REGION_FLIGHT;
+      end else if (framed) begin
+        region_rebuilt[r] = REGION_FRAMING;
+      end else begin
+        region_rebuilt[r] = REGION_FREE;
+      end
+
+      present = region_rebuild[r] ? region_rebuilt[r] : region_state[r];
+      region_state_next[r] = present;
+      case (present)
+        REGION_FREE: begin
+          if (new_go && region_next == 2'(r)) begin
+            region_state_next[r] = REGION_FLIGHT;
+          end
+        end
+        REGION_FLIGHT: begin
+          if (chunk3_end && chunk3_region == 2'(r)) begin
+            region_state_next[r] = REGION_FINISHED;
+          end else if (!region_needed[r]) begin
+            // only after an entry was recovered
+            region_state_next[r] = REGION_FREE;
+          end
+        end
+        REGION_FINISHED: begin
+          if (frame_go && oldest_region == 2'(r)) begin
+            region_state_next[r] = REGION_FRAMING;
+          end
+        end
+        REGION_FRAMING: begin
+          if (frame_release && frame_region == 2'(r)) begin
+            region_state_next[r] = REGION_FREE;
+          end
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < 4; r++) begin
@@ -544,33 +773,7 @@ module burst_sched (
       end
       region_order <= 6'd0;
     end else begin
-      for (int r = 0; r < 4; r++) begin
-        case (region_state[r])
-          REGION_FREE: begin
-            if (new_go && region_next == 2'(r)) begin
-              region_state[r] <= REGION_FLIGHT;
-            end
-          end
-          REGION_FLIGHT: begin
-            if (chunk3_end && chunk3_region == 2'(r)) begin
-              region_state[r] <= REGION_FINISHED;
-            end else if (!region_needed[r]) begin
-              // only after an entry was recovered from an illegal state
-              region_state[r] <= REGION_FREE;
-            end
-          end
-          REGION_FINISHED: begin
-            if (frame_go && oldest_region == 2'(r)) begin
-              region_state[r] <= REGION_FRAMING;
-            end
-          end
-          REGION_FRAMING: begin
-            if (frame_release && frame_region == 2'(r)) begin
-              region_state[r] <= REGION_FREE;
-            end
-          end
-        endcase
-      end
+      region_state <= region_state_next;
 
       if (new_go) begin
         for (int r = 0; r < 4; r++) begin
@@ -579,13 +782,15 @@ module burst_sched (
           end
         end
       end
+      // regions in turn, but for the pair (0, 1)
       if (region_repair) begin
         region_order[5:1] <= 5'b11111;
       end
     end
   end
 
-  // settings move with the burst from its slot to its region as pass 1 starts, a cycle after the choice
+  // Settings move with the burst from its slot to its region as pass 1 starts, a cycle after the
+  // choice. A start whose fields disagree with its entry is aborted and must not overwrite them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < 4; r++) begin
@@ -595,7 +800,7 @@ module burst_sched (
         region_scale[r] <= 2'd0;
         region_crc_init[r] <= 16'd0;
       end
-    end else if (demod_start && demod_pass == 2'd1) begin
+    end else if (demod_start && demod_pass == 2'd1 && !(GUARDS && demod_fields_wrong)) begin
       region_channel[demod_region] <= slot_channel[demod_slot];
       region_sequence[demod_region] <= slot_sequence[demod_slot];
       region_drops[demod_region] <= slot_drops[demod_slot];
@@ -651,6 +856,27 @@ module burst_sched (
   end
 
   // framer start
+  // A framer that is idle with no start and no done is no longer running. After a parity failure of
+  // this group, framer_running is rebuilt from the framer's own busy flag.
+  logic framer_stray;
+  logic framer_running_next;
+  logic [1:0] frame_region_next;
+
+  assign framer_stray = GUARDS && framer_running && !frame_busy && !frame_start && !frame_done;
+
+  always_comb begin
+    if (frame_go) begin
+      framer_running_next = 1'b1;
+    end else if (link_mismatch) begin
+      framer_running_next = frame_start || frame_busy;
+    end else if (frame_done || framer_stray) begin
+      framer_running_next = 1'b0;
+    end else begin
+      framer_running_next = framer_running;
+    end
+    frame_region_next = frame_go ? oldest_region : frame_region;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start <= 1'b0;
@@ -662,27 +888,209 @@ module burst_sched (
       framer_running <= 1'b0;
     end else begin
       frame_start <= frame_go;
+      frame_region <= frame_region_next;
       if (frame_go) begin
-        frame_region <= oldest_region;
         frame_channel <= region_channel[oldest_region];
         frame_sequence <= region_sequence[oldest_region];
         frame_drops <= region_drops[oldest_region];
         frame_crc_init <= region_crc_init[oldest_region];
       end
-      if (frame_go) begin
-        framer_running <= 1'b1;
-      end else if (frame_done) begin
-        framer_running <= 1'b0;
-      end
+      framer_running <= framer_running_next;
     end
   end
+
+  // error report
+  logic guard_alarm;
+
+  assign guard_alarm = GUARDS && (|entry_mismatch || |entry_stalled || |slot_rebuild || |region_rebuild
+                                  || link_mismatch || framer_stray || |slot_expire);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fsm_error <= 1'b0;
     end else begin
-      fsm_error <= |entry_illegal || slot_repair || region_repair;
+      fsm_error <= |entry_illegal || slot_repair || region_repair || guard_report;
     end
+  end
+
+  // guards
+  if (GUARDS) begin : guard
+    logic [1:0] entry_parity;
+    logic [3:0] slot_parity;
+    logic [3:0] region_parity;
+    logic       link_parity;
+    logic       error_last;
+
+    logic [9:0]  pass_timer;
+    logic [10:0] chunk_timer;
+    logic        pass_counting;
+    logic        chunk_counting;
+
+    logic [5:0] age_prescale;
+    logic [1:0] slot_age [4];
+    logic       age_tick;
+    logic [3:0] aging;
+    logic       last_written;
+    logic       flush_wanted;
+    logic [1:0] flush_slot;
+
+    // Each parity register takes the parity of its group's next value, and the mismatch register
+    // compares the present value with it, so the check acts two edges after an upset.
+    always_ff @(posedge clk_guard or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_parity <= 2'd0;
+        entry_mismatch <= 2'd0;
+        slot_parity <= 4'd0;
+        slot_mismatch <= 4'd0;
+        region_parity <= 4'd0;
+        region_mismatch <= 4'd0;
+        link_parity <= 1'b0;
+        link_mismatch <= 1'b0;
+      end else begin
+        for (int e = 0; e < 2; e++) begin
+          entry_parity[e] <= ^{entry_state_next[e], entry_slot_next[e], entry_region_next[e]};
+          entry_mismatch[e] <= ^{entry_state[e], entry_slot[e], entry_region[e], entry_parity[e]};
+        end
+        for (int i = 0; i < 4; i++) begin
+          slot_parity[i] <= ^slot_state_next[i];
+          slot_mismatch[i] <= ^{slot_state[i], slot_parity[i]};
+          region_parity[i] <= ^region_state_next[i];
+          region_mismatch[i] <= ^{region_state[i], region_parity[i]};
+        end
+        link_parity <= ^{framer_running_next, frame_region_next, receive_slot_next};
+        link_mismatch <= ^{framer_running, frame_region, receive_slot, link_parity};
+      end
+    end
+
+    // a slot or region code that fails its parity is not chosen in the cycle of the upset either
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        slot_doubt[i] = slot_mismatch[i] || ^{slot_state[i], slot_parity[i]};
+        region_doubt[i] = region_mismatch[i] || ^{region_state[i], region_parity[i]};
+      end
+    end
+
+    // one report for the checks that one upset sets off in consecutive cycles
+    always_ff @(posedge clk_guard or negedge rst_n) begin
+      if (!rst_n) begin
+        error_last <= 1'b0;
+      end else begin
+        error_last <= |entry_illegal || slot_repair || region_repair || guard_alarm;
+      end
+    end
+
+    assign guard_report = guard_alarm && !error_last;
+
+    // pass and chunk time-outs, and units started with wrong fields
+    assign pass_counting = |entry_on_demod && !demod_start;
+    assign chunk_counting = |entry_on_decode && !decode_start;
+
+    always_ff @(posedge clk_guard or negedge rst_n) begin
+      if (!rst_n) begin
+        pass_timer <= 10'd0;
+        chunk_timer <= 11'd0;
+        demod_abort <= 1'b0;
+        decode_abort <= 1'b0;
+      end else begin
+        pass_timer <= pass_counting ? pass_timer + 10'd1 : 10'd0;
+        chunk_timer <= chunk_counting ? chunk_timer + 11'd1 : 11'd0;
+        demod_abort <= !demod_abort && (demod_fields_wrong || (pass_counting && pass_timer == 10'(PASS_LIMIT - 2)));
+        decode_abort <= !decode_abort && (decode_fields_wrong
+                                          || (chunk_counting && chunk_timer == 11'(CHUNK_LIMIT - 2)));
+      end
+    end
+
+    // The parser receives into receive_slot from its header until the correlator writes the last
+    // symbol of the burst, or until the burst is cut short.
+    assign last_written = obs_write_valid && obs_write_ready && obs_write_symbol == 8'd255;
+
+    always_ff @(posedge clk_guard or negedge rst_n) begin
+      if (!rst_n) begin
+        receive_open <= 1'b0;
+      end else if (burst_take) begin
+        receive_open <= 1'b1;
+      end else if (burst_abort || (last_written && obs_write_slot == receive_slot)) begin
+        receive_open <= 1'b0;
+      end
+    end
+
+    // end-of-burst age of each filling slot, in steps of 64 cycles
+    assign age_tick = &age_prescale;
+
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        aging[s] = slot_state[s] == SLOT_FILLING && !(receive_open && receive_slot == 2'(s));
+      end
+    end
+
+    always_ff @(posedge clk_guard or negedge rst_n) begin
+      if (!rst_n) begin
+        age_prescale <= 6'd0;
+        for (int s = 0; s < 4; s++) begin
+          slot_age[s] <= 2'd0;
+        end
+      end else begin
+        age_prescale <= age_prescale + 6'd1;
+        for (int s = 0; s < 4; s++) begin
+          if (!aging[s]) begin
+            slot_age[s] <= 2'd0;
+          end else if (age_tick && slot_age[s] != 2'd3) begin
+            slot_age[s] <= slot_age[s] + 2'd1;
+          end
+        end
+      end
+    end
+
+    // One slot is flushed a cycle. A slot dropped by its rebuild goes first, and an expired slot keeps
+    // its age and waits.
+    always_comb begin
+      flush_wanted = 1'b0;
+      flush_slot = 2'd0;
+      slot_expire = 4'd0;
+      for (int s = 3; s >= 0; s--) begin
+        if (aging[s] && slot_age[s] == 2'd3) begin
+          flush_wanted = 1'b1;
+          flush_slot = 2'(s);
+        end
+      end
+      if (flush_wanted && !(|slot_dropped)) begin
+        slot_expire[flush_slot] = 1'b1;
+      end
+      for (int s = 3; s >= 0; s--) begin
+        if (slot_dropped[s]) begin
+          flush_wanted = 1'b1;
+          flush_slot = 2'(s);
+        end
+      end
+    end
+
+    always_ff @(posedge clk_guard or negedge rst_n) begin
+      if (!rst_n) begin
+        obs_flush <= 1'b0;
+        obs_flush_slot <= 2'd0;
+      end else begin
+        obs_flush <= flush_wanted;
+        obs_flush_slot <= flush_slot;
+      end
+    end
+  end else begin : no_guard
+    logic unused;
+
+    assign entry_mismatch = 2'd0;
+    assign slot_mismatch = 4'd0;
+    assign slot_doubt = 4'd0;
+    assign region_mismatch = 4'd0;
+    assign region_doubt = 4'd0;
+    assign link_mismatch = 1'b0;
+    assign receive_open = 1'b0;
+    assign slot_expire = 4'd0;
+    assign guard_report = 1'b0;
+    assign demod_abort = 1'b0;
+    assign decode_abort = 1'b0;
+    assign obs_flush = 1'b0;
+    assign obs_flush_slot = 2'd0;
+    assign unused = ^{clk_guard, obs_write_valid, obs_write_ready, obs_write_slot, obs_write_symbol, slot_dropped,
+                      guard_alarm, demod_fields_wrong, decode_fields_wrong};
   end
 
 endmodule

@@ -13,6 +13,7 @@ module ldpc_dec
   input  logic [2:0]       decode_iterations,
   input  logic             decode_first,
   input  logic [1:0]       decode_scale,
+  input  logic             decode_abort,
   output logic             decode_busy,
   output logic             decode_done,
 
@@ -96,6 +97,7 @@ module ldpc_dec
     .decode_iterations (decode_iterations),
     .decode_first      (decode_first),
     .decode_scale      (decode_scale),
+    .decode_abort      (decode_abort),
     .decode_busy       (decode_busy),
     .decode_done       (decode_done),
     .fsm_error         (fsm_error),

@@ -11,6 +11,7 @@ module ldpc_schedule
   input  logic [2:0]              decode_iterations,
   input  logic                    decode_first,
   input  logic [1:0]              decode_scale,
+  input  logic                    decode_abort,
   output logic                    decode_busy,
   output logic                    decode_done,
   output logic                    fsm_error,
@@ -283,18 +284,17 @@ module ldpc_schedule
   logic [2:0]        read_k;
   logic [WEIGHT-1:0] remaining_after;
   logic              layer_complete;
+  logic              iteration_over;
   logic              last_layer;
   logic [3:0]        next_position;
 
   assign read_k = lowest(candidate_in_bank[read_bank]);
   assign remaining_after = read_issue ? remaining & ~(WEIGHT'(1) << read_k) : remaining;
   assign layer_complete = read_issue && (remaining_after == '0);
-  // An iteration count above the chunk's last comes only from an upset, and it ends the chunk at the end
-  // of its layer 15 too. The scheduler gives 3 or 4 iterations, so the count is above the last when it
-  // is 4 or more, or 3 in a chunk of 3.
-  logic iteration_over;
 
-  assign iteration_over = iteration[2] || (iteration[1] && iteration[0] && !iterations[2]);
+  // a count past the chunk's last iteration comes only from an upset, and it ends the chunk after the
+  // layer 15 that is running (chunks have 4 iterations or 3)
+  assign iteration_over = (iteration >= 3'd4) || ((iteration == 3'd3) && (iterations < 3'd4));
   assign last_layer = (position == 4'(LAYERS - 1)) && ((iteration == iterations - 3'd1) || iteration_over);
   assign next_position = position + 4'd1;
 
@@ -349,6 +349,31 @@ module ldpc_schedule
   end
 
   // choose the next write-back to prepare, oldest layer first
+  // the choice is {valid, entry, bank, k}, and later assignments win, so the older entry and the wanted
+  // bank are tried last
+  function automatic logic [5:0] choose_write(input logic [1:0] occupied, input logic [1:0] eligible,
+                                              input logic newest_entry, input logic want,
+                                              input logic [1:0][WEIGHT-1:0] pending_bits,
+                                              input logic [1:0][WEIGHT-1:0] even_bits);
+    logic                   entry;
+    logic [1:0][WEIGHT-1:0] in_bank;
+
+    choose_write = '0;
+    for (int attempt = 1; attempt >= 0; attempt--) begin
+      entry = (&eligible) ? (newest_entry ^ (attempt == 0)) : eligible[1];
+      in_bank[0] = pending_bits[entry] & even_bits[entry];
+      in_bank[1] = pending_bits[entry] & ~even_bits[entry];
+      if (eligible[entry]) begin
+        if (|in_bank[!want] && !occupied[!want]) begin
+          choose_write = {1'b1, entry, !want, lowest(in_bank[!want])};
+        end
+        if (|in_bank[want] && !occupied[want]) begin
+          choose_write = {1'b1, entry, want, lowest(in_bank[want])};
+        end
+      end
+    end
+  endfunction
+
   logic [1:0]        occupied;
   logic [1:0]        eligible;
   logic              choose_valid;
@@ -360,44 +385,35 @@ module ldpc_schedule
   assign occupied[1] = (write_full[1] && !(write_issue && write_bank)) || (prep_valid && prep_bank);
   assign eligible[0] = entry_ready[0] && |pending[0];
   assign eligible[1] = entry_ready[1] && |pending[1];
-
-  logic              entry;
-  logic [WEIGHT-1:0] in_bank [2];
-
-  // later assignments win, so the older entry and the wanted bank are tried last
-  always_comb begin
-    choose_valid = 1'b0;
-    choose_entry = 1'b0;
-    choose_bank = 1'b0;
-    choose_k = 3'd0;
-    entry = 1'b0;
-    in_bank[0] = '0;
-    in_bank[1] = '0;
-    for (int attempt = 1; attempt >= 0; attempt--) begin
-      entry = (&eligible) ? (newest ^ (attempt == 0)) : eligible[1];
-      in_bank[0] = pending[entry] & entry_even[entry];
-      in_bank[1] = pending[entry] & ~entry_even[entry];
-      if (eligible[entry]) begin
-        if (|in_bank[!want_bank] && !occupied[!want_bank]) begin
-          choose_valid = 1'b1;
-          choose_entry = entry;
-          choose_bank = !want_bank;
-          choose_k = lowest(in_bank[!want_bank]);
-        end
-        if (|in_bank[want_bank] && !occupied[want_bank]) begin
-          choose_valid = 1'b1;
-          choose_entry = entry;
-          choose_bank = want_bank;
-          choose_k = lowest(in_bank[want_bank]);
-        end
-      end
-    end
-  end
+  assign {choose_valid, choose_entry, choose_bank, choose_k} = choose_write(occupied, eligible, newest, want_bank,
+                                                                            {pending[1], pending[0]},
+                                                                            {entry_even[1], entry_even[0]});
 
   // state machine
-  logic drained;
+  logic       drained;
+  logic       illegal;
+  logic       guard_fault;
+  logic       guard_error;
+  logic [1:0] state_if_held;
+  logic [1:0] state_if_complete;
 
   assign drained = !(|pending[0]) && !(|pending[1]) && !prep_valid && !(|write_full) && !r1_valid && !r2_valid && !track_valid && !check_write_pending;
+  assign illegal = (state != IDLE) && (state != READ) && (state != DRAIN);
+
+  // next state for either outcome of layer_complete, which comes late
+  always_comb begin
+    case (state)
+      IDLE: state_if_held = decode_start ? READ : IDLE;
+      READ: state_if_held = READ;
+      DRAIN: state_if_held = drained ? IDLE : DRAIN;
+      default: state_if_held = IDLE;
+    endcase
+    state_if_complete = ((state == READ) && last_layer) ? DRAIN : state_if_held;
+    if (guard_fault) begin
+      state_if_held = IDLE;
+      state_if_complete = IDLE;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -405,32 +421,9 @@ module ldpc_schedule
       decode_done <= 1'b0;
       fsm_error <= 1'b0;
     end else begin
-      decode_done <= 1'b0;
-      fsm_error <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (decode_start) begin
-            state <= READ;
-          end
-        end
-        READ: begin
-          if (layer_complete && last_layer) begin
-            state <= DRAIN;
-            fsm_error <= iteration_over;
-          end
-        end
-        DRAIN: begin
-          if (drained) begin
-            state <= IDLE;
-            decode_done <= 1'b1;
-          end
-        end
-        default: begin
-          state <= IDLE;
-          fsm_error <= 1'b1;
-          decode_done <= 1'b1;
-        end
-      endcase
+      state <= layer_complete ? state_if_complete : state_if_held;
+      decode_done <= ((state == DRAIN) && drained) || illegal || guard_fault;
+      fsm_error <= ((state == READ) && layer_complete && last_layer && iteration_over) || illegal || guard_error;
     end
   end
 
@@ -656,6 +649,132 @@ module ldpc_schedule
   assign check_read = reading && !check_read_done && !zero_layer;
   assign check_read_row = LAYER_ROW[position];
   assign check_write = check_write_pending && !check_read;
+
+  // guards
+  if (GUARDS) begin : g_guard
+    logic [1:0] write_outcome;
+    logic       started;
+
+    // write-back of this cycle: none, to bank 0 or to bank 1
+    assign write_outcome = write_issue ? (write_bank ? 2'd2 : 2'd1) : 2'd0;
+
+    // state, chunk settings and read position
+    logic control_settings;
+    logic control_if_held;
+    logic control_if_complete;
+    logic control_parity;
+    logic control_mismatch;
+
+    assign control_settings = ((state == IDLE) && decode_start) ? ^{decode_iterations, decode_region, decode_first}
+                                                                : ^{iterations, region, first_chunk};
+    assign control_if_held = ^state_if_held ^ control_settings ^ (active && ^{position, iteration});
+    assign control_if_complete = ^state_if_complete ^ control_settings
+                               ^ (active && ^{next_position, iteration + 3'(position == 4'(LAYERS - 1))});
+
+    // result entries and write-back registers
+    logic       writeback_idle;
+    logic       writeback_common_held;
+    logic       writeback_common_complete;
+    logic [1:0] ready_next;
+    logic       held_column_next;
+    logic [2:0] writeback_if_held;
+    logic [2:0] writeback_if_complete;
+    logic       writeback_parity;
+    logic       writeback_mismatch;
+
+    assign writeback_idle = ^{entry_position[0], entry_position[1], prep_entry, prep_k, prep_bank,
+                              write_held_column[0], write_held_column[1]};
+    assign ready_next[0] = entry_ready[0] || (r2_valid && r2_last && !r2_entry);
+    assign ready_next[1] = entry_ready[1] || (r2_valid && r2_last && r2_entry);
+    assign held_column_next = prep_valid ? ^{write_held_column[!prep_bank], entry_columns[prep_entry][prep_k]}
+                                         : ^{write_held_column[0], write_held_column[1]};
+    assign writeback_common_held = ^{ready_next, entry_position[0], entry_position[1]} ^ held_column_next
+                                 ^ ^{pending[0], pending[1]};
+    assign writeback_common_complete = ^{ready_next[!layer_entry], entry_position[!layer_entry], position}
+                                     ^ held_column_next ^ ^pending[!layer_entry] ^ ^LAYER_MASK[position];
+
+    // a choice always clears a set pending bit, and write_full takes the occupied mask of the outcome
+    for (genvar w = 0; w < 3; w++) begin : g_write
+      logic [1:0] freed;
+      logic [1:0] full_next;
+      logic       valid;
+      logic       entry;
+      logic       bank;
+      logic [2:0] k;
+      logic       prep_next;
+
+      assign freed = (w == 0) ? 2'b00 : 2'(1 << (w - 1));
+      assign full_next = (write_full & ~freed) | ({2{prep_valid}} & (prep_bank ? 2'b10 : 2'b01));
+      assign {valid, entry, bank, k} = choose_write(full_next, eligible, newest, want_bank, {pending[1], pending[0]},
+                                                    {entry_even[1], entry_even[0]});
+      assign prep_next = valid ^ (valid ? ^{entry, k, bank} : ^{prep_entry, prep_k, prep_bank});
+      assign writeback_if_held[w] = writeback_common_held ^ ^full_next ^ prep_next ^ valid;
+      assign writeback_if_complete[w] = writeback_common_complete ^ ^full_next ^ prep_next
+                                      ^ (valid && (entry != layer_entry));
+    end
+
+    // columns read and not yet written back
+    logic [BASE_COLUMNS-1:0] layer_set;
+    logic                    outside_layer;
+    logic [1:0]              cleared;
+    logic [1:0]              cleared_outside;
+    logic [2:0]              outstanding_if_held;
+    logic [2:0]              outstanding_if_complete;
+    logic                    outstanding_parity;
+    logic                    outstanding_mismatch;
+
+    assign layer_set = LAYER_COLUMN_SET[position];
+    assign outside_layer = ^(outstanding & ~layer_set);
+    for (genvar b = 0; b < 2; b++) begin : g_cleared
+      assign cleared[b] = outstanding[write_held_column[b]];
+      assign cleared_outside[b] = outstanding[write_held_column[b]] && !layer_set[write_held_column[b]];
+    end
+    assign outstanding_if_held = {3{^outstanding}} ^ {cleared, 1'b0};
+    assign outstanding_if_complete = {3{outside_layer ^ ^layer_set}} ^ {cleared_outside, 1'b0};
+
+    // parity of the next values, chosen last by the late signals
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        control_parity <= 1'b0;
+        writeback_parity <= 1'b0;
+        outstanding_parity <= 1'b0;
+        control_mismatch <= 1'b0;
+        writeback_mismatch <= 1'b0;
+        outstanding_mismatch <= 1'b0;
+        started <= 1'b0;
+      end else begin
+        control_parity <= layer_complete ? control_if_complete : control_if_held;
+        if (!active) begin
+          writeback_parity <= writeback_idle;
+          outstanding_parity <= 1'b0;
+        end else if (layer_complete) begin
+          writeback_parity <= writeback_if_complete[write_outcome];
+          outstanding_parity <= outstanding_if_complete[write_outcome];
+        end else begin
+          writeback_parity <= writeback_if_held[write_outcome];
+          outstanding_parity <= outstanding_if_held[write_outcome];
+        end
+        control_mismatch <= control_parity ^ ^{state, iterations, iteration, position, region, first_chunk};
+        writeback_mismatch <= writeback_parity ^ ^{pending[0], pending[1], entry_ready, entry_position[0],
+                                                   entry_position[1], write_full, prep_valid, prep_entry, prep_k,
+                                                   prep_bank, write_held_column[0], write_held_column[1]};
+        outstanding_mismatch <= outstanding_parity ^ ^outstanding;
+        started <= (state == IDLE) && decode_start;
+      end
+    end
+
+    // a mismatch right after a start concerns values that the idle state or the start reloaded, and one
+    // while idle has no chunk to end, so both are only reported
+    // nothing fires in the cycle after an error, to avoid a second done and error for one upset
+    logic mismatch;
+
+    assign mismatch = control_mismatch || writeback_mismatch || outstanding_mismatch;
+    assign guard_fault = !fsm_error && (decode_abort || (mismatch && (state != IDLE) && !started));
+    assign guard_error = !fsm_error && (decode_abort || mismatch);
+  end else begin : g_no_guard
+    assign guard_fault = 1'b0;
+    assign guard_error = 1'b0;
+  end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(track_valid && track_last && check_write_pending && !check_write));
   assert property (@(posedge clk) disable iff (!rst_n) !(layer_complete && |layer_pending));

@@ -34,6 +34,9 @@ module out_framer (
   localparam logic [5:0] LAST_BYTE = 6'd35;
   localparam int INFORMATION_COLUMNS = 16;
 
+  // the expiry is registered, so a read ends after 2,048 cycles
+  localparam logic [10:0] READ_TIMEOUT = 11'd2046;
+
   typedef enum logic [1:0] {
     FRAME_IDLE  = 2'd0,
     FRAME_READ  = 2'd1,
@@ -126,6 +129,11 @@ module out_framer (
   logic write_accept;
   logic [7:0] write_byte;
   logic [15:0] read_signs;
+  logic fifo_write_error;
+
+  logic guard_abort;
+  logic guard_idle;
+  logic guard_report;
 
   // hard decisions, bit j of a column is lane j
   always_comb begin
@@ -188,9 +196,8 @@ module out_framer (
           end
         end
         FRAME_READ: begin
-          // An index above the last read comes only from an upset. It ends the read as the last read
-          // does, and it is flagged as long as the request stands. The column is loaded for it as before,
-          // since no read follows.
+          // an index past the last read, from an upset, ends the read as the last read does and is
+          // reported while the request stands
           if (frame_post_grant && frame_post_request) begin
             read_index <= read_index + 7'd1;
             if (read_index >= LAST_READ) begin
@@ -230,6 +237,24 @@ module out_framer (
           fsm_error <= 1'b1;
         end
       endcase
+
+      // A guard ends a read or a record as an illegal state does. While idle it only reports, because a
+      // release or done there would free the region that the scheduler has just chosen.
+      if (guard_abort) begin
+        state <= FRAME_IDLE;
+        frame_post_request <= 1'b0;
+        frame_release <= 1'b1;
+        frame_done <= 1'b1;
+        fsm_error <= 1'b1;
+      end else if (guard_idle) begin
+        if (!frame_start) begin
+          frame_post_request <= 1'b0;
+        end
+        fsm_error <= 1'b1;
+      end
+      if (guard_report) begin
+        fsm_error <= 1'b1;
+      end
     end
   end
 
@@ -337,10 +362,139 @@ module out_framer (
     end
   end
 
+  // guards
+  if (tofino_pkg::GUARDS) begin : guard
+    logic control_parity;
+    logic control_mismatch;
+    logic record_parity;
+    logic record_mismatch;
+    logic [10:0] read_timer;
+    logic read_expired;
+    logic read_stuck;
+
+    // next value of the control group for a refused and for a granted read, so that the late grant
+    // only selects between two parities formed from registers
+    frame_state_t state_after;
+    logic [1:0] region_after;
+    logic [5:0] byte_after;
+    logic request_held;
+    logic request_granted;
+    logic [4:0] column_held;
+    logic [4:0] column_granted;
+    logic [6:0] index_held;
+    logic [6:0] index_granted;
+    logic parity_held;
+    logic parity_granted;
+
+    always_comb begin
+      state_after = state;
+      region_after = frame_post_region;
+      byte_after = byte_index;
+      request_held = frame_post_request;
+      request_granted = frame_post_request;
+      column_held = {column_high, column};
+      column_granted = {column_high, column};
+      index_held = read_index;
+      index_granted = read_index;
+      case (state)
+        FRAME_IDLE: begin
+          if (frame_start) begin
+            state_after = FRAME_READ;
+            request_held = 1'b1;
+            request_granted = 1'b1;
+            region_after = frame_region;
+            column_held = 5'd0;
+            column_granted = 5'd0;
+            index_held = 7'd0;
+            index_granted = 7'd0;
+          end else if (guard_idle) begin
+            request_held = 1'b0;
+            request_granted = 1'b0;
+          end
+        end
+        FRAME_READ: begin
+          if (frame_post_request) begin
+            index_granted = read_index + 7'd1;
+            if (read_index >= LAST_READ) begin
+              request_granted = 1'b0;
+            end
+            if (read_index != LAST_READ) begin
+              column_granted = READ_TABLE[read_index + 7'd1].column;
+            end
+          end
+          if (column_last && !frame_post_request) begin
+            state_after = FRAME_WRITE;
+            byte_after = 6'd0;
+          end
+        end
+        FRAME_WRITE: begin
+          if (write_accept) begin
+            byte_after = byte_index + 6'd1;
+            if (byte_index >= LAST_BYTE) begin
+              state_after = FRAME_IDLE;
+            end
+          end
+        end
+        default: begin
+          state_after = FRAME_IDLE;
+          request_held = 1'b0;
+          request_granted = 1'b0;
+        end
+      endcase
+      if (guard_abort) begin
+        state_after = FRAME_IDLE;
+        request_held = 1'b0;
+        request_granted = 1'b0;
+      end
+      parity_held = ^{state_after, request_held, region_after, column_held, index_held, byte_after};
+      parity_granted = ^{state_after, request_granted, region_after, column_granted, index_granted, byte_after};
+    end
+
+    // record number and error bit, which only report
+    logic [7:0] record_after;
+    logic sticky_after;
+
+    assign record_after = (write_accept && byte_index >= LAST_BYTE) ? record_number + 8'd1 : record_number;
+    assign sticky_after = unit_error || (error_sticky && !(write_accept && byte_index == 6'd0));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        control_parity <= 1'b0;
+        control_mismatch <= 1'b0;
+        record_parity <= 1'b0;
+        record_mismatch <= 1'b0;
+        read_timer <= 11'd0;
+        read_expired <= 1'b0;
+      end else begin
+        control_parity <= frame_post_grant ? parity_granted : parity_held;
+        control_mismatch <= control_parity ^ (^{state, frame_post_request, frame_post_region, column, column_high,
+                                                read_index, byte_index});
+        record_parity <= ^{record_after, sticky_after};
+        record_mismatch <= record_parity ^ (^{record_number, error_sticky});
+        read_timer <= (state == FRAME_READ) ? read_timer + 11'd1 : 11'd0;
+        read_expired <= (state == FRAME_READ) && (read_timer == READ_TIMEOUT);
+      end
+    end
+
+    // release and then column_last follow the last read, so a read state with neither and no request is stuck
+    assign read_stuck = (state == FRAME_READ) && !frame_post_request && !frame_release && !column_last;
+    assign guard_abort = (control_mismatch && state != FRAME_IDLE) || read_stuck
+                         || (read_expired && state == FRAME_READ);
+    assign guard_idle = control_mismatch && state == FRAME_IDLE;
+    assign guard_report = record_mismatch || fifo_write_error;
+  end else begin : no_guard
+    assign guard_abort = 1'b0;
+    assign guard_idle = 1'b0;
+    assign guard_report = 1'b0;
+  end
+
   // output fifo and port
   logic fifo_valid;
   logic [8:0] fifo_data;
   logic fifo_pop;
+
+  // a repair on either side of the fifo is reported at the write side
+  logic unused_read_error;
 
   async_fifo #(
     .WIDTH (9),
@@ -351,11 +505,13 @@ module out_framer (
     .write_valid (write_accept),
     .write_data  ({(byte_index == 6'd0), write_byte}),
     .write_full  (write_full),
+    .write_error (fifo_write_error),
     .read_clk    (clk_out),
     .read_rst_n  (rst_output_side_n),
     .read_valid  (fifo_valid),
     .read_data   (fifo_data),
-    .read_pop    (fifo_pop)
+    .read_pop    (fifo_pop),
+    .read_error  (unused_read_error)
   );
 
   out_serializer u_serializer (

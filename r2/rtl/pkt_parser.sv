@@ -45,6 +45,7 @@ module pkt_parser (
 
   logic [1:0]  state;
   logic [1:0]  state_next;
+  logic [1:0]  decode_state;
   logic        burst_open;
   logic [9:0]  sample_count;
   logic [7:0]  words_left;
@@ -64,6 +65,14 @@ module pkt_parser (
   logic        write_register;
   logic [4:0]  drop_sum;
   logic [2:0]  drop_saturated;
+  logic        burst_open_next;
+  logic [9:0]  sample_count_next;
+  logic [7:0]  words_left_next;
+  logic [1:0]  burst_slot_next;
+  logic [2:0]  drop_count_next;
+  logic [2:0]  stored_drops_next;
+  logic        control_mismatch;
+  logic        count_mismatch;
 
   // the sample-side reset is synchronized and handled as a truncation, because the drop
   // count and the burst settings must survive it
@@ -83,8 +92,12 @@ module pkt_parser (
   // packet decode
   // a header that cuts a packet short stays in the fifo for one more cycle, so that the
   // abort has freed its slot before the new header asks for one
+  // a parity mismatch returns the parser to idle, and the word in the fifo is taken as in idle,
+  // because a stalled cycle on top of the fifo's synchronizer delay can cost a sample at the port
+  assign decode_state = control_mismatch ? IDLE : state;
+
   always_comb begin
-    state_next = state;
+    state_next = decode_state;
     fifo_pop = 1'b0;
     truncate = 1'b0;
     take = 1'b0;
@@ -96,16 +109,21 @@ module pkt_parser (
     if (state == 2'd3) begin
       state_next = IDLE;
       truncate = burst_open;
+    end else if (control_mismatch && burst_open && state == BURST) begin
+      // a burst that only one of burst_open and state shows is left to the scheduler's time-out,
+      // because it may be a complete burst whose phase search is still running
+      state_next = IDLE;
+      truncate = 1'b1;
     end else if (!sample_side_up) begin
       state_next = IDLE;
       truncate = burst_open;
     end else if (fifo_valid) begin
-      if (word_sop && state != IDLE) begin
+      if (word_sop && decode_state != IDLE) begin
         state_next = IDLE;
         truncate = burst_open;
       end else begin
         fifo_pop = 1'b1;
-        case (state)
+        case (decode_state)
           IDLE: begin
             if (word_sop) begin
               if (header_type == TYPE_BURST) begin
@@ -145,19 +163,56 @@ module pkt_parser (
   assign drop_sum = 5'(drop_count) + (truncate ? 5'(stored_drops) + 5'd1 : 5'd0) + 5'(drop_header);
   assign drop_saturated = (drop_sum > 5'd7) ? 3'd7 : drop_sum[2:0];
 
+  always_comb begin
+    if (take) begin
+      drop_count_next = 3'd0;
+      stored_drops_next = drop_count;
+    end else begin
+      drop_count_next = drop_saturated;
+      stored_drops_next = stored_drops;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= 3'd0;
       stored_drops <= 3'd0;
-    end else if (take) begin
-      drop_count <= 3'd0;
-      stored_drops <= drop_count;
     end else begin
-      drop_count <= drop_saturated;
+      drop_count <= drop_count_next;
+      stored_drops <= stored_drops_next;
     end
   end
 
   // packet state
+  always_comb begin
+    burst_open_next = burst_open;
+    sample_count_next = sample_count;
+    burst_slot_next = burst_slot;
+    words_left_next = words_left;
+
+    if (take) begin
+      burst_open_next = 1'b1;
+      sample_count_next = 10'd0;
+      burst_slot_next = slot_next;
+    end else if (truncate) begin
+      burst_open_next = 1'b0;
+    end else if (pass_sample) begin
+      sample_count_next = sample_count + 10'd1;
+      if (sample_count == LAST_SAMPLE) begin
+        burst_open_next = 1'b0;
+      end
+    end
+    if (control_mismatch && !take) begin
+      burst_open_next = 1'b0;
+    end
+
+    if (fifo_pop && word_sop && header_type == TYPE_CONFIG) begin
+      words_left_next = header_length;
+    end else if (write_register) begin
+      words_left_next = words_left - 8'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -168,27 +223,37 @@ module pkt_parser (
       burst_shift <= 3'd0;
     end else begin
       state <= state_next;
-
+      burst_open <= burst_open_next;
+      sample_count <= sample_count_next;
+      words_left <= words_left_next;
+      burst_slot <= burst_slot_next;
       if (take) begin
-        burst_open <= 1'b1;
-        sample_count <= 10'd0;
-        burst_slot <= slot_next;
         burst_shift <= corr_shift;
-      end else if (truncate) begin
-        burst_open <= 1'b0;
-      end else if (pass_sample) begin
-        sample_count <= sample_count + 10'd1;
-        if (sample_count == LAST_SAMPLE) begin
-          burst_open <= 1'b0;
-        end
-      end
-
-      if (fifo_pop && word_sop && header_type == TYPE_CONFIG) begin
-        words_left <= header_length;
-      end else if (write_register) begin
-        words_left <= words_left - 8'd1;
       end
     end
+  end
+
+  // parity guards
+  if (tofino_pkg::GUARDS) begin : guard
+    logic control_parity;
+    logic count_parity;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        control_parity <= 1'b0;
+        control_mismatch <= 1'b0;
+        count_parity <= 1'b0;
+        count_mismatch <= 1'b0;
+      end else begin
+        control_parity <= ^{state_next, burst_open_next, burst_slot_next, sample_count_next, words_left_next};
+        control_mismatch <= control_parity ^ (^{state, burst_open, burst_slot, sample_count, words_left});
+        count_parity <= ^{drop_count_next, stored_drops_next};
+        count_mismatch <= count_parity ^ (^{drop_count, stored_drops});
+      end
+    end
+  end else begin : no_guard
+    assign control_mismatch = 1'b0;
+    assign count_mismatch = 1'b0;
   end
 
   // samples to the correlator
@@ -224,6 +289,7 @@ module pkt_parser (
   assign register_write_address = fifo_data[19:16];
   assign register_write_data = fifo_data[15:0];
 
-  assign fsm_error = (state == 2'd3);
+  // a drop count upset is only reported, and the count goes on from it
+  assign fsm_error = (state == 2'd3) || control_mismatch || count_mismatch;
 
 endmodule

@@ -29,6 +29,7 @@ module tofino_core (
   localparam int GROUP_REGISTERS = 0;
   localparam int GROUP_CORRELATOR = 0;
   localparam int GROUP_SCHEDULER = 1;
+  localparam int GROUP_SCHEDULER_GUARD = 2;
   localparam int GROUP_DEMOD = 1;
   localparam int GROUP_DEMOD_COLUMN [4] = '{0, 2, 3, 3};
   localparam int GROUP_DECODER = 2;
@@ -86,6 +87,8 @@ module tofino_core (
   logic sample_read_valid;
   logic [20:0] sample_read_data;
   logic sample_read_pop;
+  logic sample_fifo_error;
+  logic unused_sample_write_error;
 
   smp_capture u_smp_capture (
     .clk        (clk_sample),
@@ -99,20 +102,24 @@ module tofino_core (
     .fifo_full  (sample_write_full)
   );
 
+  // repairs on either side of the sample fifo reach the core through read_error
   async_fifo #(
-    .WIDTH (21),
-    .DEPTH (8)
+    .WIDTH       (21),
+    .DEPTH       (8),
+    .WRITE_WAITS (1'b0)
   ) u_sample_fifo (
     .write_clk   (clk_sample),
     .write_rst_n (rst_sample_side_n),
     .write_valid (sample_write_valid),
     .write_data  (sample_write_data),
     .write_full  (sample_write_full),
+    .write_error (unused_sample_write_error),
     .read_clk    (clk_group[GROUP_SAMPLE_READ]),
     .read_rst_n  (rst_sample_core_n),
     .read_valid  (sample_read_valid),
     .read_data   (sample_read_data),
-    .read_pop    (sample_read_pop)
+    .read_pop    (sample_read_pop),
+    .read_error  (sample_fifo_error)
   );
 
   // parser and registers
@@ -194,6 +201,9 @@ module tofino_core (
   logic obs_done;
   logic [1:0] obs_done_slot;
   logic [4:0] obs_done_phase;
+  logic obs_flush;
+  logic [1:0] obs_flush_slot;
+  logic corr_error;
 
   tone_corr u_tone_corr (
     .clk              (clk_group[GROUP_CORRELATOR]),
@@ -213,7 +223,10 @@ module tofino_core (
     .obs_write_data   (obs_write_data),
     .obs_done         (obs_done),
     .obs_done_slot    (obs_done_slot),
-    .obs_done_phase   (obs_done_phase)
+    .obs_done_phase   (obs_done_phase),
+    .obs_flush        (obs_flush),
+    .obs_flush_slot   (obs_flush_slot),
+    .fsm_error        (corr_error)
   );
 
   // scheduler
@@ -225,6 +238,7 @@ module tofino_core (
   logic [4:0] demod_phase;
   logic demod_busy;
   logic demod_done;
+  logic demod_abort;
 
   logic decode_start;
   logic [1:0] decode_region;
@@ -233,6 +247,7 @@ module tofino_core (
   logic [1:0] decode_scale;
   logic decode_busy;
   logic decode_done;
+  logic decode_abort;
 
   logic frame_start;
   logic [1:0] frame_region;
@@ -248,6 +263,7 @@ module tofino_core (
 
   burst_sched u_burst_sched (
     .clk               (clk_group[GROUP_SCHEDULER]),
+    .clk_guard         (clk_group[GROUP_SCHEDULER_GUARD]),
     .rst_n             (rst_core_sync_n),
     .slot_available    (slot_available),
     .slot_next         (slot_next),
@@ -258,9 +274,16 @@ module tofino_core (
     .burst_ms_scale    (burst_ms_scale),
     .burst_crc_init    (burst_crc_init),
     .burst_abort       (burst_abort),
+    .sample_slot       (sample_slot),
+    .obs_write_valid   (obs_write_valid),
+    .obs_write_ready   (obs_write_ready),
+    .obs_write_slot    (obs_write_slot),
+    .obs_write_symbol  (obs_write_symbol),
     .obs_done          (obs_done),
     .obs_done_slot     (obs_done_slot),
     .obs_done_phase    (obs_done_phase),
+    .obs_flush         (obs_flush),
+    .obs_flush_slot    (obs_flush_slot),
     .demod_start       (demod_start),
     .demod_pass        (demod_pass),
     .demod_slot        (demod_slot),
@@ -269,6 +292,7 @@ module tofino_core (
     .demod_phase       (demod_phase),
     .demod_busy        (demod_busy),
     .demod_done        (demod_done),
+    .demod_abort       (demod_abort),
     .decode_start      (decode_start),
     .decode_region     (decode_region),
     .decode_iterations (decode_iterations),
@@ -276,6 +300,7 @@ module tofino_core (
     .decode_scale      (decode_scale),
     .decode_busy       (decode_busy),
     .decode_done       (decode_done),
+    .decode_abort      (decode_abort),
     .frame_start       (frame_start),
     .frame_region      (frame_region),
     .frame_channel     (frame_channel),
@@ -324,6 +349,7 @@ module tofino_core (
     .demod_phase           (demod_phase),
     .demod_busy            (demod_busy),
     .demod_done            (demod_done),
+    .demod_abort           (demod_abort),
     .demod_post_request    (demod_post_request),
     .demod_post_write      (demod_post_write),
     .demod_post_region     (demod_post_region),
@@ -364,6 +390,7 @@ module tofino_core (
     .decode_scale          (decode_scale),
     .decode_busy           (decode_busy),
     .decode_done           (decode_done),
+    .decode_abort          (decode_abort),
     .demod_post_request    (demod_post_request),
     .demod_post_write      (demod_post_write),
     .demod_post_region     (demod_post_region),
@@ -383,7 +410,8 @@ module tofino_core (
   logic framer_error;
   logic unit_error;
 
-  assign unit_error = parser_error | sched_error | demod_error | decode_error | framer_error;
+  assign unit_error = sample_fifo_error | parser_error | corr_error | sched_error | demod_error | decode_error
+                    | framer_error;
 
   out_framer u_out_framer (
     .clk                  (clk_group[GROUP_FRAMER]),

@@ -19,7 +19,11 @@ module tone_corr (
 
   output logic        obs_done,
   output logic [1:0]  obs_done_slot,
-  output logic [4:0]  obs_done_phase
+  output logic [4:0]  obs_done_phase,
+
+  input  logic        obs_flush,
+  input  logic [1:0]  obs_flush_slot,
+  output logic        fsm_error
 );
 
   localparam logic [9:0] LAST_SAMPLE = 10'd1023;
@@ -39,26 +43,37 @@ module tone_corr (
   // input side
   logic        burst_open;
   logic [9:0]  sample_count;
+  logic        burst_open_next;
+  logic [9:0]  sample_count_next;
   logic        take;
   logic [9:0]  position;
+  logic        receive_mismatch;
 
   assign take = sample_valid & (sample_first | burst_open);
   assign position = sample_first ? 10'd0 : sample_count;
 
   // an abort needs no flush: the partial symbol never completes, and complete symbols
   // still in the pipeline only write into the freed slot
+  // a receive group mismatch closes the burst in the same way, unless a new burst starts in that cycle
+  always_comb begin
+    burst_open_next = burst_open;
+    sample_count_next = sample_count;
+    if (take) begin
+      sample_count_next = position + 10'd1;
+      burst_open_next = (position != LAST_SAMPLE);
+    end
+    if (burst_abort || (receive_mismatch && !(sample_valid && sample_first))) begin
+      burst_open_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_open <= 1'b0;
       sample_count <= 10'd0;
     end else begin
-      if (take) begin
-        sample_count <= position + 10'd1;
-        burst_open <= (position != LAST_SAMPLE);
-      end
-      if (burst_abort) begin
-        burst_open <= 1'b0;
-      end
+      burst_open <= burst_open_next;
+      sample_count <= sample_count_next;
     end
   end
 
@@ -347,6 +362,9 @@ module tone_corr (
   logic         estimate_valid;
   logic [1:0]   estimate_slot;
   logic [4:0]   estimate_phase;
+  logic         completion_mismatch;
+  logic         phase_parity;
+  logic         phase_parity_next;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
@@ -356,28 +374,76 @@ module tone_corr (
   end
 
   tone_phase u_tone_phase (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .sums_valid  (c_done),
-    .sums_slot   (c_slot),
-    .sums_symbol (c_symbol),
-    .sums        (wide_sums),
-    .burst_abort (burst_abort),
-    .abort_slot  (sample_slot),
-    .phase_valid (estimate_valid),
-    .phase_slot  (estimate_slot),
-    .phase       (estimate_phase)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (scan_en),
+    .sums_valid             (c_done),
+    .sums_slot              (c_slot),
+    .sums_symbol            (c_symbol),
+    .sums                   (wide_sums),
+    .burst_abort            (burst_abort),
+    .abort_slot             (sample_slot),
+    .obs_flush              (obs_flush),
+    .obs_flush_slot         (obs_flush_slot),
+    .completion_clear       (completion_mismatch),
+    .phase_valid            (estimate_valid),
+    .phase_slot             (estimate_slot),
+    .phase                  (estimate_phase),
+    .completion_parity      (phase_parity),
+    .completion_parity_next (phase_parity_next)
   );
 
   // completion, once the last word is written and q is known, in either order
-  logic last_written;
-  logic last_pending;
-  logic estimate_pending;
-  logic complete;
+  logic       last_written;
+  logic       last_pending;
+  logic       estimate_pending;
+  logic       complete;
+  logic       last_pending_next;
+  logic       estimate_pending_next;
+  logic [1:0] last_slot;
+  logic [1:0] last_slot_next;
+  logic [1:0] last_tag;
+  logic       slots_agree;
+  logic       slot_conflict;
+  logic       last_replaced;
+  logic       last_flushed;
+  logic       estimate_flushed;
 
   assign last_written = head_valid & obs_write_ready & (obs_write_symbol == 8'd255);
-  assign complete = (last_pending | last_written) & (estimate_pending | estimate_valid);
+  assign last_tag = last_written ? obs_write_slot : last_slot;
+  assign last_slot_next = last_tag;
+  assign complete = (last_pending | last_written) & (estimate_pending | estimate_valid) & slots_agree;
+
+  // A last word and an estimate of different slots never complete. The estimate is dropped with the error
+  // and the last word waits for its own, so that a lost mark cannot leave every later burst completed by
+  // the estimate of the one before it.
+  if (tofino_pkg::GUARDS) begin : slot_check
+    assign slots_agree = (last_tag == estimate_slot) && !completion_mismatch && !last_flushed && !estimate_flushed;
+    assign slot_conflict = (last_pending | last_written) & (estimate_pending | estimate_valid) & (last_tag != estimate_slot);
+    assign last_replaced = last_pending && last_written && (obs_write_slot != last_slot);
+    assign last_flushed = obs_flush && obs_flush_slot == last_tag;
+    assign estimate_flushed = obs_flush && obs_flush_slot == estimate_slot;
+  end else begin : no_slot_check
+    assign slots_agree = 1'b1;
+    assign slot_conflict = 1'b0;
+    assign last_replaced = 1'b0;
+    assign last_flushed = 1'b0;
+    assign estimate_flushed = 1'b0;
+  end
+
+  always_comb begin
+    last_pending_next = !complete && (last_pending || last_written);
+    estimate_pending_next = !complete && (estimate_pending || estimate_valid);
+    if (slot_conflict) begin
+      estimate_pending_next = 1'b0;
+    end
+    if (last_flushed || completion_mismatch) begin
+      last_pending_next = 1'b0;
+    end
+    if (estimate_flushed || completion_mismatch) begin
+      estimate_pending_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -388,27 +454,58 @@ module tone_corr (
       obs_done_phase <= 5'd0;
     end else begin
       obs_done <= complete;
+      last_pending <= last_pending_next;
+      estimate_pending <= estimate_pending_next;
       if (complete) begin
-        last_pending <= 1'b0;
-        estimate_pending <= 1'b0;
         obs_done_slot <= estimate_slot;
         obs_done_phase <= estimate_phase;
-      end else begin
-        if (last_written) begin
-          last_pending <= 1'b1;
-        end
-        if (estimate_valid) begin
-          estimate_pending <= 1'b1;
-        end
       end
     end
   end
 
+  // parity guards
+  if (tofino_pkg::GUARDS) begin : guard
+    logic receive_parity;
+    logic completion_parity;
+    logic slot_error;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_slot <= 2'd0;
+        receive_parity <= 1'b0;
+        receive_mismatch <= 1'b0;
+        completion_parity <= 1'b0;
+        completion_mismatch <= 1'b0;
+        slot_error <= 1'b0;
+      end else begin
+        last_slot <= last_slot_next;
+        receive_parity <= ^{burst_open_next, sample_count_next};
+        receive_mismatch <= receive_parity ^ (^{burst_open, sample_count});
+        completion_parity <= ^{phase_parity_next, last_pending_next, last_slot_next, estimate_pending_next};
+        completion_mismatch <= completion_parity ^ (^{phase_parity, last_pending, last_slot, estimate_pending});
+        slot_error <= slot_conflict || last_replaced;
+      end
+    end
+
+    assign fsm_error = receive_mismatch || completion_mismatch || slot_error;
+  end else begin : no_guard
+    assign last_slot = 2'd0;
+    assign receive_mismatch = 1'b0;
+    assign completion_mismatch = 1'b0;
+    assign fsm_error = 1'b0;
+  end
+
   // ready stays low for a few cycles at most, which the queue covers
   assert property (@(posedge clk) disable iff (!rst_n) !(c_done && spare_valid && !head_free));
-  assert property (@(posedge clk) disable iff (!rst_n) last_written |-> !last_pending);
-  assert property (@(posedge clk) disable iff (!rst_n) estimate_valid |-> !estimate_pending);
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (last_written && estimate_pending) |-> (obs_write_slot == estimate_slot));
+
+  // with the guards a second mark is taken in and an unmatched one dropped, so only the pairing is checked
+  if (tofino_pkg::GUARDS) begin : completion_check
+    assert property (@(posedge clk) disable iff (!rst_n) complete |-> (last_tag == estimate_slot));
+  end else begin : completion_order
+    assert property (@(posedge clk) disable iff (!rst_n) last_written |-> !last_pending);
+    assert property (@(posedge clk) disable iff (!rst_n) estimate_valid |-> !estimate_pending);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (last_written && estimate_pending) |-> (obs_write_slot == estimate_slot));
+  end
 
 endmodule

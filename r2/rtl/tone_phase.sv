@@ -10,10 +10,16 @@ module tone_phase (
 
   input  logic         burst_abort,
   input  logic [1:0]   abort_slot,
+  input  logic         obs_flush,
+  input  logic [1:0]   obs_flush_slot,
+  input  logic         completion_clear,
 
   output logic         phase_valid,
   output logic [1:0]   phase_slot,
-  output logic [4:0]   phase
+  output logic [4:0]   phase,
+
+  output logic         completion_parity,
+  output logic         completion_parity_next
 );
 
   // round(1024 cos(q pi/16)) and round(1024 sin(q pi/16)), entry q mod 32
@@ -299,6 +305,9 @@ module tone_phase (
   logic signed [21:0] sum_v;
   logic               collecting;
   logic [1:0]         collect_slot;
+  logic               collecting_next;
+  logic [1:0]         collect_slot_next;
+  logic               collect_cancel;
   logic               sums_final;
   logic               clk_sum;
 
@@ -321,21 +330,31 @@ module tone_phase (
 
   // an abort clears only a burst of its own slot, because the previous burst may still be
   // finishing its last symbol here when the next header is already cut short
+  // a flush or a clear ends the collection, but a first symbol in the same cycle still starts one
+  assign collect_cancel = tofino_pkg::GUARDS && (completion_clear || (obs_flush && obs_flush_slot == collect_slot));
+
+  always_comb begin
+    collecting_next = collecting && !collect_cancel;
+    collect_slot_next = collect_slot;
+    if (burst_abort && (abort_slot == collect_slot)) begin
+      collecting_next = 1'b0;
+    end else if (fourth_valid && fourth_first) begin
+      collecting_next = 1'b1;
+      collect_slot_next = fourth_slot;
+    end else if (fourth_valid && fourth_last) begin
+      collecting_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collecting <= 1'b0;
       collect_slot <= 2'd0;
       sums_final <= 1'b0;
     end else begin
-      sums_final <= fourth_valid && fourth_last && collecting && (fourth_slot == collect_slot);
-      if (burst_abort && (abort_slot == collect_slot)) begin
-        collecting <= 1'b0;
-      end else if (fourth_valid && fourth_first) begin
-        collecting <= 1'b1;
-        collect_slot <= fourth_slot;
-      end else if (fourth_valid && fourth_last) begin
-        collecting <= 1'b0;
-      end
+      sums_final <= fourth_valid && fourth_last && collecting && (fourth_slot == collect_slot) && !collect_cancel;
+      collecting <= collecting_next;
+      collect_slot <= collect_slot_next;
     end
   end
 
@@ -343,9 +362,33 @@ module tone_phase (
   logic               search_active;
   logic [4:0]         search_index;
   logic [1:0]         search_slot;
+  logic               search_active_next;
+  logic [4:0]         search_index_next;
+  logic [1:0]         search_slot_next;
+  logic               search_cancel;
   logic signed [13:0] estimate_u;
   logic signed [13:0] estimate_v;
   logic               clk_estimate;
+
+  // a flush or a clear also drops the candidates in flight, so that no estimate of the search comes out
+  assign search_cancel = tofino_pkg::GUARDS && (completion_clear || (obs_flush && obs_flush_slot == search_slot));
+
+  always_comb begin
+    search_active_next = search_active;
+    search_index_next = search_index;
+    search_slot_next = search_slot;
+    if (sums_final) begin
+      search_active_next = 1'b1;
+      search_index_next = 5'd0;
+      search_slot_next = collect_slot;
+    end else if (search_active) begin
+      search_active_next = (search_index != 5'd31);
+      search_index_next = search_index + 5'd1;
+    end
+    if (tofino_pkg::GUARDS && (completion_clear || (obs_flush && obs_flush_slot == search_slot_next))) begin
+      search_active_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -353,14 +396,9 @@ module tone_phase (
       search_index <= 5'd0;
       search_slot <= 2'd0;
     end else begin
-      if (sums_final) begin
-        search_active <= 1'b1;
-        search_index <= 5'd0;
-        search_slot <= collect_slot;
-      end else if (search_active) begin
-        search_active <= (search_index != 5'd31);
-        search_index <= search_index + 5'd1;
-      end
+      search_active <= search_active_next;
+      search_index <= search_index_next;
+      search_slot <= search_slot_next;
     end
   end
 
@@ -387,7 +425,7 @@ module tone_phase (
       table_valid <= 1'b0;
       table_index <= 5'd0;
     end else begin
-      table_valid <= search_active;
+      table_valid <= search_active && !search_cancel;
       table_index <= search_index;
     end
   end
@@ -408,7 +446,7 @@ module tone_phase (
       multiply_valid <= 1'b0;
       multiply_index <= 5'd0;
     end else begin
-      multiply_valid <= table_valid;
+      multiply_valid <= table_valid && !search_cancel;
       multiply_index <= table_index;
     end
   end
@@ -428,7 +466,7 @@ module tone_phase (
       metric_valid <= 1'b0;
       metric_index <= 5'd0;
     end else begin
-      metric_valid <= multiply_valid;
+      metric_valid <= multiply_valid && !search_cancel;
       metric_index <= multiply_index;
     end
   end
@@ -468,12 +506,22 @@ module tone_phase (
       if (metric_valid && better) begin
         best_index <= metric_index;
       end
-      phase_valid <= metric_valid && (metric_index == 5'd31);
-      if (metric_valid && (metric_index == 5'd31)) begin
+      phase_valid <= metric_valid && (metric_index == 5'd31) && !search_cancel;
+      if (metric_valid && (metric_index == 5'd31) && !search_cancel) begin
         phase_slot <= search_slot;
         phase <= better ? metric_index : best_index;
       end
     end
+  end
+
+  // completion group, whose parity register is kept in tone_corr
+  if (tofino_pkg::GUARDS) begin : guard
+    assign completion_parity = ^{collecting, collect_slot, search_active, search_index, search_slot};
+    assign completion_parity_next = ^{collecting_next, collect_slot_next, search_active_next, search_index_next,
+                                      search_slot_next};
+  end else begin : no_guard
+    assign completion_parity = 1'b0;
+    assign completion_parity_next = 1'b0;
   end
 
   // sums come at least four cycles apart, and bursts far more than a search apart
