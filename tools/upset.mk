@@ -12,3 +12,7 @@ UPSET_GATES = poppy sim --top read_index_tb --threads $(JOBS) --timescale 1ns/1p
 # the same run with an upset of the scheduler's region order word, on the traffic case
 ORDER_GATES = poppy sim --top order_word_tb --threads $(JOBS) --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
 	$(CELL_MODELS) $(SRAM_MODELS)
+
+# the same run with a one-bit upset of the framer state to a legal code, on the traffic case
+FRAMER_GATES = poppy sim --top framer_state_tb --threads $(JOBS) --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
+	$(CELL_MODELS) $(SRAM_MODELS)
