@@ -11,6 +11,7 @@ module bcjr_demod (
   input  logic [63:0]   obs_write_data,
 
   input  logic          demod_start,
+  input  logic          demod_start_check,
   input  logic [1:0]    demod_pass,
   input  logic [1:0]    demod_slot,
   input  logic [1:0]    demod_region,
@@ -47,6 +48,7 @@ module bcjr_demod (
   logic [7:0]   symbol_next;
   logic         busy;
   logic         start;
+  logic         start_taken;
   logic         illegal;
   logic         finish;
   logic         guard_fault;
@@ -98,7 +100,8 @@ module bcjr_demod (
 
   // control
   assign busy = (state != Idle);
-  assign start = (state == Idle) & demod_start;
+  assign start_taken = demod_start & (~tofino_pkg::GUARDS | demod_start_check);
+  assign start = (state == Idle) & start_taken;
   assign illegal = (state != Idle) & (state != Forward) & (state != Backward) & (state != Flush);
   assign finish = (state == Flush) & all_written;
 
@@ -111,7 +114,7 @@ module bcjr_demod (
     state_next = state;
     case (state)
       Idle: begin
-        if (demod_start) begin
+        if (start_taken) begin
           state_next = Forward;
         end
       end
@@ -217,10 +220,13 @@ module bcjr_demod (
     // no pass to end, so both are only reported
     // nothing fires in the cycle after a fault, to avoid a second done and error for one upset
     assign guard_fault = ~faulted & (demod_abort | flush_stuck | (group_mismatch & busy & ~fresh));
-    assign guard_error = ~faulted & (demod_abort | flush_stuck | group_mismatch);
+    assign guard_error = ~faulted & (demod_abort | flush_stuck | group_mismatch | (demod_start ^ demod_start_check));
   end else begin : g_no_guard
+    logic unused;
+
     assign guard_fault = 1'b0;
     assign guard_error = 1'b0;
+    assign unused = ^{demod_abort, demod_start_check, column_write_waiting, column_parity, column_parity_next};
   end
 
   // symbol tags along the pipeline

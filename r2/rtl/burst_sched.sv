@@ -12,12 +12,9 @@ module burst_sched (
   input  logic [1:0]  burst_ms_scale,
   input  logic [15:0] burst_crc_init,
   input  logic        burst_abort,
+  input  logic        burst_open,
   input  logic [1:0]  sample_slot,
 
-  input  logic        obs_write_valid,
-  input  logic        obs_write_ready,
-  input  logic [1:0]  obs_write_slot,
-  input  logic [7:0]  obs_write_symbol,
   input  logic        obs_done,
   input  logic [1:0]  obs_done_slot,
   input  logic [4:0]  obs_done_phase,
@@ -25,6 +22,7 @@ module burst_sched (
   output logic [1:0]  obs_flush_slot,
 
   output logic        demod_start,
+  output logic        demod_start_check,
   output logic [1:0]  demod_pass,
   output logic [1:0]  demod_slot,
   output logic [1:0]  demod_region,
@@ -35,6 +33,7 @@ module burst_sched (
   output logic        demod_abort,
 
   output logic        decode_start,
+  output logic        decode_start_check,
   output logic [1:0]  decode_region,
   output logic [2:0]  decode_iterations,
   output logic        decode_first,
@@ -44,6 +43,7 @@ module burst_sched (
   output logic        decode_abort,
 
   output logic        frame_start,
+  output logic        frame_start_check,
   output logic [1:0]  frame_region,
   output logic [9:0]  frame_channel,
   output logic [7:0]  frame_sequence,
@@ -124,7 +124,6 @@ module burst_sched (
   logic [3:0] region_mismatch;
   logic [3:0] region_doubt;
   logic       link_mismatch;
-  logic       receive_open;
   logic [3:0] slot_expire;
   logic       guard_report;
 
@@ -265,7 +264,7 @@ module burst_sched (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slot_blocked[s] = GUARDS && (slot_doubt[s] || slot_needed[s] || (receive_open && receive_slot == 2'(s)));
+      slot_blocked[s] = GUARDS && (slot_doubt[s] || slot_needed[s] || (burst_open && receive_slot == 2'(s)));
     end
     for (int r = 0; r < 4; r++) begin
       region_blocked[r] = GUARDS && (region_doubt[r] || region_needed[r]);
@@ -462,14 +461,16 @@ module burst_sched (
 
   // entry drops
   // An entry whose unit has gone idle without a done, or whose pass or chunk timed out, is freed, and
-  // its slot and region follow once no unit uses them.
+  // its slot and region follow once no unit uses them. The decoder takes a start only together with
+  // its check.
   logic [1:0] entry_stalled;
   logic [1:0] entry_drop;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      entry_stalled[e] = GUARDS && ((entry_on_demod[e] && !demod_busy && !demod_start && !demod_done)
-                                    || (entry_on_decode[e] && !decode_busy && !decode_start && !decode_done));
+      entry_stalled[e] = GUARDS && ((entry_on_demod[e] && !demod_busy && !(demod_start && demod_start_check) && !demod_done)
+                                    || (entry_on_decode[e] && !decode_busy && !(decode_start && decode_start_check)
+                                        && !decode_done));
       entry_drop[e] = entry_mismatch[e] || entry_stalled[e] || (entry_on_demod[e] && demod_abort)
                       || (entry_on_decode[e] && decode_abort);
     end
@@ -800,7 +801,7 @@ module burst_sched (
         region_scale[r] <= 2'd0;
         region_crc_init[r] <= 16'd0;
       end
-    end else if (demod_start && demod_pass == 2'd1 && !(GUARDS && demod_fields_wrong)) begin
+    end else if (demod_start && (!GUARDS || demod_start_check) && demod_pass == 2'd1 && !(GUARDS && demod_fields_wrong)) begin
       region_channel[demod_region] <= slot_channel[demod_slot];
       region_sequence[demod_region] <= slot_sequence[demod_slot];
       region_drops[demod_region] <= slot_drops[demod_slot];
@@ -856,13 +857,13 @@ module burst_sched (
   end
 
   // framer start
-  // A framer that is idle with no start and no done is no longer running. After a parity failure of
-  // this group, framer_running is rebuilt from the framer's own busy flag.
+  // A framer that is idle with no done, and no start that it can take, is no longer running. After a
+  // parity failure of this group, framer_running is rebuilt from the framer's own busy flag.
   logic framer_stray;
   logic framer_running_next;
   logic [1:0] frame_region_next;
 
-  assign framer_stray = GUARDS && framer_running && !frame_busy && !frame_start && !frame_done;
+  assign framer_stray = GUARDS && framer_running && !frame_busy && !(frame_start && frame_start_check) && !frame_done;
 
   always_comb begin
     if (frame_go) begin
@@ -930,7 +931,6 @@ module burst_sched (
     logic [1:0] slot_age [4];
     logic       age_tick;
     logic [3:0] aging;
-    logic       last_written;
     logic       flush_wanted;
     logic [1:0] flush_slot;
 
@@ -1000,26 +1000,28 @@ module burst_sched (
       end
     end
 
-    // The parser receives into receive_slot from its header until the correlator writes the last
-    // symbol of the burst, or until the burst is cut short.
-    assign last_written = obs_write_valid && obs_write_ready && obs_write_symbol == 8'd255;
-
+    // start checks
+    // A unit takes a start only while its check is high as well, so that a one-bit upset of either
+    // register neither starts it on stale fields nor goes unseen.
     always_ff @(posedge clk_guard or negedge rst_n) begin
       if (!rst_n) begin
-        receive_open <= 1'b0;
-      end else if (burst_take) begin
-        receive_open <= 1'b1;
-      end else if (burst_abort || (last_written && obs_write_slot == receive_slot)) begin
-        receive_open <= 1'b0;
+        demod_start_check <= 1'b0;
+        decode_start_check <= 1'b0;
+        frame_start_check <= 1'b0;
+      end else begin
+        demod_start_check <= pass_go || new_go;
+        decode_start_check <= chunk_go;
+        frame_start_check <= frame_go;
       end
     end
 
-    // end-of-burst age of each filling slot, in steps of 64 cycles
+    // end-of-burst age of each filling slot, in steps of 64 cycles, from the cycle in which the parser
+    // stops receiving into it
     assign age_tick = &age_prescale;
 
     always_comb begin
       for (int s = 0; s < 4; s++) begin
-        aging[s] = slot_state[s] == SLOT_FILLING && !(receive_open && receive_slot == 2'(s));
+        aging[s] = slot_state[s] == SLOT_FILLING && !(burst_open && receive_slot == 2'(s));
       end
     end
 
@@ -1082,15 +1084,16 @@ module burst_sched (
     assign region_mismatch = 4'd0;
     assign region_doubt = 4'd0;
     assign link_mismatch = 1'b0;
-    assign receive_open = 1'b0;
     assign slot_expire = 4'd0;
     assign guard_report = 1'b0;
     assign demod_abort = 1'b0;
     assign decode_abort = 1'b0;
     assign obs_flush = 1'b0;
     assign obs_flush_slot = 2'd0;
-    assign unused = ^{clk_guard, obs_write_valid, obs_write_ready, obs_write_slot, obs_write_symbol, slot_dropped,
-                      guard_alarm, demod_fields_wrong, decode_fields_wrong};
+    assign demod_start_check = 1'b0;
+    assign decode_start_check = 1'b0;
+    assign frame_start_check = 1'b0;
+    assign unused = ^{clk_guard, burst_open, slot_dropped, guard_alarm, demod_fields_wrong, decode_fields_wrong};
   end
 
 endmodule

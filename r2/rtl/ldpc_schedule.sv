@@ -7,6 +7,7 @@ module ldpc_schedule
   input  logic                    rst_n,
 
   input  logic                    decode_start,
+  input  logic                    decode_start_check,
   input  logic [1:0]              decode_region,
   input  logic [2:0]              decode_iterations,
   input  logic                    decode_first,
@@ -390,6 +391,7 @@ module ldpc_schedule
                                                                             {entry_even[1], entry_even[0]});
 
   // state machine
+  logic       chunk_start;
   logic       drained;
   logic       illegal;
   logic       guard_fault;
@@ -403,7 +405,7 @@ module ldpc_schedule
   // next state for either outcome of layer_complete, which comes late
   always_comb begin
     case (state)
-      IDLE: state_if_held = decode_start ? READ : IDLE;
+      IDLE: state_if_held = chunk_start ? READ : IDLE;
       READ: state_if_held = READ;
       DRAIN: state_if_held = drained ? IDLE : DRAIN;
       default: state_if_held = IDLE;
@@ -441,7 +443,7 @@ module ldpc_schedule
       scale <= 2'd0;
       iterations <= 3'd0;
       first_chunk <= 1'b0;
-    end else if (state == IDLE && decode_start) begin
+    end else if (state == IDLE && chunk_start) begin
       region <= decode_region;
       scale <= decode_scale;
       iterations <= decode_iterations;
@@ -665,8 +667,8 @@ module ldpc_schedule
     logic control_parity;
     logic control_mismatch;
 
-    assign control_settings = ((state == IDLE) && decode_start) ? ^{decode_iterations, decode_region, decode_first}
-                                                                : ^{iterations, region, first_chunk};
+    assign control_settings = ((state == IDLE) && chunk_start) ? ^{decode_iterations, decode_region, decode_first}
+                                                               : ^{iterations, region, first_chunk};
     assign control_if_held = ^state_if_held ^ control_settings ^ (active && ^{position, iteration});
     assign control_if_complete = ^state_if_complete ^ control_settings
                                ^ (active && ^{next_position, iteration + 3'(position == 4'(LAYERS - 1))});
@@ -759,9 +761,13 @@ module ldpc_schedule
                                                    entry_position[1], write_full, prep_valid, prep_entry, prep_k,
                                                    prep_bank, write_held_column[0], write_held_column[1]};
         outstanding_mismatch <= outstanding_parity ^ ^outstanding;
-        started <= (state == IDLE) && decode_start;
+        started <= (state == IDLE) && chunk_start;
       end
     end
+
+    // a chunk starts only with both the start and its check, and either one alone is only reported,
+    // because the scheduler frees an entry whose chunk never started
+    assign chunk_start = decode_start && decode_start_check;
 
     // a mismatch right after a start concerns values that the idle state or the start reloaded, and one
     // while idle has no chunk to end, so both are only reported
@@ -770,10 +776,14 @@ module ldpc_schedule
 
     assign mismatch = control_mismatch || writeback_mismatch || outstanding_mismatch;
     assign guard_fault = !fsm_error && (decode_abort || (mismatch && (state != IDLE) && !started));
-    assign guard_error = !fsm_error && (decode_abort || mismatch);
+    assign guard_error = !fsm_error && (decode_abort || mismatch || (decode_start != decode_start_check));
   end else begin : g_no_guard
+    logic unused;
+
+    assign chunk_start = decode_start;
     assign guard_fault = 1'b0;
     assign guard_error = 1'b0;
+    assign unused = ^{decode_abort, decode_start_check};
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(track_valid && track_last && check_write_pending && !check_write));

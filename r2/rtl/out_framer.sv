@@ -6,6 +6,7 @@ module out_framer (
   input  logic         rst_output_side_n,
 
   input  logic         frame_start,
+  input  logic         frame_start_check,
   input  logic [1:0]   frame_region,
   input  logic [9:0]   frame_channel,
   input  logic [7:0]   frame_sequence,
@@ -131,6 +132,7 @@ module out_framer (
   logic [15:0] read_signs;
   logic fifo_write_error;
 
+  logic record_start;
   logic guard_abort;
   logic guard_idle;
   logic guard_report;
@@ -186,7 +188,7 @@ module out_framer (
       fsm_error <= 1'b0;
       case (state)
         FRAME_IDLE: begin
-          if (frame_start) begin
+          if (record_start) begin
             state <= FRAME_READ;
             frame_post_request <= 1'b1;
             frame_post_region <= frame_region;
@@ -247,7 +249,7 @@ module out_framer (
         frame_done <= 1'b1;
         fsm_error <= 1'b1;
       end else if (guard_idle) begin
-        if (!frame_start) begin
+        if (!record_start) begin
           frame_post_request <= 1'b0;
         end
         fsm_error <= 1'b1;
@@ -294,7 +296,7 @@ module out_framer (
       payload <= 256'd0;
       crc <= 16'd0;
     end else begin
-      if (state == FRAME_IDLE && frame_start) begin
+      if (state == FRAME_IDLE && record_start) begin
         crc <= frame_crc_init;
       end else if (column_valid) begin
         crc <= crc_update(crc, column_bits);
@@ -320,7 +322,7 @@ module out_framer (
       parity_fail <= 1'b0;
     end else begin
       // a record cut short by an upset leaves a row sum behind
-      if (state == FRAME_IDLE && frame_start) begin
+      if (state == FRAME_IDLE && record_start) begin
         check_sum <= 16'd0;
         parity_fail <= 1'b0;
       end else if (check_valid) begin
@@ -345,7 +347,7 @@ module out_framer (
       record_number <= 8'd0;
       error_sticky <= 1'b0;
     end else begin
-      if (state == FRAME_IDLE && frame_start) begin
+      if (state == FRAME_IDLE && record_start) begin
         channel <= frame_channel;
         sequence_number <= frame_sequence;
         drops <= frame_drops;
@@ -398,7 +400,7 @@ module out_framer (
       index_granted = read_index;
       case (state)
         FRAME_IDLE: begin
-          if (frame_start) begin
+          if (record_start) begin
             state_after = FRAME_READ;
             request_held = 1'b1;
             request_granted = 1'b1;
@@ -481,11 +483,19 @@ module out_framer (
     assign guard_abort = (control_mismatch && state != FRAME_IDLE) || read_stuck
                          || (read_expired && state == FRAME_READ);
     assign guard_idle = control_mismatch && state == FRAME_IDLE;
-    assign guard_report = record_mismatch || fifo_write_error;
+
+    // a record starts only with both the start and its check, and either one alone is only reported,
+    // because the scheduler frees the region of a record that never started
+    assign record_start = frame_start && frame_start_check;
+    assign guard_report = record_mismatch || fifo_write_error || (frame_start != frame_start_check);
   end else begin : no_guard
+    logic unused;
+
+    assign record_start = frame_start;
     assign guard_abort = 1'b0;
     assign guard_idle = 1'b0;
     assign guard_report = 1'b0;
+    assign unused = ^{frame_start_check, fifo_write_error};
   end
 
   // output fifo and port

@@ -23,6 +23,7 @@ module pkt_parser (
   output logic [1:0]  burst_ms_scale,
   output logic [15:0] burst_crc_init,
   output logic        burst_abort,
+  output logic        burst_open,
 
   output logic        sample_valid,
   output logic [9:0]  sample_i,
@@ -46,7 +47,6 @@ module pkt_parser (
   logic [1:0]  state;
   logic [1:0]  state_next;
   logic [1:0]  decode_state;
-  logic        burst_open;
   logic [9:0]  sample_count;
   logic [7:0]  words_left;
   logic [1:0]  burst_slot;

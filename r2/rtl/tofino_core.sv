@@ -139,6 +139,7 @@ module tofino_core (
   logic [1:0] burst_ms_scale;
   logic [15:0] burst_crc_init;
   logic burst_abort;
+  logic burst_open;
 
   logic sample_valid;
   logic [9:0] sample_i;
@@ -171,6 +172,7 @@ module tofino_core (
     .burst_ms_scale         (burst_ms_scale),
     .burst_crc_init         (burst_crc_init),
     .burst_abort            (burst_abort),
+    .burst_open             (burst_open),
     .sample_valid           (sample_valid),
     .sample_i               (sample_i),
     .sample_q               (sample_q),
@@ -231,6 +233,7 @@ module tofino_core (
 
   // scheduler
   logic demod_start;
+  logic demod_start_check;
   logic [1:0] demod_pass;
   logic [1:0] demod_slot;
   logic [1:0] demod_region;
@@ -241,6 +244,7 @@ module tofino_core (
   logic demod_abort;
 
   logic decode_start;
+  logic decode_start_check;
   logic [1:0] decode_region;
   logic [2:0] decode_iterations;
   logic decode_first;
@@ -250,6 +254,7 @@ module tofino_core (
   logic decode_abort;
 
   logic frame_start;
+  logic frame_start_check;
   logic [1:0] frame_region;
   logic [9:0] frame_channel;
   logic [7:0] frame_sequence;
@@ -262,55 +267,55 @@ module tofino_core (
   logic sched_error;
 
   burst_sched u_burst_sched (
-    .clk               (clk_group[GROUP_SCHEDULER]),
-    .clk_guard         (clk_group[GROUP_SCHEDULER_GUARD]),
-    .rst_n             (rst_core_sync_n),
-    .slot_available    (slot_available),
-    .slot_next         (slot_next),
-    .burst_take        (burst_take),
-    .burst_channel     (burst_channel),
-    .burst_sequence    (burst_sequence),
-    .burst_drops       (burst_drops),
-    .burst_ms_scale    (burst_ms_scale),
-    .burst_crc_init    (burst_crc_init),
-    .burst_abort       (burst_abort),
-    .sample_slot       (sample_slot),
-    .obs_write_valid   (obs_write_valid),
-    .obs_write_ready   (obs_write_ready),
-    .obs_write_slot    (obs_write_slot),
-    .obs_write_symbol  (obs_write_symbol),
-    .obs_done          (obs_done),
-    .obs_done_slot     (obs_done_slot),
-    .obs_done_phase    (obs_done_phase),
-    .obs_flush         (obs_flush),
-    .obs_flush_slot    (obs_flush_slot),
-    .demod_start       (demod_start),
-    .demod_pass        (demod_pass),
-    .demod_slot        (demod_slot),
-    .demod_region      (demod_region),
-    .demod_buffer      (demod_buffer),
-    .demod_phase       (demod_phase),
-    .demod_busy        (demod_busy),
-    .demod_done        (demod_done),
-    .demod_abort       (demod_abort),
-    .decode_start      (decode_start),
-    .decode_region     (decode_region),
-    .decode_iterations (decode_iterations),
-    .decode_first      (decode_first),
-    .decode_scale      (decode_scale),
-    .decode_busy       (decode_busy),
-    .decode_done       (decode_done),
-    .decode_abort      (decode_abort),
-    .frame_start       (frame_start),
-    .frame_region      (frame_region),
-    .frame_channel     (frame_channel),
-    .frame_sequence    (frame_sequence),
-    .frame_drops       (frame_drops),
-    .frame_crc_init    (frame_crc_init),
-    .frame_busy        (frame_busy),
-    .frame_release     (frame_release),
-    .frame_done        (frame_done),
-    .fsm_error         (sched_error)
+    .clk                (clk_group[GROUP_SCHEDULER]),
+    .clk_guard          (clk_group[GROUP_SCHEDULER_GUARD]),
+    .rst_n              (rst_core_sync_n),
+    .slot_available     (slot_available),
+    .slot_next          (slot_next),
+    .burst_take         (burst_take),
+    .burst_channel      (burst_channel),
+    .burst_sequence     (burst_sequence),
+    .burst_drops        (burst_drops),
+    .burst_ms_scale     (burst_ms_scale),
+    .burst_crc_init     (burst_crc_init),
+    .burst_abort        (burst_abort),
+    .burst_open         (burst_open),
+    .sample_slot        (sample_slot),
+    .obs_done           (obs_done),
+    .obs_done_slot      (obs_done_slot),
+    .obs_done_phase     (obs_done_phase),
+    .obs_flush          (obs_flush),
+    .obs_flush_slot     (obs_flush_slot),
+    .demod_start        (demod_start),
+    .demod_start_check  (demod_start_check),
+    .demod_pass         (demod_pass),
+    .demod_slot         (demod_slot),
+    .demod_region       (demod_region),
+    .demod_buffer       (demod_buffer),
+    .demod_phase        (demod_phase),
+    .demod_busy         (demod_busy),
+    .demod_done         (demod_done),
+    .demod_abort        (demod_abort),
+    .decode_start       (decode_start),
+    .decode_start_check (decode_start_check),
+    .decode_region      (decode_region),
+    .decode_iterations  (decode_iterations),
+    .decode_first       (decode_first),
+    .decode_scale       (decode_scale),
+    .decode_busy        (decode_busy),
+    .decode_done        (decode_done),
+    .decode_abort       (decode_abort),
+    .frame_start        (frame_start),
+    .frame_start_check  (frame_start_check),
+    .frame_region       (frame_region),
+    .frame_channel      (frame_channel),
+    .frame_sequence     (frame_sequence),
+    .frame_drops        (frame_drops),
+    .frame_crc_init     (frame_crc_init),
+    .frame_busy         (frame_busy),
+    .frame_release      (frame_release),
+    .frame_done         (frame_done),
+    .fsm_error          (sched_error)
   );
 
   // demodulator
@@ -342,6 +347,7 @@ module tofino_core (
     .obs_write_symbol      (obs_write_symbol),
     .obs_write_data        (obs_write_data),
     .demod_start           (demod_start),
+    .demod_start_check     (demod_start_check),
     .demod_pass            (demod_pass),
     .demod_slot            (demod_slot),
     .demod_region          (demod_region),
@@ -384,6 +390,7 @@ module tofino_core (
     .rst_n                 (rst_core_sync_n),
     .scan_en               (scan_en),
     .decode_start          (decode_start),
+    .decode_start_check    (decode_start_check),
     .decode_region         (decode_region),
     .decode_iterations     (decode_iterations),
     .decode_first          (decode_first),
@@ -420,6 +427,7 @@ module tofino_core (
     .rst_output_core_n    (rst_output_core_n),
     .rst_output_side_n    (rst_output_side_n),
     .frame_start          (frame_start),
+    .frame_start_check    (frame_start_check),
     .frame_region         (frame_region),
     .frame_channel        (frame_channel),
     .frame_sequence       (frame_sequence),

@@ -489,10 +489,13 @@ module tone_corr (
 
     assign fsm_error = receive_mismatch || completion_mismatch || slot_error;
   end else begin : no_guard
+    logic unused;
+
     assign last_slot = 2'd0;
     assign receive_mismatch = 1'b0;
     assign completion_mismatch = 1'b0;
     assign fsm_error = 1'b0;
+    assign unused = ^{phase_parity, phase_parity_next, last_slot_next, last_replaced};
   end
 
   // ready stays low for a few cycles at most, which the queue covers
