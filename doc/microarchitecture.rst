@@ -316,28 +316,33 @@ this section. Releases 1.0 to 1.4 keep building from ``rtl/`` and
 ``eco/*.patch``.
 
 The guards are enabled by ``GUARDS`` in ``tofino_pkg``, which is 1 unless the
-macro ``GUARDS_OFF`` is defined. With ``GUARDS_OFF`` every guard is held off and
-the RTL is that of release 1.4: the equivalence run proves it against release
-1.4's patched RTL, and every bench run gives release 1.4's output line for line.
+macro ``GUARDS_OFF`` is defined. Every guard register stands in a generate
+block that is empty with ``GUARDS_OFF``, and every guard term is qualified by
+``GUARDS``, so the RTL is then that of release 1.4: the equivalence run proves
+its synthesis against release 1.4's patched RTL, and every bench run gives
+release 1.4's log line for line (``make r2-guards-off``).
 
-Every guard reports through the unit's ``fsm_error`` output, which the framer
-ORs into the error bit of the next record, and acts through the unit's existing
-illegal-code path, so that a guard that fires has the effect of an illegal state
-code (specification, section Upsets in release 2.0).
+A guard acts through its unit's illegal-code path, which returns the unit to
+idle, gives up what it holds and raises ``fsm_error`` for one cycle, so a guard
+that fires has the effect of an illegal state code. The framer ORs every unit's
+``fsm_error`` into the error bit of the next record. A guard that fires while
+its unit is idle, or in the cycle after a start, only reports, because there is
+then no pass, chunk or record of its own to end. Each unit holds the guards back
+in the cycle after one has fired, so one upset gives one error pulse.
 
 Parity groups
 ~~~~~~~~~~~~~
 
 Each group has a parity register, loaded at every edge with the parity of the
 group's next value, and a mismatch register, loaded with the parity of the
-group's present value against the parity register. The mismatch register feeds
-the unit's illegal-code path, so a one-bit upset is acted on two edges after it
-and no parity tree lies on a path into the group's own registers. The unit takes
-one step from the upset value before that. Where a group's next value depends
-on a late signal (``frame_post_grant`` in the framer, ``layer_complete`` and
-``write_issue`` in the decoder), the parity is formed for both outcomes from
-registers and selected by the late signal, so only a multiplexer lies behind
-it. Each parity register resets to the parity of its group's reset value.
+group's present value against the parity register. The unit acts on the
+mismatch register, two edges after an upset, so no parity tree lies on a path
+into the group's own registers, and the unit takes one step from the upset value
+before that. Where a group's next value depends on a late signal
+(``frame_post_grant`` in the framer, ``layer_complete`` and the write-back
+choice in the decoder), the parity is formed from registers for each outcome
+and selected by the late signal. Each parity register resets to the parity of
+its group's reset value.
 
 .. list-table::
    :header-rows: 1
@@ -345,74 +350,88 @@ it. Each parity register resets to the parity of its group's reset value.
    * - unit
      - group
      - bits
+     - action
    * - ``pkt_parser``
-     - ``state``, ``burst_open``, ``burst_slot``, ``sample_count``, ``words_left``
+     - ``state``, ``burst_open``, ``burst_slot``, ``sample_count``,
+       ``words_left``
      - 23
+     - idle; the packet is truncated (and a burst dropped and counted) only
+       while ``burst_open`` is set and ``state`` is in its burst state
    * - ``pkt_parser``
      - ``drop_count``, ``stored_drops``
      - 6
+     - report only, the count goes on
    * - ``tone_corr``
      - receive group: ``burst_open``, ``sample_count``
      - 11
+     - the correlator's burst is closed, and its slot is left to the
+       end-of-burst time-out
    * - ``tone_corr``, ``tone_phase``
      - completion group: ``collecting``, ``collect_slot``, ``search_active``,
        ``search_index``, ``search_slot``, ``last_pending``, ``last_slot``,
        ``estimate_pending``
      - 15
+     - the completion state is cleared as by ``obs_flush`` of every slot
    * - ``burst_sched``
      - each entry's ``entry_state``, ``entry_slot`` and ``entry_region``
      - 8 each
+     - the entry is freed, and its slot and region once no unit uses them
    * - ``burst_sched``
      - each ``slot_state`` and each ``region_state``
      - 2 each
+     - the code is rebuilt from its users (below)
    * - ``burst_sched``
      - ``framer_running``, ``frame_region``, ``receive_slot``
      - 5
-   * - ``bcjr_demod``
-     - ``state``, ``symbol``, ``slot``, ``buffer``, ``first_pass``, and in
-       ``bcjr_columns`` ``first_pass``, ``fill_job``, ``write_job``,
-       ``complete_job``, ``post_region``
-     - 35
+     - ``receive_slot`` is taken from the parser's slot and ``framer_running``
+       from the framer's busy
+   * - ``bcjr_demod``, ``bcjr_columns``
+     - ``state``, ``symbol``, ``slot``, ``buffer``, ``first_pass``, and
+       ``first_pass``, ``fill_job``, ``write_job``, ``complete_job``,
+       ``post_region`` of the columns
+     - 36
+     - the pass ends
    * - ``ldpc_schedule``
      - ``state``, ``iterations``, ``iteration``, ``position``, ``region``,
        ``first_chunk``
      - 15
+     - the chunk ends
    * - ``ldpc_schedule``
      - ``pending``, ``entry_ready``, ``entry_position``, ``write_full``,
        ``prep_valid``, ``prep_entry``, ``prep_k``, ``prep_bank``,
        ``write_held_column``
-     - 46
+     - 40
+     - the chunk ends
    * - ``ldpc_schedule``
      - ``outstanding``
      - 32
+     - the chunk ends
    * - ``out_framer``
      - ``state``, ``frame_post_request``, ``frame_post_region``, ``column``,
-       ``read_index``, ``byte_index``
+       ``column_high``, ``read_index``, ``byte_index``
      - 23
+     - the read or record ends and the region is released
    * - ``out_framer``
      - ``record_number``, ``error_sticky``
      - 9
+     - report only, the count goes on
 
-A failure of the parser's first group truncates the burst only while the
-parser receives one (``burst_open`` and ``state`` in its burst state), and
-leaves a burst that only one of them shows to the end-of-burst time-out. A
-failure of the correlator's receive group closes its burst, and one of the
-completion group clears the completion state as ``obs_flush`` does; both leave
-the slot to the end-of-burst time-out and report through a new ``fsm_error``
-output of ``tone_corr``. A failure of the groups of ``record_number`` and
-``error_sticky`` or of the drop counts only reports the error.
-
-The order words keep release 1.4's repair. A slot or region code whose parity
-fails is rebuilt from its users: filling while ``receive_slot`` names the slot
-and no entry holds it, started while an entry holds the slot, in flight while
-an entry holds the region, framing while the framer reads it, and free
-otherwise. A READY slot or FINISHED region that fails its parity is lost with
-its burst. Every path that frees a filling slot sends ``obs_flush`` for it.
+A slot or region code whose parity fails is rebuilt from its users: filling
+while ``receive_slot`` names the slot and no entry holds it, started while an
+entry holds the slot, in flight while an entry holds the region, framing while
+the framer reads it, and free otherwise. A READY slot or FINISHED region that
+fails its parity is lost with its burst. Because a code can take one wrong step
+before its mismatch register acts, each code is also compared with its parity
+register in the same cycle, and a code that fails that compare is kept out of
+allocation and out of the choice of the next pass, chunk or record. The order
+words keep release 1.4's repair, written as a test for held items with no
+oldest among them.
 
 Consistency checks
 ~~~~~~~~~~~~~~~~~~
 
-These need no register, because each condition never holds in operation.
+These need no register, because each condition never holds in operation. They
+act at the first edge.
 
 .. list-table::
    :header-rows: 1
@@ -421,27 +440,42 @@ These need no register, because each condition never holds in operation.
      - condition
      - action
    * - ``burst_sched``
-     - an entry in a run state of the demodulator (decoder) while
-       ``demod_busy`` (``decode_busy``), the start and the done pulse are low
-     - the entry, its slot and its region are freed
+     - an entry in a run state of the demodulator (decoder) while its busy, its
+       start and its done are low
+     - the entry is freed
    * - ``burst_sched``
-     - ``framer_running`` with ``frame_busy``, ``frame_start`` and
-       ``frame_done`` low
+     - ``framer_running`` while ``frame_busy``, ``frame_start`` and
+       ``frame_done`` are low
      - ``framer_running`` is cleared
    * - ``burst_sched``
-     - a region framing that is not ``frame_region`` while the framer runs
+     - a region framing that the framer does not read
      - the region is freed
    * - ``burst_sched``
-     - a free slot or region that an entry or the parser holds
-     - the item is rebuilt as above and kept out of allocation in that cycle
+     - a free slot or region that an entry, the parser or the framer holds
+     - the code is rebuilt and kept out of allocation in that cycle
+   * - ``burst_sched``
+     - a unit started with fields that disagree with its entry, or an entry
+       whose region is not in flight or is shared with the other entry
+     - the unit is aborted, and no entry starts it
    * - ``out_framer``
      - ``state`` reading with ``frame_post_request``, ``frame_release`` and
        ``column_last`` low
-     - the framer's illegal-code path (release, done, idle)
+     - the read ends and the region is released
    * - ``bcjr_demod``
      - flushing with an empty pipeline, no posterior request, no column write
        waiting and ``write_job`` short of its end
-     - the demodulator's illegal-code path (done, idle)
+     - the pass ends
+
+Start checks
+~~~~~~~~~~~~
+
+``demod_start``, ``decode_start`` and ``frame_start`` each have a copy in the
+scheduler's guard block, loaded with the same next value and sent beside the
+start (``demod_start_check``, ``decode_start_check``, ``frame_start_check``). A
+unit takes a start only while both are high and reports when they differ, so an
+upset of either register neither starts a unit on stale fields nor goes unseen:
+a lost start leaves an entry on an idle unit, which the first consistency check
+frees.
 
 Time-outs
 ~~~~~~~~~
@@ -472,20 +506,20 @@ Time-outs
      - ``state`` is reading
      - 2,048
      - 11
-     - the framer's illegal-code path
+     - the read ends and the region is released
    * - ``slot_age`` with ``age_prescale``
      - ``burst_sched``
-     - a slot is filling and the parser no longer receives into it
-     - 128 to 192
+     - a slot is filling and the parser's ``burst_open`` no longer holds it
+     - 129 to 192
      - 2 a slot, 6 shared
      - the slot is freed and ``obs_flush`` with its number clears the
-       correlator's and the phase estimate's pending state of that slot
+       correlator's and the phase estimate's state of that slot
 
-The correlator also keeps ``last_slot``, the slot of the last word written. An
+The correlator keeps ``last_slot``, the slot of the last word written. An
 observation is complete only when ``last_slot`` equals the slot of the phase
-estimate, and a pending mark whose slot differs from the newer one is dropped
-with an error, so that an upset of a pending mark cannot hold every later burst
-back by one.
+estimate. When a last word and an estimate of different slots meet, the
+estimate is dropped with an error and the last word is kept, so that a stale
+estimate cannot complete a later burst with the wrong phase.
 
 FIFOs
 ~~~~~
@@ -494,22 +528,62 @@ Each side of ``async_fifo`` keeps a parity bit with its binary pointer, loaded
 with the parity of the pointer's next value. The check is combinational and
 acts at the first edge after an upset, before the Gray pointer, which is loaded
 from the binary one at every edge, takes it in: a binary pointer that fails its
-parity is rebuilt from its Gray pointer in that cycle, and a Gray pointer that
-differs from the Gray code of its binary pointer is reloaded from it. Each side
-uses the older of its last two synchronized pointers, so an upset of a
-synchronizer stage, which lasts one cycle, never moves ``empty`` or ``full``
-the wrong way. ``full`` and ``empty`` are kept in two copies, and either copy
-stops a write or a read. The write side reads as full until the read side's
-reset, taken into the write clock, has ended, so no word is written into a FIFO
-whose reader is in reset. Each side toggles a register when it repairs a
-pointer, and the toggle is taken into the other clock by a ``sync_2ff`` and an
-edge detector, so that one repair gives one error pulse at the core side.
+parity is rebuilt from its Gray pointer in that cycle, with the address and the
+increment taken from the rebuilt value, and a Gray pointer that differs from the
+Gray code of its binary pointer is reloaded from it. The read side of both FIFOs
+and the write side of the output FIFO use the older of their last two
+synchronized pointers, so an upset of a synchronizer stage, which lasts one
+cycle, never moves ``empty`` or ``full`` the wrong way. ``full`` and ``empty``
+are kept in two copies, and either copy stops a write or a read. The output
+FIFO's write side reads as full until its read side's reset has ended. Each
+side toggles a register when it repairs a pointer, and the toggle is taken into
+the other clock by a ``sync_2ff`` and an edge detector, so one repair gives one
+error pulse at the core side: the sample FIFO's ``read_error`` goes to
+``unit_error`` and the output FIFO's ``write_error`` to the framer.
+
+The sample FIFO's write side (``WRITE_WAITS`` = 0) uses the newer synchronized
+read pointer and does not wait for the read side's reset. With the older pointer
+the extra round trip filled the eight words at the full port rate and dropped
+samples, and the wait broke the rule of section Resets that a sample word is
+taken from the fourth edge after the resets. A false full on that side drops
+one word at capture either way.
 
 Cost and placement
 ~~~~~~~~~~~~~~~~~~
 
-The guards add about 120 flip-flops and 900 gates (estimated from the register
-list, before synthesis). Each guard register joins its unit's stagger group and
-the scan flow stitches it like every other register. The scheduler's guard
-registers have a unit clock of their own in the stagger table of
-``tofino_core``, in group 2, because group 1 holds the longest chains.
+Synthesis of ``r2/rtl`` gives 138 more registers with the guards than with
+``GUARDS_OFF`` (8,826 against 8,688).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - guard registers
+     - stagger group
+   * - ``burst_sched``
+     - 66
+     - 2 (unit clock ``clk_guard``)
+   * - output FIFO
+     - 22
+     - 0 (core side), 3 (output side)
+   * - ``out_framer``
+     - 16
+     - 0
+   * - sample FIFO
+     - 13
+     - 0
+   * - ``ldpc_dec``
+     - 7
+     - 2
+   * - ``tone_corr``
+     - 7
+     - 0
+   * - ``pkt_parser``
+     - 4
+     - 3
+   * - ``bcjr_demod``
+     - 3
+     - 1
+
+The scheduler's guard registers have a unit clock of their own in the stagger
+table of ``tofino_core``, in group 2, because group 1 holds the longest chains.

@@ -505,7 +505,9 @@ The rule for an upset of one of these registers:
    wrong payload and flags. An upset of the parser while it receives a
    configuration packet truncates the packet, whose remaining writes are lost
    as for any truncated configuration packet, so later bursts take the
-   registers as they stood.
+   registers as they stood. An upset of the framer while it is idle can send
+   the start of a record, which the next record cuts short and the receiver
+   discards (section Output port).
 3. The error bit is set in the first record written into the output FIFO after
    the upset is detected, and in no other record. Every upset of a register
    with a parity bit or a check below is detected within the bound of the
@@ -515,6 +517,9 @@ The rule for an upset of one of these registers:
    without the error bit.
 4. An upset of ``record_number`` or of a drop count is detected, and the count
    goes on from the upset value, so the record numbers show a gap.
+5. An upset of an order word that leaves a total order changes the order in
+   which the held bursts' records leave, and is not reported. One that leaves
+   no oldest held item is repaired as in section Upsets.
 
 Detection and the wait bounds:
 
@@ -555,7 +560,7 @@ Detection and the wait bounds:
        decoder's traffic in its bank during two chunks
    * - end-of-burst time-out of a slot
      - a slot left filling after the parser has stopped receiving into it
-     - 128 to 192
+     - 129 to 192
      - about 51: 3 pipeline stages, 4 tone steps, 5 phase stages and the 32-step
        search after the last sample of the burst
    * - FIFO pointer parity
