@@ -642,6 +642,104 @@ O7). An upset to a legal code is outside the specification's
 promise, and one was seen to stop the chip in the review (Design review, row
 U5).
 
+One-bit upsets of release 2.0
+-----------------------------
+
+Release 2.0 must survive a one-bit upset of any control register of the
+specification's list (section Upsets in release 2.0). The upset bench of
+release 2.0 (``r2/tb/tofino_tb.sv``, built with ``UPSET``) has a flip kind of
+case for it: at the case's trigger it deposits the register's present value
+with one bit inverted, in the register's own clock (core, sample or output),
+and judges the run by the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point of the rule
+     - what the bench checks
+   * - 1, 4
+     - every record of a burst that the register's unit did not hold comes out,
+       equal to the model's record but for the error bit, and the record number
+       and drop count go on from an upset value with its offset
+   * - 2
+     - no more records are wrong, missing or cut short than the unit held
+       bursts, a configuration packet cut by the upset is compared with the
+       model's records made without its lost writes, and an idle framer may
+       send one piece of a record that the next record cuts short
+   * - 3
+     - for a case marked must, an error pulse comes within the case's bound,
+       and the error bit is set in the first record written after each pulse
+       and in no other
+   * - 4
+     - at the end every slot and region is free, every unit idle, both FIFOs
+       empty, no record open, and at least two later bursts came out exactly
+
+``tests/upset/flips.tsv`` lists every bit of every listed register in each
+phase in which it matters (one trigger a phase, for example the framer state
+while idle, reading and writing, a FIFO pointer with the FIFO empty and partly
+full, an order word with two, three and four items held): 1,113 cases. A case
+is must (530) where a guard has to see the upset: a register of a parity group,
+a FIFO pointer, a slot or region code, a start pulse, and every register whose
+upset stopped the records or left an item held on release 1.4. Its bound is 16
+core cycles where a parity bit, a check or a pointer repair sees it, and the
+time-out plus 256 cycles where only a time-out does. Pipeline tags,
+synchronizer stages, doubled flags, the order words, the capture registers and
+the serializer are may (583). The reset synchronizers are not control registers
+and are left out, as the header of the file says. ``tests/upset/flips_guards.tsv``
+adds 240 cases on the guards' own registers (parity and mismatch registers,
+timers, slot ages, start copies, repair toggles), all may: such an upset may
+spoil the held burst and must then be reported, and must never stop the chip or
+spoil another burst.
+
+``tests/upset/run_flips.py`` builds the bench once and runs the cases, eight at
+a time. ``make flip-cases`` runs both lists on release 2.0 with
+``tests/upset/flip_misses_release_2.0.txt``, and ``make flip-cases-1.4`` runs
+``flips.tsv`` on release 1.4's sources with
+``tests/upset/flip_misses_release_1.4.txt``. Both are part of ``make ci``.
+
+.. list-table:: Flip cases (working tree of commit a7f7e4f with the sample FIFO's flag report, 8 processes)
+   :header-rows: 1
+
+   * - sources
+     - cases
+     - passed
+     - listed misses
+     - time
+   * - release 2.0
+     - 1,353
+     - 1,353
+     - 0
+     - 136 s
+   * - release 1.4
+     - 1,113
+     - 598
+     - 515
+     - 109 s
+
+Of release 1.4's 515 misses, 186 break the rule itself: the three U5 framer
+flips, the framer's hand-shake pulses, passes and chunks that never end, units
+without their done, entries on another burst, slot and region codes, the
+correlator's lost end of a burst and lag, and the parser's leaked slots. The
+other 329 keep the chip running but are not reported, because release 1.4 has
+none of the guards that see them. The misses file gives the cause of each
+group.
+
+Each judge rule was seen to fail once: a record number shifted by two where
+the upset shifted it by one, a drop count cleared on a parity failure, the
+records of a cut configuration packet computed with its writes, a whole stale
+record from an idle framer, three drops counted for one truncation, and a
+guard register's spoiled burst with no error pulse.
+
+A bench run without an upset must see no guard fire: built with
+``GUARD_WATCH``, the bench fails a run in which ``unit_error`` is high outside
+reset and test mode. ``make r2-guards-off-bench`` builds it so for every bench
+run of release 2.0.
+
+The framer state's upsets of design review row U5 also run at gate level on a
+final netlist (``tests/upset_gates/framer_state_tb.sv``, ``+phase=idle``,
+``read`` or ``write``). On release 1.4's final netlist each of the three stops
+the port with no error bit.
+
 Release 1.1
 -----------
 

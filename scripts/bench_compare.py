@@ -28,6 +28,11 @@ def arguments():
                         help="build that must give the reference's logs line for line")
     parser.add_argument("--records", nargs=3, metavar=("NAME", "BENCH", "SOURCE"), action="append", default=[],
                         help="build that must give the reference's lines on records, bursts and figures")
+    parser.add_argument("--timing", nargs=3, metavar=("NAME", "BENCH", "SOURCE"), action="append", default=[],
+                        help="build that must give the reference's logs line for line but for the groups of "
+                             "--timing-pattern")
+    parser.add_argument("--timing-pattern", metavar="REGEX",
+                        help="the groups of this expression in a line, which may differ in a --timing build")
     parser.add_argument("--figure", nargs=3, metavar=("NAME", "VALUE", "LIMIT"),
                         help="FIGURE line that every build must print with this value, at most the limit")
     parser.add_argument("--out", required=True, help="folder of the logs, one folder a build")
@@ -118,6 +123,23 @@ def compared(text, build, left_out):
     return lines
 
 
+# each group of the pattern that a line holds becomes a mark, with the texts it stood for
+def masked(lines, pattern):
+    kept = []
+    values = []
+    for line in lines:
+        found = []
+        for match in pattern.finditer(line):
+            found += [(match.start(group), match.end(group)) for group in range(1, len(match.groups()) + 1)
+                      if match.start(group) >= 0]
+        texts = [line[start:end] for start, end in found]
+        for start, end in sorted(found, reverse=True):
+            line = line[:start] + "<timing>" + line[end:]
+        kept.append(line)
+        values.append(texts)
+    return kept, values
+
+
 def record_lines(text):
     return [line for line in text.splitlines() if not line.startswith(REPORT) and RECORD_LINE.search(line)]
 
@@ -138,7 +160,12 @@ def main():
     out = Path(options.out)
     reference = Build(*options.reference, "reference")
     builds = [reference] + [Build(*build, "equal") for build in options.equal] + \
-        [Build(*build, "records") for build in options.records]
+        [Build(*build, "records") for build in options.records] + [Build(*build, "timing") for build in options.timing]
+    if options.timing and not options.timing_pattern:
+        sys.exit("bench compare: a --timing build needs --timing-pattern")
+    timing = re.compile(options.timing_pattern) if options.timing_pattern else None
+    if timing and timing.groups == 0:
+        sys.exit("bench compare: --timing-pattern must have a group for the part of a line that may differ")
     if len({build.name for build in builds}) != len(builds):
         sys.exit("bench compare: two builds have the same name")
 
@@ -172,26 +199,36 @@ def main():
 
     # comparison with the reference
     left_out = {"names the source folder": 0, "cpu time and memory": 0, "wall time and speed cut from the end time": 0}
+    moved = []
     for build in builds[1:]:
         compared_lines = 0
         for name in runs:
             if name not in build.logs or name not in reference.logs:
                 build.failures.append(f"{name}: no pair of logs to compare")
                 continue
-            if build.rule == "equal":
+            if build.rule in ("equal", "timing"):
                 want = compared(reference.logs[name], reference, dict.fromkeys(left_out, 0))
                 got = compared(build.logs[name], build, left_out)
             else:
                 want = record_lines(reference.logs[name])
                 got = record_lines(build.logs[name])
+            if build.rule == "timing":
+                want, want_values = masked(want, timing)
+                got, got_values = masked(got, timing)
+                if want == got:
+                    moved += [f"{build.name} {name}: {', '.join(before)} in {reference.name}, {', '.join(after)} here"
+                              for before, after in zip(want_values, got_values) if before != after]
             compared_lines += len(want)
             if want != got:
                 difference = list(difflib.unified_diff(want, got, reference.name, build.name, lineterm="", n=1))
                 build.failures.append(f"{name}: log differs from {reference.name}\n  " +
                                       "\n  ".join(difference[:SHOWN_DIFFERENCES]))
-        kind = "line for line" if build.rule == "equal" else "in the lines on records, bursts and figures"
+        kind = {"equal": "line for line", "records": "in the lines on records, bursts and figures",
+                "timing": f"line for line but for the groups of /{options.timing_pattern}/"}[build.rule]
         print(f"{build.name} against {reference.name} {kind}: {compared_lines} lines of {reference.name} compared")
-    if options.equal:
+    for line in moved:
+        print(f"timing: {line}")
+    if options.equal or options.timing:
         print("left out or cut in the line for line builds: " +
               ", ".join(f"{count} lines ({reason})" for reason, count in left_out.items()))
 

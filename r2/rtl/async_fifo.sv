@@ -149,7 +149,9 @@ module async_fifo #(
     // again. A Gray pointer that differs from its binary one needs no action, because it is reloaded
     // from the binary pointer at every edge, but it is reported.
     assign write_fault = ^{write_binary, write_parity};
-    assign write_repair = write_fault || write_gray != (write_binary ^ (write_binary >> 1));
+    // a writer that cannot wait loses the word that a flipped copy of full stops, so that is reported
+    assign write_repair = write_fault || write_gray != (write_binary ^ (write_binary >> 1))
+                          || (!WRITE_WAITS && write_valid && (full != full_copy));
     assign read_fault = ^{read_binary, read_parity};
     assign read_repair = read_fault || read_gray != (read_binary ^ (read_binary >> 1));
 

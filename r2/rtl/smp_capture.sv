@@ -33,8 +33,9 @@ module smp_capture (
     pad_q <= smp_q;
   end
 
-  // a word that meets a full fifo is lost, since the port has no flow control
-  assign fifo_valid = pad_valid & ~fifo_full;
+  // a word that meets a full fifo is lost, since the port has no flow control; with the guards the fifo
+  // drops it itself, so that it can report a word that only a flipped copy of full stopped
+  assign fifo_valid = pad_valid & (tofino_pkg::GUARDS | ~fifo_full);
   assign fifo_data = {pad_sop, pad_i, pad_q};
 
 endmodule

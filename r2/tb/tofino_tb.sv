@@ -888,6 +888,13 @@ module tofino_tb;
     end
   end
 
+`ifdef GUARD_WATCH
+  // No guard may fire in a run without an upset. The sign-off bench must not reach into the design, and the
+  // netlist runs have no such name, so only the builds that compare logs define GUARD_WATCH.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || test_mode) dut.u_core.unit_error !== 1'b1)
+    else error("unit_error is high in a run without an upset");
+`endif
+
   // out_ready
 
   // random while the output side is held in reset, where it is ignored, and high from the first edge after
@@ -1545,6 +1552,32 @@ module tofino_tb;
   string       outcome_text = "";
   string       flagged_text = "";
 
+  // counts that an upset moves, and the records they move
+  string       flip_count = "";
+  int          flip_shift = 0;
+  bit          flip_moved [256];
+  bit          flip_taken_after [256];
+  bit          flip_move_taken = 1'b0;
+  int          flip_drop_sequence = -1;
+  bit          flip_drop_moved = 1'b0;
+  bit          flip_truncated = 1'b0;
+  bit          flip_phantom_drop = 1'b0;
+  string       count_text = "";
+
+  // configuration packets as the parser takes them
+  string       flip_variants = "";
+  int          config_number = -1;
+  int          config_declared = 0;
+  int          config_writes = 0;
+  int          flip_config = -1;
+  bit          flip_header_seen = 1'b0;
+
+  // a framer upset while idle, and the guards' own registers
+  bit          flip_idle_framer = 1'b0;
+  int          idle_fragment = 0;
+  bit          flip_guard = 1'b0;
+  int          damage_count = 0;
+
   task automatic configure_flip();
     string report;
     string data;
@@ -1565,9 +1598,14 @@ module tofino_tb;
       data_error($sformatf("bit %0d is outside the register table", flip_bit));
     if (!(upset_unit inside {"capture", "sample_fifo", "parser", "correlator", "phase", "obs_store", "entry0", "entry1",
                              "slots", "regions", "scheduler", "demod", "columns", "decoder", "arbiter", "framer",
-                             "output_fifo", "serializer", "reset", "test"}))
+                             "output_fifo", "serializer", "test"}))
       data_error($sformatf("unknown upset unit %s", upset_unit));
     flip_must = report == "must";
+    void'($value$plusargs("upset_count=%s", flip_count));
+    if (!(flip_count inside {"", "record", "drops", "stored"}))
+      data_error($sformatf("unknown count %s", flip_count));
+    void'($value$plusargs("upset_variants=%s", flip_variants));
+    flip_guard = $test$plusargs("upset_guard");
     if ($value$plusargs("upset_data=%s", data))
       case_name = data;
     void'($value$plusargs("upset_arm=%d", upset_arm));
@@ -1582,8 +1620,11 @@ module tofino_tb;
       flip_named[r] = 1'b0;
       flip_passed[r] = 1'b0;
     end
-    for (int s = 0; s < 256; s++)
+    for (int s = 0; s < 256; s++) begin
       flip_flagged[s] = 1'b0;
+      flip_moved[s] = 1'b0;
+      flip_taken_after[s] = 1'b0;
+    end
 
     // A record cut short at the port may be the first one of the run.
     awaiting_start = 1'b0;
@@ -1661,6 +1702,11 @@ module tofino_tb;
         upset_inside++;
     flip_before = upset_read(upset_register);
     flip_after = flip_before ^ (32'd1 << flip_bit);
+    flip_shift = int'(flip_after) - int'(flip_before);
+    flip_idle_framer = upset_unit == "framer" && dut.u_core.u_out_framer.state == 0 && spoil_count == 0;
+    flip_phantom_drop = upset_unit == "capture";
+    if (config_number >= 0 && config_writes < config_declared)
+      flip_config = config_number;
 
     // The assertions of the RTL state what fault-free operation holds, which an upset need not.
     $assertoff(0, dut);
@@ -1719,10 +1765,12 @@ module tofino_tb;
     logic [8:0] data;
     int         fill;
     int         record;
+    int         sequence_number;
     bit         flag;
 
     fill = 0;
     flag = 1'b0;
+    sequence_number = 0;
     forever begin
       @(negedge clk_core);
       #2.0;
@@ -1734,6 +1782,7 @@ module tofino_tb;
           flip_pending = 1'b0;
         end
         if (fill == 2) begin
+          sequence_number = int'(data[7:0]);
           flip_flagged[data[7:0]] = flag;
           if (flag)
             flagged_text = {flagged_text, $sformatf(" %0d", data[7:0])};
@@ -1741,8 +1790,11 @@ module tofino_tb;
           if (record >= 0)
             flip_started[record] = 1'b1;
         end
+        if (fill == 3 && upset_applied && flip_count == "record")
+          flip_moved[sequence_number] = 1'b1;
         fill++;
       end
+      flip_watch_parser();
       if (dut.u_core.unit_error) begin
         if (!upset_applied) begin
           error("a unit reported an error before the upset");
@@ -1753,6 +1805,56 @@ module tofino_tb;
         flip_pending = 1'b1;
       end
     end
+  endtask
+
+  // Configuration packets and their writes, and the first burst taken after the upset, whose drop count
+  // shows a drop count upset. The header after the upset ends the packet that the upset came in.
+  task automatic flip_watch_parser();
+    if (dut.u_core.u_pkt_parser.fifo_pop && dut.u_core.u_pkt_parser.word_sop) begin
+      if (upset_applied && !flip_header_seen) begin
+        flip_header_seen = 1'b1;
+        if (flip_config >= 0 && config_number == flip_config && config_writes < config_declared)
+          flip_lost_writes();
+      end
+      if (dut.u_core.u_pkt_parser.header_type == 2'd1) begin
+        config_number++;
+        config_declared = int'(dut.u_core.u_pkt_parser.header_length);
+        config_writes = 0;
+      end
+    end else if (dut.u_core.u_pkt_parser.write_register) begin
+      config_writes++;
+    end
+    if (!upset_applied)
+      return;
+    if (dut.u_core.u_pkt_parser.truncate)
+      flip_truncated = 1'b1;
+    if (!dut.u_core.u_pkt_parser.take)
+      return;
+    flip_taken_after[dut.u_core.u_pkt_parser.fifo_data[7:0]] = 1'b1;
+    if (flip_drop_sequence < 0) begin
+      flip_drop_sequence = int'(dut.u_core.u_pkt_parser.fifo_data[7:0]);
+      flip_drop_moved = flip_count == "drops" || (flip_count == "stored" && flip_truncated);
+    end
+  endtask
+
+  // The rule lets an upset cut a configuration packet short, so that later bursts take the registers as
+  // they stood. run_flips.py has the model's records for each packet of the case cut after each write.
+  task automatic flip_lost_writes();
+    string path;
+    path = $sformatf("%s/%s.cut%0d_%0d.rec.hex", flip_variants, case_name, config_number, config_writes);
+    $display("upset: configuration packet %0d lost writes %0d to %0d", config_number, config_writes,
+             config_declared - 1);
+    count_text = {count_text, $sformatf(", packet %0d cut after %0d writes", config_number, config_writes)};
+    record_file[0] = '0;
+    if (flip_variants != "")
+      $readmemh(path, record_file);
+    if (int'(record_file[0]) != record_count) begin
+      error($sformatf("no records of %s without the lost writes (%s)", case_name, path));
+      return;
+    end
+    for (int r = 0; r < record_count; r++)
+      for (int b = 0; b < RECORD_BYTES; b++)
+        expected[r][b] = record_file[1 + r * RECORD_BYTES + b][7:0];
   endtask
 
   // bursts held by the unit at the upset, which it may spoil
@@ -1929,7 +2031,19 @@ module tofino_tb;
     named_count++;
     flip_slack++;
     flip_trailing = 1'b1;
+    if (outcome != "whole")
+      damage_count++;
     outcome_text = {outcome_text, $sformatf(" %0d %s", expected[record][2], outcome)};
+  endfunction
+
+  // a record number upset moves every record number written after it by the same amount
+  function automatic void flip_move(logic [7:0] sequence_number);
+    if (!flip_moved[sequence_number] || flip_move_taken)
+      return;
+    flip_move_taken = 1'b1;
+    lost_in_epoch += flip_shift;
+    count_text = {count_text, $sformatf(", record numbers moved by %0d from sequence %0d", flip_shift,
+                                        sequence_number)};
   endfunction
 
   function automatic bit flip_unnamed();
@@ -1939,17 +2053,22 @@ module tofino_tb;
   // A held burst may give its own record with anything in it, or none, or another record in its place.
   // Every other record must be the model's, in order, with the error bit where a pulse puts it. The drop
   // count may include a held burst that the parser dropped, and the record number may move by one for each
-  // held record that was lost, cut or stood in for, from the first record after them on.
+  // held record that was lost, cut or stood in for, from the first record after them on. An upset of a
+  // count moves it by the upset's difference: the drop count of the first burst taken after it, and the
+  // record numbers from the first one written after it. A phantom packet from the sample capture may add
+  // one drop to the first burst taken after the upset.
   task automatic flip_judge();
     int         record;
     int         drops;
     int         extra;
+    int         phantom;
     int         number;
     int         offset;
     int         field;
     logic [7:0] want [RECORD_BYTES];
 
     record = record_of_sequence(record_bytes[2]);
+    flip_move(record_bytes[2]);
 
     if (upset_applied && record >= 0 && flip_spoiled[record] && !flip_received[record]) begin
       if (!flip_unnamed())
@@ -1983,10 +2102,25 @@ module tofino_tb;
         end
       end
       extra += drops;
+      phantom = 0;
+      if (flip_taken_after[expected[record][2]] && flip_phantom_drop) begin
+        flip_phantom_drop = 1'b0;
+        phantom = 1;
+      end
+      if (flip_drop_moved && int'(expected[record][2]) == flip_drop_sequence) begin
+        drops = drops + flip_shift < 0 ? 0 : drops + flip_shift;
+        extra = extra + flip_shift < 0 ? 0 : extra + flip_shift;
+        count_text = {count_text, $sformatf(", drop count moved by %0d in sequence %0d", flip_shift,
+                                            flip_drop_sequence)};
+      end
       drops = drops > DROP_LIMIT ? DROP_LIMIT : drops;
       extra = extra > DROP_LIMIT ? DROP_LIMIT : extra;
       field = int'(record_bytes[0][6:4]);
-      number = (received_in_epoch + lost_in_epoch) % 256;
+      if (phantom > 0 && field == extra + 1 && field <= DROP_LIMIT) begin
+        extra = field;
+        count_text = {count_text, $sformatf(", a phantom packet counted in sequence %0d", expected[record][2])};
+      end
+      number = ((received_in_epoch + lost_in_epoch) % 256 + 256) % 256;
       offset = (int'(record_bytes[3]) - number + 384) % 256 - 128;
 
       for (int b = 0; b < RECORD_BYTES; b++)
@@ -2015,6 +2149,7 @@ module tofino_tb;
 
     if (upset_applied && flip_unnamed()) begin
       phantom_count++;
+      damage_count++;
       flip_slack++;
       flip_trailing = 1'b1;
       outcome_text = {outcome_text, $sformatf(" other(%0d)", record_bytes[2])};
@@ -2045,9 +2180,18 @@ module tofino_tb;
     end
     if (flip_trailing || flip_unnamed()) begin
       fragment_count++;
+      damage_count++;
       flip_slack++;
       flip_trailing = 1'b1;
       $display("upset: %0d bytes cut short by out_sop stand for a held burst", record_fill);
+      return 1'b1;
+    end
+
+    // a framer that held no burst may start one record from its idle state, which the next record cuts short
+    if (flip_idle_framer && idle_fragment == 0) begin
+      idle_fragment = record_fill;
+      damage_count++;
+      $display("upset: %0d bytes from the idle framer cut short by out_sop", record_fill);
       return 1'b1;
     end
     return 1'b0;
@@ -2057,12 +2201,14 @@ module tofino_tb;
     if (!upset_flip || test_name != "upset" || !upset_applied || !(flip_trailing || flip_unnamed()))
       return 1'b0;
     stray_count++;
+    damage_count++;
     return 1'b1;
   endfunction
 
   // The chip must end idle, with both FIFOs empty, once a guard has had its bound to act.
   task automatic flip_finish();
     string pulse;
+    int    lost;
     if (!upset_applied) begin
       error($sformatf("upset %s was never applied", upset_name));
       return;
@@ -2092,12 +2238,22 @@ module tofino_tb;
       if (good_after < FLIP_AFTER)
         error($sformatf("upset %s: %0d records of later bursts came out after the held ones, %0d needed", upset_name,
                         good_after, FLIP_AFTER));
+
+      // a guard register that spoils its burst has acted, and every action of a guard is reported
+      lost = 0;
+      for (int r = 0; r < record_count; r++)
+        if (flip_spoiled[r] && !flip_received[r])
+          lost++;
+      if (flip_guard && !upset_error_seen && damage_count + lost > 0)
+        error($sformatf("upset %s spoiled a held burst with no error pulse", upset_name));
     end
+    if (idle_fragment > 0)
+      count_text = {count_text, $sformatf(", %0d bytes from the idle framer", idle_fragment)};
     pulse = upset_error_seen ? $sformatf("after %0d cycles", flip_latency) : "none";
-    $display("upset summary: %s: bit %0d, %0d to %0d, %0d inside, held%s gave%s, %0d stray bytes, %0d later records, error pulse %s, error bit on%s",
+    $display("upset summary: %s: bit %0d, %0d to %0d, %0d inside, held%s gave%s, %0d stray bytes, %0d later records, error pulse %s, error bit on%s%s",
              upset_name, flip_bit, flip_before, flip_after, upset_inside, spoil_count > 0 ? spoil_text : " none",
              outcome_text == "" ? " nothing" : outcome_text, stray_count, good_after, pulse,
-             flagged_text == "" ? " no record" : flagged_text);
+             flagged_text == "" ? " no record" : flagged_text, count_text);
   endtask
 `endif
 

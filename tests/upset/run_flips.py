@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Run the one-bit upset cases of tests/upset/flips.tsv on a copy of the sources."""
+"""Run the one-bit upset cases of flips.tsv, and with --guards those of flips_guards.tsv, on a copy of the sources."""
 
 import argparse
+import importlib.util
 import os
 import re
 import subprocess
@@ -13,10 +14,11 @@ from pathlib import Path
 from run_upsets import judge, make_commands, numbers, source_files, write_registers
 
 HERE = Path(__file__).resolve().parent
+GUARD_TABLE = HERE / "flips_guards.tsv"
 COLUMNS = ["register", "unit", "path", "width", "bits", "clock", "class", "phase", "when", "delay", "report", "bound",
            "traffic"]
 UNITS = {"capture", "sample_fifo", "parser", "correlator", "phase", "obs_store", "entry0", "entry1", "slots", "regions",
-         "scheduler", "demod", "columns", "decoder", "arbiter", "framer", "output_fifo", "serializer", "reset", "test"}
+         "scheduler", "demod", "columns", "decoder", "arbiter", "framer", "output_fifo", "serializer", "test"}
 CLASSES = {"state", "counter", "index", "pointer", "sync", "held", "valid", "order", "other"}
 CLOCKS = {"core", "smp", "out"}
 TRAFFIC = {"loaded", "sparse", "held", "backlog", "config"}
@@ -29,19 +31,37 @@ CASE_SECONDS = 300
 BURSTS = {"loaded": 8, "sparse": 8, "config": 8, "held": 12, "backlog": 12}
 ARM_BURST = 3
 
+# counts whose upset the rule lets go on from the upset value
+COUNTS = {"framer.record_number": "record", "parser.drop_count": "drops", "parser.stored_drops": "stored"}
+
 
 def fail(text):
     sys.exit(f"run_flips.py: {text}")
 
 
-def read_flips(path):
-    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
-    if not lines or lines[0].split("\t") != COLUMNS:
-        fail(f"{path} must start with the columns {' '.join(COLUMNS)}")
+# The guards' own registers have a table of their own, whose cases must also report any action on a held burst.
+def read_flips(paths):
     registers = {}
     triggers = {}
     cases = []
     coverage = {}
+    for path in paths:
+        read_table(path, path.resolve() == GUARD_TABLE, registers, triggers, cases, coverage)
+    names = [case["name"] for case in cases]
+    if len(set(names)) != len(names):
+        fail("a register, phase and bit appear twice")
+    for (name, phase), bits in coverage.items():
+        width = registers[name][2]
+        if bits != set(range(width)):
+            fail(f"{name} in phase {phase} flips bits {sorted(bits)}, not all {width}")
+    table = {name: (number, path, width) for name, (number, path, width, *_) in registers.items()}
+    return table, triggers, cases
+
+
+def read_table(path, guard, registers, triggers, cases, coverage):
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split("\t") != COLUMNS:
+        fail(f"{path} must start with the columns {' '.join(COLUMNS)}")
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if len(fields) != len(COLUMNS):
@@ -83,19 +103,33 @@ def read_flips(path):
                 "report": row["report"],
                 "bound": bound,
                 "traffic": row["traffic"],
+                "count": COUNTS.get(name, ""),
+                "guard": guard,
             })
-    names = [case["name"] for case in cases]
-    if len(set(names)) != len(names):
-        fail("a register, phase and bit appear twice")
-    for (name, phase), bits in coverage.items():
-        width = registers[name][2]
-        if bits != set(range(width)):
-            fail(f"{name} in phase {phase} flips bits {sorted(bits)}, not all {width}")
-    table = {name: (number, path, width) for name, (number, path, width, *_) in registers.items()}
-    return table, triggers, cases
 
 
-def run_case(case, run_command, environment, source, period, folder, seed):
+# The model's records of a case with one configuration packet cut after each of its writes, which the bench
+# takes when an upset cuts that packet short.
+def write_variants(source, case, folder):
+    spec = importlib.util.spec_from_file_location("tofino_model", source / "model/tofino_model.py")
+    model = importlib.util.module_from_spec(spec)
+    sys.modules[spec.name] = model
+    spec.loader.exec_module(model)
+    words = model.read_stimulus(source / f"tests/cases/{case}.stim.hex")
+    headers = [index for index, word in enumerate(words) if word >> 20 & 1 and word >> 18 & 3 == model.TYPE_CONFIG]
+    folder.mkdir(parents=True, exist_ok=True)
+    for packet, first in enumerate(headers):
+        body = first + 1
+        while body < len(words) and not words[body] >> 20 & 1:
+            body += 1
+        writes = min(words[first] & 0xFF, body - first - 1)
+        for kept in range(writes):
+            records, _ = model.run_chip(words[:first + 1 + kept] + words[first + 1 + writes:])
+            model.write_records(folder / f"{case}.cut{packet}_{kept}.rec.hex", records)
+    return len(headers)
+
+
+def run_case(case, run_command, environment, source, period, folder, seed, variants):
     log = folder / f"{case['name']}.log"
     arguments = ["+test=upset", f"+cases={source / 'tests/cases'}", f"+period_ns={period}", f"+seed={seed}",
                  f"+upset_case={case['name']}", f"+upset_register={case['register']}", f"+upset_flip={case['bit']}",
@@ -105,7 +139,11 @@ def run_case(case, run_command, environment, source, period, folder, seed):
     if case["traffic"] in ("sparse", "held", "backlog"):
         arguments.append(f"+upset_{case['traffic']}")
     if case["traffic"] == "config":
-        arguments.append("+upset_data=config")
+        arguments += ["+upset_data=config", f"+upset_variants={variants}"]
+    if case["count"]:
+        arguments.append(f"+upset_count={case['count']}")
+    if case["guard"]:
+        arguments.append("+upset_guard")
     start = time.monotonic()
     with open(log, "w") as output:
         try:
@@ -130,6 +168,8 @@ def main():
     parser.add_argument("source", type=Path, help="copy of the sources with rtl/, tests/cases and design.json")
     parser.add_argument("--out", type=Path, required=True, help="folder for the build and the logs")
     parser.add_argument("--cases", type=Path, default=HERE / "flips.tsv")
+    parser.add_argument("--guards", action="store_true",
+                        help=f"run the cases of the guards' own registers in {GUARD_TABLE.name} as well")
     parser.add_argument("--bench", type=Path, help="testbench, by default tb/tofino_tb.sv of the copy")
     parser.add_argument("--misses", type=Path, help="cases expected to fail, one a line")
     parser.add_argument("--list", type=Path, help="run only the cases named in this file, one a line")
@@ -142,7 +182,7 @@ def main():
     out = args.out.resolve()
     bench = (args.bench or source / "tb/tofino_tb.sv").resolve()
     jobs = max(1, min(args.jobs, MAX_JOBS))
-    registers, triggers, cases = read_flips(args.cases)
+    registers, triggers, cases = read_flips([args.cases] + ([GUARD_TABLE] if args.guards else []))
     known = {case["name"] for case in cases}
     if args.list:
         chosen = read_names(args.list, known)
@@ -165,13 +205,17 @@ def main():
         print(f"FAIL build, see {out / 'build.log'}")
         return 1
     print(f"flip bench built from {source} with {bench}")
+    variants = out / "variants"
+    if any(case["traffic"] == "config" for case in cases):
+        packets = write_variants(source, "config", variants)
+        print(f"model records of case config with each of its {packets} configuration packets cut short")
 
     folder = out / "cases"
     folder.mkdir(exist_ok=True)
     start = time.monotonic()
     with ThreadPoolExecutor(jobs) as pool:
         results = list(pool.map(lambda case: run_case(case, run_command, environment, source, period, folder,
-                                                      args.seed), cases))
+                                                      args.seed, variants), cases))
     wall = time.monotonic() - start
 
     counts = {"pass": 0, "miss": 0, "FAIL": 0}
