@@ -618,4 +618,109 @@ ci:
 	$(MAKE) --no-print-directory spare-faults
 	$(MAKE) --no-print-directory upset-cases upset-cases-1.2 upset-mutants order-cases
 
+# Release 2.0 is a new layout of its own sources in r2/, on release 1.0's floorplan and flow, with the
+# spare pool placed among the design's cells before the clock tree. The pool's tie nets are routed last,
+# while routing obstructions over the spares keep every other wire off their pins.
+R2_BUILD := build/$(TOP)_r2
+# another copy of the sources, such as a snapshot of a commit, stands in for r2/ with R2_SOURCE=FOLDER
+R2_SOURCE ?= r2
+r2_design = $(shell python3 -c 'import json; design = json.load(open("r2/design.json")); print($(1))')
+R2_RTL := $(patsubst r2/%,$(R2_SOURCE)/%,$(call r2_design,*design["files"]))
+R2_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/r2/settings.tcl
+R2_TOOLS = tools/tools.mk tools/r2.mk
+STDCELL_LEF = $(PLATFORM_LEF)/sg13g2_stdcell.lef
+
+include tools/r2.mk
+
+.PHONY: r2-synth r2-floorplan r2-place r2-cts r2-route r2-eco r2-gds r2-spare-check r2-spare-faults
+
+$(R2_BUILD)/%: BUILD := $(R2_BUILD)
+$(R2_BUILD)/%: RTL := $(R2_RTL)
+
+r2-synth: $(R2_BUILD)/synth.v
+
+$(R2_BUILD)/synth.v: FORCE
+	$(call stage,synth,$(R2_SOURCE)/design.json $(R2_RTL) $(CONSTRAINTS) tools/synth.tcl $(R2_TOOLS),$(SYNTHESIS) > $(BUILD)/synth.log 2>&1,$@)
+	@sed -n '1,/^total/p' $(BUILD)/synth_cells.txt
+
+r2-floorplan: $(R2_BUILD)/2_floorplan.odb
+
+$(R2_BUILD)/2_floorplan.odb: $(R2_BUILD)/synth.v FORCE
+	$(call stage,2_floorplan,$< $(R2_SCRIPTS) flow/r2/floorplan.tcl flow/scan_swap.tcl flow/pads.tcl \
+		flow/macros.tcl flow/power.tcl $(R2_TOOLS),$(R2_LAYOUT) flow/r2/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1,$@)
+
+# global placement and the scan chains, then the pool's plan on it, then the pool and legalization
+$(R2_BUILD)/3_global.odb: $(R2_BUILD)/2_floorplan.odb FORCE
+	$(call stage,3_global,$< $(R2_SCRIPTS) flow/r2/global.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+		$(CONSTRAINTS) $(R2_TOOLS),$(R2_LAYOUT) flow/r2/global.tcl > $(BUILD)/3_global.log 2>&1,$@)
+
+$(R2_BUILD)/pool_plan.tsv: $(R2_BUILD)/3_global.odb FORCE
+	$(call stage,pool_plan,$(BUILD)/3_global.def scripts/pool_plan.py scripts/spare_plan.py scripts/spare_fix.py,\
+		python3 scripts/pool_plan.py $(BUILD)/3_global.def --lef $(STDCELL_LEF) -o $@ > $(BUILD)/pool_plan.log 2>&1,$@)
+	@grep '^pool plan:' $(BUILD)/pool_plan.log
+
+r2-place: $(R2_BUILD)/3_place.odb
+
+$(R2_BUILD)/3_place.odb: $(R2_BUILD)/pool_plan.tsv FORCE
+	$(call stage,3_place,$< $(BUILD)/3_global.odb $(R2_SCRIPTS) flow/r2/place.tcl flow/r2/pool.tcl $(CONSTRAINTS) $(R2_TOOLS) tools/layout_checks.tcl,\
+		$(R2_LAYOUT) flow/r2/place.tcl > $(BUILD)/3_place.log 2>&1 && $(call LAYOUT_CHECKS,3_place),$@)
+
+r2-cts: $(R2_BUILD)/4_cts.odb
+
+$(R2_BUILD)/4_cts.odb: $(R2_BUILD)/3_place.odb FORCE
+	$(call stage,4_cts,$< $(R2_SCRIPTS) flow/clock.tcl $(CONSTRAINTS) $(R2_TOOLS),$(R2_LAYOUT) flow/clock.tcl > $(BUILD)/4_cts.log 2>&1,$@)
+
+r2-route: $(R2_BUILD)/5_route.odb
+
+$(R2_BUILD)/5_route.odb: $(R2_BUILD)/4_cts.odb FORCE
+	$(call stage,5_route,$< $(R2_SCRIPTS) flow/route.tcl $(CONSTRAINTS) $(R2_TOOLS),$(R2_LAYOUT) flow/route.tcl > $(BUILD)/5_route.log 2>&1,$@)
+
+# repair on the routed wires, then the pool's tie nets with every other wire held
+r2-eco: $(R2_BUILD)/5_eco.odb
+
+$(R2_BUILD)/5_eco.odb: $(R2_BUILD)/5_route.odb FORCE
+	$(call stage,5_eco,$< $(BUILD)/pool_plan.tsv $(R2_SCRIPTS) flow/eco.tcl flow/r2/eco.tcl flow/r2/pool.tcl \
+		$(CONSTRAINTS) $(R2_TOOLS),\
+		$(R2_LAYOUT) flow/r2/eco.tcl > $(BUILD)/5_eco.log 2>&1,$@)
+
+r2-gds: $(R2_BUILD)/6_final.gds
+
+$(R2_BUILD)/6_final.gds: $(R2_BUILD)/5_eco.odb FORCE
+	$(call stage,6_final,$< $(R2_SCRIPTS) flow/finish.tcl flow/merge_gds.py $(R2_TOOLS),$(R2_LAYOUT) flow/finish.tcl > $(BUILD)/6_final.log 2>&1,$@)
+
+$(R2_BUILD)/6_final.v: $(R2_BUILD)/6_final.gds FORCE
+	$(call stage,6_final_netlist,$(BUILD)/6_final.odb,$(call NETLIST_EXPORT,$(BUILD)/6_final.odb,$@) > $(BUILD)/6_final_netlist.log 2>&1,$@)
+
+# size, mix, reach, spare flops near the state registers, ties, clock and reset, and pin access
+r2-spare-check: $(R2_BUILD)/6_final.v
+	python3 scripts/pool_check.py $(R2_BUILD)/6_final.def --netlist $(R2_BUILD)/6_final.v --plan $(R2_BUILD)/pool_plan.tsv \
+		--lef $(STDCELL_LEF)
+
+# the pin access test on release 1.2's pool, whose tie nets shut pins in, must fail
+r2-spare-faults:
+	@mkdir -p $(R2_BUILD)
+	@python3 scripts/pool_check.py $(SPARES_BUILD)/6_final.def --lef $(STDCELL_LEF) --access-only \
+		> $(R2_BUILD)/access_release_1.2.log 2>&1; status=$$?; \
+	grep '^access: [0-9]' $(R2_BUILD)/access_release_1.2.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL the pin access test passes release 1.2's pool"; exit 1; fi; \
+	if ! grep -q '^access: .*, [1-9][0-9]* spares with a pin shut in' $(R2_BUILD)/access_release_1.2.log; then \
+	  echo "FAIL the pin access test did not finish on release 1.2's pool, see $(R2_BUILD)/access_release_1.2.log"; exit 1; fi; \
+	echo "pin access test fails on release 1.2's pool as it must"
+
+
+# one-bit upsets of every listed control register in each of its phases, on release 2.0 with the guards'
+# own registers, and on release 1.4's sources, whose misses stand in their list
+.PHONY: flip-cases flip-cases-1.4
+
+flip-cases:
+	python3 tests/upset/run_flips.py r2 --guards --misses tests/upset/flip_misses_release_2.0.txt \
+		--out $(BUILD)/flip_cases --jobs $(CI_JOBS)
+
+flip-cases-1.4: order-source
+	python3 tests/upset/run_flips.py $(ORDER_SOURCE) --bench r2/tb/tofino_tb.sv \
+		--misses tests/upset/flip_misses_release_1.4.txt --out $(BUILD)/flip_cases_1.4 --jobs $(CI_JOBS)
+
+
+include tools/r2_checks.mk
+
 FORCE:

@@ -1,0 +1,256 @@
+source [file join [file dirname [info script]] .. eco.tcl]
+source $flow_dir/r2/settings.tcl
+source $flow_dir/r2/pool.tcl
+
+# A second round of repair on the extracted wires, to margins above the sign-off goals, while the
+# obstructions over the pool still stand. The flow's own repair stops once setup is above 0.05 ns, and
+# its hold margin of 0.1 ns left the SRAM inputs at 0.09 ns once extracted, against the goals of
+# 0.066 ns and 0.103 ns in every mode.
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    lappend slacks [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]
+  }
+  return $slacks
+}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+lassign [worst_slacks] setup_slow hold_slow setup_fast hold_fast
+test_view
+lassign [worst_slacks] test_setup_slow test_hold_slow test_setup_fast test_hold_fast
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set setup_short [expr {min($setup_slow, $setup_fast) < $release_setup_margin}]
+set hold_short [expr {min($hold_slow, $hold_fast, $test_hold_slow, $test_hold_fast) < $release_hold_margin}]
+if {$setup_short || $hold_short} {
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_short} {
+    repair_timing -setup -setup_margin $release_setup_margin
+  }
+  repair_timing -hold -hold_margin $release_hold_margin
+  repair_test_hold $release_hold_margin
+  # hold cells drive SRAM inputs too, whose slew limit is 0.595 ns, and the sign-off found two over it
+  repair_design -slew_margin $test_slew_margin -cap_margin $test_cap_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/5_eco_margin_drc.rpt -bottom_routing_layer $route_min_layer \
+    -top_routing_layer $route_max_layer
+  if {[file size $reports_dir/5_eco_margin_drc.rpt] > 0} {
+    error "eco: detailed routing after the second repair left violations, see $reports_dir/5_eco_margin_drc.rpt"
+  }
+  filler_placement $fill_cells
+  global_connect
+  write_stage 5_eco
+  read_extracted_corners 5_eco
+  report_corners 5_eco_margin
+  test_view
+  report_corners 5_eco_margin_test
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+# The pool's tie nets are routed last. The obstructions over the spare pins go, and every other routed
+# net is held while the router runs: its wire is detached and its shapes stand in as special wires.
+set spares {}
+set spare_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    lappend spares $inst
+    set box [$inst getBBox]
+    lappend spare_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set tie_nets [dict create]
+foreach net [$block getNets] {
+  if {[string match ${spare_prefix}* [$net getName]]} {
+    dict set tie_nets [$net getName] $net
+  }
+}
+
+# the spare inputs join their tie nets as the plan gives them, with dont_touch lifted meanwhile, since
+# the database refuses a connection to a dont_touch cell
+foreach inst $spares {
+  $inst setDoNotTouch 0
+}
+foreach net [dict values $tie_nets] {
+  $net setDoNotTouch 0
+}
+set plan [open [env_or POOL_PLAN $results_dir/pool_plan.tsv]]
+set tied 0
+while {[gets $plan line] >= 0} {
+  lassign [split $line \t] kind name pin net_name
+  if {$kind ne "pin" || ![dict exists $tie_nets $net_name]} {
+    continue
+  }
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {[$iterm isInputSignal]} {
+    $iterm connect [dict get $tie_nets $net_name]
+    incr tied
+  }
+}
+close $plan
+
+# an obstruction of the pool lies over a pin of a spare, so its middle lies inside that spare
+proc over_spare {box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach spare $::spare_boxes {
+    lassign $spare x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getDX] < 20 * $dbu && [$box getDY] < 10 * $dbu && [over_spare $box]} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "pool: $removed obstructions over spare pins removed, $tied spare inputs on [dict size $tie_nets] tie nets to route"
+
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+
+# The tie nets route from Metal3 up, so that Metal1 and Metal2 carry them only in the via stacks on
+# their own pins, and no tie wire runs over a pin of another spare. Routed together, stacks on nearby
+# pins of one cluster can meet a cut spacing that the router leaves, so a net that a violation names is
+# routed again alone, and only from Metal2 where that fails too. A held net that a violation names is
+# let go and routed again alone, within its own layers. The spare check then tests every pin.
+proc route_nets {nets bottom} {
+  set block [ord::get_db_block]
+  set drc $::reports_dir/5_eco_pool_drc.rpt
+  set_routing_layers -signal $bottom-$::route_max_layer
+  global_route
+  set held [dict create]
+  set parked {}
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    if {[$net isSpecial] || $name in $nets} {
+      continue
+    }
+    if {$wire eq "NULL"} {
+      $net setSpecial
+      lappend parked $net
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    dict set held $name $wire
+  }
+  puts "pool: [llength $nets] nets routed from $bottom, [dict size $held] held"
+  file delete $drc
+  set failed [catch {detailed_route -output_drc $drc -bottom_routing_layer $bottom \
+    -top_routing_layer $::route_max_layer} message]
+  set named [dict create]
+  if {!$failed && [file exists $drc]} {
+    set report [open $drc]
+    while {[gets $report line] >= 0} {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach token [split [string trim $sources]] {
+          if {[regexp {^net:(.+)$} $token -> name]} {
+            dict set named $name 1
+          }
+        }
+      }
+    }
+    close $report
+  }
+  dict for {name wire} $held {
+    set net [$block findNet $name]
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+  foreach net $parked {
+    $net clearSpecial
+  }
+  set_routing_layers -signal $::route_min_layer-$::route_max_layer
+  if {$failed} {
+    error "pool: the router stopped: $message"
+  }
+  if {[dict size $named] == 0 && [file exists $drc] && [file size $drc] > 0} {
+    error "pool: the router left violations on no net, see $drc"
+  }
+  return [dict keys $named]
+}
+
+proc unroute {names} {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+remove_fillers
+set named [route_nets [dict keys $tie_nets] $pool_min_layer]
+set let_go {}
+foreach name $named {
+  if {![dict exists $tie_nets $name]} {
+    lappend let_go $name
+  }
+}
+unroute $named
+foreach name $named {
+  set layers [expr {[dict exists $tie_nets $name] ? [list $pool_min_layer $route_min_layer] : [list $route_min_layer]}]
+  foreach bottom $layers {
+    if {[llength [route_nets [list $name] $bottom]] == 0} {
+      break
+    }
+    unroute [list $name]
+    if {$bottom eq [lindex $layers end]} {
+      error "pool: $name keeps a violation when routed alone, see $reports_dir/5_eco_pool_drc.rpt"
+    }
+  }
+}
+
+set unrouted {}
+dict for {name net} $tie_nets {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+  $net setDoNotTouch 1
+}
+if {[llength $unrouted] > 0} {
+  error "pool: [llength $unrouted] tie nets without a wire, first [lindex $unrouted 0]"
+}
+set antennas [check_antennas -report_file $reports_dir/5_eco_pool_antenna.rpt]
+if {$antennas eq "" || $antennas > 0} {
+  error "pool: antenna check gave '$antennas', see $reports_dir/5_eco_pool_antenna.rpt"
+}
+
+filler_placement $fill_cells
+global_connect
+write_stage 5_eco
+puts "pool: [dict size $tie_nets] tie nets routed, [llength $named] nets routed again alone, [llength $let_go] of them let go"
+
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_extracted_corners 5_eco
+report_corners 5_eco_pool
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports_dir/5_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports_dir/5_eco_hold.rpt
