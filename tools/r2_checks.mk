@@ -24,8 +24,9 @@ r2-guards-off: r2-guards-off-bench r2-guards-off-equiv
 R2_EQUAL_BENCHES := $(R2_EQUAL_BUILD)/off/bench/bench $(R2_EQUAL_BUILD)/on/bench/bench $(R2_EQUAL_ORDER)/bench/bench
 
 $(R2_EQUAL_BENCHES): private BUILD = $(patsubst %/bench,%,$(@D))
-$(R2_EQUAL_BUILD)/off/bench/bench: private RTL = -DGUARDS_OFF $(R2_EQUAL_RTL)
-$(R2_EQUAL_BUILD)/on/bench/bench: private RTL = $(R2_EQUAL_RTL)
+# GUARD_WATCH adds the bench's check that unit_error stays low in every run
+$(R2_EQUAL_BUILD)/off/bench/bench: private RTL = -DGUARDS_OFF -DGUARD_WATCH $(R2_EQUAL_RTL)
+$(R2_EQUAL_BUILD)/on/bench/bench: private RTL = -DGUARD_WATCH $(R2_EQUAL_RTL)
 $(R2_EQUAL_BUILD)/off/bench/bench $(R2_EQUAL_BUILD)/on/bench/bench: private BENCH_FILES = $(R2_EQUAL_BENCH_FILES)
 
 $(R2_EQUAL_BUILD)/off/bench/bench $(R2_EQUAL_BUILD)/on/bench/bench: FORCE
@@ -37,14 +38,19 @@ $(R2_EQUAL_ORDER)/bench/bench: private BENCH_FILES = $(R2_EQUAL_ORDER_BENCH_FILE
 $(R2_EQUAL_ORDER)/bench/bench: FORCE | order-source
 	$(call stage,bench,$(RTL) $(BENCH_FILES) tb/kit_cells.sv tools/r2_checks.mk,$(BENCH_BUILD) > $(BUILD)/bench.log 2>&1,$@)
 
-# The logs of release 2.0 with GUARDS_OFF must be release 1.4's line for line, and those with the guards on
-# must hold the same lines on records, bursts and figures, since no guard may fire in a run without upsets.
+# The logs of release 2.0 with GUARDS_OFF must be release 1.4's line for line. With the guards on, each FIFO
+# takes a cycle more, so the latency of a record, the end of a run and the time of a reset that waits for a
+# record may move, and with the reset the records it cuts. Those figures are the groups of R2_TIMING, and every
+# other line and figure must stay release 1.4's.
+R2_TIMING := ^reset at ([0-9.]+) ns|came ([0-9]+) core cycles after the last word
+R2_TIMING := $(R2_TIMING)|, ([0-9]+) cut by a reset$$|\$$finish at ([0-9]+)us$$
+
 r2-guards-off-bench: $(R2_EQUAL_BENCHES)
 	$(R2_GUARDS_NOTE)
 	python3 scripts/bench_compare.py r2/design.json --out $(R2_EQUAL_BUILD)/runs --jobs $(JOBS) \
 		--reference release_1.4 $(R2_EQUAL_ORDER)/bench/bench build/order \
 		--equal guards_off $(R2_EQUAL_BUILD)/off/bench/bench $(R2_SOURCE) \
-		--records guards_on $(R2_EQUAL_BUILD)/on/bench/bench $(R2_SOURCE) \
+		--timing guards_on $(R2_EQUAL_BUILD)/on/bench/bench $(R2_SOURCE) --timing-pattern '$(R2_TIMING)' \
 		--figure cycles_per_burst 1538 1600
 
 # The synthesis script hands its words to read_rtl, so the macro is defined by the option in front of the files.
