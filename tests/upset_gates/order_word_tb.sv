@@ -54,6 +54,7 @@ module order_word_tb;
   int unsigned seed = 1;
   real         limit_ns = 600000.0;
   string       case_file = "tests/cases/traffic.stim.hex";
+  string       rule = "1.4";
   real         core_phase;
   real         sample_phase;
   real         output_phase;
@@ -130,7 +131,27 @@ module order_word_tb;
   wire [5:0] region_order;
   wire [5:0] slot_order;
   wire       scheduler_error = dut.\u_core.u_burst_sched.fsm_error$_DFF_PN0_ .Q;
+  wire [1:0] framer_state = {dut.\u_core.u_out_framer.state[1]$_DFFE_PN0P_ .Q,
+                             dut.\u_core.u_out_framer.state[0]$_DFFE_PN0P_ .Q};
+  wire       done_pulse = dut.\u_core.u_out_framer.frame_done$_DFF_PN0_ .Q;
+  wire [5:0] byte_index = {dut.\u_core.u_out_framer.byte_index[5]$_DFFE_PN0P_ .Q,
+                           dut.\u_core.u_out_framer.byte_index[4]$_DFFE_PN0P_ .Q,
+                           dut.\u_core.u_out_framer.byte_index[3]$_DFFE_PN0P_ .Q,
+                           dut.\u_core.u_out_framer.byte_index[2]$_DFFE_PN0P_ .Q,
+                           dut.\u_core.u_out_framer.byte_index[1]$_DFFE_PN0P_ .Q,
+                           dut.\u_core.u_out_framer.byte_index[0]$_DFFE_PN0P_ .Q};
 
+  // Release 2.0's synthesis gives the slot and region codes flops without an enable, which changes their names.
+`ifdef RELEASE_2_0
+  assign slot_state[0] = {dut.\u_core.u_burst_sched.slot_state[0][1]$_DFF_PN0_ .Q, dut.\u_core.u_burst_sched.slot_state[0][0]$_DFF_PN0_ .Q};
+  assign slot_state[1] = {dut.\u_core.u_burst_sched.slot_state[1][1]$_DFF_PN0_ .Q, dut.\u_core.u_burst_sched.slot_state[1][0]$_DFF_PN0_ .Q};
+  assign slot_state[2] = {dut.\u_core.u_burst_sched.slot_state[2][1]$_DFF_PN0_ .Q, dut.\u_core.u_burst_sched.slot_state[2][0]$_DFF_PN0_ .Q};
+  assign slot_state[3] = {dut.\u_core.u_burst_sched.slot_state[3][1]$_DFF_PN0_ .Q, dut.\u_core.u_burst_sched.slot_state[3][0]$_DFF_PN0_ .Q};
+  assign region_state[0] = {dut.\u_core.u_burst_sched.region_state[0][1]$_DFF_PN0_ .Q, dut.\u_core.u_burst_sched.region_state[0][0]$_DFF_PN0_ .Q};
+  assign region_state[1] = {dut.\u_core.u_burst_sched.region_state[1][1]$_DFF_PN0_ .Q, dut.\u_core.u_burst_sched.region_state[1][0]$_DFF_PN0_ .Q};
+  assign region_state[2] = {dut.\u_core.u_burst_sched.region_state[2][1]$_DFF_PN0_ .Q, dut.\u_core.u_burst_sched.region_state[2][0]$_DFF_PN0_ .Q};
+  assign region_state[3] = {dut.\u_core.u_burst_sched.region_state[3][1]$_DFF_PN0_ .Q, dut.\u_core.u_burst_sched.region_state[3][0]$_DFF_PN0_ .Q};
+`else
   assign slot_state[0] = {dut.\u_core.u_burst_sched.slot_state[0][1]$_DFFE_PN0P_ .Q, dut.\u_core.u_burst_sched.slot_state[0][0]$_DFFE_PN0P_ .Q};
   assign slot_state[1] = {dut.\u_core.u_burst_sched.slot_state[1][1]$_DFFE_PN0P_ .Q, dut.\u_core.u_burst_sched.slot_state[1][0]$_DFFE_PN0P_ .Q};
   assign slot_state[2] = {dut.\u_core.u_burst_sched.slot_state[2][1]$_DFFE_PN0P_ .Q, dut.\u_core.u_burst_sched.slot_state[2][0]$_DFFE_PN0P_ .Q};
@@ -139,6 +160,8 @@ module order_word_tb;
   assign region_state[1] = {dut.\u_core.u_burst_sched.region_state[1][1]$_DFFE_PN0P_ .Q, dut.\u_core.u_burst_sched.region_state[1][0]$_DFFE_PN0P_ .Q};
   assign region_state[2] = {dut.\u_core.u_burst_sched.region_state[2][1]$_DFFE_PN0P_ .Q, dut.\u_core.u_burst_sched.region_state[2][0]$_DFFE_PN0P_ .Q};
   assign region_state[3] = {dut.\u_core.u_burst_sched.region_state[3][1]$_DFFE_PN0P_ .Q, dut.\u_core.u_burst_sched.region_state[3][0]$_DFFE_PN0P_ .Q};
+`endif
+
   assign region_order = {dut.\u_core.u_burst_sched.region_order[5]$_DFFE_PN0P_ .Q,
                          dut.\u_core.u_burst_sched.region_order[4]$_DFFE_PN0P_ .Q,
                          dut.\u_core.u_burst_sched.region_order[3]$_DFFE_PN0P_ .Q,
@@ -167,6 +190,7 @@ module order_word_tb;
   int record_order [MAX_BURSTS];
   int error_records = 0;
   int error_sequence = -1;
+  int error_position = -1;
   int wrong_records = 0;
 
   always @(posedge clk_out) begin
@@ -184,7 +208,8 @@ module order_word_tb;
   // a record matches the expected record of its sequence number but for the error bit and the record
   // number, which counts the records in the order they leave
   task automatic check_record();
-    int match;
+    int         match;
+    logic [7:0] mask;
 
     match = -1;
     for (int b = 0; b < bursts; b++)
@@ -194,18 +219,21 @@ module order_word_tb;
       $display("FAIL: a record with sequence %0d belongs to no burst sent", record[2]);
       wrong_records++;
     end else begin
-      if (record[3] !== 8'(records_out)) begin
+      if (rule == "1.4" && record[3] !== 8'(records_out)) begin
         $display("FAIL: record of sequence %0d has record number %0d, %0d records before it", record[2], record[3],
                  records_out);
         wrong_records++;
       end
-      for (int i = 0; i < RECORD_BYTES; i++)
-        if (i != 3 && record[i] !== expected[match][i] && !(i == 0 && (record[i] ^ expected[match][i]) === 8'h08)) begin
+      for (int i = 0; i < RECORD_BYTES; i++) begin
+        // release 2.0's rule lets the drop count differ as well
+        mask = i != 0 ? 8'hff : rule == "1.4" ? 8'hf7 : 8'h87;
+        if (i != 3 && ((record[i] ^ expected[match][i]) & mask) !== 8'h00) begin
           $display("FAIL: record of sequence %0d differs at byte %0d, %02h against %02h", record[2], i, record[i],
                    expected[match][i]);
           wrong_records++;
           break;
         end
+      end
     end
     if (records_out < MAX_BURSTS)
       record_order[records_out] = record[2];
@@ -213,14 +241,26 @@ module order_word_tb;
     if (record[0][3] === 1'b1) begin
       error_records++;
       error_sequence = record[2];
+      error_position = records_out - 1;
     end
   endtask
 
   int error_pulses = 0;
+  int records_done = 0;
+  int written_before = -1;
 
   always @(posedge clk_core)
     if (scheduler_error === 1'b1)
       error_pulses++;
+
+  // the error bit belongs to the first record whose byte 0 the framer writes after the first error pulse
+  always @(negedge clk_core) begin
+    if (done_pulse === 1'b1)
+      records_done++;
+    #1.0;
+    if (scheduler_error === 1'b1 && written_before < 0)
+      written_before = records_done + (framer_state === 2'd2 && byte_index !== 6'd0 ? 1 : 0);
+  end
 
   // The upset: the order word's nets are forced over one core edge once three items are held and the fourth
   // is not, so that the flops take the value that follows it, as after a flip of their state. The region
@@ -310,9 +350,14 @@ module order_word_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("limit_ns=%f", limit_ns));
     void'($value$plusargs("case=%s", case_file));
+    void'($value$plusargs("rule=%s", rule));
     void'($value$plusargs("word=%s", word));
     void'($value$plusargs("bursts=%d", bursts));
     void'($value$plusargs("upset_value=%d", upset_value));
+    if (rule != "1.4" && rule != "2.0") begin
+      $error("ORDER FAIL: unknown rule %s", rule);
+      $finish;
+    end
     if (upset_value < 0)
       upset_value = word == "slot" ? 16 : 2;
     if (bursts > MAX_BURSTS)
@@ -364,7 +409,8 @@ module order_word_tb;
     failures = 0;
     $display("records %0d of %0d out, sequences%s, error bit on %0d records (sequence %0d)", records_out, bursts,
              order_text, error_records, error_sequence);
-    $display("error pulses of the scheduler %0d", error_pulses);
+    $display("error pulses of the scheduler %0d, record %0d the first written after the first pulse", error_pulses,
+             written_before);
     if (!upset_done) begin
       $display("FAIL: the %s word's trigger never held", word);
       failures++;
@@ -385,6 +431,10 @@ module order_word_tb;
     end
     if (error_records != 1) begin
       $display("FAIL: %0d records carry the error bit, one expected", error_records);
+      failures++;
+    end else if (rule == "2.0" && error_position != written_before) begin
+      $display("FAIL: the error bit is on record %0d, not on record %0d, the first written after the error pulse",
+               error_position, written_before);
       failures++;
     end
     failures += wrong_records;
