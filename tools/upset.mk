@@ -16,3 +16,6 @@ ORDER_GATES = poppy sim --top order_word_tb --threads $(JOBS) --timescale 1ns/1p
 # the same run with a one-bit upset of the framer state to a legal code, on the traffic case
 FRAMER_GATES = poppy sim --top framer_state_tb --threads $(JOBS) --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
 	$(CELL_MODELS) $(SRAM_MODELS)
+
+# the order word run on release 2.0's netlists, whose slot and region codes are flops without an enable
+ORDER_GATES_R2 = $(ORDER_GATES) -DRELEASE_2_0
