@@ -1,7 +1,8 @@
 module async_fifo #(
   parameter int WIDTH = 21,
   parameter int DEPTH = 8,
-  parameter bit WRITE_WAITS = 1'b1
+  parameter bit WRITE_WAITS = 1'b1,
+  parameter bit READ_OLDER = 1'b1
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -60,6 +61,7 @@ module async_fifo #(
   logic write_hold;
   logic full_copy;
   logic read_fault;
+  logic read_beyond;
   logic empty_copy;
 
   // write side
@@ -115,7 +117,7 @@ module async_fifo #(
     end else begin
       read_binary <= read_binary_next;
       read_gray <= read_gray_next;
-      empty <= (read_gray_next == write_gray_used);
+      empty <= (read_gray_next == write_gray_used) | read_beyond;
     end
   end
 
@@ -138,6 +140,8 @@ module async_fifo #(
 
     logic          read_parity;
     logic          read_repair;
+    logic          read_stray;
+    logic          read_stray_seen;
     logic          read_repair_toggle;
     logic          read_repair_synced;
     logic          read_repair_seen;
@@ -153,13 +157,28 @@ module async_fifo #(
     assign write_repair = write_fault || write_gray != (write_binary ^ (write_binary >> 1))
                           || (!WRITE_WAITS && write_valid && (full != full_copy));
     assign read_fault = ^{read_binary, read_parity};
-    assign read_repair = read_fault || read_gray != (read_binary ^ (read_binary >> 1));
+    assign read_repair = read_fault || read_gray != (read_binary ^ (read_binary >> 1)) || (read_stray && !read_stray_seen);
 
     // The reader uses the older of its last two synchronized write pointers, the one nearer its own
     // pointer. An upset of a synchronizer stage lasts one cycle, so it can then only hold a word back.
+    // A reader that must not lose that cycle uses the newer pointer instead. An upset that mimics one
+    // more word then lets it take one stale word, after which its pointer stands beyond the writer's,
+    // and it reads as empty and reports until the writer has passed it.
     assign read_count_synced = gray_to_binary(write_gray_synced) - read_base;
     assign read_count_previous = gray_to_binary(write_gray_previous) - read_base;
-    assign write_gray_used = (read_count_previous < read_count_synced) ? write_gray_previous : write_gray_synced;
+
+    if (READ_OLDER) begin : older_write
+      assign write_gray_used = (read_count_previous < read_count_synced) ? write_gray_previous : write_gray_synced;
+      assign read_beyond = 1'b0;
+      assign read_stray = 1'b0;
+    end else begin : newer_write
+      logic unused;
+
+      assign unused = ^read_count_previous;
+      assign write_gray_used = write_gray_synced;
+      assign read_beyond = (gray_to_binary(write_gray_used) - read_binary_next) > (ADDR + 1)'(DEPTH);
+      assign read_stray = read_count_synced > (ADDR + 1)'(DEPTH);
+    end
 
     // A writer that waits on full uses the older read pointer in the same way, which is the one
     // farther from its own pointer unless that one is out of range, and waits until the read side is
@@ -232,13 +251,15 @@ module async_fifo #(
       if (!read_rst_n) begin
         read_parity <= 1'b0;
         empty_copy <= 1'b1;
+        read_stray_seen <= 1'b0;
         write_gray_previous <= '0;
         read_repair_toggle <= 1'b0;
         read_repair_seen <= 1'b0;
         read_error <= 1'b0;
       end else begin
         read_parity <= ^read_binary_next;
-        empty_copy <= (read_gray_next == write_gray_used);
+        empty_copy <= (read_gray_next == write_gray_used) | read_beyond;
+        read_stray_seen <= read_stray;
         write_gray_previous <= write_gray_synced;
         read_repair_toggle <= read_repair_toggle ^ read_repair;
         read_repair_seen <= write_repair_synced;
@@ -269,6 +290,7 @@ module async_fifo #(
     assign write_hold = 1'b0;
     assign full_copy = 1'b0;
     assign read_fault = 1'b0;
+    assign read_beyond = 1'b0;
     assign empty_copy = 1'b0;
     assign read_gray_used = read_gray_synced;
     assign write_gray_used = write_gray_synced;

@@ -106,7 +106,8 @@ module tofino_core (
   async_fifo #(
     .WIDTH       (21),
     .DEPTH       (8),
-    .WRITE_WAITS (1'b0)
+    .WRITE_WAITS (1'b0),
+    .READ_OLDER  (1'b0)
   ) u_sample_fifo (
     .write_clk   (clk_sample),
     .write_rst_n (rst_sample_side_n),
