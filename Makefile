@@ -90,14 +90,16 @@ bench: $(BUILD)/bench/bench
 # synthesis
 synth: $(BUILD)/synth.v
 
-# the spare pool has no synthesis of its own (see below)
-ifneq ($(ECO),spares)
+# the spare pool has no synthesis of its own (see below), and release 2.0's stages stand in a block of
+# their own
+ifeq ($(filter spares r2,$(ECO)),)
 $(BUILD)/synth.v: FORCE
 	$(call stage,synth,design.json $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTHESIS) > $(BUILD)/synth.log 2>&1,$@)
 	@sed -n '1,/^total/p' $(BUILD)/synth_cells.txt
 endif
 
 # layout
+ifneq ($(ECO),r2)
 floorplan: $(BUILD)/2_floorplan.odb
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/synth.v FORCE
@@ -122,6 +124,7 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb FORCE
 	$(call stage,5_route,$< $(FLOW_SCRIPTS) flow/route.tcl $(CONSTRAINTS) tools/tools.mk,$(LAYOUT) flow/route.tcl > $(BUILD)/5_route.log 2>&1,$@)
 
 eco: $(BUILD)/5_eco.odb
+endif
 
 # A functional ECO (make ECO=NAME with the ECO's own BUILD and RTL, see below) takes the place of the routed
 # stages: its 5_eco stage is a script on the final database of the release in RELEASE_BUILD.
@@ -167,6 +170,8 @@ $(BUILD)/5_eco.odb: $(BUILD)/spare_fix.tsv $(BUILD)/synth.v FORCE
 		python3 scripts/fix_check.py --layout $(BUILD)/5_eco.v --patched $(BUILD)/synth.v \
 		$(addprefix --lib ,$(CELL_LIBS) $(PAD_LIB)) >> $(BUILD)/5_eco.log 2>&1,$@)
 	@grep '^eco $(ECO): cells\|^layout against' $(BUILD)/5_eco.log
+else ifeq ($(ECO),r2)
+# release 2.0's stages stand in a block of their own at the end
 else
 $(BUILD)/eco_patch.json: $(BUILD)/synth.v FORCE
 	$(call stage,eco_patch,$< $(RELEASE_BUILD)/6_final.v $(RELEASE_BUILD)/6_final.def scripts/eco_patch.py,\
@@ -187,10 +192,12 @@ $(BUILD)/5_eco.odb: $(BUILD)/eco_patch.json FORCE
 endif
 
 # metal fill in the database, then the merged gds with Activ and GatPoly fill and the kit's seal ring
+ifneq ($(ECO),r2)
 finish gds: $(BUILD)/6_final.gds
 
 $(BUILD)/6_final.gds: $(BUILD)/5_eco.odb FORCE
 	$(call stage,6_final,$< $(FLOW_SCRIPTS) flow/finish.tcl flow/merge_gds.py tools/tools.mk,$(LAYOUT) flow/finish.tcl > $(BUILD)/6_final.log 2>&1,$@)
+endif
 
 # the latest release's layout, with release 1.1's ECO cells, the spare pool and the spares that releases
 # 1.3 and 1.4 use in colours of their own
@@ -290,8 +297,10 @@ $(HANDOFF)/$(TOP).chains.json: $(BUILD)/6_final.gds FORCE
 	$(call stage,handoff,$(HANDOFF_INPUTS),( $(HANDOFF_VIEWS) ) > $(BUILD)/handoff.log 2>&1,$@)
 
 # final netlist and its scan chains
+ifneq ($(ECO),r2)
 $(BUILD)/6_final.v: $(BUILD)/6_final.gds FORCE
 	$(call stage,6_final_netlist,$(BUILD)/6_final.odb,$(call NETLIST_EXPORT,$(BUILD)/6_final.odb,$@) > $(BUILD)/6_final_netlist.log 2>&1,$@)
+endif
 
 $(BUILD)/6_final.chains.json: $(BUILD)/6_final.v
 	python3 scripts/chain_description.py $< -o $@
@@ -329,24 +338,23 @@ OWN_CHECKS = scan-shift scan-groups checks-final clock-report tm2-spacing fourst
 # SIGNOFF_ARGS=--record writes the figures of the whole run into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-# The five releases are built and signed off side by side, each as soon as its layout is built, and each
+# The six releases are built and signed off side by side, each as soon as its layout is built, and each
 # goes on when another fails. Each sign-off run waits for one of SIGNOFF_JOBS slots, while the builds and
-# the project's checks go on beside them. A sign-off of this design holds 8 to 10 GB and more at a larger
-# JOBS: three at JOBS=4 peaked at 43.4 GB of the machine's 47 (record r28), so with JOBS above 2 set
-# SIGNOFF_JOBS=2.
-SIGNOFF_JOBS ?= 3
+# the project's checks go on beside them. A sign-off of this design holds 8 to 14 GB: three at JOBS=4
+# peaked at 43.4 GB of the machine's 47 (record r28), so two slots are the default.
+SIGNOFF_JOBS ?= 2
 SIGNOFF_SLOT = SIGNOFF_SLOTS=$(SIGNOFF_JOBS) SIGNOFF_LOCKS=$(BUILD)/signoff_slots scripts/signoff_slot.sh
 
 signoff:
 	@rm -f $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed $(BUILD)/upset_signoff.failed \
-	  $(BUILD)/order_signoff.failed
-	@status=0; $(MAKE) --no-print-directory -k -j 5 release-signoff parity-signoff spares-signoff upset-signoff \
-	  order-signoff || status=$$?; \
+	  $(BUILD)/order_signoff.failed $(BUILD)/r2_signoff.failed
+	@status=0; $(MAKE) --no-print-directory -k -j 6 release-signoff parity-signoff spares-signoff upset-signoff \
+	  order-signoff r2-signoff || status=$$?; \
 	failed="$$(cat $(BUILD)/signoff.failed $(BUILD)/parity_signoff.failed $(BUILD)/spares_signoff.failed \
-	  $(BUILD)/upset_signoff.failed $(BUILD)/order_signoff.failed 2>/dev/null)"; \
+	  $(BUILD)/upset_signoff.failed $(BUILD)/order_signoff.failed $(BUILD)/r2_signoff.failed 2>/dev/null)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a build or check stopped, exit status $$status"; exit 1; fi; \
-	echo "signoff: sign-off and own checks of releases 1.0, 1.1, 1.2, 1.3 and 1.4 passed"
+	echo "signoff: sign-off and own checks of releases 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0 passed"
 
 release-signoff: $(BUILD)/6_final.gds
 	@rm -f $(BUILD)/signoff.failed
@@ -609,7 +617,15 @@ parity-tapeout-checks: antenna-faults parity-gds
 	signoff run signoff/$(TOP)_parity_extra.toml --only drc -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-parity_extra
 	python3 scripts/antenna_decks.py $(PARITY_BUILD)/6_final.gds --top $(TOP) --out $(PARITY_BUILD)/antenna --threads $(JOBS)
 
+# the releases' checks and release 2.0's run side by side, each on up to CI_JOBS threads
 ci:
+	$(MAKE) --no-print-directory -j 2 ci-releases ci-r2
+
+ci-r2:
+	signoff run signoff/$(TOP)_r2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-r2
+	$(MAKE) --no-print-directory r2-cases flip-cases flip-cases-1.4
+
+ci-releases:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-function
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/3_place.v
 	$(MAKE) --no-print-directory early checks
@@ -721,6 +737,73 @@ flip-cases-1.4: order-source
 		--misses tests/upset/flip_misses_release_1.4.txt --out $(BUILD)/flip_cases_1.4 --jobs $(CI_JOBS)
 
 
+# Release 2.0's sign-off and the project's checks of its layout. Each check is a make of this file with
+# release 2.0's BUILD and RTL, whose stages stand in the block above.
+R2 := ECO=r2 BUILD=$(R2_BUILD) RTL="$(R2_RTL)" HANDOFF_SIGNOFF=$(BUILD)/../signoff/$(TOP)-r2 \
+	HANDOFF_SOURCE=$(R2_BUILD)/6_final.def
+
+.PHONY: r2-signoff r2-cases r2-gates r2-tapeout-checks ci-r2 ci-releases
+
+ifeq ($(ECO),r2)
+HANDOFF_INPUTS += scripts/pool_check.py $(BUILD)/pool_plan.tsv
+HANDOFF_SPARES = && python3 scripts/pool_check.py $(BUILD)/6_final.def --netlist $(HANDOFF)/$(TOP).v \
+	--plan $(BUILD)/pool_plan.tsv --lef $(STDCELL_LEF) --table $(HANDOFF)/$(TOP)_spares.csv --rst $(HANDOFF)/spares.rst
+endif
+
+# the 175 upset cases of release 1.4 on release 2.0's sources, which must all pass
+r2-cases:
+	python3 tests/upset/run_upsets.py $(R2_SOURCE) --out $(R2_BUILD)/upset_cases --misses tests/upset/misses_release_1.4.txt \
+		--jobs $(JOBS)
+
+r2-signoff: r2-gds
+	@rm -f $(BUILD)/r2_signoff.failed
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_r2.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_r2.toml >> $(BUILD)/r2_signoff.failed
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_r2_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-r2_shift || \
+	  echo $(TOP)_r2_shift.toml >> $(BUILD)/r2_signoff.failed
+	@for check in $(OWN_CHECKS) equiv; do \
+	  echo "== r2 $$check"; \
+	  $(MAKE) --no-print-directory $(R2) $$check NETLIST=$(R2_BUILD)/6_final.v || echo r2-$$check >> $(BUILD)/r2_signoff.failed; \
+	done
+	@for check in r2-spare-check r2-spare-faults r2-gates r2-cases flip-cases r2-guards-off r2-mutant-proofs; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/r2_signoff.failed; \
+	done
+	@if [ -s $(BUILD)/r2_signoff.failed ]; then echo "r2 signoff: failed:" $$(cat $(BUILD)/r2_signoff.failed); exit 1; fi; \
+	echo "r2 signoff: sign-off and own checks passed"
+
+# the kit's extra DRC rules and its antenna deck with a stricter form of it, run once on release 2.0
+r2-tapeout-checks: antenna-faults r2-gds
+	signoff run signoff/$(TOP)_r2_extra.toml --only drc -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-r2_extra
+	python3 scripts/antenna_decks.py $(R2_BUILD)/6_final.gds --top $(TOP) --out $(R2_BUILD)/antenna --threads $(JOBS)
+
+
+# Two mutants of the sign-off's draw on release 2.0 change no output, but its proof of each ends undecided
+# within its time and counts it as a survivor. The equivalence run proves the synthesis of each mutated copy
+# of the RTL equal to release 2.0's RTL, and a mutant that the bench catches must come out unequal. The
+# netlist is compared as a copy, since the check's own synthesis target would remake it from release 2.0.
+R2_MUTANTS := build/r2_mutants
+
+.PHONY: r2-mutant-proofs
+
+r2-mutant-proofs:
+	@status=0; for patch in tests/mutants_r2/*.patch; do \
+	  name=$$(basename $$patch .patch); copy=$(R2_MUTANTS)/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r r2/rtl $$copy/ && \
+	  patch -p1 -s --no-backup-if-mismatch -d $$copy < $$patch || exit 1; \
+	  $(MAKE) --no-print-directory -s $$copy/synth.v BUILD=$$copy \
+	    RTL="$(patsubst r2/%,$$copy/%,$(R2_RTL))" > $$copy/make.log 2>&1 && \
+	  cp $$copy/synth.v $$copy/mutant.v && \
+	  $(MAKE) --no-print-directory -s equiv BUILD=$$copy RTL="$(R2_RTL)" NETLIST=$$copy/mutant.v >> $$copy/make.log 2>&1; \
+	  result=$$?; \
+	  if [ $$name = empty_flag ]; then \
+	    if [ $$result -ne 0 ] && $(EQUIVALENCE_UNEQUAL) $$copy/make.log; then echo "mutant $$name: unequal, as a caught mutant must be"; \
+	    else echo "FAIL mutant $$name: not shown unequal, see $$copy/make.log"; status=1; fi; \
+	  elif [ $$result -eq 0 ]; then echo "mutant $$name: proved equal to release 2.0's RTL"; \
+	  else echo "FAIL mutant $$name: not proved equal, see $$copy/make.log"; status=1; fi; \
+	done; exit $$status
+
+
 include tools/r2_checks.mk
+include mk/r2_gates.mk
 
 FORCE:

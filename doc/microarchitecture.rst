@@ -328,7 +328,9 @@ that fires has the effect of an illegal state code. The framer ORs every unit's
 ``fsm_error`` into the error bit of the next record. A guard that fires while
 its unit is idle, or in the cycle after a start, only reports, because there is
 then no pass, chunk or record of its own to end. Each unit holds the guards back
-in the cycle after one has fired, so one upset gives one error pulse.
+in the cycle after one has fired. Where two guards see one upset in adjacent
+cycles (a read index out of range and the parity of its group), both pulses
+come before the next record, which alone carries the error bit.
 
 Parity groups
 ~~~~~~~~~~~~~

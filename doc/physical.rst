@@ -1415,43 +1415,112 @@ Release 2.0
 -----------
 
 Release 2.0 is placed and routed again from its own netlist in
-``build/tofino_r2``. It starts from release 1.0's floorplan and flow: the same
-die, pad ring and pad order, south-west keep-out, power grid and scan plan
-(eight chains within 5% in four stagger groups, 2.5 ns apart). The sign-off
-configuration ``signoff/tofino_r2.toml`` keeps release 1.4's outline, ports,
-pin shapes and pin order as frozen, so that the die drops into release 1.x's
-package and board. Its goals hold setup at the slow corner to release 1.4's
-+0.066 ns and hold to +0.103 ns.
+``build/tofino_r2`` (``make r2-gds``, scripts in ``flow/r2/``). It starts from
+release 1.0's floorplan and flow: the same die, core, pad ring and pad order,
+south-west keep-out, power grid and scan plan (eight chains within 5% in four
+stagger groups, 2.5 ns apart). The sign-off configuration
+``signoff/tofino_r2.toml`` keeps release 1.4's outline, ports, pin shapes and
+pin order as frozen, so that the die drops into release 1.x's package and
+board. Its goals hold setup at the slow corner to release 1.4's +0.066 ns and
+hold to +0.103 ns.
 
-Changes to the floorplan and flow are made only where a placement or route run
-shows their cause. The places to look are the empty regions of the west half
-(run r22: the placer's target density of 0.62 over free rows at 0.48) and the
-framer paths that hold the worst slack of release 1.0.
+The stages are those of release 1.0 with the pool between global and detailed
+placement and a last stage that routes the pool's tie nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - ``synth``
+     - ``tools/synth.tcl``
+     - synthesis of ``r2/rtl``
+   * - ``2_floorplan``
+     - ``flow/r2/floorplan.tcl``
+     - release 1.0's floorplan, pads, macros, grid and scan swap
+   * - ``3_global``
+     - ``flow/r2/global.tcl``
+     - global placement and the scan chains
+   * - ``pool_plan``
+     - ``scripts/pool_plan.py``
+     - clusters of the pool on the placed design
+   * - ``3_place``
+     - ``flow/r2/place.tcl``, ``flow/r2/pool.tcl``
+     - the pool, its routing obstructions, legalization
+   * - ``4_cts``, ``5_route``
+     - ``flow/clock.tcl``, ``flow/route.tcl``
+     - release 1.0's tree, repair and routing
+   * - ``5_eco``
+     - ``flow/r2/eco.tcl``
+     - a second repair round on extracted wires, then the pool's tie nets
+   * - ``6_final``
+     - ``flow/finish.tcl``
+     - release 1.0's fill and GDS merge
+
+Changes against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change below was made after a run showed its cause (record r30).
+
+- The core keeps release 1.0's size (2,000.16 by 1,999.62 um). Release 2.0's
+  netlist would give 2,004.71 um at release 1.0's utilization, and the pad ring
+  leaves only 15 um. Utilization by plan is 53.3%.
+- The pool is placed after global placement, under routing obstructions, and
+  its tie nets are routed last, with every other net held. Release 1.2's pool,
+  added to a routed layout, had 150 spares with a pin shut in, and the first
+  layout of release 2.0 had 11 while the obstructions stood on the wrong side
+  of flipped cells.
+- A spare flop joins the stagger group of the majority of its 64 nearest
+  flops, not of the nearest one. With the nearest flop the test-mode latency of
+  ``clk_core`` to the sample FIFO grew from 3.09 to 3.79 ns, the sample inputs'
+  delay chains grew with it, and routing ended at -0.417 ns. With the majority
+  the branch through the sample clock mux fell to 2.17 ns.
+- A second repair round on extracted wires (setup margin 0.3 ns, hold 0.14 ns,
+  then slew) follows the routed repair. The flow's own repair stops once setup
+  is above 0.05 ns, and its hold cells broke two SRAM input slews at sign-off.
+  The round took a trial layout from +0.068 to +0.163 ns setup by the flow's
+  estimate, and from +0.109 to +0.224 ns at sign-off.
+- The placer's target density (0.62) and placement that is not driven by timing
+  stay as in release 1.0. Timing-driven placement replaced the scan enable tree
+  in one trial and gave no gain in another.
+
+With release 2.0's netlist the empty seam in the west half holds the
+demodulator's paths from its stage registers to the column registers, which
+were the worst before the second repair round. The framer no longer holds the
+worst slack: its worst endpoint (``read_index[5]``) has +0.618 ns by the flow's
+estimate.
 
 Spare pool
 ~~~~~~~~~~
 
-The pool is placed with the design, after global placement and before the clock
-tree, so that the tree, the repairs and the router see it. It follows release
-1.2's rules: 1% to 2% of the placed cells, ties included, a cluster within 250
-um (Manhattan) of every placed cell, the mix of release 1.2 (section Spare
-cells), outputs open, ``spare_`` names, and ``dont_touch`` on the cells and
-their tie nets.
+The pool follows release 1.2's rules: 1% to 2% of the placed cells, ties
+included, a cluster within 250 um (Manhattan) of every placed cell, the mix of
+release 1.2 (section Spare cells), outputs open, ``spare_`` names, and
+``dont_touch`` on the cells and their tie nets. ``scripts/pool_plan.py`` covers
+the globally placed design with clusters and adds one where the state
+registers need spare flops. The cells of a cluster stand four sites apart.
 
-Release 1.2's pool was added to a routed layout, and 150 of its 1,007 logic
-spares had a pin shut in by the release's wires. Release 2.0 keeps every input
-pin of every logic spare reachable: routing obstructions over the spare cells
-keep the router's wires off their pin tracks through detailed routing and are
-removed after it. The spare check's pin access test must find none shut in on
-release 2.0, and it finds release 1.2's 150.
+Every input pin of every logic spare stays reachable. 8,128 routing
+obstructions on Metal1 and Metal2 cover every pool pin that is not on a design
+net through legalization, the clock tree, routing and repair. The eco stage
+takes them away and routes the tie nets from Metal3, so their Metal1 and Metal2
+shapes are only the via stacks on their own pins, and a tie net left with a
+violation is routed again alone. ``make r2-spare-check``
+(``scripts/pool_check.py``) checks size, mix, reach, the spare flops near the
+state registers, ties, the clock and reset of the spare flops and the access
+to every pin. ``make r2-spare-faults`` runs the access test on release 1.2's
+pool, where it must fail (150 spares with a pin shut in).
 
 A metal fix uses a spare flop of release 2.0 without a base-layer change. The
-spare flops are leaves of the core clock tree, built with the design, and their
-reset pins are on the core's synchronized reset, while D, SCD and SCE are tied
-low and the flops stay off the scan chains. A fix then connects only D and Q,
-and the [frozen] clock tree of a later metal-only release needs no exception.
-The count of flops by cluster follows from what a metal-only time-out of the
-framer (design review row U5) would have needed: a 12-bit counter, its flag and
-the error register, 14 flops within 250 um of the framer's and the scheduler's
-state registers. The clusters in that reach hold at least 14 spare flops
-together, and every other cluster holds 2, as in release 1.2.
+spare flops are sinks of the stagger groups' clock trees, reached without
+inversion and balanced with the design, and their reset pins are on the
+core's synchronized reset, while D, SCD and SCE are tied low and the flops stay
+off the scan chains. A fix connects only D and Q, and the clock tree of a
+later metal-only release needs no exception in its frozen table. The count of
+flops by cluster follows from what a metal-only time-out of the framer (design
+review row U5) would have needed: a 12-bit counter, its flag and the error
+register, 14 flops within 250 um of the framer's state register, and as many
+for a check in the scheduler. The clusters within reach of each hold 14 spare
+flops together (the plan's log names them), and every other cluster holds 2, as
+in release 1.2.
