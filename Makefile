@@ -283,7 +283,7 @@ handoff: order-gds
 	@$(MAKE) --no-print-directory $(ORDER) handoff
 else
 handoff: $(HANDOFF)/$(TOP).chains.json
-	@grep -h '^handoff \|^pin list\|^chain description\|^SPARE\|^used:' $(BUILD)/handoff.log
+	@grep -h '^handoff \|^pin list\|^chain description\|^SPARE\|^used:\|^POOL\|^spare table\|^FAIL' $(BUILD)/handoff.log
 endif
 
 # read-back of the views, against the sign-off run of the same layout
@@ -745,7 +745,7 @@ R2 := ECO=r2 BUILD=$(R2_BUILD) RTL="$(R2_RTL)" HANDOFF_SIGNOFF=$(BUILD)/../signo
 .PHONY: r2-signoff r2-cases r2-gates r2-tapeout-checks ci-r2 ci-releases
 
 ifeq ($(ECO),r2)
-HANDOFF_INPUTS += scripts/pool_check.py $(BUILD)/pool_plan.tsv
+HANDOFF_INPUTS += scripts/pool_check.py scripts/spare_check.py scripts/spare_plan.py scripts/spare_fix.py $(BUILD)/pool_plan.tsv
 HANDOFF_SPARES = && python3 scripts/pool_check.py $(BUILD)/6_final.def --netlist $(HANDOFF)/$(TOP).v \
 	--plan $(BUILD)/pool_plan.tsv --lef $(STDCELL_LEF) --table $(HANDOFF)/$(TOP)_spares.csv --rst $(HANDOFF)/spares.rst
 endif
