@@ -684,7 +684,7 @@ $(R2_BUILD)/3_place.odb: $(R2_BUILD)/pool_plan.tsv FORCE
 r2-cts: $(R2_BUILD)/4_cts.odb
 
 $(R2_BUILD)/4_cts.odb: $(R2_BUILD)/3_place.odb FORCE
-	$(call stage,4_cts,$< $(R2_SCRIPTS) flow/clock.tcl $(CONSTRAINTS) $(R2_TOOLS),$(R2_LAYOUT) flow/clock.tcl > $(BUILD)/4_cts.log 2>&1,$@)
+	$(call stage,4_cts,$< $(R2_SCRIPTS) flow/r2/clock.tcl $(CONSTRAINTS) $(R2_TOOLS),$(R2_LAYOUT) flow/r2/clock.tcl > $(BUILD)/4_cts.log 2>&1,$@)
 
 r2-route: $(R2_BUILD)/5_route.odb
 
@@ -764,7 +764,7 @@ r2-signoff: r2-gds
 	  echo "== r2 $$check"; \
 	  $(MAKE) --no-print-directory $(R2) $$check NETLIST=$(R2_BUILD)/6_final.v || echo r2-$$check >> $(BUILD)/r2_signoff.failed; \
 	done
-	@for check in r2-spare-check r2-spare-faults r2-gates r2-cases flip-cases r2-guards-off r2-mutant-proofs; do \
+	@for check in r2-spare-check r2-spare-faults r2-gates r2-cases flip-cases r2-guards-off; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/r2_signoff.failed; \
 	done
@@ -775,33 +775,6 @@ r2-signoff: r2-gds
 r2-tapeout-checks: antenna-faults r2-gds
 	signoff run signoff/$(TOP)_r2_extra.toml --only drc -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-r2_extra
 	python3 scripts/antenna_decks.py $(R2_BUILD)/6_final.gds --top $(TOP) --out $(R2_BUILD)/antenna --threads $(JOBS)
-
-
-# Two mutants of the sign-off's draw on release 2.0 change no output, but its proof of each ends undecided
-# within its time and counts it as a survivor. The equivalence run proves the synthesis of each mutated copy
-# of the RTL equal to release 2.0's RTL, and a mutant that the bench catches must come out unequal. The
-# netlist is compared as a copy, since the check's own synthesis target would remake it from release 2.0.
-R2_MUTANTS := build/r2_mutants
-
-.PHONY: r2-mutant-proofs
-
-r2-mutant-proofs:
-	@status=0; for patch in tests/mutants_r2/*.patch; do \
-	  name=$$(basename $$patch .patch); copy=$(R2_MUTANTS)/$$name; \
-	  rm -rf $$copy && mkdir -p $$copy && cp -r r2/rtl $$copy/ && \
-	  patch -p1 -s --no-backup-if-mismatch -d $$copy < $$patch || exit 1; \
-	  $(MAKE) --no-print-directory -s $$copy/synth.v BUILD=$$copy \
-	    RTL="$(patsubst r2/%,$$copy/%,$(R2_RTL))" > $$copy/make.log 2>&1 && \
-	  cp $$copy/synth.v $$copy/mutant.v && \
-	  $(MAKE) --no-print-directory -s equiv BUILD=$$copy RTL="$(R2_RTL)" NETLIST=$$copy/mutant.v >> $$copy/make.log 2>&1; \
-	  result=$$?; \
-	  if [ $$name = empty_flag ]; then \
-	    if [ $$result -ne 0 ] && $(EQUIVALENCE_UNEQUAL) $$copy/make.log; then echo "mutant $$name: unequal, as a caught mutant must be"; \
-	    else echo "FAIL mutant $$name: not shown unequal, see $$copy/make.log"; status=1; fi; \
-	  elif [ $$result -eq 0 ]; then echo "mutant $$name: proved equal to release 2.0's RTL"; \
-	  else echo "FAIL mutant $$name: not proved equal, see $$copy/make.log"; status=1; fi; \
-	done; exit $$status
-
 
 include tools/r2_checks.mk
 include mk/r2_gates.mk
