@@ -70,6 +70,3 @@ r2-guards-off-equiv: $(R2_EQUAL_BUILD)/synth/synth.v order-source
 	$(R2_GUARDS_NOTE)
 	@echo "equivalence of $(NETLIST) ($(R2_SOURCE) with GUARDS_OFF) and the RTL of build/order"
 	@$(EQUIVALENCE)
-
-# the equivalence run's verdict on a netlist that differs from its RTL
-EQUIVALENCE_UNEQUAL = grep -q 'Verdict: NOT-EQUIVALENT'
