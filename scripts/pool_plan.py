@@ -122,7 +122,7 @@ def main():
     parser.add_argument("--reach", type=float, default=250.0, help="largest distance of a cell to its cluster in um")
     parser.add_argument("--margin", type=float, default=8.0,
                         help="um kept from the reach for the cells that legalization, the tree and repair move or add")
-    parser.add_argument("--row-step", type=int, default=4, help="every this many rows count as cells to reach")
+    parser.add_argument("--row-step", type=int, default=1, help="every this many rows count as cells to reach")
     parser.add_argument("--channel-penalty", type=float, default=50.0,
                         help="cells that a spot in a decoder channel must cover more than one outside to be taken")
     parser.add_argument("--extra", action="append",
@@ -163,7 +163,8 @@ def main():
         fail("no placed standard cells")
     # The clock tree, repair and the tester ports' delay chains add cells later, in rows that may be empty
     # now (the far ends of the decoder channels, the core's edges), so the rows count as well, every 10 um
-    # along every fourth row.
+    # along every row. With every fourth row, the three rows below a macro's edge at the core's east side
+    # were passed over, and a repair cell placed there lay 255 um from its cluster.
     row_ys = sorted({row["y"] for row in rows})[::args.row_step]
     row_points = [((row["x"] + index * site) / dbu, (row["y"] + height / 2) / dbu)
                   for row in rows if row["y"] in row_ys

@@ -10,3 +10,17 @@ set spare_prefix spare_
 set spare_obstruction_layers {Metal1 Metal2}
 set core_reset_driver {u_core.u_test_ctrl.u_sync_core.u_bypass}
 set pool_min_layer Metal3
+
+# sample domain tap
+# The lead is taken on the core's mean clock arrival in the test modes at the slow corner, well inside
+# the 0.6 ns by which sign-off lets a port register stray from that mean.
+set sample_mux_instance u_core.u_test_ctrl.u_mux_sample.u_cell
+set sample_mux_core_pin A1
+set sample_capture_pattern {u_core.u_smp_capture.*}
+set sample_clock_lead 0.25
+
+# sample chain balance
+# The target applies to estimated wires at the end of the clock tree stage. On release 2.0's layouts,
+# sign-off read the hold of the sample inputs within 0.06 ns of this estimate.
+set sample_chain_ports {smp_*}
+set sample_hold_target 0.15
