@@ -516,6 +516,227 @@ Some figures of run r09 rest on abstract or typical-only models:
 - The chip's LEF blocks every layer in use over the whole die, so it holds no
   detail of the wiring inside.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the base layers, built from the sources in
+``r2/``. It guards the control registers of the core, so that a one-bit upset
+of any of them no longer stops the chip (Specification, section Upsets in
+release 2.0). It is delivered on the same die, pad ring and package as release
+1.x, and every other section of this document holds for it unless this section
+says otherwise. The figures of this section come from the layout of the
+sources of commit 8ea5d67 in ``build/tofino_r2`` and from the sign-off run of
+that layout in ``build/signoff/tofino-r2``.
+
+Pinout and pad order
+~~~~~~~~~~~~~~~~~~~~
+
+The die outline, pad order, pin shapes and supplies are those of release 1.4.
+The sign-off of release 2.0 holds its outline, ports, pin shapes and pin order
+to release 1.4's final layout as frozen items, and its frozen check passes on
+the layout of ``build/tofino_r2``. The hand-off views were also
+compared with those of release 1.4 (``build/tofino_order/handoff``). The pin
+lists (``tofino_pins.csv``) are identical, the PIN sections of the two LEF
+abstracts are identical for all 57 signal and four supply pins, and the two
+netlists declare the same ports. The table of section Pads therefore holds for
+release 2.0.
+
+Registers and pins
+~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds no pin and no configuration register. Its top level and its
+register file are those of release 1.4's patched sources, and configuration
+packets are written as before. The guards have no enable and no status
+register, and they are seen from outside only through the error bit.
+
+Error reporting
+~~~~~~~~~~~~~~~
+
+The record keeps its 36 bytes, and the error bit is bit 3 of byte 0, as in
+section Output port. In operation without upsets the guards never fire, so the
+bit stays clear as in release 1.4. The rule for a one-bit upset of a control
+register is the following:
+
+- The chip goes on. Every burst whose header arrives after the upset gives its
+  record, and so does every burst held in the core at the time, except the
+  bursts that the upset register's unit holds.
+- Those bursts may be lost, or give a record that is cut short or carries a
+  wrong payload and flags.
+- The error bit is set in the first record written into the output FIFO after
+  the upset is detected, and in no other record. The detection bounds are
+  those of the specification's table, 2 core cycles for a parity or
+  consistency check and at most 2,048 core cycles for a time-out.
+- An upset of a pipeline tag is reported only when it stops its unit.
+- An upset of the record number or of a drop count is reported, and the count
+  goes on from the upset value, so the record numbers show a gap.
+- An upset of an order word that leaves a total order changes the order in
+  which the held bursts' records leave, and is not reported. One that leaves
+  no oldest held item is repaired and reported as in release 1.4.
+
+The receiver handles these records as before. It discards a record that ends
+before its 36th byte, such as the start of a record that an upset framer sends
+while idle, and it counts lost records from the gaps in the record numbers.
+The reset synchronizers, the sample capture registers, the serializer and the
+shift phase counter are not guarded, so an upset of the serializer can still
+cut one record on the port without the error bit.
+
+The output FIFO passes a word one ``clk_out`` cycle later than in release 1.4,
+because its read side uses the older of its last two synchronized pointers, so
+a record can leave a cycle later after its burst. The sample FIFO passes its
+words as in release 1.4. The rate of records, the sample port's start after
+reset and the bytes of a record are unchanged.
+
+Scan chains
+~~~~~~~~~~~
+
+Release 2.0 keeps the eight chains and the four stagger groups of release 1.x.
+Chain c belongs to group c / 2 (integer part), and the tester protocol of
+section Tester protocol is unchanged. The guard registers are on the chains
+like every other flop, while the 136 spare flops of the pool are kept off
+them. The chains were stitched again on the new placement, so the tester must
+take the lengths, the flop order and the inversions from release 2.0's chain
+description. Its form is that of release 1.4's, and every chain still ends on
+a flop with a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - group
+     - length, release 2.0
+     - inversions, release 2.0
+     - length, release 1.4
+   * - 0
+     - 0
+     - 1,107
+     - 8
+     - 1,084
+   * - 1
+     - 0
+     - 1,107
+     - 10
+     - 1,084
+   * - 2
+     - 1
+     - 1,102
+     - 10
+     - 1,100
+   * - 3
+     - 1
+     - 1,102
+     - 4
+     - 1,101
+   * - 4
+     - 2
+     - 1,114
+     - 2
+     - 1,077
+   * - 5
+     - 2
+     - 1,114
+     - 108
+     - 1,078
+   * - 6
+     - 3
+     - 1,086
+     - 4
+     - 1,080
+   * - 7
+     - 3
+     - 1,089
+     - 4
+     - 1,082
+
+The chains hold 8,821 flops. With L = 1,114 a load takes 4,456 pad cycles
+(89.1 us at 50 MHz) and a pattern with one capture edge 4,457 cycles.
+
+Timing views
+~~~~~~~~~~~~
+
+The timing views are written as for release 1.4, from the files of the
+``constraints`` folder, which release 2.0 does not change. There is one Liberty view
+and one SPEF for each corner, each written in a layout session of its own, and
+one SDC for each mode. The port budgets of section Port timing hold unchanged.
+The slacks of that section are those of release 1.0, and release 2.0's own
+port figures come from its sign-off run in ``build/signoff/tofino-r2``.
+
+The views of release 2.0 were read back against that run and passed all 21
+items of section Read-back. Every one of the 76,593 loaded nets is annotated in
+each SPEF, and the 57 port nets without wire are left on pin capacitance. The
+SPEF leaves 1,261 drivers without a load or on a supply unannotated, against 20
+in run r09, because the outputs of the spare cells are open. The largest
+differences over the three modes are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - Liberty against the flat views
+     - inputs against the sign-off
+     - outputs against the sign-off
+     - reset pins against the sign-off
+   * - slow
+     - 0.004 ns
+     - 0.147 ns
+     - 0.075 ns
+     - 0.093 ns
+   * - typical
+     - 0.004 ns
+     - 0.136 ns
+     - 0.084 ns
+     - 0.081 ns
+   * - fast
+     - 0.003 ns
+     - 0.116 ns
+     - 0.089 ns
+     - 0.081 ns
+
+The largest input difference is the setup path of ``scan_en`` in capture mode,
+which the views read 0.147 ns longer than the sign-off at slow, within the
+0.15 ns tolerance by 3 ps.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The views are written by the ``handoff`` target with release 2.0's settings,
+which the Makefile variable ``R2`` holds (``ECO=r2``, ``BUILD=build/tofino_r2``,
+release 2.0's RTL, its sign-off folder and ``HANDOFF_SOURCE``), into
+``build/tofino_r2/handoff``. The ``handoff-check`` target with the same
+settings reads them back against the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - GDS with seal ring and fill
+     - ``tofino.gds``
+   * - LEF abstract of the chip
+     - ``tofino.lef``
+   * - final netlist, without and with supply pins
+     - ``tofino.v``, ``tofino_pg.v``
+   * - Liberty and SPEF by corner
+     - ``tofino_slow_1p08V_125C.lib`` and ``.spef``, likewise for
+       ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - SDC by mode, with the shared files written in
+     - ``tofino_func.sdc``, ``tofino_shift.sdc``, ``tofino_capture.sdc``
+   * - pin list
+     - ``tofino_pins.csv`` (equal to release 1.4's) and ``pins.rst``
+   * - scan chain description
+     - ``tofino.chains.json`` and its table (``chains.rst``)
+   * - spare cells (name, cell, location, cluster, and the clock group and
+       reset net of each spare flop)
+     - ``tofino_spares.csv`` and its table (``spares.rst``, kept as
+       ``doc/spares_2.0.rst``), written by ``scripts/pool_check.py`` from the
+       final DEF
+
+The pool holds 1,447 spare cells in 56 clusters. Its 136 spare flops are
+clocked from the trees of stagger groups 0 (65 flops), 1 (56), 2 (11) and 3 (4), and
+each is reset from the core's synchronized reset. The clock group is the
+stagger group whose gate drives the flop's clock tree, and the reset net is the
+net on its reset pin. No spare is used by a fix yet, so the table has no
+column for a fix and no ``spare_fix.rst`` is handed off.
+
 Status
 ------
 
