@@ -88,8 +88,13 @@ Whole sign-off
    PASS  drc          3 of 3 items passed
    OPEN  electrical   19 of 28 items passed      (the bond pad row)
    OPEN  mutants      1 of 2 items passed        (all: 83.333 %, the row of signoff/pending)
+   PASS  lvs          24 of 24 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF OPEN tofino-r2 (not signed off): 28 passed; open: mutants, electrical; not applicable: rebuilt, levels, faults, record
 
-Setup is +0.300 ns at slow (from the posterior SRAM ``g_bank[1].u_high`` of
+The run took 30 minutes at ``-j 8`` and wrote release 2.0's rows of
+``runs/signoff.csv``. Its figures: 76,670 placed cells, 90.8 mW and 0.52%
+static drop under the workload, clock skew 0.595 ns. Setup is +0.300 ns at slow (from the posterior SRAM ``g_bank[1].u_high`` of
 the decoder into the demodulator's column registers), and hold +0.140 ns at
 fast in every mode (within the sample FIFO's storage). The goals are met.
 

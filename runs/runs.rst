@@ -241,3 +241,27 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.15
+   * - r29-release-2.0-guards
+     - release 2.0's RTL: upset enumeration on releases 1.4 and 2.0, equality with release 1.4 with the guards off
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r30-release-2.0-layout
+     - release 2.0: trial layouts with the pool placed with the design, first whole sign-off (gatesim, goals, mutants failed)
+     - +0.056
+     - 0
+     - +0.089 (shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.21
+   * - r31-release-2.0-closure
+     - release 2.0: closure of the sample inputs, whole sign-off with every project check, SIGNOFF OPEN with the mutants and bond pad items
+     - +0.300
+     - 0
+     - +0.140 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.21
