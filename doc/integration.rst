@@ -660,40 +660,15 @@ one SDC for each mode. The port budgets of section Port timing hold unchanged.
 The slacks of that section are those of release 1.0, and release 2.0's own
 port figures come from its sign-off run in ``build/signoff/tofino-r2``.
 
-The views of release 2.0 were read back against that run and passed all 21
-items of section Read-back. Every one of the 76,593 loaded nets is annotated in
-each SPEF, and the 57 port nets without wire are left on pin capacitance. The
-SPEF leaves 1,261 drivers without a load or on a supply unannotated, against 20
-in run r09, because the outputs of the spare cells are open. The largest
-differences over the three modes are these:
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - Liberty against the flat views
-     - inputs against the sign-off
-     - outputs against the sign-off
-     - reset pins against the sign-off
-   * - slow
-     - 0.004 ns
-     - 0.147 ns
-     - 0.075 ns
-     - 0.093 ns
-   * - typical
-     - 0.004 ns
-     - 0.136 ns
-     - 0.084 ns
-     - 0.081 ns
-   * - fast
-     - 0.003 ns
-     - 0.116 ns
-     - 0.089 ns
-     - 0.081 ns
-
-The largest input difference is the setup path of ``scan_en`` in capture mode,
-which the views read 0.147 ns longer than the sign-off at slow, within the
-0.15 ns tolerance by 3 ps.
+The views of release 2.0 were read back against that run (run r31) and passed
+all 21 items of section Read-back. Every one of the 76,473 loaded nets is
+annotated in each SPEF, and the 57 port nets without wire are left on pin
+capacitance. The SPEF leaves 1,244 drivers without a load or on a supply
+unannotated, against 20 in run r09, because the outputs of the spare cells are
+open. At every corner the 82 port checks of the Liberty views lie within
+0.02 ns of the flat views, and every port path of each mode lies within the
+0.15 ns tolerance of the sign-off. The reset pins are left out of the Liberty
+comparison as in release 1.x, because a timing view cannot hold their bound.
 
 Hand-off files
 ~~~~~~~~~~~~~~

@@ -108,8 +108,9 @@ of 1,088 logic spares, none shut in) and fails on release 1.2's pool (150),
 the six gate-level upset runs pass (framer state idle, read and write, read
 index, region and slot order words), the 175 cases and the 1,353 flip cases
 pass, and with the guards off the bench logs equal release 1.4's and the
-netlist is proved equal to release 1.4's RTL. The hand-off views were written
-again, and the pin list equals release 1.4's.
+netlist is proved equal to release 1.4's RTL. The shift workload's power and static drop pass (14.9 mW, 0.081%). The
+hand-off views were written again, the pin list equals release 1.4's, and the
+read-back of the views against the sign-off passes 21 of 21 items.
 
 Two checks fail, and ``signoff/pending`` lists them:
 
