@@ -617,8 +617,10 @@ parity-tapeout-checks: antenna-faults parity-gds
 	signoff run signoff/$(TOP)_parity_extra.toml --only drc -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-parity_extra
 	python3 scripts/antenna_decks.py $(PARITY_BUILD)/6_final.gds --top $(TOP) --out $(PARITY_BUILD)/antenna --threads $(JOBS)
 
-# the releases' checks and release 2.0's run side by side, each on up to CI_JOBS threads
+# The releases' checks and release 2.0's run go side by side, each on up to CI_JOBS threads. The patched
+# copies of the sources are made first, since a copy that one side makes again would change under the other.
 ci:
+	$(MAKE) --no-print-directory parity-source upset-source order-source
 	$(MAKE) --no-print-directory -j 2 ci-releases ci-r2
 
 ci-r2:
