@@ -376,7 +376,9 @@ PARITY_SOURCE := build/parity
 PARITY_BUILD := build/$(TOP)_parity
 PARITY := ECO=parity RELEASE_BUILD=$(BUILD) BUILD=$(PARITY_BUILD) RTL="$(addprefix $(PARITY_SOURCE)/,$(RTL))" \
 	HANDOFF_SIGNOFF=$(BUILD)/../signoff/$(TOP)-parity HANDOFF_SOURCE=$(PARITY_BUILD)/6_final.def
-PARITY_INPUTS = eco/parity.patch scripts/eco_source.py design.json $(sort $(shell find rtl tb model tests -type f))
+# Python's byte-code folders, which the tests' scripts leave behind, are no input of the copies.
+PARITY_INPUTS = eco/parity.patch scripts/eco_source.py design.json \
+	$(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
 
 parity-source: $(PARITY_SOURCE)/design.json
 
@@ -618,7 +620,7 @@ parity-tapeout-checks: antenna-faults parity-gds
 	python3 scripts/antenna_decks.py $(PARITY_BUILD)/6_final.gds --top $(TOP) --out $(PARITY_BUILD)/antenna --threads $(JOBS)
 
 # The releases' checks and release 2.0's run go side by side, each on up to CI_JOBS threads. The patched
-# copies of the sources are made first, since a copy that one side makes again would change under the other.
+# copies of the sources are made first, so that neither side makes one again under the other.
 ci:
 	$(MAKE) --no-print-directory parity-source upset-source order-source
 	$(MAKE) --no-print-directory -j 2 ci-releases ci-r2
