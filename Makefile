@@ -627,7 +627,7 @@ ci:
 
 ci-r2:
 	signoff run signoff/$(TOP)_r2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-r2
-	$(MAKE) --no-print-directory r2-cases flip-cases flip-cases-1.4
+	$(MAKE) --no-print-directory r2-cases flip-cases flip-cases-1.4 search-cancel-case
 
 ci-releases:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-function
@@ -740,6 +740,30 @@ flip-cases-1.4: order-source
 	python3 tests/upset/run_flips.py $(ORDER_SOURCE) --bench r2/tb/tofino_tb.sv \
 		--misses tests/upset/flip_misses_release_1.4.txt --out $(BUILD)/flip_cases_1.4 --jobs $(CI_JOBS)
 
+# The flush's cancel of a running phase search is reached only by an upset, so no pin-level bench kills the
+# sign-off's mutant of it (obs_flush held at 0 in search_cancel). The slot age case that reaches it must pass
+# on release 2.0 and fail on a copy with that term held at 0.
+SEARCH_CANCEL = $(BUILD)/search_cancel
+SEARCH_CANCEL_CASE = correlator.slot_age_0@search:1
+
+.PHONY: search-cancel-case
+
+search-cancel-case:
+	rm -rf $(SEARCH_CANCEL) && mkdir -p $(SEARCH_CANCEL)
+	cp -r r2 $(SEARCH_CANCEL)/held
+	sed -i 's/(obs_flush \&\& obs_flush_slot == search_slot));/(1'"'"'b0 \&\& obs_flush_slot == search_slot));/' \
+		$(SEARCH_CANCEL)/held/rtl/tone_phase.sv
+	@test "$$(diff r2/rtl/tone_phase.sv $(SEARCH_CANCEL)/held/rtl/tone_phase.sv | grep -c '^>')" = 1 || \
+		{ echo "FAIL the search cancel term was not found once in r2/rtl/tone_phase.sv"; exit 1; }
+	echo "$(SEARCH_CANCEL_CASE)" > $(SEARCH_CANCEL)/case.txt
+	python3 tests/upset/run_flips.py r2 --guards --list $(SEARCH_CANCEL)/case.txt --out $(SEARCH_CANCEL)/r2 --jobs 1
+	@if python3 tests/upset/run_flips.py $(SEARCH_CANCEL)/held --guards --list $(SEARCH_CANCEL)/case.txt \
+		--out $(SEARCH_CANCEL)/run_held --jobs 1 > $(SEARCH_CANCEL)/held.log 2>&1; then \
+	  cat $(SEARCH_CANCEL)/held.log; echo "FAIL $(SEARCH_CANCEL_CASE) passes with the search cancel term held at 0"; exit 1; fi
+	@grep '^FAIL $(SEARCH_CANCEL_CASE):' $(SEARCH_CANCEL)/held.log || \
+	  { cat $(SEARCH_CANCEL)/held.log; echo "FAIL the held copy did not fail on $(SEARCH_CANCEL_CASE)"; exit 1; }
+	@echo "$(SEARCH_CANCEL_CASE) passes on release 2.0 and fails with the search cancel term held at 0"
+
 
 # Release 2.0's sign-off and the project's checks of its layout. Each check is a make of this file with
 # release 2.0's BUILD and RTL, whose stages stand in the block above.
@@ -768,7 +792,7 @@ r2-signoff: r2-gds
 	  echo "== r2 $$check"; \
 	  $(MAKE) --no-print-directory $(R2) $$check NETLIST=$(R2_BUILD)/6_final.v || echo r2-$$check >> $(BUILD)/r2_signoff.failed; \
 	done
-	@for check in r2-spare-check r2-spare-faults r2-gates r2-cases flip-cases r2-guards-off; do \
+	@for check in r2-spare-check r2-spare-faults r2-gates r2-cases flip-cases search-cancel-case r2-guards-off; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/r2_signoff.failed; \
 	done

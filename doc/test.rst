@@ -686,10 +686,15 @@ time-out plus 256 cycles where only a time-out does. Pipeline tags,
 synchronizer stages, doubled flags, the order words, the capture registers and
 the serializer are may (583). The reset synchronizers are not control registers
 and are left out, as the header of the file says. ``tests/upset/flips_guards.tsv``
-adds 240 cases on the guards' own registers (parity and mismatch registers,
+adds 242 cases on the guards' own registers (parity and mismatch registers,
 timers, slot ages, start copies, repair toggles), all may: such an upset may
 spoil the held burst and must then be reported, and must never stop the chip or
-spoil another burst.
+spoil another burst. Two of them expire slot 0's age while its phase search has
+its last candidates in flight, with no other burst in the chip, so that the
+next burst takes slot 0 again. They reach the flush's cancel of a running
+search, which no pin-level bench can, and with that term held at 0 the estimate
+left over from the flushed search completes the next burst with the wrong
+phase (run r32).
 
 ``tests/upset/run_flips.py`` builds the bench once and runs the cases, eight at
 a time. ``make flip-cases`` runs both lists on release 2.0 with
