@@ -22,9 +22,105 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set setup_short [expr {min($setup_slow, $setup_fast) < $release_setup_margin}]
 set hold_short [expr {min($hold_slow, $hold_fast, $test_hold_slow, $test_hold_fast) < $release_hold_margin}]
-if {$setup_short || $hold_short} {
+
+# spare flop clock trim
+# The tree builder balances the pool's flops with their group on estimated wires. A branch to a cluster
+# that lies far from every other flop runs round the macros, and on the extracted wires of run r31 it
+# came 0.18 ns after the group's latest design flop, which set the clock report's skew. Such a flop
+# gives up buffers of the branch that feeds spare flops alone, the one nearest the flop first, until it
+# arrives no later than the group's design flops.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_root {net} {
+  while {[set driver [clock_driver $net]] ne "NULL"} {
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+set latest [dict create]
+set late_spares {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$inst findITerm Q] eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set root [clock_root [$clock_pin getNet]]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    lappend late_spares [list $inst $root]
+  } elseif {![dict exists $latest $root] || [pin_arrival $inst CLK] > [dict get $latest $root]} {
+    dict set latest $root [pin_arrival $inst CLK]
+  }
+}
+set spare_trims {}
+foreach entry $late_spares {
+  lassign $entry inst root
+  if {![dict exists $latest $root]} {
+    continue
+  }
+  set excess [expr {[pin_arrival $inst CLK] - [dict get $latest $root]}]
+  set net [[$inst findITerm CLK] getNet]
+  while {$excess > 0} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set own 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match ${spare_prefix}* [[$iterm getInst] getName]] && \
+          [lsearch -exact $spare_trims [$iterm getInst]] < 0} {
+        set own 0
+      }
+    }
+    if {!$own} {
+      break
+    }
+    set delay [expr {[pin_arrival $driver X] - [pin_arrival $driver A]}]
+    if {[lsearch -exact $spare_trims $driver] < 0} {
+      lappend spare_trims $driver
+      puts [format "eco: %s %.3f ns late, %s (%.3f ns) taken out of its branch" [$inst getName] $excess \
+        [$driver getName] $delay]
+    }
+    set excess [expr {$excess - $delay}]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+if {$setup_short || $hold_short || [llength $spare_trims] > 0} {
   remove_fillers
   global_route -start_incremental
+  foreach driver $spare_trims {
+    set input_net [[$driver findITerm A] getNet]
+    set output_net [[$driver findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input_net
+        $load setDoNotTouch $kept
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output_net
+  }
+  puts "eco: [llength $spare_trims] clock buffers taken out of branches to spare flops"
   if {$setup_short} {
     repair_timing -setup -setup_margin $release_setup_margin
   }

@@ -12,12 +12,13 @@ set core_reset_driver {u_core.u_test_ctrl.u_sync_core.u_bypass}
 set pool_min_layer Metal3
 
 # sample domain tap
-# The lead is taken on the core's mean clock arrival in the test modes at the slow corner, well inside
-# the 0.6 ns by which sign-off lets a port register stray from that mean.
+# The lead is taken on the core's mean clock arrival in the test modes at the slow corner. The sample
+# FIFO's storage then leads the rest of group 0, whose latest flops came up to 0.39 ns after that mean
+# (run r31), and a lead of 0.25 ns took the group to 0.642 ns of skew against the clock report's 0.6 ns.
 set sample_mux_instance u_core.u_test_ctrl.u_mux_sample.u_cell
 set sample_mux_core_pin A1
 set sample_capture_pattern {u_core.u_smp_capture.*}
-set sample_clock_lead 0.25
+set sample_clock_lead 0.15
 
 # sample chain balance
 # The target applies to estimated wires at the end of the clock tree stage. On release 2.0's layouts,
