@@ -712,6 +712,14 @@ $(R2_BUILD)/6_final.v: $(R2_BUILD)/6_final.gds FORCE
 	$(call stage,6_final_netlist,$(BUILD)/6_final.odb,$(call NETLIST_EXPORT,$(BUILD)/6_final.odb,$@) > $(BUILD)/6_final_netlist.log 2>&1,$@)
 
 # size, mix, reach, spare flops near the state registers, ties, clock and reset, and pin access
+# release 2.0's layout with its pool in a colour of its own, as doc/img/layout_r2.png shows it
+.PHONY: r2-picture
+
+r2-picture: $(R2_BUILD)/6_final.gds
+	python3 scripts/layout_picture.py --def $(R2_BUILD)/6_final.def \
+		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+		--lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) -o $(R2_BUILD)/layout.png --size 900
+
 r2-spare-check: $(R2_BUILD)/6_final.v
 	python3 scripts/pool_check.py $(R2_BUILD)/6_final.def --netlist $(R2_BUILD)/6_final.v --plan $(R2_BUILD)/pool_plan.tsv \
 		--lef $(STDCELL_LEF)

@@ -525,8 +525,8 @@ of any of them no longer stops the chip (Specification, section Upsets in
 release 2.0). It is delivered on the same die, pad ring and package as release
 1.x, and every other section of this document holds for it unless this section
 says otherwise. The figures of this section come from the layout of the
-sources of commit 8ea5d67 in ``build/tofino_r2`` and from the sign-off run of
-that layout in ``build/signoff/tofino-r2``.
+sources of commit d70378b in ``build/tofino_r2`` and from the sign-off run of
+that layout in ``build/signoff/tofino-r2`` (run r32).
 
 Pinout and pad order
 ~~~~~~~~~~~~~~~~~~~~
@@ -660,8 +660,8 @@ one SDC for each mode. The port budgets of section Port timing hold unchanged.
 The slacks of that section are those of release 1.0, and release 2.0's own
 port figures come from its sign-off run in ``build/signoff/tofino-r2``.
 
-The views of release 2.0 were read back against that run (run r31) and passed
-all 21 items of section Read-back. Every one of the 76,473 loaded nets is
+The views of release 2.0 were read back against that run (run r32) and passed
+all 21 items of section Read-back. Every one of the 76,225 loaded nets is
 annotated in each SPEF, and the 57 port nets without wire are left on pin
 capacitance. The SPEF leaves 1,244 drivers without a load or on a supply
 unannotated, against 20 in run r09, because the outputs of the spare cells are

@@ -1448,12 +1448,17 @@ placement and a last stage that routes the pool's tie nets:
    * - ``3_place``
      - ``flow/r2/place.tcl``, ``flow/r2/pool.tcl``
      - the pool, its routing obstructions, legalization
-   * - ``4_cts``, ``5_route``
-     - ``flow/clock.tcl``, ``flow/route.tcl``
-     - release 1.0's tree, repair and routing
+   * - ``4_cts``
+     - ``flow/r2/clock.tcl``
+     - release 1.0's tree and repair, the sample clock tap and the sample
+       inputs' delay chains
+   * - ``5_route``
+     - ``flow/route.tcl``
+     - release 1.0's routing
    * - ``5_eco``
      - ``flow/r2/eco.tcl``
-     - a second repair round on extracted wires, then the pool's tie nets
+     - the spare flops' clock trim and a second repair round on extracted
+       wires, then the pool's tie nets
    * - ``6_final``
      - ``flow/finish.tcl``
      - release 1.0's fill and GDS merge
@@ -1464,8 +1469,17 @@ Changes against release 1.0
 Each change below was made after a run showed its cause (record r30).
 
 - The core keeps release 1.0's size (2,000.16 by 1,999.62 um). Release 2.0's
-  netlist would give 2,004.71 um at release 1.0's utilization, and the pad ring
-  leaves only 15 um. Utilization by plan is 53.3%.
+  repairs and pool add 12.7% to the cells of the floorplan's netlist, where
+  release 1.0's sizing allows 6%, so the final layout reads 55.49%
+  utilization against the specification's 53% within one point. A core sized
+  by the measured growth (2,047.68 by 2,048.76 um, with the supply ring
+  narrowed to 12 um lines 10 um from the core to stay clear of the pad stripes)
+  was tried twice (record r32). Its clock tree came out 0.85 ns later (3.98
+  against 3.13 ns at the core's mean), so with a lead of 0.15 ns the sample
+  inputs missed setup by 0.155 ns at the routing stage's check, and with
+  0.25 ns the layout read 53.31% but 0.885 ns of skew across ``clk_core`` in
+  shift and capture and +0.122 ns of setup. The core stays as it is and the
+  miss stands in ``signoff/pending``.
 - The pool is placed after global placement, under routing obstructions, and
   its tie nets are routed last, with every other net held. Release 1.2's pool,
   added to a routed layout, had 150 spares with a pin shut in, and the first
@@ -1484,6 +1498,26 @@ Each change below was made after a run showed its cause (record r30).
 - The placer's target density (0.62) and placement that is not driven by timing
   stay as in release 1.0. Timing-driven placement replaced the scan enable tree
   in one trial and gave no gain in another.
+- In the test modes the sample domain takes ``clk_core`` through group 0's
+  tree and the sample clock mux. The clock stage moves the mux up group 0's
+  tree, to a node of the same polarity, so that the capture flops lead the
+  core's mean arrival by 0.15 ns at slow, and then trims or grows each sample
+  input's delay chain to a test-mode hold of 0.15 ns on estimated wires. The
+  inputs' chains must cover the tree's latency at fast and cost about 3.2 times
+  as much in functional setup at slow, and the first whole sign-off missed both
+  goals at the sample inputs (+0.056 ns setup, +0.089 ns hold, record r31).
+  A lead of 0.25 ns closed them but took group 0 to 0.642 ns of skew in shift
+  and capture.
+- The eco stage takes clock buffers out of branches that feed spare flops
+  alone, the one nearest the flop first, until each spare flop arrives no later
+  than its group's latest design flop on the extracted wires. Clusters that lie
+  400 um or more from every other flop get long branches that the router draws
+  round the macros, and their flops came up to 0.18 ns after the group's design
+  flops (spare_c14 at 3.53 ns, record r31). Nine buffers go, and the clock
+  report reads 0.410 ns of skew in every mode (record r32).
+- ``scripts/pool_plan.py`` counts every row when it measures reach, since a
+  repair cell under a macro's edge lay 255.3 um from its cluster when only every
+  fourth row was sampled.
 
 With release 2.0's netlist the empty seam in the west half holds the
 demodulator's paths from its stage registers to the column registers, which

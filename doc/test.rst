@@ -702,7 +702,7 @@ a time. ``make flip-cases`` runs both lists on release 2.0 with
 ``flips.tsv`` on release 1.4's sources with
 ``tests/upset/flip_misses_release_1.4.txt``. Both are part of ``make ci``.
 
-.. list-table:: Flip cases (working tree of commit a7f7e4f with the sample FIFO's flag report, 8 processes)
+.. list-table:: Flip cases (release 2.0 in run r32 at commit d70378b, release 1.4 in the working tree of commit a7f7e4f, 8 processes)
    :header-rows: 1
 
    * - sources
@@ -711,10 +711,10 @@ a time. ``make flip-cases`` runs both lists on release 2.0 with
      - listed misses
      - time
    * - release 2.0
-     - 1,353
-     - 1,353
+     - 1,355
+     - 1,355
      - 0
-     - 136 s
+     - 97 s
    * - release 1.4
      - 1,113
      - 598
@@ -758,6 +758,51 @@ the compare that tells information from syndrome reads, and both were caught.
 Its six survivors are the six of the table above, under other numbers (6 for 5
 and 93 for 94), so the patch added none. Coverage on the patched RTL passed
 its 90% bars, with 98.0% of lines and 97.2% of branches.
+
+Release 2.0's draw over all modules (runs r30 to r32) leaves five survivors,
+one more than its bar allows. Four of them stand for the same reasons as the
+survivors above, and one lies in a guard that only an upset can reach:
+
+.. list-table:: Survivors of release 2.0's draw over all modules
+   :header-rows: 1
+
+   * - number
+     - place
+     - change
+     - answer
+   * - 3
+     - ``r2/rtl/tone_phase.sv:374``
+     - ``obs_flush`` stuck at 0 in ``search_cancel``
+     - Reached only by an upset. The flush comes when a slot's age runs out,
+       which a legal burst never lets happen while its phase search runs. The
+       flip case ``correlator.slot_age_0@search:1`` kills it, and
+       ``make search-cancel-case`` shows that, but a sign-off bench may not
+       reach inside the design, so the sign-off cannot run it.
+   * - 6
+     - ``r2/rtl/burst_sched.sv:795``
+     - ``region_scale`` is never reset
+     - Not reachable, as number 5 above.
+   * - 9
+     - ``r2/rtl/tone_corr.sv:329``
+     - ``spare_valid`` stuck at 0
+     - Not reachable, by the rates read from the RTL. The correlator sends
+       a word at most every fourth cycle, and each of the observation
+       store's two entries reaches its macro within two cycles, since the
+       demodulator's reads alternate between the two macros. The store
+       therefore never drops its ready with the head word waiting, and the
+       spare word is never loaded. The sign-off proved the same mutant
+       equivalent on release 1.4's RTL and left it undecided on release
+       2.0's.
+   * - 26
+     - ``r2/rtl/sram_512x64.sv:11``
+     - ``A_REN`` of observation macro 0 stuck at 1
+     - Not reachable, as number 27 above.
+   * - 27
+     - ``r2/rtl/reset_sync.sv:11``
+     - ``stage1`` of the core's reset synchronizer is never reset
+     - Not reachable at the pins. The core then leaves reset one core cycle
+       earlier, and the specification lets the first words after a release
+       be lost, so no record changes.
 
 Checks on bad inputs
 --------------------

@@ -265,3 +265,11 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.21
+   * - r32-release-2.0-clock-and-core
+     - release 2.0: spare flop clock trim and a shorter test clock lead, two trials of a larger core, whole sign-off with every project check, SIGNOFF OPEN with the mutants and bond pad items
+     - +0.358
+     - 0
+     - +0.128 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.21
