@@ -791,7 +791,8 @@ r2-cases:
 	python3 tests/upset/run_upsets.py $(R2_SOURCE) --out $(R2_BUILD)/upset_cases --misses tests/upset/misses_release_1.4.txt \
 		--jobs $(JOBS)
 
-r2-signoff: r2-gds
+# the frozen check of release 2.0 starts from release 1.4's final layout
+r2-signoff: r2-gds order-gds
 	@rm -f $(BUILD)/r2_signoff.failed
 	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_r2.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $(TOP)_r2.toml >> $(BUILD)/r2_signoff.failed
 	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_r2_shift.toml --only power,ir -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-r2_shift || \
