@@ -273,3 +273,11 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.21
+   * - r33-release-2.0-tapeout-checks
+     - release 2.0: the kit's extra DRC rules and both antenna decks on the GDS of run r32
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 with the extra rules (961 Pad.fR noted, not counted), 0 and 0 antenna markers
+     - 1.21
