@@ -1471,15 +1471,26 @@ Each change below was made after a run showed its cause (record r30).
 - The core keeps release 1.0's size (2,000.16 by 1,999.62 um). Release 2.0's
   repairs and pool add 12.7% to the cells of the floorplan's netlist, where
   release 1.0's sizing allows 6%, so the final layout reads 55.49%
-  utilization against the specification's 53% within one point. A core sized
-  by the measured growth (2,047.68 by 2,048.76 um, with the supply ring
-  narrowed to 12 um lines 10 um from the core to stay clear of the pad stripes)
-  was tried twice (record r32). Its clock tree came out 0.85 ns later (3.98
-  against 3.13 ns at the core's mean), so with a lead of 0.15 ns the sample
-  inputs missed setup by 0.155 ns at the routing stage's check, and with
-  0.25 ns the layout read 53.31% but 0.885 ns of skew across ``clk_core`` in
-  shift and capture and +0.122 ns of setup. The core stays as it is and the
-  miss stands in ``signoff/pending``.
+  utilization against the specification's 53% within one point. In this core
+  the guards and the pool alone take the cells past 54%: with every repair,
+  clock and hold cell at release 1.0's figures the layout would read 54.56%
+  (record r35). Three attempts at a larger core missed. A core sized by the
+  measured growth (2,047.68 by 2,048.76 um, with the supply ring narrowed to
+  12 um lines 10 um from the core to stay clear of the pad stripes) was tried
+  twice (record r32). Its clock tree came out 0.85 ns later (3.98 against
+  3.13 ns at the core's mean), so with a lead of 0.15 ns the sample inputs
+  missed setup by 0.155 ns at the routing stage's check, and with 0.25 ns the
+  layout read 53.31% but 0.885 ns of skew across ``clk_core`` in shift and
+  capture and +0.122 ns of setup. A core one strap pitch wider (2,050.56 um),
+  on which the strip column keeps its place against the TopMetal1 straps, built
+  its tree 0.7 to 1.2 ns later and missed setup at the sample inputs by
+  0.226 ns at best. The smallest core that passes the check (2,034.24 by
+  2,033.64 um), with the straps, the observation pair and the demodulator's
+  macros moved with the column so that every macro keeps its place against
+  the straps, read 53.30% and passed the clock report, but its sign-off failed
+  ``frozen``: the table keeps release 1.4's outline, and the command's outline
+  holds the core area as well as the die (record r35). No other core can pass
+  it, so the miss stands in ``signoff/pending``.
 - The pool is placed after global placement, under routing obstructions, and
   its tie nets are routed last, with every other net held. Release 1.2's pool,
   added to a routed layout, had 150 spares with a pin shut in, and the first

@@ -281,3 +281,11 @@ without fill, decap and tap cells.
      - not run
      - 0 with the extra rules (961 Pad.fR noted, not counted), 0 and 0 antenna markers
      - 1.21
+   * - r35-release-2.0-core-trial
+     - release 2.0: four trials of a larger core, the last laid out and partly signed off; the frozen outline holds the core, so release 1.0's core stays
+     - +0.396 (flow estimate, trial 4)
+     - 0
+     - +0.161 (flow estimate, fast, trial 4)
+     - 0
+     - router: 0 on trial 4, 43 and 6 violations on trials 1 and 2; sign-off DRC not run
+     - 1.20 (trial 4)
