@@ -289,3 +289,11 @@ without fill, decap and tap cells.
      - 0
      - router: 0 on trial 4, 43 and 6 violations on trials 1 and 2; sign-off DRC not run
      - 1.20 (trial 4)
+   * - r36-release-2.0
+     - release run of release 2.0: six releases rebuilt byte for byte and signed off, release 2.0 SIGNOFF OPEN with the mutants and bond pad items (tool: rows), every project check passing but release 2.0's floorplan check
+     - +0.358 (release 2.0)
+     - 0
+     - +0.128 (func, shift and capture, fast)
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.21
