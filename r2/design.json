@@ -31,6 +31,7 @@
     "r2/rtl/smp_capture.sv",
     "r2/rtl/clock_mux.sv",
     "r2/rtl/reset_sync.sv",
+    "r2/rtl/clear_sync.sv",
     "r2/rtl/test_ctrl.sv",
     "r2/rtl/tone_phase.sv",
     "r2/rtl/tone_corr.sv",

@@ -6,6 +6,7 @@ module async_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_clear_n,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
@@ -13,6 +14,7 @@ module async_fifo #(
 
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_clear_n,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
   input  logic             read_pop,
@@ -65,9 +67,10 @@ module async_fifo #(
   logic empty_copy;
 
   // write side
-  // both resets come from the same pads and are asserted together, so both pointers
-  // restart at zero. A reset of one side alone is not supported.
-  assign write_full = full | full_copy;
+  // The side in the core clock is cleared at clock edges and holds its outputs idle while the
+  // clear is asserted. The port side's reset reaches it only through the synchronizers, whose
+  // outputs pass a register before they reach an output, so the clear covers them.
+  assign write_full = full | full_copy | !write_clear_n;
   assign write_accept = write_valid & ~write_full;
   assign write_base = write_fault ? gray_to_binary(write_gray) : write_binary;
   assign write_binary_next = write_base + (ADDR + 1)'(write_accept);
@@ -76,6 +79,10 @@ module async_fifo #(
   // full resets high so that the writer sees a full fifo while its side is in reset
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+      full <= 1'b1;
+    end else if (!write_clear_n) begin
       write_binary <= '0;
       write_gray <= '0;
       full <= 1'b1;
@@ -102,7 +109,7 @@ module async_fifo #(
   );
 
   // read side
-  assign read_valid = ~(empty | empty_copy);
+  assign read_valid = ~(empty | empty_copy) & read_clear_n;
   assign read_base = read_fault ? gray_to_binary(read_gray) : read_binary;
   assign read_data = storage[read_base[ADDR-1:0]];
   assign read_accept = read_pop & read_valid;
@@ -111,6 +118,10 @@ module async_fifo #(
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+      empty <= 1'b1;
+    end else if (!read_clear_n) begin
       read_binary <= '0;
       read_gray <= '0;
       empty <= 1'b1;
@@ -148,6 +159,8 @@ module async_fifo #(
     logic [ADDR:0] write_gray_previous;
     logic [ADDR:0] read_count_synced;
     logic [ADDR:0] read_count_previous;
+    logic          write_report;
+    logic          read_report;
 
     // A binary pointer that fails its parity is rebuilt from its Gray pointer before either is loaded
     // again. A Gray pointer that differs from its binary one needs no action, because it is reloaded
@@ -201,6 +214,8 @@ module async_fifo #(
       always_ff @(posedge write_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
           read_gray_previous <= '0;
+        end else if (!write_clear_n) begin
+          read_gray_previous <= '0;
         end else begin
           read_gray_previous <= read_gray_synced;
         end
@@ -208,6 +223,8 @@ module async_fifo #(
 
       always_ff @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
+          read_live <= 1'b0;
+        end else if (!read_clear_n) begin
           read_live <= 1'b0;
         end else begin
           read_live <= 1'b1;
@@ -236,15 +253,23 @@ module async_fifo #(
         full_copy <= 1'b1;
         write_repair_toggle <= 1'b0;
         write_repair_seen <= 1'b0;
-        write_error <= 1'b0;
+        write_report <= 1'b0;
+      end else if (!write_clear_n) begin
+        write_parity <= 1'b0;
+        full_copy <= 1'b1;
+        write_repair_toggle <= 1'b0;
+        write_repair_seen <= 1'b0;
+        write_report <= 1'b0;
       end else begin
         write_parity <= ^write_binary_next;
         full_copy <= (write_gray_next == (read_gray_used ^ FULL_MASK)) | write_hold;
         write_repair_toggle <= write_repair_toggle ^ write_repair;
         write_repair_seen <= read_repair_synced;
-        write_error <= write_repair || (read_repair_synced != write_repair_seen);
+        write_report <= write_repair || (read_repair_synced != write_repair_seen);
       end
     end
+
+    assign write_error = write_report & write_clear_n;
 
     // read side copies
     always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -255,7 +280,15 @@ module async_fifo #(
         write_gray_previous <= '0;
         read_repair_toggle <= 1'b0;
         read_repair_seen <= 1'b0;
-        read_error <= 1'b0;
+        read_report <= 1'b0;
+      end else if (!read_clear_n) begin
+        read_parity <= 1'b0;
+        empty_copy <= 1'b1;
+        read_stray_seen <= 1'b0;
+        write_gray_previous <= '0;
+        read_repair_toggle <= 1'b0;
+        read_repair_seen <= 1'b0;
+        read_report <= 1'b0;
       end else begin
         read_parity <= ^read_binary_next;
         empty_copy <= (read_gray_next == write_gray_used) | read_beyond;
@@ -263,9 +296,11 @@ module async_fifo #(
         write_gray_previous <= write_gray_synced;
         read_repair_toggle <= read_repair_toggle ^ read_repair;
         read_repair_seen <= write_repair_synced;
-        read_error <= read_repair || (write_repair_synced != read_repair_seen);
+        read_report <= read_repair || (write_repair_synced != read_repair_seen);
       end
     end
+
+    assign read_error = read_report & read_clear_n;
 
     // a repair on one side is reported on both, as one pulse each
     sync_2ff #(

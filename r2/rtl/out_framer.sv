@@ -2,7 +2,7 @@ module out_framer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clk_out,
-  input  logic         rst_output_core_n,
+  input  logic         output_clear_n,
   input  logic         rst_output_side_n,
 
   input  logic         frame_start,
@@ -510,18 +510,20 @@ module out_framer (
     .WIDTH (9),
     .DEPTH (16)
   ) u_fifo (
-    .write_clk   (clk),
-    .write_rst_n (rst_output_core_n),
-    .write_valid (write_accept),
-    .write_data  ({(byte_index == 6'd0), write_byte}),
-    .write_full  (write_full),
-    .write_error (fifo_write_error),
-    .read_clk    (clk_out),
-    .read_rst_n  (rst_output_side_n),
-    .read_valid  (fifo_valid),
-    .read_data   (fifo_data),
-    .read_pop    (fifo_pop),
-    .read_error  (unused_read_error)
+    .write_clk     (clk),
+    .write_rst_n   (rst_n),
+    .write_clear_n (output_clear_n),
+    .write_valid   (write_accept),
+    .write_data    ({(byte_index == 6'd0), write_byte}),
+    .write_full    (write_full),
+    .write_error   (fifo_write_error),
+    .read_clk      (clk_out),
+    .read_rst_n    (rst_output_side_n),
+    .read_clear_n  (1'b1),
+    .read_valid    (fifo_valid),
+    .read_data     (fifo_data),
+    .read_pop      (fifo_pop),
+    .read_error    (unused_read_error)
   );
 
   out_serializer u_serializer (

@@ -1,7 +1,7 @@
 module pkt_parser (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        sample_rst_n,
+  input  logic        sample_clear_n,
 
   input  logic        fifo_valid,
   input  logic [20:0] fifo_data,
@@ -74,16 +74,9 @@ module pkt_parser (
   logic        control_mismatch;
   logic        count_mismatch;
 
-  // the sample-side reset is synchronized and handled as a truncation, because the drop
-  // count and the burst settings must survive it
-  sync_2ff #(
-    .WIDTH (1)
-  ) u_sample_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (sample_rst_n),
-    .q     (sample_side_up)
-  );
+  // the sample-side reset arrives as a clear at clock edges and is handled as a truncation,
+  // because the drop count and the burst settings must survive it
+  assign sample_side_up = sample_clear_n;
 
   assign word_sop = fifo_data[20];
   assign header_type = fifo_data[19:18];

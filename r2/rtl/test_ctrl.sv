@@ -17,9 +17,9 @@ module test_ctrl (
 
   output logic rst_core_sync_n,
   output logic rst_sample_side_n,
-  output logic rst_sample_core_n,
+  output logic sample_clear_n,
   output logic rst_output_side_n,
-  output logic rst_output_core_n
+  output logic output_clear_n
 );
 
   logic [1:0] shift_phase;
@@ -108,11 +108,13 @@ module test_ctrl (
     .rst_n       (rst_sample_side_n)
   );
 
-  reset_sync u_sync_sample_core (
-    .clk         (clk_group0),
-    .rst_n_async (sample_reset_n),
-    .test_mode   (test_mode),
-    .rst_n       (rst_sample_core_n)
+  // core side of the sample fifo
+  clear_sync u_clear_sample (
+    .clk           (clk_group0),
+    .rst_n         (rst_core_sync_n),
+    .clear_n_async (sample_reset_n),
+    .test_mode     (test_mode),
+    .clear_n       (sample_clear_n)
   );
 
   reset_sync u_sync_output_side (
@@ -122,11 +124,13 @@ module test_ctrl (
     .rst_n       (rst_output_side_n)
   );
 
-  reset_sync u_sync_output_core (
-    .clk         (clk_group0),
-    .rst_n_async (output_reset_n),
-    .test_mode   (test_mode),
-    .rst_n       (rst_output_core_n)
+  // core side of the output fifo
+  clear_sync u_clear_output (
+    .clk           (clk_group0),
+    .rst_n         (rst_core_sync_n),
+    .clear_n_async (output_reset_n),
+    .test_mode     (test_mode),
+    .clear_n       (output_clear_n)
   );
 
 endmodule

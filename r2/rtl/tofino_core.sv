@@ -46,9 +46,9 @@ module tofino_core (
   logic clk_output;
   logic rst_core_sync_n;
   logic rst_sample_side_n;
-  logic rst_sample_core_n;
+  logic sample_clear_n;
   logic rst_output_side_n;
-  logic rst_output_core_n;
+  logic output_clear_n;
 
   test_ctrl u_test_ctrl (
     .clk_core          (clk_core),
@@ -67,9 +67,9 @@ module tofino_core (
     .clk_output        (clk_output),
     .rst_core_sync_n   (rst_core_sync_n),
     .rst_sample_side_n (rst_sample_side_n),
-    .rst_sample_core_n (rst_sample_core_n),
+    .sample_clear_n    (sample_clear_n),
     .rst_output_side_n (rst_output_side_n),
-    .rst_output_core_n (rst_output_core_n)
+    .output_clear_n    (output_clear_n)
   );
 
   assign clk_group = {clk_group3, clk_group2, clk_group1, clk_group0};
@@ -109,18 +109,20 @@ module tofino_core (
     .WRITE_WAITS (1'b0),
     .READ_OLDER  (1'b0)
   ) u_sample_fifo (
-    .write_clk   (clk_sample),
-    .write_rst_n (rst_sample_side_n),
-    .write_valid (sample_write_valid),
-    .write_data  (sample_write_data),
-    .write_full  (sample_write_full),
-    .write_error (unused_sample_write_error),
-    .read_clk    (clk_group[GROUP_SAMPLE_READ]),
-    .read_rst_n  (rst_sample_core_n),
-    .read_valid  (sample_read_valid),
-    .read_data   (sample_read_data),
-    .read_pop    (sample_read_pop),
-    .read_error  (sample_fifo_error)
+    .write_clk     (clk_sample),
+    .write_rst_n   (rst_sample_side_n),
+    .write_clear_n (1'b1),
+    .write_valid   (sample_write_valid),
+    .write_data    (sample_write_data),
+    .write_full    (sample_write_full),
+    .write_error   (unused_sample_write_error),
+    .read_clk      (clk_group[GROUP_SAMPLE_READ]),
+    .read_rst_n    (rst_core_sync_n),
+    .read_clear_n  (sample_clear_n),
+    .read_valid    (sample_read_valid),
+    .read_data     (sample_read_data),
+    .read_pop      (sample_read_pop),
+    .read_error    (sample_fifo_error)
   );
 
   // parser and registers
@@ -154,7 +156,7 @@ module tofino_core (
   pkt_parser u_pkt_parser (
     .clk                    (clk_group[GROUP_PARSER]),
     .rst_n                  (rst_core_sync_n),
-    .sample_rst_n           (rst_sample_core_n),
+    .sample_clear_n         (sample_clear_n),
     .fifo_valid             (sample_read_valid),
     .fifo_data              (sample_read_data),
     .fifo_pop               (sample_read_pop),
@@ -425,7 +427,7 @@ module tofino_core (
     .clk                  (clk_group[GROUP_FRAMER]),
     .rst_n                (rst_core_sync_n),
     .clk_out              (clk_output),
-    .rst_output_core_n    (rst_output_core_n),
+    .output_clear_n       (output_clear_n),
     .rst_output_side_n    (rst_output_side_n),
     .frame_start          (frame_start),
     .frame_start_check    (frame_start_check),
