@@ -628,6 +628,9 @@ ci:
 ci-r2:
 	signoff run signoff/$(TOP)_r2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-r2
 	$(MAKE) --no-print-directory r2-cases flip-cases flip-cases-1.4 search-cancel-case
+	$(MAKE) --no-print-directory $(R2) equiv NETLIST=$(R2_BUILD)/3_place.v
+	$(MAKE) --no-print-directory r2-early JOBS=$(CI_JOBS)
+	$(MAKE) --no-print-directory $(R2) checks
 
 ci-releases:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-function
@@ -684,6 +687,16 @@ r2-place: $(R2_BUILD)/3_place.odb
 $(R2_BUILD)/3_place.odb: $(R2_BUILD)/pool_plan.tsv FORCE
 	$(call stage,3_place,$< $(BUILD)/3_global.odb $(R2_SCRIPTS) flow/r2/place.tcl flow/r2/pool.tcl $(CONSTRAINTS) $(R2_TOOLS) tools/layout_checks.tcl,\
 		$(R2_LAYOUT) flow/r2/place.tcl > $(BUILD)/3_place.log 2>&1 && $(call LAYOUT_CHECKS,3_place),$@)
+
+# the placement with the pool's inputs on their tie nets, which the routing stage joins, for the early sign-off
+.PHONY: r2-early
+
+$(R2_BUILD)/3_place_early.def: $(R2_BUILD)/3_place.odb FORCE
+	$(call stage,3_place_early,$< $(BUILD)/pool_plan.tsv $(R2_SCRIPTS) flow/r2/early.tcl $(R2_TOOLS),\
+		$(R2_LAYOUT) flow/r2/early.tcl > $(BUILD)/3_place_early.log 2>&1,$@)
+
+r2-early: $(R2_BUILD)/3_place_early.def
+	signoff run signoff/$(TOP)_r2.toml --early $< -j $(JOBS) --out $(BUILD)/../signoff/$(TOP)-r2-early
 
 r2-cts: $(R2_BUILD)/4_cts.odb
 

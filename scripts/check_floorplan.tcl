@@ -624,8 +624,9 @@ foreach inst [$block getInsts] {
     set scan_net [net_of $inst SCD]
     set scan_driver [expr {$scan_net eq "NULL" ? "NULL" : [net_driver $scan_net]}]
     set tied [expr {$scan_driver ne "NULL" && [string match sg13g2_tie* [[[$scan_driver getInst] getMaster] getName]]}]
-    # spare flops wait off the chains on a tie cell, and count again once a fix joins them to one
-    if {$tied && [string match spare_* [$inst getName]]} {
+    # spare flops wait off the chains on a tie cell, or unconnected until release 2.0's pool gets its
+    # tie nets after routing, and count again once a fix joins them to a chain
+    if {($tied || $scan_net eq "NULL") && [string match spare_* [$inst getName]]} {
       incr spare_flop_count
       continue
     }

@@ -93,7 +93,7 @@ reason = "FIFO words, read only after the write pointer that covers them has pas
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "rst_out_n"]
 modes = ["func"]
-reason = "reset pins, asserted asynchronously and released by a reset_sync in each clock that they clear"
+reason = "reset pins, asserted asynchronously and released by a reset_sync in each clock whose flops they reset; the sample and output resets reach core flops only through a clear_sync, a two-stage synchronizer in the core clock, so that clear is asserted and released at core clock edges"
 
 # the RTL check pairs the demodulator's registers by name and finds next states
 # that differ, while the equivalence of the netlists with the RTL is proved both
