@@ -39,7 +39,7 @@ else \
 fi
 endef
 
-.PHONY: all model cases lint bench synth equiv floorplan place cts route eco finish gds picture early checks antenna-faults \
+.PHONY: all model cases base-matrix lint bench synth equiv floorplan place cts route eco finish gds picture early checks antenna-faults \
 	clock-report tm2-spacing handoff handoff-check scan-shift scan-groups checks-final fourstate signoff ci \
 	parity-source parity-synth parity-patch parity-gds parity-equiv parity-signoff parity-tapeout-checks \
 	spares-gds spare-check spares-signoff spare-faults spares-tapeout-checks release-signoff \
@@ -55,6 +55,11 @@ model:
 
 cases:
 	python3 model/gen_cases.py
+
+# the table of the base matrix in the specification against the package of each release
+base-matrix:
+	python3 scripts/base_matrix.py rtl/tofino_pkg.sv --check doc/specification.rst
+	python3 scripts/base_matrix.py r2/rtl/tofino_pkg.sv --check doc/specification.rst
 
 # rtl
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -622,6 +627,7 @@ parity-tapeout-checks: antenna-faults parity-gds
 # The releases' checks and release 2.0's run go side by side, each on up to CI_JOBS threads. The patched
 # copies of the sources are made first, so that neither side makes one again under the other.
 ci:
+	$(MAKE) --no-print-directory base-matrix
 	$(MAKE) --no-print-directory parity-source upset-source order-source
 	$(MAKE) --no-print-directory -j 2 ci-releases ci-r2
 

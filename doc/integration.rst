@@ -104,7 +104,10 @@ Clocks
    * - ``clk_core``
      - board, north slot 13
      - 117.5 MHz at most in operation, 50 MHz in test
-     - throughput scales with it (one burst every 1,600 cycles)
+     - throughput scales with it (one burst every 1,600 cycles). In operation
+       it must be at least 4% faster than the rate of sample words (104 MHz for
+       a word on every edge of a 100 MHz ``clk_smp``), and a slower core needs
+       idle cycles between the words (Interface, section Throughput).
    * - ``clk_smp``
      - channelizer FPGA, forwarded with the samples, west slot 18
      - 100 MHz
@@ -146,9 +149,12 @@ cleared (Specification, section Resets):
 At power-up all three resets are held low with the clocks running for at least
 80 ns, and may then be released in any order. The control registers start at
 their reset values, so no configuration packet is needed before the first
-burst. A reset of one domain alone during traffic loses only what the
-Specification, section Resets, states for it, and the record numbers show the
-records lost at the output.
+burst. In releases 1.0 to 1.4 a sample or output reset asserted during traffic
+can, at a pad edge close to a ``clk_core`` edge, leave a register, a slot or the
+record number wrong until a core reset, because it clears the core side of its
+port FIFO in the middle of a core cycle. In release 2.0 a reset of one domain
+alone during traffic loses only what the Specification, section Resets, states
+for it, and the record numbers show the records lost at the output.
 
 Port timing
 -----------

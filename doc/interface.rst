@@ -22,7 +22,8 @@ Pins
    * - ``clk_core``
      - in
      - 
-     - core clock, 117.5 MHz in operation, 50 MHz in both test modes
+     - core clock, in operation 117.5 MHz at most and at least 4% faster than the
+       rate of sample words (section Throughput), 50 MHz in both test modes
    * - ``clk_smp``
      - in
      - 
@@ -125,7 +126,8 @@ Requests that meet
        a configuration packet keeps the writes already received. The new
        header starts a packet.
    * - a burst header when all four observation slots are in use
-     - The burst is dropped whole and counted in the next record's drop count.
+     - The burst is dropped whole and counted in the drop count of the record of
+       the next accepted burst.
    * - more than seven drops between two accepted bursts
      - The drop count stays at 7.
    * - ``smp_valid`` low between words of a packet
@@ -134,7 +136,10 @@ Requests that meet
      - Records wait in the output FIFO and the core. When the posterior
        regions are all waiting, new bursts stay in the observation slots, and
        when those are full, new bursts are dropped at the input. No accepted
-       burst is lost inside.
+       burst is lost inside. The chip then holds nine accepted bursts: the one
+       whose record the framer writes, four in the posterior regions and four in
+       the observation slots. The output FIFO can also still hold the end of the
+       record before, when ``out_ready`` went low during it.
    * - ``out_ready`` high while ``out_valid`` is low, or during an output reset
      - No byte moves.
    * - an output reset during a record
@@ -173,3 +178,22 @@ rate. The demodulator's three passes take 1,574 cycles a burst with every
 request granted, which bounds the sustained rate. The testbench's workload
 run, a mean over the records of a run of 12 bursts, measured 1,540 cycles a
 burst in run r06-third-full-signoff and 1,538 on release 1.1 (run r12).
+
+The sample port has no flow control, so ``clk_core`` must be at least 4% faster
+than the rate of sample words (104 MHz for a word on every edge of a 100 MHz
+``clk_smp``), and a slower core needs idle cycles between the words. The figure
+follows from the 8 places of the sample FIFO. The parser pops a word by the
+fourth core edge after the ``clk_smp`` edge that writes it (two synchronizer
+stages, the empty flag and the pop), and the write side can use the place again
+three ``clk_smp`` edges after the one that takes the pop (the second stage, the
+full flag and the write). At the word rate 7 places are therefore in flight, and
+a core at or below that rate builds a backlog over the 1,025 words of a burst.
+The eighth place takes a backlog of one word, which the parser builds when a
+header that cuts a packet short stays in the FIFO for one more cycle. This is
+the only cycle in which the parser does not pop a valid word. The place covers
+it if five core cycles and the two crossings fit in five ``clk_smp`` cycles.
+Each crossing takes the clock-to-output time of a pointer flop and the setup
+time of the first stage, about 0.75 ns at the slow corner, so the five core
+cycles must be 1.5 ns shorter than 50 ns, which needs 3.1%. The 4% leaves room
+for the wires between the domains. A word that meets a full FIFO is lost, and
+with it its packet.

@@ -48,9 +48,9 @@ W[15:0].
 A word with ``smp_sop`` high always starts a new packet. If it arrives before
 the current packet is complete, the current packet is truncated. A truncated
 burst is dropped. The writes of a truncated configuration packet that were
-already received stay in effect. After a malformed header, and after any reset
-that reaches the parser, words are discarded until the next word with
-``smp_sop`` high.
+already received stay in effect. After a complete packet, after a malformed
+header, and after any reset that reaches the parser, words are discarded until
+the next word with ``smp_sop`` high.
 
 Control registers
 -----------------
@@ -92,8 +92,9 @@ Burst acceptance and drops
 
 The observation memory has four burst slots. A burst header that finds no free
 slot drops the whole burst. A burst is also dropped when it is truncated or its
-header is malformed. Every drop increments a drop count, which saturates at 7.
-When a burst header takes a slot, the count is stored with the burst and
+header is malformed. A burst counts as one drop, even when it is dropped at its
+header and truncated later. Every drop increments a drop count, which saturates
+at 7. When a burst header takes a slot, the count is stored with the burst and
 cleared. If that burst is truncated later, the stored count plus one is added
 back, saturating at 7. The record of each burst therefore reports the drops
 since the previous accepted burst's header.
@@ -259,13 +260,43 @@ before any comparison across halves. A positive LLR favours bit value 0.
 Decoder
 -------
 
-The parity-check matrix is built from the 16 x 32 base matrix ``BASE_SHIFT`` of
-the RTL package (``rtl/tofino_pkg.sv``), with Z = 16. An entry ``s >= 0`` is the
-16 x 16 identity cyclically shifted so that check row i of the block row meets
-variable ``(i + s) mod 16`` of the block column. An entry of -1 is a zero block.
-Information columns 0 to 15 have weight 3. The parity part is dual-diagonal
-with a weight-3 first column (shifts 1, 0 and 1 in rows 0, 7 and 15), so the
-matrix has 81 circulants, rows of weight 5 or 6, and no cycle of length 4.
+The parity-check matrix H is built from a 16 x 32 base matrix of shifts, with
+Z = 16. Block row m and block column c of the base matrix stand for rows 16m to
+16m + 15 and columns 16c to 16c + 15 of H. A shift s is the 16 x 16 identity
+rotated so that check row i of the block row meets variable ``(i + s) mod 16``
+of the block column, which sets ``H[16m + i][16c + ((i + s) mod 16)]`` for
+i = 0 to 15. Every other block is zero. The information columns 0 to 15 hold
+the bits ``u[0]`` to ``u[255]`` and have weight 3. Their shifts are given below,
+where a blank is a zero block.
+
+.. table:: Shifts of the information columns
+
+   ====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+    row   0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15
+   ====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+      0   7                   8                       8
+      1               9                   9                  13
+      2      12                   8                       0
+      3                  11                   2                  13
+      4           2                   5                       6
+      5                       3                   7                   7
+      6              12                  11                       9
+      7   3                       0                  15
+      8                   7                  12                       5
+      9       4                       6                   9
+     10   9                   5                   7
+     11           0                       9                   9
+     12      15                   6                   2
+     13               1                      10                  13
+     14           2                   8                   9
+     15                   8                       5                  14
+   ====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+The table is printed from the RTL package by ``scripts/base_matrix.py``. The
+parity part, columns 16 to 31, is dual-diagonal. Column 16 holds shifts 1, 0
+and 1 in rows 0, 7 and 15, and column 16 + j (j = 1 to 15) holds shift 0 in rows
+j - 1 and j. The matrix therefore has 81 circulants, rows of weight 5 or 6, and
+no cycle of length 4.
 
 Posteriors ``P[i]`` are 8-bit. A layer is one block row m, taken in the order
 ``LAYER_ORDER`` (0, 2, ..., 14, 1, 3, ..., 15). For lane i = 0 to 15, the
