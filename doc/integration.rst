@@ -138,13 +138,13 @@ cleared (Specification, section Resets):
      - minimum length
    * - ``rst_smp_n``
      - sample capture and the sample FIFO
-     - 40 ns
+     - 40 ns, and four ``clk_core`` periods if that is longer
    * - ``rst_core_n``
      - every core unit, both FIFOs and the serializer
      - 80 ns
    * - ``rst_out_n``
      - the output FIFO and the serializer
-     - 80 ns
+     - 80 ns, and four ``clk_core`` periods if that is longer
 
 At power-up all three resets are held low with the clocks running for at least
 80 ns, and may then be released in any order. The control registers start at
@@ -152,9 +152,11 @@ their reset values, so no configuration packet is needed before the first
 burst. In releases 1.0 to 1.4 a sample or output reset asserted during traffic
 can, at a pad edge close to a ``clk_core`` edge, leave a register, a slot or the
 record number wrong until a core reset, because it clears the core side of its
-port FIFO in the middle of a core cycle. In release 2.0 a reset of one domain
-alone during traffic loses only what the Specification, section Resets, states
-for it, and the record numbers show the records lost at the output.
+port FIFO in the middle of a core cycle. Release 2.0 clears that side through a
+synchronizer at ``clk_core`` edges, so ``clk_core`` must run during a sample or
+output reset too. In release 2.0 a reset of one domain alone during traffic
+loses only what the Specification, section Resets, states for it, and the
+record numbers show the records lost at the output.
 
 Port timing
 -----------

@@ -318,9 +318,11 @@ this section. Releases 1.0 to 1.4 keep building from ``rtl/`` and
 The guards are enabled by ``GUARDS`` in ``tofino_pkg``, which is 1 unless the
 macro ``GUARDS_OFF`` is defined. Every guard register stands in a generate
 block that is empty with ``GUARDS_OFF``, and every guard term is qualified by
-``GUARDS``, so the RTL is then that of release 1.4: the equivalence run proves
-its synthesis against release 1.4's patched RTL, and every bench run gives
-release 1.4's log line for line (``make r2-guards-off``).
+``GUARDS``, so the RTL is then that of release 1.4 with the port reset clear of
+subsection Port resets. ``tests/guards_off/port_clear.patch`` writes that clear
+into a copy of release 1.4's patched RTL, the equivalence run proves the
+synthesis with ``GUARDS_OFF`` against the copy, and every bench run gives the
+copy's log line for line (``make r2-guards-off``).
 
 A guard acts through its unit's illegal-code path, which returns the unit to
 idle, gives up what it holds and raises ``fsm_error`` for one cycle, so a guard
@@ -331,6 +333,54 @@ then no pass, chunk or record of its own to end. Each unit holds the guards back
 in the cycle after one has fired. Where two guards see one upset in adjacent
 cycles (a read index out of range and the parity of its group), both pulses
 come before the next record, which alone carries the error bit.
+
+Port resets
+~~~~~~~~~~~
+
+The core side of each port FIFO has the core reset as its asynchronous reset
+and a clear from ``clear_sync`` as a synchronous one. ``clear_sync`` takes the
+port's reset (with ``rst_core_n``) through two flip-flops of group 0, which the
+core reset clears, and its test bypass passes the pad in test mode as
+``reset_sync`` does. The parser takes ``sample_clear_n`` directly as its
+truncation request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset output
+     - clock
+     - from
+     - clears
+   * - ``rst_core_sync_n``
+     - core
+     - rst_core_n
+     - every core unit, asynchronously
+   * - ``rst_sample_side_n``
+     - sample
+     - rst_smp_n and rst_core_n
+     - capture registers, sample FIFO write side, asynchronously
+   * - ``sample_clear_n``
+     - core
+     - rst_smp_n and rst_core_n
+     - sample FIFO read side at clock edges, and the parser's packet, which is
+       truncated
+   * - ``rst_output_side_n``
+     - output
+     - rst_out_n and rst_core_n
+     - output FIFO read side, serializer, asynchronously
+   * - ``output_clear_n``
+     - core
+     - rst_out_n and rst_core_n
+     - output FIFO write side at clock edges
+
+While its clear is asserted the core side holds ``read_valid`` and
+``read_error`` low, or ``write_full`` high and ``write_error`` low. The port
+side's reset reaches the core side only through the pointer, toggle and
+``read_live`` synchronizers, whose outputs pass one register before they reach
+a FIFO output. The clear's synchronizer and a pointer synchronizer can take the
+same pad edge one cycle apart, so a FIFO output can first show the port's
+reset at the edge at which the clear is asserted at the latest, and the hold
+covers it. The flip-flops are cleared at the next edge.
 
 Parity groups
 ~~~~~~~~~~~~~

@@ -642,8 +642,12 @@ Resets
 ------
 
 Each reset pin is active low, asserted asynchronously and released inside the
-chip through a synchronizer of each clock it clears. A reset must be held low
-for at least four periods of the slowest clock that it clears.
+chip through a synchronizer of each clock it clears. A sample or output reset
+reaches the core side of its FIFO through a two-stage synchronizer in
+``clk_core`` instead, so that side is cleared and released at ``clk_core``
+edges and holds its flags idle meanwhile. The parser and the framer then see the
+FIFO change only at their own clock edges. A reset must be held low for at least
+four periods of the slowest clock that it clears.
 
 .. list-table::
    :header-rows: 1
@@ -652,14 +656,17 @@ for at least four periods of the slowest clock that it clears.
      - clears
      - minimum length
    * - rst_smp_n
-     - sample capture and the sample FIFO
-     - 40 ns
+     - sample capture and the sample FIFO, whose core side in ``clk_core``
+     - 40 ns, and four ``clk_core`` periods if that is longer
    * - rst_core_n
      - every core unit, both FIFOs and the serializer
      - 80 ns
    * - rst_out_n
-     - the output FIFO and the serializer
-     - 80 ns
+     - the output FIFO, whose core side in ``clk_core``, and the serializer
+     - 80 ns, and four ``clk_core`` periods if that is longer
+
+Releases 1.0 to 1.4 clear the core side of a port FIFO at the pad edge, with no
+synchronizer (Chip integration, section Resets).
 
 A reset of the sample domain alone empties the sample FIFO. The packet in
 progress is truncated, so a burst in progress is dropped and counted, and the
