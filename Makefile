@@ -64,7 +64,9 @@ base-matrix:
 # rtl
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
-BENCH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j $(JOBS) \
+# FIFO_WATCH turns on the bench's watch of the port FIFOs inside the design, which the sign-off's build of the
+# bench may not hold
+BENCH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DFIFO_WATCH -j $(JOBS) \
 	--top-module $(BENCH_TOP) -Mdir $(BUILD)/bench -o bench tb/kit_cells.sv $(SRAM_MODELS) $(RTL) $(BENCH_FILES)
 
 # the kit's models and the local cell models are not held to the rtl's lint rules

@@ -92,7 +92,7 @@
       "+test=reset_smp +cases=r2/tests/cases",
       "+test=reset_core +cases=r2/tests/cases",
       "+test=reset_out +cases=r2/tests/cases",
-      "+test=reset_all +cases=r2/tests/cases",
+      "+test=reset_all +then=port_resets +cases=r2/tests/cases",
       "+test=shift +period_ns=20 +cases=r2/tests/cases",
       "+test=stagger +cases=r2/tests/cases",
       "+test=parity +cases=r2/tests/cases"

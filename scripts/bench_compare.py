@@ -35,6 +35,8 @@ def arguments():
                         help="the groups of this expression in a line, which may differ in a --timing build")
     parser.add_argument("--figure", nargs=3, metavar=("NAME", "VALUE", "LIMIT"),
                         help="FIGURE line that every build must print with this value, at most the limit")
+    parser.add_argument("--leave-out", metavar="PLUSARG", action="append", default=[],
+                        help="plusarg taken out of every run, such as the +then= of a run that the reference lacks")
     parser.add_argument("--out", required=True, help="folder of the logs, one folder a build")
     parser.add_argument("--jobs", type=int, default=2)
     return parser.parse_args()
@@ -51,13 +53,18 @@ class Build:
         self.failures = []
 
 
-def bench_runs(design_path):
+def bench_runs(design_path, leave_out):
     design = json.loads(Path(design_path).read_text())
     folder = str(Path(design_path).parent)
     period = design["clocks"][0]["period_ns"]
     runs = {}
+    for word in leave_out:
+        holders = [plusargs for plusargs in design["bench"]["plusargs"] if word in plusargs.split()]
+        if not holders:
+            sys.exit(f"bench compare: no bench run of {design_path} holds {word}")
+        print(f"note: {word} is left out of {', '.join(holders)}")
     for plusargs in design["bench"]["plusargs"]:
-        words = plusargs.split()
+        words = [word for word in plusargs.split() if word not in leave_out]
         name = ",".join(word.lstrip("+") for word in words if not in_folder(word, folder))
         if name in runs:
             sys.exit(f"bench compare: two bench runs of {design_path} are both named {name}")
@@ -156,7 +163,7 @@ def figures(build, figure):
 
 def main():
     options = arguments()
-    runs, folder, period, seconds = bench_runs(options.design)
+    runs, folder, period, seconds = bench_runs(options.design, options.leave_out)
     out = Path(options.out)
     reference = Build(*options.reference, "reference")
     builds = [reference] + [Build(*build, "equal") for build in options.equal] + \

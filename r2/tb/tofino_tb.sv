@@ -24,6 +24,11 @@ module tofino_tb;
   localparam int RESET_LEAD_CYCLES = 40;
   localparam real PARITY_OUT_RESET_NS = 1000.0;
   localparam int RECORD_WAIT_CYCLES = 8000;
+  localparam int PORT_RESETS = 8;
+  localparam int PORT_SPREAD_PS = 6000000;
+  localparam int PORT_FIRST_WORD = 16;
+  localparam int PORT_WORD_MARGIN = 64;
+  localparam int PORT_NEAR_PS = 40;
 
   localparam int KIND_JUNK = 0;
   localparam int KIND_BURST = 1;
@@ -48,6 +53,7 @@ module tofino_tb;
   localparam int PLAN_OUT = 3;
   localparam int PLAN_ALL = 4;
   localparam int PLAN_PARITY = 5;
+  localparam int PLAN_PORTS = 6;
 
   // pins
   logic       clk_core;
@@ -310,12 +316,14 @@ module tofino_tb;
     return nearest;
   endfunction
 
-  bit clocks_on = 1'b0;
+  bit  clocks_on = 1'b0;
+  real core_rise_time = 0.0;
 
   initial begin
     wait (clocks_on);
     #(core_phase);
     forever begin
+      core_rise_time = $realtime;
       clk_core = 1'b1;
       #(core_period / 2.0);
       clk_core = 1'b0;
@@ -347,17 +355,23 @@ module tofino_tb;
 
   // resets
 
-  task automatic pulse_resets(bit smp, bit core, bit out, real out_length);
+  // a lead of zero or more gives the time of the reset from now, already clear of every edge
+  task automatic pulse_resets(bit smp, bit core, bit out, real out_length, real lead = -1.0);
     real offset;
     real start;
     int  record;
+    int  marked;
 
-    offset = 0.3 + $urandom_range(4000) / 1000.0;
-    while (edge_clearance($realtime + offset) < 0.1
-           || edge_clearance($realtime + offset + SMP_RESET_NS) < 0.1
-           || edge_clearance($realtime + offset + CORE_RESET_NS) < 0.1
-           || edge_clearance($realtime + offset + out_length) < 0.1)
-      offset += 0.137;
+    if (lead >= 0.0) begin
+      offset = lead;
+    end else begin
+      offset = 0.3 + $urandom_range(4000) / 1000.0;
+      while (edge_clearance($realtime + offset) < 0.1
+             || edge_clearance($realtime + offset + SMP_RESET_NS) < 0.1
+             || edge_clearance($realtime + offset + CORE_RESET_NS) < 0.1
+             || edge_clearance($realtime + offset + out_length) < 0.1)
+        offset += 0.137;
+    end
     #(offset);
     start = $realtime;
 
@@ -370,15 +384,22 @@ module tofino_tb;
     $display("reset at %0.3f ns: rst_smp_n %0d, rst_core_n %0d, rst_out_n %0d for %0.0f ns", start, !smp, !core, !out,
              out ? out_length : core ? CORE_RESET_NS : SMP_RESET_NS);
 
-    // an output reset alone loses the record on the port and at most the one behind it
+    // An output reset alone loses the record on the port and at most the one behind it. Bursts that a sample
+    // reset dropped have no record, so they are passed over.
     if (out && !core) begin
       record = last_received + 1;
+      while (record < MAX_RECORDS && skip_kind[record] == SKIP_DROPPED)
+        record++;
       if (record_open && record_fill >= 3 && record_of_sequence(record_bytes[2]) > last_received)
         record = record_of_sequence(record_bytes[2]);
       if (record_open && record < MAX_RECORDS)
         must_skip[record] = 1'b1;
-      for (int r = record; r < record + 2 && r < MAX_RECORDS; r++)
-        skip_kind[r] = SKIP_LOST;
+      marked = 0;
+      for (int r = record; marked < 2 && r < MAX_RECORDS; r++)
+        if (skip_kind[r] != SKIP_DROPPED) begin
+          skip_kind[r] = SKIP_LOST;
+          marked++;
+        end
     end
     if (out || core) begin
       held = 1'b0;
@@ -767,8 +788,11 @@ module tofino_tb;
           drops += int'(expected[r][0][6:4]) + 1;
           dropped_total++;
         end
-        SKIP_LOST:
+        // the drops counted before a lost record went out with it
+        SKIP_LOST: begin
           lost_in_epoch++;
+          drops = 0;
+        end
 `ifdef UPSET
         SKIP_SPOILED: ;
 `endif
@@ -895,6 +919,63 @@ module tofino_tb;
     else error("unit_error is high in a run without an upset");
 `endif
 
+`ifdef FIFO_WATCH
+  // The core side of each port FIFO may change only in the time step of a rising edge of clk_core. Changes
+  // before the first release of the power-on reset, under the core reset or in test mode are left out, because
+  // those act on every core flop at once. The core reset is read at rst_core_sync_n and not at the FIFO's own
+  // reset input, which follows the port reset in release 1.4. The sign-off and netlist builds leave this out,
+  // since their bench may not reach inside the design.
+  bit          fifo_watch_on = 1'b0;
+  logic        sample_valid_before;
+  logic [20:0] sample_data_before;
+
+  initial begin
+    wait (clocks_on);
+    wait (rst_core_n === 1'b0);
+    wait (rst_core_n === 1'b1);
+    fifo_watch_on = 1'b1;
+  end
+
+  function automatic bit off_core_edge();
+    return fifo_watch_on && !test_mode && rst_core_n && dut.u_core.rst_core_sync_n && $realtime != core_rise_time;
+  endfunction
+
+  task automatic fifo_edge_error(string name, logic [20:0] previous, logic [20:0] present);
+    error($sformatf("%s changed from %0h to %0h between rising edges of clk_core", name, previous, present));
+  endtask
+
+  always @(dut.u_core.u_sample_fifo.read_valid) begin
+    if (off_core_edge())
+      fifo_edge_error("u_sample_fifo.read_valid", sample_valid_before, dut.u_core.u_sample_fifo.read_valid);
+    sample_valid_before = dut.u_core.u_sample_fifo.read_valid;
+  end
+
+  // the writer fills the head slot of an empty FIFO at its own edges
+  always @(dut.u_core.u_sample_fifo.read_data) begin
+    if (off_core_edge() && sample_valid_before && dut.u_core.u_sample_fifo.read_valid)
+      fifo_edge_error("u_sample_fifo.read_data", sample_data_before, dut.u_core.u_sample_fifo.read_data);
+    sample_data_before = dut.u_core.u_sample_fifo.read_data;
+  end
+
+  always @(dut.u_core.u_out_framer.u_fifo.write_full)
+    if (off_core_edge())
+      fifo_edge_error("u_out_framer.u_fifo.write_full", !dut.u_core.u_out_framer.u_fifo.write_full,
+                      dut.u_core.u_out_framer.u_fifo.write_full);
+
+  // release 1.4's FIFOs have no error outputs, so a build of this bench on its RTL defines RELEASE_1_4
+`ifndef RELEASE_1_4
+  always @(dut.u_core.u_sample_fifo.read_error)
+    if (off_core_edge())
+      fifo_edge_error("u_sample_fifo.read_error", !dut.u_core.u_sample_fifo.read_error,
+                      dut.u_core.u_sample_fifo.read_error);
+
+  always @(dut.u_core.u_out_framer.u_fifo.write_error)
+    if (off_core_edge())
+      fifo_edge_error("u_out_framer.u_fifo.write_error", !dut.u_core.u_out_framer.u_fifo.write_error,
+                      dut.u_core.u_out_framer.u_fifo.write_error);
+`endif
+`endif
+
   // out_ready
 
   // random while the output side is held in reset, where it is ignored, and high from the first edge after
@@ -954,9 +1035,72 @@ module tofino_tb;
           reset_fired = 1'b1;
           pulse_resets(1'b1, 1'b1, 1'b1, OUT_RESET_NS);
         end
+      PLAN_PORTS:
+        port_resets();
       default: ;
     endcase
   endtask
+
+  // sample and output resets alone, half of each kind, in a random order
+  task automatic port_resets();
+    bit  sample [PORT_RESETS];
+    bit  swap;
+    int  other;
+    int  outputs;
+    real lead;
+    real hold;
+    int  distance;
+
+    for (int n = 0; n < PORT_RESETS; n++)
+      sample[n] = n < PORT_RESETS / 2;
+    for (int n = PORT_RESETS - 1; n > 0; n--) begin
+      other = $urandom_range(n);
+      swap = sample[n];
+      sample[n] = sample[other];
+      sample[other] = swap;
+    end
+
+    outputs = 0;
+    wait (received_in_epoch >= 1);
+    for (int n = 0; n < PORT_RESETS; n++) begin
+      #($urandom_range(PORT_SPREAD_PS) / 1000.0);
+
+      // A sample reset is kept well inside a burst, so that the burst is cut at the pins and every earlier
+      // word has left the sample FIFO. Every other output reset cuts a record on the port at a random byte.
+      if (sample[n]) begin
+        wait (current_packet >= 0 && packet_kind[current_packet] == KIND_BURST && current_words >= PORT_FIRST_WORD
+              && current_words < BURST_WORDS - PORT_WORD_MARGIN);
+      end else begin
+        if (outputs % 2 == 0) begin
+          trigger_fill = 1 + $urandom_range(RECORD_BYTES - 2);
+          wait (record_open && record_fill >= trigger_fill);
+        end
+        outputs++;
+      end
+
+      hold = sample[n] ? SMP_RESET_NS : OUT_RESET_NS;
+      lead = port_reset_lead(n % 2 == 0, hold);
+      distance = int'(1000.0 * edge_distance($realtime + lead, core_rise_time, core_period));
+      $display("port reset %0d: %s, %0d ps from a rising edge of clk_core", n, sample[n] ? "rst_smp_n" : "rst_out_n",
+               distance);
+      reset_fired = 1'b1;
+      pulse_resets(sample[n], 1'b0, !sample[n], OUT_RESET_NS, lead);
+    end
+  endtask
+
+  // Every other reset is placed 2 to 40 ps before or after a rising edge of clk_core, and the rest anywhere in
+  // a core cycle. Both ends of a reset stay at least 1 ps from every clock edge and port sample.
+  function automatic real port_reset_lead(bit near, real hold);
+    real lead;
+    do begin
+      if (near)
+        lead = core_rise_time + core_period * (2 + $urandom_range(1)) - $realtime
+               + ($urandom_range(1) ? 1.0 : -1.0) * (2 + $urandom_range(PORT_NEAR_PS - 2)) / 1000.0;
+      else
+        lead = (1 + $urandom_range(int'(core_period * 1000.0))) / 1000.0;
+    end while (edge_clearance($realtime + lead) < 0.001 || edge_clearance($realtime + lead + hold) < 0.001);
+    return lead;
+  endfunction
 
   // the end of a run
 
@@ -2326,6 +2470,12 @@ module tofino_tb;
         reset_plan = PLAN_ALL;
         resets_planned = 3;
       end
+      "port_resets": begin
+        case_name = "traffic";
+        burst_limit = 6;
+        reset_plan = PLAN_PORTS;
+        resets_planned = PORT_RESETS;
+      end
       "parity": begin
         case_name = "parity";
         reset_plan = PLAN_PARITY;
@@ -2422,6 +2572,11 @@ module tofino_tb;
                flag_count[3], flag_count[0], flag_count[2], flag_count[1]);
       if (flag_count[3] == 0 || flag_count[0] == 0 || flag_count[2] == 0)
         error("the records do not show every pair of flags that the parity case holds");
+    end
+    if (test_name == "port_resets") begin
+      $display("port_resets: %0d bursts dropped, %0d records lost", dropped_total, lost_in_epoch);
+      if (dropped_total != PORT_RESETS / 2)
+        error($sformatf("%0d bursts dropped against %0d sample resets", dropped_total, PORT_RESETS / 2));
     end
     if (resets_done != resets_planned)
       error($sformatf("%0d of %0d resets were applied", resets_done, resets_planned));
