@@ -635,7 +635,7 @@ ci:
 
 ci-r2:
 	signoff run signoff/$(TOP)_r2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/../signoff/ci-r2
-	$(MAKE) --no-print-directory r2-cases flip-cases flip-cases-1.4 search-cancel-case
+	$(MAKE) --no-print-directory r2-cases flip-cases flip-cases-1.4 search-cancel-case r2-port-resets
 	$(MAKE) --no-print-directory $(R2) equiv NETLIST=$(R2_BUILD)/3_place.v
 	$(MAKE) --no-print-directory r2-early JOBS=$(CI_JOBS)
 	$(MAKE) --no-print-directory $(R2) checks
@@ -769,6 +769,48 @@ flip-cases-1.4: order-source
 	python3 tests/upset/run_flips.py $(ORDER_SOURCE) --bench r2/tb/tofino_tb.sv \
 		--misses tests/upset/flip_misses_release_1.4.txt --out $(BUILD)/flip_cases_1.4 --jobs $(CI_JOBS)
 
+# The port FIFO watch under sample and output resets alone at random times. port_resets must pass with each seed
+# on release 2.0's sources, with the check that unit_error stays low, and must fail through the watch on release
+# 1.4's sources, whose port resets clear the core side of a FIFO at the pad edge.
+R2_PORT_RESETS := build/r2_port_resets
+R2_PORT_RESETS_SEEDS := 1 2 3 4 5 6 7 8
+R2_PORT_RESETS_BENCHES := $(R2_PORT_RESETS)/r2/bench/bench $(R2_PORT_RESETS)/release_1.4/bench/bench
+R2_PORT_RESETS_RUN = +test=port_resets +period_ns=$(PERIOD)
+
+.PHONY: r2-port-resets
+
+$(R2_PORT_RESETS_BENCHES): private BUILD = $(patsubst %/bench,%,$(@D))
+$(R2_PORT_RESETS_BENCHES): private BENCH_FILES = r2/tb/tofino_tb.sv
+$(R2_PORT_RESETS)/r2/bench/bench: private RTL = -DGUARD_WATCH $(R2_RTL)
+R2_PORT_RESETS_ORDER_RTL := $(addprefix $(ORDER_SOURCE)/,$(RTL))
+$(R2_PORT_RESETS)/release_1.4/bench/bench: private RTL = -DRELEASE_1_4 $(R2_PORT_RESETS_ORDER_RTL)
+
+$(R2_PORT_RESETS_BENCHES): FORCE | order-source
+	$(call stage,bench,r2/design.json $(filter-out -D%,$(RTL)) $(BENCH_FILES) tb/kit_cells.sv,\
+		$(BENCH_BUILD) > $(BUILD)/bench.log 2>&1,$@)
+
+r2-port-resets: $(R2_PORT_RESETS_BENCHES)
+	@status=0; for seed in $(R2_PORT_RESETS_SEEDS); do \
+	  log=$(R2_PORT_RESETS)/r2/seed_$$seed.log; \
+	  $(R2_PORT_RESETS)/r2/bench/bench $(R2_PORT_RESETS_RUN) +cases=r2/tests/cases +seed=$$seed > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	    echo "pass port_resets seed $$seed on release 2.0"; \
+	  else \
+	    echo "FAIL port_resets seed $$seed on release 2.0, see $$log"; status=1; \
+	  fi; \
+	done; \
+	log=$(R2_PORT_RESETS)/release_1.4/seed_1.log; \
+	$(R2_PORT_RESETS)/release_1.4/bench/bench $(R2_PORT_RESETS_RUN) +cases=$(ORDER_SOURCE)/tests/cases +seed=1 > $$log 2>&1; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "FAIL port_resets passes on release 1.4, see $$log"; status=1; \
+	elif ! grep -q ' between rising edges of clk_core$$' $$log; then \
+	  echo "FAIL port_resets did not fail through the FIFO watch on release 1.4, see $$log"; status=1; \
+	else \
+	  grep -m 1 'between rising edges of clk_core' $$log; \
+	  echo "port_resets fails through the FIFO watch on release 1.4 as it must"; \
+	fi; \
+	exit $$status
+
 # The flush's cancel of a running phase search is reached only by an upset, so no pin-level bench kills the
 # sign-off's mutant of it (obs_flush held at 0 in search_cancel). The slot age case that reaches it must pass
 # on release 2.0 and fail on a copy with that term held at 0.
@@ -822,7 +864,7 @@ r2-signoff: r2-gds order-gds
 	  echo "== r2 $$check"; \
 	  $(MAKE) --no-print-directory $(R2) $$check NETLIST=$(R2_BUILD)/6_final.v || echo r2-$$check >> $(BUILD)/r2_signoff.failed; \
 	done
-	@for check in r2-spare-check r2-spare-faults r2-gates r2-cases flip-cases search-cancel-case r2-guards-off; do \
+	@for check in r2-spare-check r2-spare-faults r2-gates r2-cases flip-cases search-cancel-case r2-port-resets r2-guards-off; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/r2_signoff.failed; \
 	done
