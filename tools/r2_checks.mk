@@ -50,11 +50,11 @@ $(R2_EQUAL_ORDER)/bench/bench: private BENCH_FILES = $(R2_EQUAL_ORDER_BENCH_FILE
 $(R2_EQUAL_ORDER)/bench/bench: FORCE | r2-equal-source
 	$(call stage,bench,$(RTL) $(BENCH_FILES) tb/kit_cells.sv tools/r2_checks.mk,$(BENCH_BUILD) > $(BUILD)/bench.log 2>&1,$@)
 
-# The logs of release 2.0 with GUARDS_OFF must be those of release 1.4 with the port clear line for line. With the guards on, each FIFO
+# The logs of release 2.0 with GUARDS_OFF must be the reference's line for line. With the guards on, each FIFO
 # takes a cycle more, so the latency of a record, the end of a run and the time of a reset that waits for a
 # record may move, and with the reset the records it cuts. Those figures are the groups of R2_TIMING, and every
-# other line and figure must stay release 1.4's. Release 1.4's bench has no run port_resets, which follows
-# reset_all, so reset_all is compared alone.
+# other line and figure must stay the reference's. Release 1.4's bench has no run port_resets, which follows
+# reset_all, so reset_all is compared alone, and make r2-port-resets runs port_resets.
 R2_TIMING := ^reset at ([0-9.]+) ns|came ([0-9]+) core cycles after the last word
 R2_TIMING := $(R2_TIMING)|, ([0-9]+) cut by a reset$$|\$$finish at ([0-9]+)us$$
 
