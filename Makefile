@@ -696,6 +696,9 @@ $(R2_BUILD)/3_place.odb: $(R2_BUILD)/pool_plan.tsv FORCE
 	$(call stage,3_place,$< $(BUILD)/3_global.odb $(R2_SCRIPTS) flow/r2/place.tcl flow/r2/pool.tcl $(CONSTRAINTS) $(R2_TOOLS) tools/layout_checks.tcl,\
 		$(R2_LAYOUT) flow/r2/place.tcl > $(BUILD)/3_place.log 2>&1 && $(call LAYOUT_CHECKS,3_place),$@)
 
+$(R2_BUILD)/3_place.v: $(R2_BUILD)/3_place.odb FORCE
+	$(call stage,3_place_netlist,$<,$(call NETLIST_EXPORT,$<,$@) > $(BUILD)/3_place_netlist.log 2>&1,$@)
+
 # the placement with the pool's inputs on their tie nets, which the routing stage joins, for the early sign-off
 .PHONY: r2-early
 
