@@ -745,6 +745,42 @@ final netlist (``tests/upset_gates/framer_state_tb.sv``, ``+phase=idle``,
 ``read`` or ``write``). On release 1.4's final netlist each of the three stops
 the port with no error bit.
 
+Port resets of release 2.0
+--------------------------
+
+A sample or output reset alone must reach the core side of its FIFO only at
+``clk_core`` edges (Specification, section Resets). Built with ``FIFO_WATCH``,
+the bench fails a run in which the sample FIFO's ``read_valid`` or
+``read_error``, its ``read_data`` while ``read_valid`` is high, or the output
+FIFO's ``write_full`` or ``write_error`` changes in a time step with no rising
+edge of ``clk_core``. Changes before the first release of the power-on reset,
+while ``rst_core_n`` or the core's synchronized reset is low, and in test mode
+are left out, because a core reset clears every core flop at once. The watch
+reaches inside the design, which the sign-off's bench may not, so only the
+project's own bench builds define it.
+
+The run ``port_resets`` plays traffic with four sample resets and four output
+resets alone, in a random order, each at its minimum length. Half of them fall
+2 to 40 ps before or after a rising edge of ``clk_core``, and no reset edge
+lies on a clock edge. The record checks stay in force, so a burst or record
+may be lost only as the Specification, section Resets, states. The sign-off's
+bench runs it after ``reset_all`` in that run's entry, without the watch.
+``make r2-port-resets`` builds the bench with the watch and with
+``GUARD_WATCH``, runs ``port_resets`` with seeds 1 to 8 on release 2.0, and
+requires it to fail through the watch on release 1.4's RTL, whose port resets
+clear the core side at the pad edge (``u_out_framer.u_fifo.write_full changed
+from 0 to 1 between rising edges of clk_core`` with seed 1). Release 2.0's RTL
+before the port clear failed the same way with every seed from 1 to 8, and a
+copy of the FIFO with faults on ``read_data``, ``read_error`` and
+``write_error`` failed on each of them.
+
+The watch sees only the simulator's events. It cannot see a reset in the same
+time step as a core edge, the simulator orders the events of a time step the
+same way in every run, and setup or recovery at an edge is not modelled, so the
+watch shows the cause of a split capture and the timing of the clear is left to
+the timing checks. A single reset can pass unseen when the watched output
+already stands at its reset value.
+
 Release 1.1
 -----------
 
