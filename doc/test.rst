@@ -797,7 +797,11 @@ its 90% bars, with 98.0% of lines and 97.2% of branches.
 
 Release 2.0's draw over all modules (runs r30 to r32) leaves five survivors,
 one more than its bar allows. Four of them stand for the same reasons as the
-survivors above, and one lies in a guard that only an upset can reach:
+survivors above, and one lies in a guard that only an upset can reach. The
+port reset clear (section Port resets of release 2.0) added survivor 23, which
+the run ``test_clear`` catches. The numbers are those of the draw on the RTL
+with the clear, in which the read enable mutant is number 28 (26 in runs r30
+to r32).
 
 .. list-table:: Survivors of release 2.0's draw over all modules
    :header-rows: 1
@@ -829,7 +833,15 @@ survivors above, and one lies in a guard that only an upset can reach:
        spare word is never loaded. The sign-off proved the same mutant
        equivalent on release 1.4's RTL and left it undecided on release
        2.0's.
-   * - 26
+   * - 23
+     - ``r2/rtl/clear_sync.sv:25``
+     - select of the sample clear's test-mode bypass stuck at 0
+     - Caught by ``test_clear``. In test mode the sample clear then comes two
+       core edges after ``rst_smp_n`` falls, so the parser takes the write at
+       the head of the sample FIFO. The run's new CRC_INIT reaches the
+       register, and the records after it lose ``crc_ok`` (``record 1
+       (sequence 1) byte 0 expected 87 got 07``).
+   * - 28
      - ``r2/rtl/sram_512x64.sv:11``
      - ``A_REN`` of observation macro 0 stuck at 1
      - Not reachable, as number 27 above.
@@ -839,6 +851,45 @@ survivors above, and one lies in a guard that only an upset can reach:
      - Not reachable at the pins. The core then leaves reset one core cycle
        earlier, and the specification lets the first words after a release
        be lost, so no record changes.
+
+Run ``test_clear`` follows ``reset_smp`` in that run's entry. It resets the
+chip in test mode with ``scan_en`` low and ``clk_core`` at 20 ns, and drives a
+configuration packet on the falling edges of ``clk_core``. The packet writes
+the reset values of CORR_SHIFT, MS_SCALE and CRC_INIT and then 16'h1D0F to
+CRC_INIT. ``rst_smp_n`` falls alone for 80 ns at the fifth falling edge after
+that write, when it stands at the sample FIFO's head with ``read_valid`` high.
+The chip then returns to functional mode, and every record of the workload
+case must be the model's for registers at their reset values. The offset was
+found by trial with seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - falling edges after the write
+     - RTL
+     - RTL with the select tied to 0
+   * - 0 to 3
+     - pass
+     - pass
+   * - 4 and 5
+     - pass
+     - fail
+   * - 6 to 8
+     - fail
+     - fail
+
+At 4 and 5 the mutant's clear lets the parser take the write at the second or
+the first core edge after the reset falls. The run with offset 5 passes on the
+RTL with and without ``GUARDS_OFF`` with seeds 1 to 8, and fails on both
+builds of a copy of the RTL whose sample clear has its bypass select tied to 0.
+The mutants check of lock, design, bench, coverage and mutants
+(``build/signoff/mut``) then caught 25 of 30 mutants over all modules and 17 of
+20 in control logic, against 24 and 17 before, with four proved equivalent, and
+left survivors 3, 6, 9, 27 and 28. The item therefore stays open at 83.3%
+against its 85% bar. The offset is fixed in the testbench. If the sample path
+gains two or more core cycles, the reset falls before the write reaches the
+FIFO's head and the run passes on the mutant without notice, while a shorter
+path makes it fail on the RTL.
 
 Checks on bad inputs
 --------------------

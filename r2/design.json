@@ -89,7 +89,7 @@
       "+test=config +then=malformed +cases=r2/tests/cases",
       "+test=backpressure +cases=r2/tests/cases",
       "+test=overflow +cases=r2/tests/cases",
-      "+test=reset_smp +cases=r2/tests/cases",
+      "+test=reset_smp +then=test_clear +cases=r2/tests/cases",
       "+test=reset_core +cases=r2/tests/cases",
       "+test=reset_out +cases=r2/tests/cases",
       "+test=reset_all +then=port_resets +cases=r2/tests/cases",

@@ -29,6 +29,8 @@ module tofino_tb;
   localparam int PORT_FIRST_WORD = 16;
   localparam int PORT_WORD_MARGIN = 64;
   localparam int PORT_NEAR_PS = 40;
+  localparam int CLEAR_RESET_EDGES = 8;
+  localparam int CLEAR_PULSE_EDGES = 5;
 
   localparam int KIND_JUNK = 0;
   localparam int KIND_BURST = 1;
@@ -1184,6 +1186,74 @@ module tofino_tb;
     $display("stagger: the output port changed at %0d of the %0d shift edges of group 3", moves, STAGGER_EDGES / 4);
     if (moves < STAGGER_MOVES)
       error($sformatf("the output port changed at only %0d shift edges of group 3", moves));
+  endtask
+
+  // In test mode rst_smp_n must clear the core side of the sample FIFO at once, so a write at the FIFO's head
+  // is discarded. A clear that waited for its synchronizer would let the parser take the write at the next edge.
+  task automatic run_test_clear();
+    logic [31:0] words [5];
+    real         functional_period;
+    real         start;
+
+    // four writes, the reset values and then a new CRC_INIT
+    words[0] = {11'd0, 1'b1, 2'd1, 10'd0, 8'd4};
+    words[1] = {11'd0, 1'b0, 4'd0, 16'd4};
+    words[2] = {11'd0, 1'b0, 4'd1, 16'd2};
+    words[3] = {11'd0, 1'b0, 4'd2, 16'hFFFF};
+    words[4] = {11'd0, 1'b0, 4'd2, 16'h1D0F};
+
+    // reset into test mode at the tester's 50 MHz
+    functional_period = core_period;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_out_n = 1'b0;
+    test_mode = 1'b1;
+    core_period = TEST_PERIOD;
+    repeat (CLEAR_RESET_EDGES)
+      @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_out_n = 1'b1;
+    repeat (4) begin
+      @(negedge clk_core);
+      drive_idle();
+    end
+
+    // configuration packet, one word at each falling edge of clk_core
+    for (int w = 0; w < 5; w++) begin
+      @(negedge clk_core);
+      drive_word(words[w]);
+    end
+
+    // The write stands at the FIFO's head with read_valid high from the fifth rising edge after it is driven
+    // (port register, FIFO write, two synchronizer stages and the empty flag). The reset therefore falls at the
+    // fifth falling edge, half a cycle before the parser would take the write.
+    repeat (CLEAR_PULSE_EDGES) begin
+      @(negedge clk_core);
+      drive_idle();
+    end
+
+    // sample reset alone, four core periods
+    start = $realtime;
+    rst_smp_n = 1'b0;
+    repeat (4) begin
+      @(negedge clk_core);
+      drive_idle();
+    end
+    rst_smp_n = 1'b1;
+    $display("test_clear: rst_smp_n low at %0.3f ns for %0.0f ns, %0d core cycles after the write of CRC_INIT", start,
+             $realtime - start, CLEAR_PULSE_EDGES);
+
+    // back to functional mode with the ports idle
+    repeat (8) begin
+      @(negedge clk_core);
+      drive_idle();
+    end
+    test_mode = 1'b0;
+    core_period = functional_period;
+    repeat (8)
+      @(posedge clk_smp);
   endtask
 
 `ifdef UPSET
@@ -2487,6 +2557,10 @@ module tofino_tb;
         bursts_after_reset = 1;
         ready_policy = READY_HELD;
       end
+      "test_clear": begin
+        case_name = "workload";
+        packet_gap_max = 3;
+      end
       "shift":
         case_name = "";
       default: begin
@@ -2538,6 +2612,8 @@ module tofino_tb;
     join_none
     repeat (8)
       @(posedge clk_smp);
+    if (test_name == "test_clear")
+      run_test_clear();
 
     if (test_name == "parity")
       send_parity_case();
