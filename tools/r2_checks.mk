@@ -54,7 +54,8 @@ $(R2_EQUAL_ORDER)/bench/bench: FORCE | r2-equal-source
 # takes a cycle more, so the latency of a record, the end of a run and the time of a reset that waits for a
 # record may move, and with the reset the records it cuts. Those figures are the groups of R2_TIMING, and every
 # other line and figure must stay the reference's. Release 1.4's bench has no run port_resets, which follows
-# reset_all, so reset_all is compared alone, and make r2-port-resets runs port_resets.
+# reset_all, and no run test_clear, which follows reset_smp, so reset_all and reset_smp are compared alone, and
+# make r2-port-resets runs port_resets.
 R2_TIMING := ^reset at ([0-9.]+) ns|came ([0-9]+) core cycles after the last word
 R2_TIMING := $(R2_TIMING)|, ([0-9]+) cut by a reset$$|\$$finish at ([0-9]+)us$$
 
@@ -64,7 +65,8 @@ r2-guards-off-bench: $(R2_EQUAL_BENCHES)
 		--reference release_1.4_clear $(R2_EQUAL_ORDER)/bench/bench $(R2_EQUAL_SOURCE) \
 		--equal guards_off $(R2_EQUAL_BUILD)/off/bench/bench $(R2_SOURCE) \
 		--timing guards_on $(R2_EQUAL_BUILD)/on/bench/bench $(R2_SOURCE) --timing-pattern '$(R2_TIMING)' \
-		--figure cycles_per_burst 1538 1600 --leave-out +then=port_resets
+		--figure cycles_per_burst 1538 1600 --leave-out +then=port_resets \
+		--leave-out +then=test_clear
 
 # The synthesis script hands its words to read_rtl, so the macro is defined by the option in front of the files.
 $(R2_EQUAL_BUILD)/synth/synth.v: private BUILD = $(R2_EQUAL_BUILD)/synth
