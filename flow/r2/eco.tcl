@@ -339,6 +339,97 @@ if {$antennas eq "" || $antennas > 0} {
   error "pool: antenna check gave '$antennas', see $reports_dir/5_eco_pool_antenna.rpt"
 }
 
+# tester reset ports on the extracted wires
+# In the test modes a reset pin reaches the first stage of a clear_sync as data, not as a reset, and
+# port_hold_slack sees only the first path group, the asynchronous one, so the clock stage never grew a
+# delay chain for that path. Sign-off read it from rst_smp_n 0.057 ns below this estimate at the fast
+# corner (run r37). A reset port short of the hold margin plus port_hold_gap on its worst path of any
+# group gets one more delay cell behind its pad, and only that cell's two nets are routed, with every
+# other net held.
+proc port_hold_worst {port corner} {
+  set worst Inf
+  foreach path [find_timing_paths -from $port -path_delay min -scene $corner -group_path_count 1 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+read_extracted_corners 5_eco_ports
+test_view
+set earlier [dict create]
+foreach inst [$block getInsts] {
+  dict set earlier [$inst getName] 1
+}
+foreach port $tester_reset_ports {
+  set slack [port_hold_worst [get_ports $port] fast]
+  if {$slack >= $release_hold_margin + $port_hold_gap} {
+    continue
+  }
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set pad [$iterm getInst]
+    }
+  }
+  set net [[$pad findITerm p2c] getNet]
+  set box [[$pad findITerm p2c] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -buffer_cell $port_delay_short -net [$net getName] -location [list $x $y] \
+    -buffer_name port_delay -net_name port_delay
+  puts [format "eco: %s hold %.3f ns at fast, one %s behind its pad" $port $slack $port_delay_short]
+}
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $earlier [$inst getName]]} {
+    lappend delay_cells [$inst getName]
+  }
+}
+if {[llength $delay_cells] > 0} {
+  # every other cell is held firm while the new cells find legal sites, since legalization would
+  # otherwise move routed cells near the pad, such as the delay chain of the clock stage
+  set placed [dict create]
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getLocation]
+    if {[$inst getName] ni $delay_cells} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus FIRM
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name ni $delay_cells && [dict get $placed $name] ne [$inst getLocation]} {
+      error "eco: legalizing the port delay cells moved $name"
+    }
+  }
+  set port_nets {}
+  foreach name $delay_cells {
+    set inst [$block findInst $name]
+    lappend port_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+  }
+  unroute $port_nets
+  if {[llength [route_nets $port_nets $route_min_layer]] > 0} {
+    error "eco: the port delay nets keep a violation, see $reports_dir/5_eco_pool_drc.rpt"
+  }
+  set_dont_touch $delay_cells
+  set antennas [check_antennas -report_file $reports_dir/5_eco_ports_antenna.rpt]
+  if {$antennas eq "" || $antennas > 0} {
+    error "eco: antenna check gave '$antennas', see $reports_dir/5_eco_ports_antenna.rpt"
+  }
+  read_extracted_corners 5_eco_ports
+}
+foreach port $tester_reset_ports {
+  puts [format "eco: %s hold %.3f ns at fast in the test modes" $port [port_hold_worst [get_ports $port] fast]]
+}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 filler_placement $fill_cells
 global_connect
 write_stage 5_eco

@@ -25,3 +25,8 @@ set sample_clock_lead 0.15
 # sign-off read the hold of the sample inputs within 0.06 ns of this estimate.
 set sample_chain_ports {smp_*}
 set sample_hold_target 0.15
+
+# tester reset ports
+# the gap between the flow's extracted estimate and sign-off on a reset pin's path into a clear_sync at
+# the fast corner in the test modes, 0.057 ns from rst_smp_n in run r37
+set port_hold_gap 0.06
