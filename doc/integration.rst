@@ -530,11 +530,12 @@ Release 2.0
 Release 2.0 is a new layout of the base layers, built from the sources in
 ``r2/``. It guards the control registers of the core, so that a one-bit upset
 of any of them no longer stops the chip (Specification, section Upsets in
-release 2.0). It is delivered on the same die, pad ring and package as release
-1.x, and every other section of this document holds for it unless this section
-says otherwise. The figures of this section come from the layout of the
-sources of commit d70378b in ``build/tofino_r2`` and from the sign-off run of
-that layout in ``build/signoff/tofino-r2`` (run r32).
+release 2.0), and a sample or output reset alone reaches the core only at
+``clk_core`` edges (section Resets). It is delivered on the same die, pad ring
+and package as release 1.x, and every other section of this document holds for
+it unless this section says otherwise. The figures of this section come from
+the layout of the sources of commit 8e839fe in ``build/tofino_r2`` and from the
+sign-off run of that layout in ``build/signoff/tofino-r2`` (run r37).
 
 Pinout and pad order
 ~~~~~~~~~~~~~~~~~~~~
@@ -593,6 +594,19 @@ because its read side uses the older of its last two synchronized pointers, so
 a record can leave a cycle later after its burst. The sample FIFO passes its
 words as in release 1.4. The rate of records, the sample port's start after
 reset and the bytes of a record are unchanged.
+
+Port resets
+~~~~~~~~~~~
+
+A sample or output reset alone clears the core side of its port FIFO at
+``clk_core`` edges. Its outputs are held idle from the second or third edge
+after the pad falls, its flip-flops are cleared at the next edge, and the
+parser's truncation starts with the hold. ``clk_core`` must therefore run during
+such a reset, and each of ``rst_smp_n`` and ``rst_out_n`` must be held for
+four ``clk_core`` periods as well as for its own minimum (section Resets).
+Words that are still in the sample FIFO when the clear is asserted are
+discarded with the packet in progress, as the Specification, section Resets,
+states.
 
 Scan chains
 ~~~~~~~~~~~
@@ -668,10 +682,10 @@ one SDC for each mode. The port budgets of section Port timing hold unchanged.
 The slacks of that section are those of release 1.0, and release 2.0's own
 port figures come from its sign-off run in ``build/signoff/tofino-r2``.
 
-The views of release 2.0 were read back against that run (run r32) and passed
-all 21 items of section Read-back. Every one of the 76,225 loaded nets is
+The views of release 2.0 were read back against that run (run r37) and passed
+all 21 items of section Read-back. Every one of the 76,720 loaded nets is
 annotated in each SPEF, and the 57 port nets without wire are left on pin
-capacitance. The SPEF leaves 1,244 drivers without a load or on a supply
+capacitance. The SPEF leaves 1,219 drivers without a load or on a supply
 unannotated, against 20 in run r09, because the outputs of the spare cells are
 open. At every corner the 82 port checks of the Liberty views lie within
 0.02 ns of the flat views, and every port path of each mode lies within the
@@ -713,8 +727,8 @@ settings reads them back against the sign-off run.
        ``doc/spares_2.0.rst``), written by ``scripts/pool_check.py`` from the
        final DEF
 
-The pool holds 1,447 spare cells in 56 clusters. Its 136 spare flops are
-clocked from the trees of stagger groups 0 (65 flops), 1 (56), 2 (11) and 3 (4), and
+The pool holds 1,416 spare cells in 55 clusters. Its 132 spare flops are
+clocked from the trees of stagger groups 0 (60 flops), 1 (55) and 2 (17), and
 each is reset from the core's synchronized reset. The clock group is the
 stagger group whose gate drives the flop's clock tree, and the reset net is the
 net on its reset pin. No spare is used by a fix yet, so the table has no

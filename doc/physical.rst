@@ -1470,8 +1470,8 @@ Each change below was made after a run showed its cause (record r30).
 
 - The core keeps release 1.0's size (2,000.16 by 1,999.62 um). Release 2.0's
   repairs and pool add 12.7% to the cells of the floorplan's netlist, where
-  release 1.0's sizing allows 6%, so the final layout reads 55.49%
-  utilization against the specification's 53% within one point. In this core
+  release 1.0's sizing allows 6%, so the final layout reads 55.50%
+  utilization (record r37) against the specification's 53% within one point. In this core
   the guards and the pool alone take the cells past 54%: with every repair,
   clock and hold cell at release 1.0's figures the layout would read 54.56%
   (record r35). Three attempts at a larger core missed. A core sized by the
@@ -1524,8 +1524,19 @@ Each change below was made after a run showed its cause (record r30).
   than its group's latest design flop on the extracted wires. Clusters that lie
   400 um or more from every other flop get long branches that the router draws
   round the macros, and their flops came up to 0.18 ns after the group's design
-  flops (spare_c14 at 3.53 ns, record r31). Nine buffers go, and the clock
-  report reads 0.410 ns of skew in every mode (record r32).
+  flops (spare_c14 at 3.53 ns, record r31). On the layout of record r37 five
+  buffers go, and the clock report reads 0.492 ns of skew in every mode
+  at slow.
+- The eco stage reads each reset pin's worst hold path of any path group at
+  the fast corner in the test view, and puts one more delay cell behind the pad
+  of a pin below the hold margin plus 0.06 ns, legalized with every other cell
+  held firm and routed with every other net held. In the test modes a reset
+  pin reaches a ``clear_sync``'s first stage as data, in the ``clk_core``
+  group, while the clock stage's delay chains follow ``port_hold_slack``,
+  which reads only the first group, the asynchronous one. The first sign-off
+  of record r37 read 0.087 ns from ``rst_smp_n`` there, 0.057 ns below the
+  flow's estimate, against the goal of 0.103 ns. ``rst_smp_n`` got one
+  ``dlygate4sd1_1``, and the estimate rose from 0.144 to 0.224 ns.
 - ``scripts/pool_plan.py`` counts every row when it measures reach, since a
   repair cell under a macro's edge lay 255.3 um from its cluster when only every
   fourth row was sampled.
@@ -1546,8 +1557,8 @@ release 1.2 (section Spare cells), outputs open, ``spare_`` names, and
 the globally placed design with clusters and adds one where the state
 registers need spare flops. The cells of a cluster stand four sites apart.
 
-Every input pin of every logic spare stays reachable. 8,128 routing
-obstructions on Metal1 and Metal2 cover every pool pin that is not on a design
+Every input pin of every logic spare stays reachable. 7,958 routing
+obstructions (record r37) on Metal1 and Metal2 cover every pool pin that is not on a design
 net through legalization, the clock tree, routing and repair. The eco stage
 takes them away and routes the tie nets from Metal3, so their Metal1 and Metal2
 shapes are only the via stacks on their own pins, and a tie net left with a

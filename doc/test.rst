@@ -702,7 +702,7 @@ a time. ``make flip-cases`` runs both lists on release 2.0 with
 ``flips.tsv`` on release 1.4's sources with
 ``tests/upset/flip_misses_release_1.4.txt``. Both are part of ``make ci``.
 
-.. list-table:: Flip cases (release 2.0 in run r32 at commit d70378b, release 1.4 in the working tree of commit a7f7e4f, 8 processes)
+.. list-table:: Flip cases (release 2.0 in run r37 at commit 8e839fe, release 1.4 in the working tree of commit a7f7e4f, 8 processes)
    :header-rows: 1
 
    * - sources
@@ -714,7 +714,7 @@ a time. ``make flip-cases`` runs both lists on release 2.0 with
      - 1,355
      - 1,355
      - 0
-     - 97 s
+     - 92 s
    * - release 1.4
      - 1,113
      - 598
@@ -795,8 +795,9 @@ Its six survivors are the six of the table above, under other numbers (6 for 5
 and 93 for 94), so the patch added none. Coverage on the patched RTL passed
 its 90% bars, with 98.0% of lines and 97.2% of branches.
 
-Release 2.0's draw over all modules (runs r30 to r32) leaves five survivors,
-one more than its bar allows. Four of them stand for the same reasons as the
+Release 2.0's draw over all modules (runs r30 to r32, and run r37 on the RTL
+with the port reset clear, 25 of 30 caught) leaves five survivors, one more
+than its bar allows. Four of them stand for the same reasons as the
 survivors above, and one lies in a guard that only an upset can reach. The
 port reset clear (section Port resets of release 2.0) added survivor 23, which
 the run ``test_clear`` catches. The numbers are those of the draw on the RTL

@@ -42,19 +42,19 @@ tofino-parity,synth_cells,58539
 tofino-parity,timed_endpoints,68463
 tofino-parity,wire_length_um,4.38205e+06
 tofino-r2,bench_cycles_per_burst,1538
-tofino-r2,cell_area_um2,1.20916e+06
+tofino-r2,cell_area_um2,1.20958e+06
 tofino-r2,core_area_um2,3.99956e+06
 tofino-r2,die_area_um2,7.84e+06
-tofino-r2,excepted_endpoints,714
+tofino-r2,excepted_endpoints,694
 tofino-r2,exceptions,16
-tofino-r2,hold_slack_ns,0.127537
+tofino-r2,hold_slack_ns,0.144551
 tofino-r2,max_delays_ns,28.51
 tofino-r2,period_ns,8.51
-tofino-r2,power_mw,90.3112
-tofino-r2,setup_slack_ns,0.358026
-tofino-r2,synth_cells,58223
-tofino-r2,timed_endpoints,70218
-tofino-r2,wire_length_um,5.01772e+06
+tofino-r2,power_mw,92.2344
+tofino-r2,setup_slack_ns,0.228139
+tofino-r2,synth_cells,58491
+tofino-r2,timed_endpoints,70192
+tofino-r2,wire_length_um,5.18772e+06
 tofino-spares,bench_cycles_per_burst,1538
 tofino-spares,cell_area_um2,1.14674e+06
 tofino-spares,core_area_um2,3.99956e+06
