@@ -387,8 +387,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $delay_cells] > 0} {
-  # every other cell is held firm while the new cells find legal sites, since legalization would
-  # otherwise move routed cells near the pad, such as the delay chain of the clock stage
+  # every other cell is held firm while the new cells find legal sites, so that no routed cell moves
   set placed [dict create]
   set statuses [dict create]
   foreach inst [$block getInsts] {
