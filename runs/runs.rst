@@ -297,3 +297,11 @@ without fill, decap and tap cells.
      - 0
      - 0 (961 Pad.fR noted, not counted)
      - 1.21
+   * - r37-release-2.0-port-resets
+     - release 2.0 laid out again with the port reset clear and a delay cell behind rst_smp_n by the eco stage; SIGNOFF OPEN with the mutants and bond pad items (tool: rows), every project check passing but the floorplan check
+     - +0.228
+     - 0
+     - +0.145 (func, shift and capture, fast); +0.087 before the delay cell
+     - 0
+     - 0 (961 Pad.fR noted, not counted)
+     - 1.21
